@@ -1,0 +1,16 @@
+// Clock gate wrapper around the kit's latch-based gate with test enable.
+module cle_clock_gate (
+    input  wire clk,
+    input  wire enable,
+    input  wire test_mode,
+    output wire gclk
+);
+
+    sg13g2_slgcp_1 u_gate (
+        .CLK  (clk),
+        .GATE (enable),
+        .SCE  (test_mode),
+        .GCLK (gclk)
+    );
+
+endmodule
