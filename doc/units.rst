@@ -284,12 +284,57 @@ and inputs ``idle``, ``overrun_evt``, ``win_err_evt``, ``conflict_evt``,
 ``fifo_closed``, ``committed[11:0]``, ``retain[11:0]``, and the segment's
 return ``cfg_in_valid``, ``cfg_in_data[15:0]`` from slice 3.
 
+Reduction and permute
+^^^^^^^^^^^^^^^^^^^^^
+
+``cle_reduce`` takes the four slices' ``red_out`` words in the cycle they are
+seen at the top (cycle X), registers them at the end of X, adds them at the
+end of X + 1 and rounds or clips into its output register at the end of
+X + 2, so ``out_valid`` is seen in X + 3. The output register drives
+``red_in`` of all four slices.
+
+=============================== === =====================================================
+Port                            Dir Use
+=============================== === =====================================================
+``clk``, ``rst_n``              in
+``in_valid[3:0]``,
+``in_data[319:0]``              in  slices' red_out, slice s at ``[80s +: 80]``
+``in_mode[1:0]``                in  with the inputs: 0 filter chip, 1 complex 16-bit sum,
+                                    2 32-bit sum
+``red_shift[5:0]``              in  RED_SHIFT
+``test_mode``                   in  clock gate enable
+``out_valid``, ``out_mode[1:0]``,
+``out_data[31:0]``              out result, registered
+=============================== === =====================================================
+
+The result is taken when all four ``in_valid`` bits are high; any other
+non-zero pattern is an error that an assertion reports.
+
+``cle_permute`` captures the four ``perm_out`` words at the end of cycle X,
+in registers that also feed the symbol FIFO, and registers the permuted
+words at the end of X + 1, so they are seen at the slices' ``perm_in`` in
+X + 2.
+
+=============================== === =====================================================
+Port                            Dir Use
+=============================== === =====================================================
+``clk``, ``rst_n``              in
+``in_valid[3:0]``,
+``in_data[127:0]``              in  slices' perm_out
+``in_perm``, ``in_pattern``     in  with the inputs: permute them, with pattern 0 or 1
+``pat[127:0]``                  in  patterns from ``cle_cfg_regs``
+``test_mode``                   in  clock gate enable
+``cap_valid[3:0]``,
+``cap_data[127:0]``             out the capture registers (to the symbol FIFO's merge input)
+``out_valid[3:0]``,
+``out_data[127:0]``             out permuted words to the slices' perm_in, registered
+=============================== === =====================================================
+
 Control
 ^^^^^^^
 
 ``cle_op_port``, ``cle_sequencer`` with four ``cle_addr_gen``,
-``cle_scramble_gen``, ``cle_chan_gen``, ``cle_reduce`` and ``cle_permute``
-are one design unit. The sequencer issues at most one operation at a time
+``cle_scramble_gen`` and ``cle_chan_gen`` are one design unit. The sequencer issues at most one operation at a time
 into the slices, in order, with the register scoreboard, the bank schedule,
 the FIFO credits and the window checks. The chip path is autonomous: when
 ``cle_reduce`` produces a chip it steps the code generators and drives
