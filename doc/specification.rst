@@ -1,0 +1,494 @@
+Tinian-CLE specification
+========================
+
+Tinian-CLE is the chip-level equalizer of the HSPA receiver, built in IHP
+SG13G2 at 117.5 MHz. It is a 128-bit vector engine made of four 32-bit lane
+slices. It runs a 64-tap, two-antenna complex FIR over a banked window of
+samples, adds the four lane partial sums into one equalized chip, and
+despreads every chip on 20 code channels into symbols. The ports, operations,
+registers and reset behaviour are in the interface specification, and the
+micro-operation, slice timing and unit ports in the unit interfaces. This
+note gives the design behind them: the units, the pipelines, the schedule
+and the budgets.
+
+The organization follows the paper on a SIMD vector ASIP for an HSDPA
+equalizer receiver: eight vector registers and accumulators 2.5 times the
+register width (section II.A), the 128-bit vector and the WCDMA code
+generators and correlators (section IV), and the special 8-bit complex FIR
+operation (section V). The split of the work into filtering with a complex MAC
+and despreading with descrambling follows "ASIP Architecture Implementation
+of Channel Equalization Algorithms for MIMO Systems in WCDMA Downlink",
+sections II and III.B.
+
+Units
+-----
+
+The slice (``cle_slice``) is hardened once and placed four times as
+``u_slice0`` to ``u_slice3``. Slice ``s`` holds lane ``s`` of every vector
+register.
+
+=================== ==============================================================
+Slice unit          Contents
+=================== ==============================================================
+``slice_vrf``       lane of v0 to v7, eight 32-bit registers
+``slice_mac``       M copies: 8-bit I/Q sample by 16-bit I/Q tap, products, then
+                    the complex sums (25 bits each for I and Q)
+``slice_acc``       M accumulators and M hold registers, 80 bits each (I and Q of
+                    40 bits)
+``slice_alu``       ALU and shifter on 8, 16 and 32-bit elements, rounding and
+                    saturation
+``slice_corr``      five code channels, each a 26-bit I and Q accumulator and a
+                    32-bit hold register for the finished symbol
+``slice_tap_ram``   256x32 SRAM: eight tap sets of 32 words, or workspace for
+                    ``TLD`` and ``TST``
+``slice_ctrl``      issue register and decode, sample window (eight slots of one
+                    word), load queue, bank ports, configuration segment with
+                    ``SYM_SHIFT`` and ``LOAD_LAT``
+=================== ==============================================================
+
+M is ``MACS_PER_SLICE`` (```CLE_MACS_PER_SLICE``), 2 or 3.
+
+===================== ============================================================
+Top unit              Contents
+===================== ============================================================
+``cle_op_port``       operation FIFO on the operation port, idle status
+``cle_sequencer``     issue in order, register scoreboard, bank schedule, FIFO
+                      credits, window checks, symbol drain
+``cle_addr_gen``      four copies, one per lane: bank and row of every VLD, VST
+                      and sample read
+``cle_scramble_gen``  downlink Gold code, two 18-bit LFSRs, frame position
+``cle_chan_gen``      OVSF chips, symbol closes and enables of the 20 channels
+``cle_xbar``          crossbar input registers, per-bank arbiter, return select
+                      and repeaters
+``cle_bank``          eight copies: request register, 512x32 SRAM, output capture
+``cle_smp_writer``    sample input buffer (two rows of four stream words), stream
+                      split, bank mapping, committed count
+``cle_permute``       byte permute across the lanes, capture of the symbol words
+``cle_reduce``        exact sum of the four 80-bit partials, rounding and
+                      clipping, broadcast on ``red_in``
+``cle_sym_fifo``      512-word dual-clock FIFO on two 2P 256x32 SRAMs, 24-word
+                      merge buffer on the write side
+``cle_ring_node``     ring node on ``clk_ring``
+``cle_cfg_regs``      registers on ``clk_core``, requests into the slices'
+                      configuration segment
+===================== ============================================================
+
+SRAMs, clock gates and synchronizers are reached only through wrappers
+(``cle_bank``, ``slice_tap_ram``, ``cle_clock_gate``, ``cle_sync``,
+``cle_reset_sync``).
+
+Pipelines
+---------
+
+The slice timing as the sequencer sees it is in the unit interfaces. Each
+stage below holds at most one long operator, so that it fits 8.51 ns at the
+slow corner.
+
+MAC and accumulate
+^^^^^^^^^^^^^^^^^^
+
+=========== ==============================================================
+Cycle       Stage
+=========== ==============================================================
+U           tap SRAM read (5.13 ns access)
+U + 1       tap and M samples captured
+U + 2       four 8x16 real products per MAC
+U + 3       complex sums, 25 bits each
+U + 4       40-bit accumulate, or hold register takes the sum on the last tap
+U + 5 ...   hold registers leave on ``red_out``, one per cycle, chip order
+=========== ==============================================================
+
+The accumulate is one cycle, so a group's last product and the next group's
+first product arrive on consecutive cycles. On the last tap every
+accumulator copies its sum into its own hold register and takes the next
+product alone, so the loop never waits for the reduction port. The hold
+registers are free again long before the next group's last tap, 32 cycles
+later.
+
+Forty bits per component is the accumulator width of the reference
+organization. A chip needs 32 products of 25 bits per slice, which use 30 of
+them.
+
+Reduction and correlator
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+``cle_reduce`` registers the four partials, adds them exactly in the next
+cycle and rounds and clips in the third. The correlators take a group's
+first chip in cycle U + 10, where U is the cycle of the group's last tap,
+and the other chips one a cycle after it.
+
+Every slice despreads the chip on its own five channels (global channel
+``4c + s`` is local channel ``c`` of slice ``s``). The descrambled value is
+registered in the first cycle, every enabled channel adds it or its negative
+in the second, and each closing channel rounds and clips into its hold
+register in the third. The descrambled component is 17 bits and a spreading
+factor of 512 adds 9 bits, hence 26-bit accumulators.
+
+ALU
+^^^
+
+``VALU`` and ``VSHIFT`` take one cycle after their operands are registered.
+That stage holds either the add with its saturation or the shifter, each a
+short fraction of the period, so it is not split. ``VPERM`` goes through ``cle_permute`` and ``VRED``
+through ``cle_reduce``, each one way out of the slices and back.
+
+Filter schedule
+---------------
+
+Taps
+^^^^
+
+A group computes M adjacent chips ``n`` to ``n + M - 1``. Slice ``s`` holds
+tap offsets ``m = 8s`` to ``8s + 7`` of each of the four streams, which is 32
+taps and one tap set of 32 words. It reads one tap per cycle from its own
+SRAM and multiplies it by M samples of the same stream, one for each chip of
+the group. The group loop is therefore 32 cycles, four segments of eight
+cycles, one per stream.
+
+========== ================= ===================
+M          chips per group   cycles per chip
+========== ================= ===================
+2          2                 32 / 2 = 16.0
+3          3                 32 / 3 = 10.67
+========== ================= ===================
+
+At M = 2 the loop just reaches the target of 16 cycles per chip, so it must
+never stall for its own reasons. It waits only for the window (a group's
+newest chip not yet committed) and for FIFO credits.
+
+Sample reads
+^^^^^^^^^^^^
+
+Within a segment, step ``j`` (0 to 7) uses tap ``m = 8s + 7 - j`` and samples
+``b + j`` to ``b + j + M - 1`` of the stream, with ``b = n - 8s - 7``. A
+segment therefore needs ``M + 7`` consecutive samples: five bank words at
+M = 2, and five or six at M = 3, where ``b`` changes parity from group to
+group. The words go into consecutive slots of the eight-slot window,
+continuing from the previous segment's slots modulo 8, so that the samples
+of a step are always consecutive modulo 16.
+
+A word must be requested eight cycles before the first step that uses it.
+Counted from the first cycle of the segment before it, the requests of the
+next segment go out at these cycles:
+
+========== ================================== =====================
+M          request cycle of word 0 to 5       cycles with no request
+========== ================================== =====================
+2          -1, 0, 2, 4, 6                     1, 3, 5
+3          -2, 0, 1, 3, 5, 7                  2, 4
+========== ================================== =====================
+
+The cycles are distinct modulo 8, so the requests of consecutive segments
+never meet on the slice's one bank port. Every overwritten slot has had its
+last reader at least one cycle before the new word lands. The window checks
+and credits for the next group are made before its first request, cycle 23
+of the group at M = 2 and cycle 22 at M = 3.
+
+A slice sends 20 requests per group at M = 2 and 22 on average at M = 3,
+so the four slices use 2.5 or 2.75 of the eight bank slots per cycle.
+
+Bank mapping
+^^^^^^^^^^^^
+
+The mapping of window words to banks is in the interface specification. All
+four slices run the same schedule in the same cycles, on the same stream and
+the same word position ``k`` of their segments. Slice ``s`` reads four words
+behind slice 0 (its taps are 8s chips older), so its word is
+``i = i0 + k - 4s`` and its bank is
+
+``(floor((i0 + k) / 4) - s + 2t) mod 8``.
+
+The four banks of a cycle differ by 0, 1, 2 and 3, so they are always
+distinct and no slice ever waits. The same holds modulo 1024, since 256 is a
+multiple of 8. A mapping with the bank in the low word bits puts slices 0
+and 2 on one bank in every read.
+
+Writer share
+^^^^^^^^^^^^
+
+The writer stores one bank word per input word. The arbiter serves it after
+the slices, in any bank that no slice takes in that cycle. The cycles with
+no slice request (three in eight at M = 2, two at M = 3) leave it every
+bank, so during a filter the writer gets at least 0.375 or 0.25 words per
+cycle. The filter consumes two input words per chip, 0.125 or 0.19 words per
+cycle, and the field rate of 7.68 Msample/s per antenna brings one word
+every 15.3 cycles (0.065 words per cycle, a chip every 30.6 cycles). The
+filter thus runs at 1.9 times real time at M = 2, and the writer keeps ahead
+of it whenever the stream allows.
+
+Outside a filter, ``VLD`` and ``VST`` can take the writer's bank in every
+cycle. When the writer's buffer is half full, the sequencer holds back the
+lane of a ``VLD`` or ``VST`` that would take the writer's bank for a cycle.
+Filter reads are never held back. A held-back lane returns later than the
+others, which is why the scoreboard waits for all four lanes of a load.
+
+Window management
+-----------------
+
+The writer publishes the committed chip count ``C`` and the sequencer owns
+the retained start ``R``. Both are chip numbers modulo 4096, twice the
+window of 2048 chips. Bit 11 is the wrap bit: chips 31 and 2079 share a bank
+word, and only the wrap bit tells a committed chip from one that has been
+overwritten.
+
+``R`` moves only by releases: the ``rel`` bit of a filter group and ``WIN``.
+No other event moves it, so the window stays protected while no filter is
+running. A release takes effect in the cycle after the last sample read of
+its group has been granted at its bank. A write that the new ``R`` allows is
+therefore always granted after that read.
+
+The sequencer checks the group start and window error rules of the interface
+specification against ``C`` and ``R`` before the group's first sample read.
+The writer checks its accept rule against ``R`` for every fourth input word,
+one cycle ahead of its registered ``smp_ready``.
+
+Symbol path
+-----------
+
+A symbol waits in its channel's hold register until the sequencer drains
+it. Draining goes by local channel ``c`` from 0 to 4: in one cycle all four
+slices put channel ``c`` on ``perm_out``, and ``cle_permute`` captures the
+four words. The FIFO's merge buffer stores them lane 0 first, so the words
+leave in ascending global channel number. The chip word (with
+``CTRL.chip_out``) is stored ahead of them. The words of one chip form a
+set, and so do the four words of a ``VOUT``.
+
+The merge buffer takes up to four words per cycle and writes at least one
+word per cycle into the SRAMs. With every spreading factor at least 4, all
+20 channels close together at most once in four chips. That chip gives 21
+words against 24 places, and the next such chip comes at least 33 cycles
+later (64 at M = 2).
+
+Before a group starts, the sequencer counts the words it will produce: the
+chip words and every symbol that closes on its chips, from the frame
+position and the channels' spreading factors. The group starts only if that
+many words are free. The free count is ``free_words`` from the FIFO less
+every word already reserved and not yet offered to it, so words in the
+correlators' hold registers, on the way through the permute registers and in
+the merge buffer all count as occupied. ``VOUT`` reserves its four words the
+same way.
+
+While the symbol domain is in reset or has not finished its reset exchange,
+``wr_open`` is low and the write side discards every set whole. It reopens
+at a set boundary, with the credits recomputed from the empty FIFO less the
+words still in flight.
+
+Load path
+---------
+
+Every bank-slice pair passes the same eight registers, so the load latency
+is exactly 7 cycles for all 32 pairs. It counts from the slice's request
+port register (edge 0) to its return port register (edge 7).
+
+==== ====================================== ================================= ==========================================
+Edge Register                               Placed                            Reason
+==== ====================================== ================================= ==========================================
+0    slice request port                     slice, at its port edge           slice side of the port budget
+1    crossbar input                         centre strip, opposite the slice  takes the top side of the port budget
+2    bank request, after arbitration and    beside the bank's pins            arbitration and the leg to the bank share
+     bank select                                                              one cycle
+3    SRAM address latch                     in the macro                      full setup from a nearby register
+4    SRAM output capture                    beside the bank's pins            access leaves no time for a wire
+5    crossbar return, 8:1 bank select       centre strip                      select and the leg from the bank
+6    return repeater                        strip edge nearest the slice      splits the return leg
+7    slice return port                      slice, at its port edge           slice side of the port budget
+==== ====================================== ================================= ==========================================
+
+The 512x32 access is 6.38 to 6.45 ns at the slow corner. With 5% OCV on
+6.45 ns (6.77 ns) and the 0.26 ns setup uncertainty, 1.48 ns of the period
+remain for the wire and the capture flop's setup, so the capture register
+must sit at the pins. No other leg is longer than about 1.25 mm in the
+floorplan.
+
+SRAM input hold binds at the slow corner. The address hold is 0.85 to
+0.92 ns there, against 0.34 ns clock-to-output of a scan flop beside the
+pins, so the path misses by about 0.56 ns (0.24 ns at the fast corner).
+Every SRAM input that a register drives gets one or two delay cells.
+Counting every address, data and enable input:
+
+=========================== ====== ================= =========
+SRAM                        count  inputs each       inputs
+=========================== ====== ================= =========
+512x32 sample bank          8      44 (9 + 32 + 3)   352
+2P 256x32 symbol FIFO       2      54 (43 A, 11 B)   108
+256x32 tap memory (slice)   4      43 (8 + 32 + 3)   172
+=========================== ====== ================= =========
+
+That is 460 inputs in the top, 43 in each slice and 632 in all. Tied pins
+(byte masks, BIST, ``A_DLY`` and ``B_DLY``) need none. The cell budgets
+carry these cells.
+
+Memories
+--------
+
+=============================== ===== ====== ================ =========== ==============================
+Macro                           Count Level  Size (um)        Slow access Use
+=============================== ===== ====== ================ =========== ==============================
+RM_IHPSG13_1P_512x32_c2_bm_bist 8     top    416.64 x 191.34  6.38 ns     sample banks
+RM_IHPSG13_1P_256x32_c2_bm_bist 4     slice  416.64 x 118.78  5.13 ns     taps and workspace
+RM_IHPSG13_2P_256x32_c2_bm_bist 2     top    702.83 x 136.97  5.25 ns     symbol FIFO (A on clk_core,
+                                                                          B on clk_sym)
+=============================== ===== ====== ================ =========== ==============================
+
+Every macro has its pins on one long edge, blocks Metal1 to Metal4 and has
+its supply pins on Metal4. BIST inputs are tied off, and ``A_DLY`` and
+``B_DLY`` are tied to 1.
+
+The eight banks hold exactly the window: 2048 chips, two antennas, two
+samples per chip and 16 bits per sample are 8 x 512 x 32 bits.
+
+Clocks, resets and crossings
+----------------------------
+
+=========== ========== ========== ==================================================
+Clock       Frequency  Period     Logic
+=========== ========== ========== ==================================================
+clk_core    117.5 MHz  8.5106 ns  slices, sequencer, banks, FIFO write side, registers
+clk_sym     61.44 MHz  16.276 ns  FIFO read side, symbol port
+clk_ring    30.72 MHz  32.552 ns  ring node
+=========== ========== ========== ==================================================
+
+The three clocks are asynchronous to each other. The slices have
+``clk_core`` only, and every crossing sits in the top:
+
+================================ ================================================
+Crossing                         Method
+================================ ================================================
+FIFO pointers                    Gray code through ``cle_sync``, one stage more
+                                 than the reset flags
+ring request and response        four-phase level handshake, data held while the
+                                 request is high
+reset state of each side         level through ``cle_sync``, reset exchange below
+resets                           ``cle_reset_sync`` per domain, asynchronous
+                                 assertion, release on the domain's clock
+================================ ================================================
+
+Every domain is reset alone and no register takes another domain's reset.
+The two crossings (FIFO write and read side, ring node and core registers)
+each use one reset exchange. Each side drives a busy level, set by its own
+reset, and sees the other side's through a synchronizer:
+
+#. A side that is reset closes its port, clears its crossing state and
+   raises its busy level.
+#. The other side, seeing busy high, closes its own port, clears its own
+   crossing state and pointer synchronizers, and raises its busy level.
+#. The first side, seeing the other's busy high, lowers its own.
+#. The other side, seeing it low, lowers its busy and opens.
+#. The first side, seeing the other's busy low, opens.
+
+Each level stays until the other side has shown that it saw it, so the
+exchange completes whatever the reset length and the clock ratio. Two sides
+reset together both start at step 1. Because the pointer synchronizers are
+one stage longer than the busy synchronizer, a pointer torn by a reset is
+never used.
+
+On the ring crossing the node drops its request when it sees the core busy
+and raises a new one only with the acknowledge low and the core open. The
+core acts only on a request rise seen after its own exchange, so no request
+runs twice.
+
+Scan and clock gating
+---------------------
+
+Every flop is a scan flop. A slice has four chains. The top has 18:
+
+=================== ========== ==============================================
+Chain (port bit)    Clock      Contents
+=================== ========== ==============================================
+4s + k              clk_core   top segment, lockup latch, chain k of slice s
+16                  clk_sym    FIFO read side
+17                  clk_ring   ring node
+=================== ========== ==============================================
+
+A chain holds at most 800 flops, so a top segment takes at most 800 less its
+slice chain. The lockup latch is placed beside the slice's scan input, where
+the chain crosses from the top's clock tree into the slice's. No chain ends
+on a synchronizer's first stage. ``scan_en`` gets a buffer tree.
+
+Clock gates are instantiated through ``cle_clock_gate`` on the vector
+registers, accumulators and hold registers, MAC and correlator pipelines,
+permute and reduction registers and the FIFO write side. ``test_mode``
+forces every gate on and bypasses the reset synchronizers. The bank capture
+registers are not gated (the SRAM output leaves no time for it).
+
+Budgets
+-------
+
+Every timing check uses 3% of the period as setup uncertainty, 50 ps as hold
+uncertainty and 5% OCV (derates of 0.95 and 1.05 on cells and wires).
+
+Each slice pin faces the spine in all four places: the port edge faces the
+centre strip, and the short-edge pins sit at the end next to it. One budget
+set therefore holds everywhere. The top's side may use 60% of the period,
+from its register to the slice pin. The slice keeps the rest less the
+uncertainty.
+
+============================ ========== ========= ============= ===========
+Interface                    Clock      Period    Outside       Inside
+============================ ========== ========= ============= ===========
+slice data ports             clk_core   8.5106    5.1 (top)     3.155
+``op_*``                     clk_core   8.5106    3.0           5.255
+``smp_*``                    clk_core   8.5106    4.25          4.005
+``sym_*``                    clk_sym    16.276    6.5           9.288
+``ring_*``                   clk_ring   32.552    13.0          18.575
+``scan_*``                   shift      40.0      10.0          28.8
+============================ ========== ========= ============= ===========
+
+Times are in ns. Inside is period less outside less setup uncertainty. The
+operation port is tight because the control processor abuts the block, and
+the sample stream comes from across the die. In shift mode every clock runs
+at 25 MHz.
+
+Static IR drop is held to 3% of the supply, split as 1.5% (18 mV at 1.2 V)
+in the slice and 1.5% in the top, since the two add.
+
+Floorplan
+---------
+
+The floorplan note gives the outline, macro and pin placement, the grid and
+the per-bank slack. In short, the top is a 1.4:1 rectangle (about 2,620 x
+1,870 um, an estimate) with a 300 x 300 um keep-out at its northeast corner.
+The centre strip runs west to east and holds the sequencer, crossbar,
+permute, reduction, code generators and FIFO control. One row of four banks
+lies on each side of it, and one row of two slices beyond each bank row,
+with the slice port edges facing the strip (the northern slices mirrored).
+Two banks sit under each slice, so one pin layout of the slice meets the
+channels in all four places. The FIFO SRAMs are at the east end, and the
+ring node in the southeast. The slice is a 1.6:1 rectangle at 52% starting
+utilization, with its tap SRAM along the long edge opposite its port edge.
+
+Sizing
+------
+
+``MACS_PER_SLICE`` is planned at 2. After the first synthesis it is set to
+whichever of 2 and 3 brings the slice nearer 16,000 cells.
+
+====================== ============ =================
+Level                  Estimate     Trial synthesis
+====================== ============ =================
+cle_slice, M = 2       16,000       to be measured
+cle_slice, M = 3       not made     to be measured
+cle_top, own cells     13,000       to be measured
+unique                 29,000       to be measured
+placed                 77,000       to be measured
+====================== ============ =================
+
+Sign-off figures
+----------------
+
+================================= ============================= =================
+Figure                            Target                        Result
+================================= ============================= =================
+cycles per chip (workload)        at most 16 (10.67 at M = 3)   to be measured
+load latency, largest of 32 pairs at most 7 cycles              to be measured
+farthest bank, slack, slow corner 0 or more                     to be measured
+farthest bank, slack, fast corner 0 or more                     to be measured
+================================= ============================= =================
+
+The workload prints ``FIGURE cycles_per_chip``: the cycles from the first to
+the last chip at the reduction output, divided by the number of chips less
+one, with the window preloaded and the stream at the field rate. The
+load-latency run prints ``FIGURE load_latency_cycles`` and asserts the
+latency of every pair, so the netlist runs check it too. Flat timing of the
+top with all four slices lists the farthest bank's load paths at both
+corners.
