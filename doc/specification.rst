@@ -167,22 +167,23 @@ group. The words go into consecutive slots of the eight-slot window,
 continuing from the previous segment's slots modulo 8, so that the samples
 of a step are always consecutive modulo 16.
 
-A word must be requested eight cycles before the first step that uses it.
-Counted from the first cycle of the segment before it, the requests of the
-next segment go out at these cycles:
+A word must be requested at least eight cycles before the first step that
+uses it. The sequencer requests the words of a segment on consecutive
+cycles, word ``d`` in cycle ``d`` of an eight-cycle period, ten cycles ahead
+of the segment's first step. Word ``d`` is first used no earlier than step
+``d - 2``, so every word is in its slot in time, and an overwritten slot has
+had its last reader before the new word lands.
 
-========== ================================== =====================
-M          request cycle of word 0 to 5       cycles with no request
-========== ================================== =====================
-2          -1, 0, 2, 4, 6                     1, 3, 5
-3          -2, 0, 1, 3, 5, 7                  2, 4
-========== ================================== =====================
+========== ========================= =====================
+M          request cycles            cycles with no request
+========== ========================= =====================
+2          0 to 4                    5, 6, 7
+3          0 to 4, or 0 to 5         5, 6, 7, or 6, 7
+========== ========================= =====================
 
-The cycles are distinct modulo 8, so the requests of consecutive segments
-never meet on the slice's one bank port. Every overwritten slot has had its
-last reader at least one cycle before the new word lands. The window checks
-and credits for the next group are made before its first request, cycle 23
-of the group at M = 2 and cycle 22 at M = 3.
+The next group's window and credit checks are made in the last request
+cycle of the current group, 11 cycles ahead of the next group's first step.
+When they pass, requests and steps go on with no gap.
 
 A slice sends 20 requests per group at M = 2 and 22 on average at M = 3,
 so the four slices use 2.5 or 2.75 of the eight bank slots per cycle.
@@ -191,15 +192,16 @@ Bank mapping
 ^^^^^^^^^^^^
 
 The mapping of window words to banks is in the interface specification. All
-four slices run the same schedule in the same cycles, on the same stream and
-the same word position ``k`` of their segments. Slice ``s`` reads four words
-behind slice 0 (its taps are 8s chips older), so its word is
-``i = i0 + k - 4s`` and its bank is
+four slices run the same schedule in the same cycles, on the same stream
+``t`` and the same word ``d`` of their segments. Slice ``s`` reads four
+words behind slice 0 (its taps are 8s chips older). With ``i0`` the first
+word of slice 0's segment, slice ``s`` reads word ``i = i0 + d - 4s`` in
+bank
 
-``(floor((i0 + k) / 4) - s + 2t) mod 8``.
+``(floor((i0 + d) / 4) - s + 2t) mod 8``.
 
-The four banks of a cycle differ by 0, 1, 2 and 3, so they are always
-distinct and no slice ever waits. The same holds modulo 1024, since 256 is a
+The four banks of a cycle are ``b``, ``b - 1``, ``b - 2`` and ``b - 3``
+modulo 8, always distinct, so no slice ever waits. The same holds modulo 1024, since 256 is a
 multiple of 8. A mapping with the bank in the low word bits puts slices 0
 and 2 on one bank in every read.
 
@@ -208,9 +210,9 @@ Writer share
 
 The writer stores one bank word per input word. The arbiter serves it after
 the slices, in any bank that no slice takes in that cycle. The cycles with
-no slice request (three in eight at M = 2, two at M = 3) leave it every
-bank, so during a filter the writer gets at least 0.375 or 0.25 words per
-cycle. The filter consumes two input words per chip, 0.125 or 0.19 words per
+no slice request (three in eight at M = 2, at least two at M = 3) leave it
+every bank, so during a filter the writer gets at least 0.375 or 0.25 words
+per cycle. The filter consumes two input words per chip, 0.125 or 0.19 words per
 cycle, and the field rate of 7.68 Msample/s per antenna brings one word
 every 15.3 cycles (0.065 words per cycle, a chip every 30.6 cycles). The
 filter thus runs at 1.9 times real time at M = 2, and the writer keeps ahead
@@ -233,12 +235,12 @@ overwritten.
 
 ``R`` moves only by releases: the ``rel`` bit of a filter group and ``WIN``.
 No other event moves it, so the window stays protected while no filter is
-running. A release takes effect in the cycle after the last sample read of
-its group has been granted at its bank. A write that the new ``R`` allows is
-therefore always granted after that read.
+running. A release takes effect only after the last sample read of its group has
+returned, so a write that the new ``R`` allows is always granted after that
+read.
 
 The sequencer checks the group start and window error rules of the interface
-specification against ``C`` and ``R`` before the group's first sample read.
+specification against ``C`` and ``R`` when it starts the group's reads.
 The writer checks its accept rule against ``R`` for every fourth input word,
 one cycle ahead of its registered ``smp_ready``.
 
