@@ -1,0 +1,34 @@
+# DESIGN
+set top cle_top
+set rtl_files [concat [lsort [glob rtl/common/*.v]] [lsort [glob rtl/top/*.v]]]
+set include_dirs {rtl}
+set macros {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+set blocks {cle_slice}
+set sdc(func) constraints/cle_top.func.sdc
+set sdc(shift) constraints/cle_top.shift.sdc
+
+# FLOORPLAN
+set top_aspect 1.4
+set core_margin 10.0
+set slice_gap 30.0
+set slice_bank_gap 20.0
+set keepout_size 300.0
+set macro_halo 10.0
+
+# ROUTING
+set signal_layers Metal1-TopMetal1
+set pin_layer_vertical Metal4
+set pin_layer_horizontal Metal3
+
+# SCAN
+# Chain 4s + k runs through chain k of slice s. Chains 16 and 17 hold the
+# symbol read side and the ring node.
+set scan_chain_limit 800
+set scan_chains {}
+for {set index 0} {$index < 16} {incr index} {
+    lappend scan_chains [dict create clock clk_core in "scan_in\[$index\]" out "scan_out\[$index\]" \
+        block [list u_slice[expr {$index / 4}] [expr {$index % 4}]]]
+}
+lappend scan_chains [dict create clock clk_sym in "scan_in\[16\]" out "scan_out\[16\]"]
+lappend scan_chains [dict create clock clk_ring in "scan_in\[17\]" out "scan_out\[17\]"]
+set scan_sync_pattern {*stage\[*\]*}
