@@ -1,0 +1,146 @@
+Tinian-CLE design review
+========================
+
+The plan was reviewed before design work by reviewers who had no part in it
+and worked only from the requirements and the plan. Each finding below comes
+with the case that fails, and the plan was fixed for every one. Findings R1
+to R10 are from that review, and S1 to S6 from a second review of the
+plan. Every fix stands in the interface
+specification or the specification.
+
+The tests are runs of the testbench ``cle_tb``, named by their plusarg.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Both accumulators take their last product in one cycle, but
+       ``red_out`` carries one sum. Chip n + 1 is lost, or a wait cycle
+       gives 16.5 cycles per chip (11.3 at three MACs).
+     - serious
+     - A hold register per accumulator, sent on ``red_out`` one per cycle.
+       The 32-cycle loop has no stall.
+     - ``+test=workload`` checks every chip and symbol against the model,
+       and ``make bench-macs3`` repeats it at three MACs
+   * - R2
+     - With ``sym_ready`` low and 511 words stored, a group still issues
+       and 15 SF16 symbols close together. One word is written and 14 are
+       lost.
+     - serious
+     - FIFO credits reserved in the sequencer before a group starts, a
+       merge buffer on the write side, a hold register per channel.
+     - ``+test=fifo_full``
+   * - R3
+     - A toggle handshake replays or invents a ring request when one side
+       is reset. A ring reset writes a stale value into a register, and a
+       core reset executes a request already reported as failed.
+     - serious
+     - Four-phase level handshake with both sides' reset state as idle.
+       The core acts only on a request rise seen after its own reset.
+     - ``+test=reset_ring``, ``+test=reset_core``
+   * - R4
+     - A core reset alone tears the Gray write pointer (six bits change).
+       The read side takes a wrong pointer and sends stale words. A read
+       side reset from ``rst_core_n`` drops ``sym_valid`` at a random
+       phase.
+     - serious
+     - No register takes another domain's reset. Each side closes on its
+       own clock, clears its pointer and its synchronizers, and pointer
+       synchronizers are one stage longer than the reset flag.
+     - ``+test=reset_core``, ``+test=reset_sym``
+   * - R5
+     - At the field rate the filter overtakes the writer after about 1,070
+       cycles. With the symbol port stalled, the writer overwrites samples
+       that a waiting group still needs.
+     - serious
+     - Committed count and retained start. A group starts only when its
+       newest chip is committed, ``smp_ready`` falls before a needed word
+       is overwritten, and a sticky overrun bit is set.
+     - ``+test=window``
+   * - R6
+     - With the bank in the low word bits, slices 0 and 2 (and 1 and 3)
+       meet on one bank in every read, and a wait breaks the 7-cycle
+       schedule.
+     - serious
+     - Bank ``(floor(i / 4) + 2t) mod 8``: the four slices' reads of a
+       cycle always fall in four banks.
+     - assertion in ``cle_xbar`` and ``STATUS.bank_conflict`` checked in
+       every run
+   * - R7
+     - At the field rate the input allows one chip per 30.6 cycles, so
+       the filter rate can't be seen.
+     - minor
+     - The workload preloads the window and measures the steady filter
+       rate while the stream goes on at the field rate.
+     - ``+test=workload`` (``FIGURE cycles_per_chip``)
+   * - R8
+     - 15 HS-PDSCH codes and up to four HS-SCCH codes need 19 channels
+       against 16.
+     - minor
+     - Five channels per slice, 20 in all.
+     - ``+test=workload`` despreads 15 SF16 and 4 SF128 codes together
+   * - R9
+     - Registering every slice port delays ``scan_en``, ``test_mode`` and
+       the reset by a cycle in the slices.
+     - minor
+     - Only data ports are registered at the slice boundary.
+     - scan shift simulation, reset tests
+   * - R10
+     - SRAM address hold of 0.85 ns at the slow corner against 0.34 ns
+       clock-to-output: -0.56 ns (-0.24 ns fast).
+     - minor
+     - Delay cells on about 630 SRAM inputs, counted in the cell budgets.
+     - sign-off timing at both corners
+   * - S1
+     - A short reset of one domain ends before a slower domain sees it.
+       The ring request stays high while the core returns to idle, and the
+       FIFO pointers are torn.
+     - serious
+     - Reset exchange: each side keeps its crossing closed until the other
+       side has returned a synchronized sign that it is cleared.
+     - ``+test=reset_ring``, ``+test=reset_core``
+   * - S2
+     - The writer's half-full rule delays one lane of a load. An operation
+       then reads the register before that lane has returned.
+     - serious
+     - The scoreboard covers every vector register write, loads included,
+       in all four lanes.
+     - ``+test=hazard``
+   * - S3
+     - With no filter running, samples are overwritten unnoticed. An
+       11-bit position can't tell chip 31 from chip 2079.
+     - serious
+     - The retained start moves only by releases (``rel``, ``WIN``), and
+       chips are numbered modulo 4096, a wrap bit over the 2048-chip
+       window.
+     - ``+test=window``
+   * - S4
+     - The credit count leaves out the group being issued, so a full FIFO
+       still loses symbols.
+     - serious
+     - Every word of a group is reserved before it starts. Words in
+       flight, in hold registers and in the merge buffer count as
+       occupied.
+     - ``+test=fifo_full``
+   * - S5
+     - A symbol reset alone loses part of a symbol set and assigns later
+       symbols to the wrong channels.
+     - serious
+     - The write side discards whole sets while closed and reopens empty
+       at a set boundary. Credits restart from the empty FIFO less the
+       words in flight.
+     - ``+test=reset_core``, ``+test=reset_sym``
+   * - S6
+     - The ring port can neither refuse a packet nor mark where one
+       starts.
+     - serious
+     - Ready and start-of-packet on both ring ports. Ready is low in ring
+       reset and while busy, and words are ignored until the first start
+       after a reset.
+     - ``+test=reset_ring``, ``+test=reset_core``
