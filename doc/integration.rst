@@ -1,0 +1,153 @@
+Tinian-CLE integration notes
+============================
+
+Tinian-CLE is handed to chip integration as one hard block, ``cle_top``,
+which contains four placed copies of the hardened slice ``cle_slice``. The
+block is a 1.4:1 rectangle with a keep-out at its northeast corner. Its
+ports and their behaviour are in the interface specification, and its
+outline, pin placement and grid in the floorplan note. These notes list
+what the block needs from the chip and what the hand-off contains.
+
+Clocks
+------
+
+============ ========== ===== ============================================
+Clock        Frequency  Edge  Source
+============ ========== ===== ============================================
+``clk_core`` 117.5 MHz  west  chip core clock, shared with the control
+                               processor and the front-end filter's port
+``clk_sym``  61.44 MHz  east  clock of the symbol processor
+``clk_ring`` 30.72 MHz  south configuration ring clock
+============ ========== ===== ============================================
+
+The three clocks are asynchronous to each other inside the block, and every
+crossing is synchronized there. The chip may still derive them from one
+source. A clock made by division is delivered at the block pin as the
+divided clock itself (or its phase), never as the fast clock with an
+enable, because the port budgets are timed against the clock at the pin.
+``clk_core`` enters at the middle of the west edge, where its trunk starts.
+
+The insertion delay of each clock from its pin is to be measured from the
+first routed block and will be given here for the chip's clock balancing.
+
+Resets
+------
+
+``rst_core_n``, ``rst_sym_n`` and ``rst_ring_n`` are asynchronous, active
+low, and each resets its own domain. The block synchronizes their release
+itself, so the chip needs no release sequencing and may assert any of them
+alone at any time, also for less than a clock period. Each reset pin sits on
+the edge of its clock.
+
+Keep-out
+--------
+
+The 300 x 300 um square at the block's northeast corner holds the die's
+process and temperature monitor. The block puts no cell, signal wire or
+grid strap there on any layer. The chip places the monitor and brings its
+wires and supply in from the north or east edge of the block.
+
+Power
+-----
+
+The block has one supply, ``VDD``, and one ground, ``VSS``, joined inside to
+the cells, the slices and the SRAMs (including their array supply). The pins
+are the TopMetal2 straps of the top's grid, which run along the rows over
+the whole block except the keep-out. The chip must connect every strap.
+
+The block keeps static IR drop within 3% of ``VDD`` from its pins, as 1.5%
+in the top and 1.5% in the slice. The chip's own drop up to the pins comes on
+top of this and is the chip's to budget.
+
+============================== =================
+Figure                         Value
+============================== =================
+power, sustained workload      to be measured
+worst static IR drop, top      to be measured
+worst static IR drop, slice    to be measured
+============================== =================
+
+Port budgets
+------------
+
+The budget is the time the chip may use outside the block: from its
+launching register to the block pin for an input, and from the pin to its
+capturing register, setup included, for an output. The block assumes an
+``sg13g2_buf_2`` driving every input and the loads below on its outputs.
+
+============ ================================================ ====== =========== ========= ======
+Group        Ports                                            Edge   Clock       Budget    Load
+============ ================================================ ====== =========== ========= ======
+operations   ``op_valid``, ``op_ready``, ``op_data``,         west   clk_core    3.0 ns    10 fF
+             ``op_idle``
+samples      ``smp_valid``, ``smp_ready``, ``smp_data``       west   clk_core    4.25 ns   20 fF
+symbols      ``sym_valid``, ``sym_ready``, ``sym_data``       east   clk_sym     6.5 ns    20 fF
+ring         ``ring_in_*``, ``ring_out_*``                    south  clk_ring    13 ns     20 fF
+scan         ``scan_en``, ``test_mode``, ``scan_in``,         south  shift       10 ns     20 fF
+             ``scan_out``
+============ ================================================ ====== =========== ========= ======
+
+The operation port's budget assumes that the control processor abuts the
+west edge. The sample port allows for the front-end filter across the die.
+
+Scan
+----
+
+Every flop of the block is on one of 18 chains:
+
+=================== ========== ==============================================
+Chain (port bit)    Clock      Contents
+=================== ========== ==============================================
+0 to 15             clk_core   top logic, then chain ``k`` of slice ``s``
+                               for chain ``4s + k``
+16                  clk_sym    FIFO read side
+17                  clk_ring   ring node
+=================== ========== ==============================================
+
+Chains hold at most 800 flops. Their lengths are to be measured from the
+stitched netlist.
+
+============ ========== =========== ================================================
+Mode         scan_en    test_mode   Clocks
+============ ========== =========== ================================================
+functional   0          0           as above
+shift        1          1           all three at 25 MHz
+============ ========== =========== ================================================
+
+With ``test_mode`` high every clock gate is open and the reset pins reach
+every flop directly, so the tester holds the three resets high while it
+shifts. Only the functional and shift modes are timed. Captures across the
+three clock domains must be masked by the pattern generation.
+
+Hand-off
+--------
+
+``make handoff`` builds every view below from a clean checkout and collects
+it in ``build/handoff/``.
+
+================================ ================= =============================
+View                             Levels            Notes
+================================ ================= =============================
+GDS                              top (merged)      slices and SRAMs included
+LEF                              top, slice        abstract with pins and
+                                                   blockages
+Liberty                          top, slice        slow and fast corners
+netlist, synthesized             top, slice        with scan
+netlist, routed                  top, slice
+SPEF                             top, slice        slow and fast corners
+SDC                              top, slice        functional and shift modes
+================================ ================= =============================
+
+============================== =================
+Figure                         Value
+============================== =================
+block size                     to be measured
+placed cells, top with slices  to be measured
+slack, slow corner (flat)      to be measured
+slack, fast corner (flat)      to be measured
+============================== =================
+
+Open items
+----------
+
+- Layout not yet built.
