@@ -122,21 +122,28 @@ three clock domains must be masked by the pattern generation.
 Hand-off
 --------
 
-``make handoff`` builds every view below from a clean checkout and collects
-it in ``build/handoff/``.
+Each level (``cle_slice``, ``cle_top``) is built by its own make targets,
+and every file lands under ``build/LEVEL/``.
 
-================================ ================= =============================
-View                             Levels            Notes
-================================ ================= =============================
-GDS                              top (merged)      slices and SRAMs included
-LEF                              top, slice        abstract with pins and
-                                                   blockages
-Liberty                          top, slice        slow and fast corners
-netlist, synthesized             top, slice        with scan
-netlist, routed                  top, slice
-SPEF                             top, slice        slow and fast corners
-SDC                              top, slice        functional and shift modes
-================================ ================= =============================
+=========================== ====================== ==========================================
+View                        Make target            File
+=========================== ====================== ==========================================
+GDS                         ``LEVEL-finish``       ``final/final.gds`` (top: slices and SRAMs
+                                                   merged in)
+DEF                         ``LEVEL-finish``       ``final/final.def``
+LEF                         ``LEVEL-abstract``     ``abstract/LEVEL.lef``
+Liberty, three corners      ``LEVEL-abstract``     ``abstract/LEVEL_CORNER.lib``, CORNER as
+                                                   the kit names it (``slow_1p08V_125C``)
+netlist, synthesized        ``LEVEL-synth``        ``synth/synth.v`` (before scan insertion)
+netlist, routed             not yet built
+SPEF, slow and fast         not yet built
+SDC, functional and shift   sources                ``constraints/LEVEL.func.sdc`` and
+                                                   ``constraints/LEVEL.shift.sdc``
+=========================== ====================== ==========================================
+
+The SDC for the views (``abstract/abstract.sdc``) is the functional one
+without its driving-cell lines, so that the slow library's driver is not
+counted into every arc of the other corners.
 
 ============================== =================
 Figure                         Value
@@ -151,3 +158,5 @@ Open items
 ----------
 
 - Layout not yet built.
+- The flow writes no routed netlist or SPEF yet, and there is no single
+  target that collects the hand-off.
