@@ -41,9 +41,10 @@ Slice unit          Contents
                     32-bit hold register for the finished symbol
 ``slice_tap_ram``   256x32 SRAM: eight tap sets of 32 words, or workspace for
                     ``TLD`` and ``TST``
-``slice_ctrl``      issue register and decode, sample window (eight slots of one
-                    word), load queue, bank ports, configuration segment with
-                    ``SYM_SHIFT`` and ``LOAD_LAT``
+``slice_smp_win``   sample window, eight slots of one word, and the capture of a
+                    step's samples
+``slice_ctrl``      issue register and decode, port registers, load queue,
+                    configuration segment with ``SYM_SHIFT`` and ``LOAD_LAT``
 =================== ==============================================================
 
 M is ``MACS_PER_SLICE`` (```CLE_MACS_PER_SLICE``), 2 or 3.
@@ -74,8 +75,8 @@ Top unit              Contents
 ===================== ============================================================
 
 SRAMs, clock gates and synchronizers are reached only through wrappers
-(``cle_bank``, ``slice_tap_ram``, ``cle_clock_gate``, ``cle_sync``,
-``cle_reset_sync``).
+(``cle_bank``, ``cle_sym_ram``, ``slice_tap_ram``, ``cle_clock_gate``,
+``cle_sync``, ``cle_reset_sync``).
 
 Pipelines
 ---------
@@ -366,23 +367,29 @@ resets                           ``cle_reset_sync`` per domain, asynchronous
 ================================ ================================================
 
 Every domain is reset alone and no register takes another domain's reset.
-The two crossings (FIFO write and read side, ring node and core registers)
-each use one reset exchange. Each side drives a busy level, set by its own
-reset, and sees the other side's through a synchronizer:
+The two sides of the symbol FIFO exchange a clear request and a clear
+acknowledge each way, every level through a two-stage ``cle_sync``:
 
-#. A side that is reset closes its port, clears its crossing state and
-   raises its busy level.
-#. The other side, seeing busy high, closes its own port, clears its own
-   crossing state and pointer synchronizers, and raises its busy level.
-#. The first side, seeing the other's busy high, lowers its own.
-#. The other side, seeing it low, lowers its busy and opens.
-#. The first side, seeing the other's busy low, opens.
+#. A side that is reset closes, clears its pointer and raises its clear
+   request.
+#. The other side, seeing the request, closes, clears its own pointer and
+   raises its clear acknowledge. It holds the acknowledge while it sees the
+   request.
+#. The reset side, seeing the acknowledge, lowers its request.
+#. The other side, seeing the request low, lowers its acknowledge.
+#. The reset side waits until it sees the acknowledge low.
 
-Each level stays until the other side has shown that it saw it, so the
-exchange completes whatever the reset length and the clock ratio. Two sides
-reset together both start at step 1. Because the pointer synchronizers are
-one stage longer than the busy synchronizer, a pointer torn by a reset is
-never used.
+A side opens when it sees no clear request from the other side and has no
+acknowledge of its own raised. The write side opens only at a set boundary.
+Two sides reset together each answer the other's request. Every level is
+held until the other side has shown that it saw it, so the exchange
+completes whatever the reset length and the clock ratio. The Gray pointer
+synchronizers have three stages against the flags' two, so a pointer torn by
+a reset reaches the far side no earlier than the request that closes it.
+
+The ring crossing follows the same rule with the two busy levels of the unit
+interfaces, each raised by its own side's reset and held until the other
+side has answered.
 
 On the ring crossing the node drops its request when it sees the core busy
 and raises a new one only with the acknowledge low and the core open. The
