@@ -1,0 +1,75 @@
+LEVELS := cle_slice cle_top
+
+include tools/flow.mk
+-include tb/bench.mk
+
+# LEVEL INPUTS
+RTL_cle_slice := rtl/cle_defs.vh $(wildcard rtl/common/*.v) $(wildcard rtl/slice/*.v)
+RTL_cle_top := $(RTL_cle_slice) $(wildcard rtl/top/*.v)
+SDC_cle_slice := $(wildcard constraints/cle_slice.*.sdc)
+SDC_cle_top := $(wildcard constraints/cle_top.*.sdc)
+FLOW_COMMON := flow/config.tcl
+
+KIT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyt
+KIT_LEFS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+KIT_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+MACROS_cle_slice := RM_IHPSG13_1P_256x32_c2_bm_bist
+MACROS_cle_top := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+macro_files = $(foreach macro,$(MACROS_$(1)),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/$(2)/$(macro).$(2))
+
+# STAGE STAMPS
+# A stage runs again only when the content of its inputs changed. The build
+# folder outlives the checkout, whose files are all new each session, so
+# file dates say nothing. $(call stage,LEVEL,DIRECTORY,INPUTS,COMMAND)
+define stage
+	@mkdir -p build/$(1)/$(2)
+	@sum=$$(sha256sum $(3) | sha256sum | cut -d' ' -f1); \
+	if [ "$$(cat build/$(1)/$(2)/inputs.sha256 2>/dev/null)" = "$$sum" ]; then \
+		echo "$(1) $(2): inputs unchanged"; \
+	else \
+		echo "$(1) $(2)"; \
+		rm -f build/$(1)/$(2)/inputs.sha256; \
+		{ $(4); } && echo $$sum > build/$(1)/$(2)/inputs.sha256; \
+	fi
+endef
+
+# STAGES
+define level_rules
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-finish $(1)-abstract
+
+$(1)-synth:
+	$$(call stage,$(1),synth,$$(RTL_$(1)) $$(SDC_$(1)) tools/synth.tcl $(FLOW_COMMON) flow/$(1)/settings.tcl,$$(call synth_command,$(1)))
+
+$(1)-floorplan: $(1)-synth
+	$$(call stage,$(1),floorplan,build/$(1)/synth/synth.v $$(SDC_$(1)) $(FLOW_COMMON) flow/floorplan.tcl flow/scan_swap.tcl $$(wildcard flow/$(1)/settings.tcl flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl),$$(call layout_command,$(1),floorplan,flow/floorplan.tcl))
+
+$(1)-place: $(1)-floorplan
+	$$(call stage,$(1),place,build/$(1)/floorplan/$(1).odb $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl $$(wildcard flow/$(1)/place.tcl),$$(call layout_command,$(1),place,flow/place.tcl))
+
+$(1)-cts: $(1)-place
+	$$(call stage,$(1),cts,build/$(1)/place/$(1).odb $(FLOW_COMMON) flow/cts.tcl $$(wildcard flow/$(1)/cts.tcl),$$(call layout_command,$(1),cts,flow/cts.tcl))
+
+$(1)-route: $(1)-cts
+	$$(call stage,$(1),route,build/$(1)/cts/$(1).odb $(FLOW_COMMON) flow/route.tcl $$(wildcard flow/$(1)/route.tcl),$$(call layout_command,$(1),route,flow/route.tcl))
+
+$(1)-finish: $(1)-route
+	$$(call stage,$(1),final,build/$(1)/route/$(1).odb $(FLOW_COMMON) flow/finish.tcl flow/merge_gds.py $$(wildcard flow/$(1)/finish.tcl),$$(call layout_command,$(1),final,flow/finish.tcl) && klayout -zz -rd tech=$(KIT_TECH) -rd def_file=build/$(1)/final/final.def -rd lefs="$(KIT_LEFS) $$(call macro_files,$(1),lef)" -rd gds="$(KIT_GDS) $$(call macro_files,$(1),gds)" -rd out=build/$(1)/final/final.gds -r flow/merge_gds.py > build/$(1)/final/gds.log 2>&1)
+
+# Views for the level above: the SDC loses its set_driving_cell lines, which
+# would count the slow library's driver into every arc of each corner.
+$(1)-abstract: $(1)-finish
+	$$(call stage,$(1),abstract,build/$(1)/final/$(1).odb $$(SDC_$(1)) $(FLOW_COMMON) flow/abstract.tcl,grep -v '^set_driving_cell' constraints/$(1).func.sdc > build/$(1)/abstract/abstract.sdc && $$(call view_command,$(1),lef) && $$(call view_command,$(1),slow) && $$(call view_command,$(1),typ) && $$(call view_command,$(1),fast))
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# CHECKS
+.PHONY: ci-flow signoff clean
+ci-flow: cle_slice-place
+	signoff run signoff/cle_slice.toml --early build/cle_slice/place/cle_slice.def
+
+signoff: cle_slice-finish
+	signoff run signoff/cle_slice.toml
+
+clean:
+	rm -rf $(addprefix build/,$(LEVELS))

@@ -1,0 +1,130 @@
+# KIT
+set pdk_dir $::env(PDK_ROOT)/ihp-sg13g2
+set cell_dir $pdk_dir/libs.ref/sg13g2_stdcell
+set sram_dir $pdk_dir/libs.ref/sg13g2_sram
+
+set tech_lef $cell_dir/lef/sg13g2_tech.lef
+set cell_lef $cell_dir/lef/sg13g2_stdcell.lef
+set cell_gds $cell_dir/gds/sg13g2_stdcell.gds
+set klayout_tech $pdk_dir/libs.tech/klayout/tech/sg13g2.lyt
+set site CoreSite
+
+# Corner names follow the kit's Liberty files; the SRAM's fast view is characterized at -55 C.
+set corners {slow fast}
+if {[info exists ::env(FLOW_CORNERS)]} {
+    set corners $::env(FLOW_CORNERS)
+}
+set cell_lib(slow) $cell_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set cell_lib(typ) $cell_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+set cell_lib(fast) $cell_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set corner_name(slow) slow_1p08V_125C
+set corner_name(typ) typ_1p20V_25C
+set corner_name(fast) fast_1p32V_m40C
+set macro_corner(slow) slow_1p08V_125C
+set macro_corner(typ) typ_1p20V_25C
+set macro_corner(fast) fast_1p32V_m55C
+
+# Wire and extraction values fitted for this kit by the open flow's platform.
+if {[info exists ::env(FLOW_HOME)]} {
+    set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+} else {
+    set platform_dir /opt/orfs/flow/platforms/ihp-sg13g2
+}
+set rc_script $platform_dir/setRC.tcl
+set rcx_rules $platform_dir/IHP_rcx_patterns.rules
+
+# CELL USE
+set dont_use_cells {sg13g2_sighold sg13g2_lgcp_1 sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_antennanp sg13g2_decap_4 sg13g2_decap_8 sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set tie_high {sg13g2_tiehi L_HI}
+set tie_low {sg13g2_tielo L_LO}
+set port_buffer sg13g2_buf_2
+set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set antenna_cell sg13g2_antennanp
+
+# LEVEL
+set level $::env(FLOW_LEVEL)
+set build_dir build/$level
+set macros {}
+source flow/$level/settings.tcl
+
+set macro_lefs {}
+set macro_gds {}
+foreach corner {slow typ fast} {
+    set macro_libs($corner) {}
+}
+foreach macro $macros {
+    lappend macro_lefs $sram_dir/lef/$macro.lef
+    lappend macro_gds $sram_dir/gds/$macro.gds
+    foreach corner {slow typ fast} {
+        lappend macro_libs($corner) $sram_dir/lib/${macro}_$macro_corner($corner).lib
+    }
+}
+
+# SESSION
+proc read_views {} {
+    global tech_lef cell_lef macro_lefs corners cell_lib macro_libs
+    read_lef $tech_lef
+    read_lef $cell_lef
+    foreach lef $macro_lefs {
+        read_lef $lef
+    }
+    define_corners {*}$corners
+    foreach corner $corners {
+        read_liberty -corner $corner $cell_lib($corner)
+        foreach lib $macro_libs($corner) {
+            read_liberty -corner $corner $lib
+        }
+    }
+}
+
+proc read_constraints {} {
+    global sdc rc_script dont_use_cells
+    read_sdc $sdc(func)
+    source $rc_script
+    set_dont_use $dont_use_cells
+
+    # Repairs would otherwise buffer nets against crosstalk, which no limit
+    # asks for and which crowds the routes.
+    set_signoff_parts -noise_cures 0
+}
+
+proc open_stage {stage} {
+    global build_dir level
+    read_views
+    read_db $build_dir/$stage/$level.odb
+    read_constraints
+}
+
+proc save_stage {stage} {
+    global build_dir level
+    file mkdir $build_dir/$stage
+    write_db $build_dir/$stage/$level.odb
+    write_def $build_dir/$stage/$level.def
+}
+
+proc source_hook {name} {
+    global level
+    set hook flow/$level/$name.tcl
+    if {[file exists $hook]} {
+        puts "hook: $hook"
+        uplevel #0 [list source $hook]
+    }
+}
+
+# The platform's tracks miss the cell grid; these follow the site (0.48 um) and the row pitch.
+proc make_routing_tracks {} {
+    foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+        make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+    }
+    make_tracks TopMetal1
+    make_tracks TopMetal2
+}
+
+proc report_stage {name} {
+    puts "== $name"
+    report_design_area
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
+    report_tns -digits 3
+}

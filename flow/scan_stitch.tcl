@@ -1,0 +1,242 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# SCAN ELEMENTS
+# A chain is a list of segments. A plain flop is a segment of its own; the
+# stages of a synchronizer stay together in stage order, so that no chain
+# ends on a first stage or runs its output anywhere but into the next stage.
+proc scan_location {object} {
+    set box [$object getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc scan_flop {inst} {
+    expr {[$inst findITerm SCD] ne "NULL" && [$inst findITerm SCE] ne "NULL"}
+}
+
+proc next_stage {inst pattern} {
+    set net [[$inst findITerm Q] getNet]
+    if {$net eq "NULL"} {
+        return ""
+    }
+    set next ""
+    foreach sink [$net getITerms] {
+        if {[$sink isOutputSignal]} {
+            continue
+        }
+        set other [$sink getInst]
+        if {$other eq $inst} {
+            continue
+        }
+        if {[[$sink getMTerm] getName] ne "D" || ![scan_flop $other] || ![string match $pattern [$other getName]]} {
+            return ""
+        }
+        if {$next ne ""} {
+            return ""
+        }
+        set next $other
+    }
+    return $next
+}
+
+proc scan_segments {insts pattern} {
+    set member {}
+    foreach inst $insts {
+        dict set member [$inst getName] $inst
+    }
+    set following {}
+    set preceded {}
+    foreach inst $insts {
+        if {![string match $pattern [$inst getName]]} {
+            continue
+        }
+        set next [next_stage $inst $pattern]
+        if {$next ne "" && [dict exists $member [$next getName]]} {
+            dict set following [$inst getName] $next
+            dict set preceded [$next getName] 1
+        }
+    }
+    set segments {}
+    foreach inst $insts {
+        if {[dict exists $preceded [$inst getName]]} {
+            continue
+        }
+        set segment [list $inst]
+        while {[dict exists $following [[lindex $segment end] getName]]} {
+            lappend segment [dict get $following [[lindex $segment end] getName]]
+        }
+        lappend segments $segment
+    }
+    return $segments
+}
+
+# Serpentine order over horizontal bands, so that cutting the list gives
+# each chain a compact strip of the die.
+proc serpentine {segments band} {
+    set keyed {}
+    foreach segment $segments {
+        lassign [scan_location [lindex $segment 0]] x y
+        set row [expr {int($y / $band)}]
+        set key [expr {$row % 2 ? -$x : $x}]
+        lappend keyed [list $row $key $segment]
+    }
+    lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }
+}
+
+# Nearest neighbour from the scan input pin.
+proc tour {segments start} {
+    set left $segments
+    set ordered {}
+    lassign $start x y
+    while {[llength $left]} {
+        set best 0
+        set best_distance -1
+        set index 0
+        foreach segment $left {
+            lassign [scan_location [lindex $segment 0]] sx sy
+            set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+            if {$best_distance < 0 || $distance < $best_distance} {
+                set best $index
+                set best_distance $distance
+            }
+            incr index
+        }
+        set segment [lindex $left $best]
+        set left [lreplace $left $best $best]
+        lappend ordered $segment
+        lassign [scan_location [lindex $segment end]] x y
+    }
+    return $ordered
+}
+
+proc port_net {name} {
+    global block
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "scan_stitch: no port $name"
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block ${name}_net]
+        $bterm connect $net
+    }
+    return $net
+}
+
+# A lockup latch, open while the clock is low, holds the bit for half a
+# cycle where a chain crosses into or out of a block with its own tree.
+proc lockup_latch {name data clock_net location} {
+    global block db
+    set latch [odb::dbInst_create $block [$db findMaster sg13g2_dllrq_1] $name]
+    set tie [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] ${name}_tie]
+    set high [odb::dbNet_create $block ${name}_reset_b]
+    [$tie findITerm L_HI] connect $high
+    [$latch findITerm RESET_B] connect $high
+    [$latch findITerm GATE_N] connect $clock_net
+    [$latch findITerm D] connect $data
+    set out [odb::dbNet_create $block ${name}_q]
+    [$latch findITerm Q] connect $out
+    lassign $location x y
+    $latch setLocation $x $y
+    $latch setPlacementStatus PLACED
+    $tie setLocation $x $y
+    $tie setPlacementStatus PLACED
+    return $out
+}
+
+# An output port driven by a tie cell until now is freed for the chain.
+proc free_output {name} {
+    global block
+    set bterm [$block findBTerm $name]
+    set net [$bterm getNet]
+    if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+                odb::dbInst_destroy [$iterm getInst]
+            }
+        }
+        $bterm disconnect
+        if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+            odb::dbNet_destroy $net
+        }
+    }
+    return $bterm
+}
+
+# CHAINS
+# Every scan flop of a clock joins one of that clock's chains in the level's
+# settings. Clock-gate test pins are left as they are.
+set band [expr {int(4 * 3.78 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+foreach clock [lsort -unique [lmap chain $scan_chains { dict get $chain clock }]] {
+    set chains {}
+    foreach chain $scan_chains {
+        if {[dict get $chain clock] eq $clock} {
+            lappend chains $chain
+        }
+    }
+    set flops {}
+    foreach cell [all_registers -clock $clock -edge_triggered -cells] {
+        set inst [$block findInst [get_full_name $cell]]
+        if {[scan_flop $inst]} {
+            lappend flops $inst
+        }
+    }
+    set segments [serpentine [scan_segments $flops $scan_sync_pattern] $band]
+    set count [llength $chains]
+    set total [llength $flops]
+    set per_chain [expr {($total + $count - 1) / $count}]
+    if {$per_chain > $scan_chain_limit} {
+        error "scan_stitch: $total flops on $clock need more than $count chains of $scan_chain_limit"
+    }
+
+    set start 0
+    set flop_count 0
+    set last [expr {$count - 1}]
+    foreach chain $chains position [lsearch -all $chains *] {
+        set group {}
+        set members 0
+        while {$start < [llength $segments] && ($members < $per_chain || $position == $last)} {
+            set segment [lindex $segments $start]
+            lappend group $segment
+            incr members [llength $segment]
+            incr start
+        }
+
+        set data [port_net [dict get $chain in]]
+        set ordered [tour $group [scan_location [$block findBTerm [dict get $chain in]]]]
+        set length 0
+        foreach segment $ordered {
+            foreach inst $segment {
+                set scan_data [$inst findITerm SCD]
+                $scan_data disconnect
+                $scan_data connect $data
+                set data [[$inst findITerm Q] getNet]
+                incr length
+            }
+        }
+        set clock_net [[[lindex $ordered end end] findITerm CLK] getNet]
+
+        if {[dict exists $chain block]} {
+            lassign [dict get $chain block] instance index
+            set target [$block findInst $instance]
+            set pin [$target findITerm "scan_in\[$index\]"]
+            set data [lockup_latch ${instance}_lockup_in_$index $data $clock_net [scan_location $pin]]
+            $pin connect $data
+            set pin [$target findITerm "scan_out\[$index\]"]
+            set out [$pin getNet]
+            if {$out eq "NULL"} {
+                set out [odb::dbNet_create $block ${instance}_scan_out_$index]
+                $pin connect $out
+            }
+            set data [lockup_latch ${instance}_lockup_out_$index $out $clock_net [scan_location $pin]]
+        }
+
+        set bterm [free_output [dict get $chain out]]
+        $bterm connect $data
+        puts "scan_stitch: chain [dict get $chain out] on $clock holds $length flops"
+        incr flop_count $length
+    }
+    if {$flop_count != $total} {
+        error "scan_stitch: $flop_count of $total flops on $clock stitched"
+    }
+}
