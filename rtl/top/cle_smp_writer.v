@@ -37,7 +37,7 @@ module cle_smp_writer (
     wire [1:0] next_rows_held = rows_held + {1'b0, row_done} - {1'b0, row_written};
 
     // WINDOW RULE
-    // The retain input is used one cycle ahead of the registered ready, so a
+    // Ready for the next cycle is computed from the current retain input, so a
     // new R takes effect one cycle late.
     wire [11:0] window_distance = {next_fill_row, 1'b1} - retain;
     wire window_open = (window_distance < 12'd2048);
