@@ -70,9 +70,9 @@ worst static IR drop, slice    to be measured
 Port budgets
 ------------
 
-The budget is the time the chip may use outside the block: from its
-launching register to the block pin for an input, and from the pin to its
-capturing register, setup included, for an output. The block assumes an
+The budget is the time the chip may use outside the block. It runs from the
+chip's launching register to the block pin for an input, and from the pin to
+the chip's capturing register, setup included, for an output. The block assumes an
 ``sg13g2_buf_2`` driving every input and the loads below on its outputs.
 
 ============ ================================================ ====== =========== ========= ======
@@ -99,7 +99,8 @@ Every flop of the block is on one of 18 chains:
 Chain (port bit)    Clock      Contents
 =================== ========== ==============================================
 0 to 15             clk_core   top logic, then chain ``k`` of slice ``s``
-                               for chain ``4s + k``
+                               for chain ``4s + k``, with a lockup latch
+                               on each side of the slice
 16                  clk_sym    FIFO read side
 17                  clk_ring   ring node
 =================== ========== ==============================================

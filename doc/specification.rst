@@ -7,9 +7,7 @@ slices. It runs a 64-tap, two-antenna complex FIR over a banked window of
 samples, adds the four lane partial sums into one equalized chip, and
 despreads every chip on 20 code channels into symbols. The ports, operations,
 registers and reset behaviour are in the interface specification, and the
-micro-operation, slice timing and unit ports in the unit interfaces. This
-note gives the design behind them: the units, the pipelines, the schedule
-and the budgets.
+micro-operation, slice timing and unit ports in the unit interfaces.
 
 The organization follows the paper on a SIMD vector ASIP for an HSDPA
 equalizer receiver: eight vector registers and accumulators 2.5 times the
@@ -130,8 +128,9 @@ ALU
 
 ``VALU`` and ``VSHIFT`` take one cycle after their operands are registered.
 That stage holds either the add with its saturation or the shifter, each a
-short fraction of the period, so it is not split. ``VPERM`` goes through ``cle_permute`` and ``VRED``
-through ``cle_reduce``, each one way out of the slices and back.
+short fraction of the period, so it is not split. ``VPERM`` goes through
+``cle_permute`` and ``VRED`` through ``cle_reduce``, each on its way out of
+the slices and back.
 
 Filter schedule
 ---------------
@@ -201,10 +200,10 @@ bank
 
 ``(floor((i0 + d) / 4) - s + 2t) mod 8``.
 
-The four banks of a cycle are ``b``, ``b - 1``, ``b - 2`` and ``b - 3``
-modulo 8, always distinct, so no slice ever waits. The same holds modulo 1024, since 256 is a
-multiple of 8. A mapping with the bank in the low word bits puts slices 0
-and 2 on one bank in every read.
+The four banks of a cycle are ``k``, ``k - 1``, ``k - 2`` and ``k - 3``
+modulo 8, always distinct, so no slice ever waits. The same holds modulo
+1024, since 256 is a multiple of 8. A mapping with the bank in the low word
+bits puts slices 0 and 2 on one bank in every read.
 
 Writer share
 ^^^^^^^^^^^^
@@ -213,8 +212,8 @@ The writer stores one bank word per input word. The arbiter serves it after
 the slices, in any bank that no slice takes in that cycle. The cycles with
 no slice request (three in eight at M = 2, at least two at M = 3) leave it
 every bank, so during a filter the writer gets at least 0.375 or 0.25 words
-per cycle. The filter consumes two input words per chip, 0.125 or 0.19 words per
-cycle, and the field rate of 7.68 Msample/s per antenna brings one word
+per cycle. The filter consumes two input words per chip, 0.125 or 0.19 words
+per cycle, and the field rate of 7.68 Msample/s per antenna brings one word
 every 15.3 cycles (0.065 words per cycle, a chip every 30.6 cycles). The
 filter thus runs at 1.9 times real time at M = 2, and the writer keeps ahead
 of it whenever the stream allows.
@@ -230,15 +229,14 @@ Window management
 
 The writer publishes the committed chip count ``C`` and the sequencer owns
 the retained start ``R``. Both are chip numbers modulo 4096, twice the
-window of 2048 chips. Bit 11 is the wrap bit: chips 31 and 2079 share a bank
-word, and only the wrap bit tells a committed chip from one that has been
-overwritten.
+window of 2048 chips. Chips 31 and 2079 share a bank word, and only bit 11,
+the wrap bit, tells a committed chip from one that has been overwritten.
 
-``R`` moves only by releases: the ``rel`` bit of a filter group and ``WIN``.
-No other event moves it, so the window stays protected while no filter is
-running. A release takes effect only after the last sample read of its group has
-returned, so a write that the new ``R`` allows is always granted after that
-read.
+``R`` moves only by releases, which are the ``rel`` bit of a filter group
+and ``WIN``. No other event moves it, so the window stays protected while no
+filter is running. A release takes effect only after the last sample read of
+its group has returned, so a write that the new ``R`` allows is always
+granted after that read.
 
 The sequencer checks the group start and window error rules of the interface
 specification against ``C`` and ``R`` when it starts the group's reads.
@@ -249,18 +247,18 @@ Symbol path
 -----------
 
 A symbol waits in its channel's hold register until the sequencer drains
-it. Draining goes by local channel ``c`` from 0 to 4: in one cycle all four
+it. Draining goes by local channel ``c`` from 0 to 4. In one cycle all four
 slices put channel ``c`` on ``perm_out``, and ``cle_permute`` captures the
 four words. The FIFO's merge buffer stores them lane 0 first, so the words
 leave in ascending global channel number. The chip word (with
 ``CTRL.chip_out``) is stored ahead of them. The words of one chip form a
 set, and so do the four words of a ``VOUT``.
 
-The merge buffer takes up to four words per cycle and writes at least one
-word per cycle into the SRAMs. With every spreading factor at least 4, all
-20 channels close together at most once in four chips. That chip gives 21
-words against 24 places, and the next such chip comes at least 33 cycles
-later (64 at M = 2).
+The merge buffer takes up to five words per cycle (four lanes and the chip
+word) and writes one word per cycle into the SRAMs. With every spreading
+factor at least 4, all 20 channels close together at most once in four
+chips. That chip gives 21 words against 24 places, and the next such chip
+comes at least 33 cycles later (64 at M = 2).
 
 Before a group starts, the sequencer counts the words it will produce: the
 chip words and every symbol that closes on its chips, from the frame
@@ -404,21 +402,24 @@ Every flop is a scan flop. A slice has four chains. The top has 18:
 =================== ========== ==============================================
 Chain (port bit)    Clock      Contents
 =================== ========== ==============================================
-4s + k              clk_core   top segment, lockup latch, chain k of slice s
+4s + k              clk_core   top segment, lockup latch, chain k of slice s,
+                               lockup latch
 16                  clk_sym    FIFO read side
 17                  clk_ring   ring node
 =================== ========== ==============================================
 
 A chain holds at most 800 flops, so a top segment takes at most 800 less its
-slice chain. The lockup latch is placed beside the slice's scan input, where
-the chain crosses from the top's clock tree into the slice's. No chain ends
+slice chain. A lockup latch is placed beside the slice's scan input and
+another beside its scan output, where the chain crosses between the top's
+clock tree and the slice's. No chain ends
 on a synchronizer's first stage. ``scan_en`` gets a buffer tree.
 
 Clock gates are instantiated through ``cle_clock_gate`` on the vector
-registers, accumulators and hold registers, MAC and correlator pipelines,
-permute and reduction registers and the FIFO write side. ``test_mode``
-forces every gate on and bypasses the reset synchronizers. The bank capture
-registers are not gated (the SRAM output leaves no time for it).
+registers, sample window, accumulators and hold registers, MAC, ALU and
+correlator pipelines, permute and reduction registers and the FIFO write
+side. ``test_mode`` forces every gate on and bypasses the reset
+synchronizers. The bank capture registers are not gated (the SRAM output
+leaves no time for it).
 
 Budgets
 -------
@@ -426,11 +427,11 @@ Budgets
 Every timing check uses 3% of the period as setup uncertainty, 50 ps as hold
 uncertainty and 5% OCV (derates of 0.95 and 1.05 on cells and wires).
 
-Each slice pin faces the spine in all four places: the port edge faces the
-centre strip, and the short-edge pins sit at the end next to it. One budget
-set therefore holds everywhere. The top's side may use 60% of the period,
-from its register to the slice pin. The slice keeps the rest less the
-uncertainty.
+Each slice pin faces the spine in all four places, because the port edge
+faces the centre strip and the short-edge pins sit at the end next to it.
+One budget set therefore holds everywhere. The top's side may use 60% of the
+period, from its register to the slice pin. The slice keeps the rest less
+the uncertainty.
 
 ============================ ========== ========= ============= ===========
 Interface                    Clock      Period    Outside       Inside
@@ -494,10 +495,10 @@ farthest bank, slack, slow corner 0 or more                     to be measured
 farthest bank, slack, fast corner 0 or more                     to be measured
 ================================= ============================= =================
 
-The workload prints ``FIGURE cycles_per_chip``: the cycles from the first to
-the last chip at the reduction output, divided by the number of chips less
-one, with the window preloaded and the stream at the field rate. The
-load-latency run prints ``FIGURE load_latency_cycles`` and asserts the
-latency of every pair, so the netlist runs check it too. Flat timing of the
-top with all four slices lists the farthest bank's load paths at both
-corners.
+The workload prints ``FIGURE cycles_per_chip``, which is the number of
+cycles from the first to the last chip at the reduction output divided by
+the number of chips less one, with the window preloaded and the stream at
+the field rate. The load-latency run prints ``FIGURE load_latency_cycles``
+and asserts the latency of every pair, so the netlist runs check it too.
+Flat timing of the top with all four slices lists the farthest bank's load
+paths at both corners.
