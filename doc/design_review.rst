@@ -4,9 +4,8 @@ Tinian-CLE design review
 The plan was reviewed before design work by reviewers who had no part in it
 and worked only from the requirements and the plan. Each finding below comes
 with the case that fails, and the plan was fixed for every one. Findings R1
-to R10 are from that review, and S1 to S6 from a second review of the
-plan. Every fix stands in the interface
-specification or the specification.
+to R10 are from that review, and S1 to S6 from a second review of the plan.
+Every fix stands in the interface specification or the specification.
 
 The tests are runs of the testbench ``cle_tb``, named by their plusarg.
 
@@ -68,8 +67,8 @@ The tests are runs of the testbench ``cle_tb``, named by their plusarg.
        meet on one bank in every read, and a wait breaks the 7-cycle
        schedule.
      - serious
-     - Bank ``(floor(i / 4) + 2t) mod 8``: the four slices' reads of a
-       cycle always fall in four banks.
+     - Word ``i`` of stream ``t`` goes to bank ``(floor(i / 4) + 2t) mod
+       8``, so the four slices' reads of a cycle always fall in four banks.
      - assertion in ``cle_xbar`` and ``STATUS.bank_conflict`` checked in
        every run
    * - R7
@@ -102,8 +101,9 @@ The tests are runs of the testbench ``cle_tb``, named by their plusarg.
        The ring request stays high while the core returns to idle, and the
        FIFO pointers are torn.
      - serious
-     - Reset exchange: each side keeps its crossing closed until the other
-       side has returned a synchronized sign that it is cleared.
+     - A reset exchange, in which each side keeps its crossing closed
+       until the other side has returned a synchronized sign that it is
+       cleared.
      - ``+test=reset_ring``, ``+test=reset_core``
    * - S2
      - The writer's half-full rule delays one lane of a load. An operation

@@ -20,9 +20,9 @@ Clock        Frequency  Edge  Source
 ``clk_ring`` 30.72 MHz  south configuration ring clock
 ============ ========== ===== ============================================
 
-The three clocks are asynchronous to each other inside the block, and every
-crossing is synchronized there. The chip may still derive them from one
-source. A clock made by division is delivered at the block pin as the
+The block treats the three clocks as asynchronous to each other and
+synchronizes every crossing itself, so the chip may derive them from one
+source or from several. A clock made by division is delivered at the block pin as the
 divided clock itself (or its phase), never as the fast clock with an
 enable, because the port budgets are timed against the clock at the pin.
 ``clk_core`` enters at the middle of the west edge, where its trunk starts.
