@@ -54,8 +54,9 @@ Micro-operation
 
 ``issue_uop`` is 109 bits. With ``issue_valid`` low the slice treats the
 whole word as zero. The top drives each slice's word; the words differ only
-in the lane-specific fields (``TWR`` and ``VMOVI`` lane selection by vop,
-and the five channel fields).
+in the lane-specific fields: bank and row (each lane has its own address),
+the lane selection of ``TWR`` and one-lane ``VMOVI`` by vop, and the five
+channel fields.
 
 ========== =========== ==========================================================
 Bits       Field       Meaning
