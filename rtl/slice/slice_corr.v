@@ -1,0 +1,147 @@
+// Despread correlator of one lane: five local code channels with symbol hold registers.
+module slice_corr (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        test_mode,
+    input  wire        chip_valid,
+    input  wire [31:0] chip,            // Q 31:16, I 15:0
+    input  wire        scr_i,
+    input  wire        scr_q,
+    input  wire [4:0]  ovsf,
+    input  wire [4:0]  close,
+    input  wire [4:0]  cen,
+    input  wire [19:0] sym_shift,       // channel c at [4c +: 4]
+    input  wire [2:0]  drain_ch,
+    output wire [31:0] symbol           // hold register of drain_ch
+);
+
+    wire signed [16:0] chip_i = {chip[15], chip[15:0]};
+    wire signed [16:0] chip_q = {chip[31], chip[31:16]};
+    wire               despread_clk;
+    wire               acc_clk;
+
+    reg                despread_valid;
+    reg  signed [16:0] z_i;
+    reg  signed [16:0] z_q;
+    reg         [4:0]  z_ovsf;
+    reg         [4:0]  z_close;
+    reg         [4:0]  z_cen;
+    reg         [4:0]  fresh;           // the accumulator restarts with the next chip
+    reg         [4:0]  round;           // the hold register takes the closed sum
+    wire        [159:0] holds;
+
+    // DESPREAD
+    wire signed [16:0] scr_term_ii = scr_i ? -chip_i : chip_i;
+    wire signed [16:0] scr_term_qq = scr_q ? -chip_q : chip_q;
+    wire signed [16:0] scr_term_iq = scr_i ? -chip_q : chip_q;
+    wire signed [16:0] scr_term_qi = scr_q ? -chip_i : chip_i;
+
+    cle_clock_gate u_despread_gate (
+        .clk       (clk),
+        .enable    (chip_valid),
+        .test_mode (test_mode),
+        .gclk      (despread_clk)
+    );
+
+    always @(posedge despread_clk) begin
+        z_i <= scr_term_ii + scr_term_qq;
+        z_q <= scr_term_iq - scr_term_qi;
+        z_ovsf <= ovsf;
+        z_close <= close;
+        z_cen <= cen;
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            despread_valid <= 1'b0;
+        end else begin
+            despread_valid <= chip_valid;
+        end
+    end
+
+    // ACCUMULATE
+    cle_clock_gate u_acc_gate (
+        .clk       (clk),
+        .enable    (despread_valid),
+        .test_mode (test_mode),
+        .gclk      (acc_clk)
+    );
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fresh <= 5'd0;
+            round <= 5'd0;
+        end else begin
+            if (despread_valid) begin
+                fresh <= z_close & z_cen;
+            end
+            round <= {5{despread_valid}} & z_close & z_cen;
+        end
+    end
+
+    genvar c;
+    generate
+        for (c = 0; c < 5; c = c + 1) begin : g_channel
+            reg         [25:0] acc_i;
+            reg         [25:0] acc_q;
+            wire        [25:0] term_i = {{9{z_i[16]}}, z_i};
+            wire        [25:0] term_q = {{9{z_q[16]}}, z_q};
+            wire        [25:0] signed_i = z_ovsf[c] ? -term_i : term_i;
+            wire        [25:0] signed_q = z_ovsf[c] ? -term_q : term_q;
+            wire        [25:0] base_i = fresh[c] ? 26'd0 : acc_i;
+            wire        [25:0] base_q = fresh[c] ? 26'd0 : acc_q;
+            wire        [3:0]  shift = sym_shift[4*c +: 4];
+            wire signed [26:0] wide_i = {acc_i, 1'b0};
+            wire signed [26:0] wide_q = {acc_q, 1'b0};
+            wire        [26:0] shifted_i = wide_i >>> shift;
+            wire        [26:0] shifted_q = wide_q >>> shift;
+            wire        [25:0] rounded_i = shifted_i[26:1] + {25'd0, shifted_i[0]};
+            wire        [25:0] rounded_q = shifted_q[26:1] + {25'd0, shifted_q[0]};
+            wire               hold_clk;
+            reg         [31:0] hold;
+
+            always @(posedge acc_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    acc_i <= 26'd0;
+                    acc_q <= 26'd0;
+                end else if (!z_cen[c]) begin
+                    acc_i <= 26'd0;
+                    acc_q <= 26'd0;
+                end else begin
+                    acc_i <= base_i + signed_i;
+                    acc_q <= base_q + signed_q;
+                end
+            end
+
+            // ROUND AND SATURATE
+            cle_clock_gate u_hold_gate (
+                .clk       (clk),
+                .enable    (round[c]),
+                .test_mode (test_mode),
+                .gclk      (hold_clk)
+            );
+
+            always @(posedge hold_clk) begin
+                hold[15:0] <= saturate(rounded_i);
+                hold[31:16] <= saturate(rounded_q);
+            end
+
+            assign holds[32*c +: 32] = hold;
+        end
+    endgenerate
+
+    function [15:0] saturate;
+        input [25:0] value;
+        begin
+            if (value[25:15] == {11{value[25]}}) begin
+                saturate = value[15:0];
+            end else begin
+                saturate = {value[25], {15{~value[25]}}};
+            end
+        end
+    endfunction
+
+    // DRAIN
+    assign symbol = holds[32*drain_ch +: 32];
+
+endmodule
