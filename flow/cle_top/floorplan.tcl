@@ -113,7 +113,7 @@ foreach lib [[ord::get_db] getLibs] {
 set slice_pitch [snap_down [expr {$slice_w + $slice_gap}] $site_w]
 set bank_channel [expr {($slice_pitch - 2 * $bank_w) / 2}]
 if {$bank_channel < 2 * $macro_halo} {
-    error "floorplan: bank channel of $bank_channel um is narrower than two halos"
+    error [format "floorplan: bank channel of %.2f um is narrower than two halos" $bank_channel]
 }
 set bank_offset [snap_up [expr {$slice_w / 2 - $bank_w - $bank_channel / 2}] $site_w]
 set bank_step [snap_up [expr {$bank_w + $bank_channel}] $site_w]
@@ -281,6 +281,12 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 cut_rows_in $core_x0 [expr {$north_strip_y - $macro_halo}] $east_x $core_y1
 cut_rows_in $core_x0 $core_y0 $east_x [expr {$south_strip_y + $macro_halo}]
 cut_rows_in [expr {$die_w - $keepout_size - $macro_halo}] [expr {$die_h - $keepout_size - $macro_halo}] $die_w $die_h
+set row_area 0.0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + [um [$box getDX]] * [um [$box getDY]]}]
+}
+puts [format "floorplan: rows cover %.0f um2" $row_area]
 
 # PINS
 # Operation and sample ports enter the west end of the centre strip, with

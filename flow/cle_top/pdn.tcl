@@ -3,10 +3,11 @@ set block [ord::get_db_block]
 # CORE GRID
 # Metal1 rails under the rows and TopMetal1 straps across them, TopMetal2
 # straps along the rows over the whole die. The TopMetal2 straps are the
-# supply pins.
+# supply pins. TopMetal1 repeats at 37.8 um, half the usual pitch, because
+# the rails' run between straps set most of the drop in the strip.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 37.8 -offset 13.6
 add_pdn_stripe -grid core -layer TopMetal2 -width 2.2 -pitch 75.6 -offset 13.6
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
