@@ -1,0 +1,57 @@
+# TOP-LEVEL BENCH
+# Verilator builds the bench as the sign-off run does, and each run must end
+# with BENCH PASS. bench-macs3 rebuilds it with three MACs per slice.
+
+BENCH_DIR ?= build/bench
+BENCH_PERIOD ?= 8.5106
+BENCH_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+BENCH_SRAMS := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+BENCH_MODELS := $(foreach sram,$(BENCH_SRAMS),$(BENCH_KIT)/sg13g2_sram/verilog/$(sram).v) \
+	$(BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	$(BENCH_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(BENCH_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+BENCH_RTL = $(wildcard rtl/common/*.v) $(wildcard rtl/slice/*.v) $(wildcard rtl/top/*.v)
+BENCH_SOURCES = tb/cle_model.sv tb/cle_tb.sv
+BENCH_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	-DFUNCTIONAL -DUNIT_DELAY= -Irtl --top-module cle_tb -j 2
+BENCH_RUNS := "+test=workload" "+test=latency" "+test=ops" "+test=reset_core" "+test=reset_sym" \
+	"+test=reset_ring" "+test=fifo_full" "+test=window" "+test=hazard" "+test=random +seed=1"
+
+# $(call bench_run,FOLDER): every run from the project root, one log each
+define bench_run
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+		name=$$(echo $$run | tr -d '+' | tr ' ' ','); \
+		start=$$(date +%s%N); \
+		$(1)/Vcle_tb $$run +period_ns=$(BENCH_PERIOD) > $(1)/$$name.log 2>&1; \
+		milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+		if grep -v '^- ' $(1)/$$name.log | tail -n 1 | grep -qx 'BENCH PASS' \
+			&& ! grep -q 'BENCH FAIL' $(1)/$$name.log; then \
+			echo "PASS $$name ($$milliseconds ms)"; \
+		else \
+			echo "FAIL $$name ($$milliseconds ms), see $(1)/$$name.log"; \
+			failed=1; \
+		fi; \
+		grep '^FIGURE' $(1)/$$name.log || true; \
+	done; \
+	exit $$failed
+endef
+
+.PHONY: bench bench-macs3
+
+$(BENCH_DIR)/macs2/Vcle_tb: $(BENCH_RTL) $(BENCH_SOURCES) rtl/cle_defs.vh
+	@mkdir -p $(BENCH_DIR)
+	verilator $(BENCH_FLAGS) --Mdir $(BENCH_DIR)/macs2 $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_SOURCES) > $(BENCH_DIR)/macs2.build.log 2>&1 \
+		|| { tail -n 30 $(BENCH_DIR)/macs2.build.log; exit 1; }
+
+$(BENCH_DIR)/macs3/Vcle_tb: $(BENCH_RTL) $(BENCH_SOURCES) rtl/cle_defs.vh
+	@mkdir -p $(BENCH_DIR)
+	verilator $(BENCH_FLAGS) +define+CLE_MACS_PER_SLICE=3 --Mdir $(BENCH_DIR)/macs3 $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_SOURCES) > $(BENCH_DIR)/macs3.build.log 2>&1 \
+		|| { tail -n 30 $(BENCH_DIR)/macs3.build.log; exit 1; }
+
+bench: $(BENCH_DIR)/macs2/Vcle_tb
+	$(call bench_run,$(BENCH_DIR)/macs2)
+
+bench-macs3: $(BENCH_DIR)/macs3/Vcle_tb
+	$(call bench_run,$(BENCH_DIR)/macs3)
