@@ -136,6 +136,7 @@ module slice_alu (
 
     // SHIFTER
     // Each element width has its own shifters; shift_by_width holds bytes, halves and words.
+    // Kinds 2 and 3 fill with the sign, kind 1 with zero, so one right shifter serves all three.
     wire [95:0] shift_by_width;
 
     genvar w;
@@ -149,11 +150,11 @@ module slice_alu (
 
             for (e = 0; e < 32 / W; e = e + 1) begin : g_element
                 wire        [W-1:0] x = a[W*e +: W];
-                wire signed [W:0]   x_wide = {x, 1'b0};
+                wire                fill = op[1] & x[W-1];
+                wire signed [W+1:0] x_wide = {fill, x, 1'b0};
                 wire        [W-1:0] left = x << n;
-                wire        [W-1:0] logical = x >> n;
-                wire        [W:0]   arithmetic = x_wide >>> n;
-                wire        [W-1:0] rounded = arithmetic[W:1] + {{(W-1){1'b0}}, arithmetic[0]};
+                wire        [W+1:0] right = x_wide >>> n;
+                wire        [W-1:0] rounded = right[W:1] + {{(W-1){1'b0}}, right[0]};
                 wire        [W-1:0] lost = {W{1'b1}} << (MASK - n);
                 wire                clipped = |((x ^ {W{x[W-1]}}) & lost);
                 wire        [W-1:0] limit = {x[W-1], {(W-1){~x[W-1]}}};
@@ -162,8 +163,8 @@ module slice_alu (
                 always @* begin
                     case (op[1:0])
                         2'd0:    value = (saturate && clipped) ? limit : left;
-                        2'd1:    value = logical;
-                        2'd2:    value = arithmetic[W:1];
+                        2'd1,
+                        2'd2:    value = right[W:1];
                         default: value = rounded;
                     endcase
                 end

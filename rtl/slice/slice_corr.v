@@ -86,8 +86,7 @@ module slice_corr (
             reg         [25:0] acc_q;
             wire        [25:0] term_i = {{9{z_i[16]}}, z_i};
             wire        [25:0] term_q = {{9{z_q[16]}}, z_q};
-            wire        [25:0] signed_i = z_ovsf[c] ? -term_i : term_i;
-            wire        [25:0] signed_q = z_ovsf[c] ? -term_q : term_q;
+            wire        [25:0] flip = {26{z_ovsf[c]}};
             wire        [25:0] base_i = fresh[c] ? 26'd0 : acc_i;
             wire        [25:0] base_q = fresh[c] ? 26'd0 : acc_q;
             wire        [3:0]  shift = sym_shift[4*c +: 4];
@@ -108,8 +107,8 @@ module slice_corr (
                     acc_i <= 26'd0;
                     acc_q <= 26'd0;
                 end else begin
-                    acc_i <= base_i + signed_i;
-                    acc_q <= base_q + signed_q;
+                    acc_i <= base_i + (term_i ^ flip) + {25'd0, z_ovsf[c]};
+                    acc_q <= base_q + (term_q ^ flip) + {25'd0, z_ovsf[c]};
                 end
             end
 
@@ -142,6 +141,19 @@ module slice_corr (
     endfunction
 
     // DRAIN
-    assign symbol = holds[32*drain_ch +: 32];
+    reg [31:0] drained;
+
+    always @* begin
+        case (drain_ch)
+            3'd0:    drained = holds[31:0];
+            3'd1:    drained = holds[63:32];
+            3'd2:    drained = holds[95:64];
+            3'd3:    drained = holds[127:96];
+            3'd4:    drained = holds[159:128];
+            default: drained = 32'd0;
+        endcase
+    end
+
+    assign symbol = drained;
 
 endmodule

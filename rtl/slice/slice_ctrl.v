@@ -375,11 +375,18 @@ module slice_ctrl (
     reg [15:0] cfg_value;
 
     always @* begin
-        if (cfg_reg < 3'd5) begin
-            cfg_value = {12'd0, cfg_write ? cfg_word[3:0] : sym_shift[4*cfg_reg +: 4]};
-        end else if (cfg_reg == 3'd5 && !cfg_write) begin
-            cfg_value = {banks_seen, 4'd0, latency_max};
-        end else begin
+        case (cfg_reg)
+            3'd0:    cfg_value = {12'd0, sym_shift[3:0]};
+            3'd1:    cfg_value = {12'd0, sym_shift[7:4]};
+            3'd2:    cfg_value = {12'd0, sym_shift[11:8]};
+            3'd3:    cfg_value = {12'd0, sym_shift[15:12]};
+            3'd4:    cfg_value = {12'd0, sym_shift[19:16]};
+            3'd5:    cfg_value = {banks_seen, 4'd0, latency_max};
+            default: cfg_value = 16'd0;
+        endcase
+        if (cfg_write && cfg_reg < 3'd5) begin
+            cfg_value = {12'd0, cfg_word[3:0]};
+        end else if (cfg_write) begin
             cfg_value = 16'd0;
         end
     end
