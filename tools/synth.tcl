@@ -14,7 +14,7 @@ foreach lib $macro_libs(slow) {
 }
 read_lef -tech $tech_lef
 read_lef -library $cell_lef
-foreach lef $macro_lefs {
+foreach lef [concat $macro_lefs $block_lefs] {
     read_lef -library $lef
 }
 set_dont_use [concat $dont_use_cells sg13g2_sdf*]
