@@ -1,0 +1,97 @@
+# CLOCKS
+create_clock -name clk_core -period 40.0 [get_ports clk_core]
+create_clock -name clk_sym -period 40.0 [get_ports clk_sym]
+create_clock -name clk_ring -period 40.0 [get_ports clk_ring]
+set_clock_uncertainty -setup 1.2 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# ON-CHIP VARIATION
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -late 1.05 -net_delay
+
+# MODE
+# Shift mode selects the scan input of every flop, holds every clock gate
+# open and passes the raw resets around their synchronizers.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# PORT DRIVERS AND LOADS
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+set_load 0.010 [get_ports {op_ready op_idle}]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk_core]
+set sym_clock [at_mean_arrival clk_sym]
+set ring_clock [at_mean_arrival clk_ring]
+
+# FUNCTIONAL PORTS
+# The functional ports keep their budgets in absolute time.
+set_input_delay {*}$core_clock -max 3.0 [get_ports {op_valid op_data*}]
+set_input_delay {*}$core_clock -min 0.0 [get_ports {op_valid op_data*}]
+set_output_delay {*}$core_clock -max 3.0 [get_ports {op_ready op_idle}]
+set_output_delay {*}$core_clock -min 0.0 [get_ports {op_ready op_idle}]
+
+set_input_delay {*}$core_clock -max 4.25 [get_ports {smp_valid smp_data*}]
+set_input_delay {*}$core_clock -min 0.0 [get_ports {smp_valid smp_data*}]
+set_output_delay {*}$core_clock -max 4.25 [get_ports smp_ready]
+set_output_delay {*}$core_clock -min 0.0 [get_ports smp_ready]
+
+set_input_delay {*}$sym_clock -max 6.5 [get_ports sym_ready]
+set_input_delay {*}$sym_clock -min 0.0 [get_ports sym_ready]
+set_output_delay {*}$sym_clock -max 6.5 [get_ports {sym_valid sym_data*}]
+set_output_delay {*}$sym_clock -min 0.0 [get_ports {sym_valid sym_data*}]
+
+set ring_inputs [get_ports {ring_in_valid ring_in_sop ring_in_data* ring_out_ready}]
+set ring_outputs [get_ports {ring_in_ready ring_out_valid ring_out_sop ring_out_data*}]
+set_input_delay {*}$ring_clock -max 13.0 $ring_inputs
+set_input_delay {*}$ring_clock -min 0.0 $ring_inputs
+set_output_delay {*}$ring_clock -max 13.0 $ring_outputs
+set_output_delay {*}$ring_clock -min 0.0 $ring_outputs
+
+# SCAN PORTS
+# Chains 0 to 15 shift on clk_core, chain 16 on clk_sym and chain 17 on
+# clk_ring. The tester gives each scan port a quarter of its 40 ns clock.
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 16} {incr chain} {
+    lappend core_scan_in "scan_in\[$chain\]"
+    lappend core_scan_out "scan_out\[$chain\]"
+}
+set_input_delay {*}$core_clock -max 10.0 [get_ports $core_scan_in]
+set_input_delay {*}$core_clock -min 0.0 [get_ports $core_scan_in]
+set_output_delay {*}$core_clock -max 10.0 [get_ports $core_scan_out]
+set_output_delay {*}$core_clock -min 0.0 [get_ports $core_scan_out]
+set_input_delay {*}$sym_clock -max 10.0 [get_ports {scan_in[16]}]
+set_input_delay {*}$sym_clock -min 0.0 [get_ports {scan_in[16]}]
+set_output_delay {*}$sym_clock -max 10.0 [get_ports {scan_out[16]}]
+set_output_delay {*}$sym_clock -min 0.0 [get_ports {scan_out[16]}]
+set_input_delay {*}$ring_clock -max 10.0 [get_ports {scan_in[17]}]
+set_input_delay {*}$ring_clock -min 0.0 [get_ports {scan_in[17]}]
+set_output_delay {*}$ring_clock -max 10.0 [get_ports {scan_out[17]}]
+set_output_delay {*}$ring_clock -min 0.0 [get_ports {scan_out[17]}]
+
+# RESETS
+# In test mode the raw resets bypass their synchronizers and reach every
+# flop. They stay asynchronous, bounded like a scan port and without a hold
+# check.
+set_max_delay -ignore_clock_latency 10.0 -from [get_ports {rst_core_n rst_sym_n rst_ring_n}]
+set_false_path -hold -from [get_ports {rst_core_n rst_sym_n rst_ring_n}]
+
+# CLOCK CROSSINGS
+# The three tester clocks are still unrelated. The functional crossings keep
+# a bound of a quarter period and no hold check; no chain crosses a domain.
+set_max_delay -ignore_clock_latency 10.0 -from [get_clocks clk_core] -to [get_clocks clk_sym]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_sym]
+set_max_delay -ignore_clock_latency 10.0 -from [get_clocks clk_sym] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_sym] -to [get_clocks clk_core]
+set_max_delay -ignore_clock_latency 10.0 -from [get_clocks clk_core] -to [get_clocks clk_ring]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
+set_max_delay -ignore_clock_latency 10.0 -from [get_clocks clk_ring] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
