@@ -5,17 +5,23 @@ include tools/flow.mk
 
 # LEVEL INPUTS
 RTL_cle_slice := rtl/cle_defs.vh $(wildcard rtl/common/*.v) $(wildcard rtl/slice/*.v)
-RTL_cle_top := $(RTL_cle_slice) $(wildcard rtl/top/*.v)
+RTL_cle_top := rtl/cle_defs.vh $(wildcard rtl/common/*.v) $(wildcard rtl/top/*.v)
 SDC_cle_slice := $(wildcard constraints/cle_slice.*.sdc)
 SDC_cle_top := $(wildcard constraints/cle_top.*.sdc)
 FLOW_COMMON := flow/config.tcl
 
+PLATFORM_DIR := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2
 KIT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyt
-KIT_LEFS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+KIT_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 KIT_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 MACROS_cle_slice := RM_IHPSG13_1P_256x32_c2_bm_bist
 MACROS_cle_top := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 macro_files = $(foreach macro,$(MACROS_$(1)),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/$(2)/$(macro).$(2))
+
+# Hardened blocks of a level, which enter it by their abstract views.
+BLOCKS_cle_top := cle_slice
+block_views = $(foreach block,$(BLOCKS_$(1)),build/$(block)/abstract/$(block).lef build/$(block)/abstract/$(block)_slow_1p08V_125C.lib build/$(block)/abstract/$(block)_typ_1p20V_25C.lib build/$(block)/abstract/$(block)_fast_1p32V_m40C.lib)
+block_gds = $(foreach block,$(BLOCKS_$(1)),build/$(block)/final/final.gds)
 
 # STAGE STAMPS
 # A stage runs again only when the content of its inputs changed. The build
@@ -37,8 +43,8 @@ endef
 define level_rules
 .PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-finish $(1)-abstract
 
-$(1)-synth:
-	$$(call stage,$(1),synth,$$(RTL_$(1)) $$(SDC_$(1)) tools/synth.tcl $(FLOW_COMMON) flow/$(1)/settings.tcl,$$(call synth_command,$(1)))
+$(1)-synth: $(foreach block,$(BLOCKS_$(1)),$(block)-abstract)
+	$$(call stage,$(1),synth,$$(RTL_$(1)) $$(SDC_$(1)) $$(call block_views,$(1)) tools/synth.tcl $(FLOW_COMMON) flow/$(1)/settings.tcl,$$(call synth_command,$(1)))
 
 $(1)-floorplan: $(1)-synth
 	$$(call stage,$(1),floorplan,build/$(1)/synth/synth.v $$(SDC_$(1)) $(FLOW_COMMON) flow/floorplan.tcl flow/scan_swap.tcl $$(wildcard flow/$(1)/settings.tcl flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl),$$(call layout_command,$(1),floorplan,flow/floorplan.tcl))
@@ -53,7 +59,7 @@ $(1)-route: $(1)-cts
 	$$(call stage,$(1),route,build/$(1)/cts/$(1).odb $(FLOW_COMMON) flow/route.tcl $$(wildcard flow/$(1)/route.tcl),$$(call layout_command,$(1),route,flow/route.tcl))
 
 $(1)-finish: $(1)-route
-	$$(call stage,$(1),final,build/$(1)/route/$(1).odb $(FLOW_COMMON) flow/finish.tcl flow/merge_gds.py $$(wildcard flow/$(1)/finish.tcl),$$(call layout_command,$(1),final,flow/finish.tcl) && klayout -zz -rd tech=$(KIT_TECH) -rd def_file=build/$(1)/final/final.def -rd lefs="$(KIT_LEFS) $$(call macro_files,$(1),lef)" -rd gds="$(KIT_GDS) $$(call macro_files,$(1),gds)" -rd out=build/$(1)/final/final.gds -r flow/merge_gds.py > build/$(1)/final/gds.log 2>&1)
+	$$(call stage,$(1),final,build/$(1)/route/$(1).odb $(FLOW_COMMON) flow/finish.tcl flow/merge_gds.py $$(wildcard flow/$(1)/finish.tcl),$$(call layout_command,$(1),final,flow/finish.tcl) && klayout -zz -rd tech=$(KIT_TECH) -rd def_file=build/$(1)/final/final.def -rd lefs="$(KIT_LEFS) $$(call macro_files,$(1),lef) $$(foreach block,$$(BLOCKS_$(1)),build/$$(block)/abstract/$$(block).lef)" -rd gds="$(KIT_GDS) $$(call macro_files,$(1),gds) $$(call block_gds,$(1))" -rd out=build/$(1)/final/final.gds -r flow/merge_gds.py > build/$(1)/final/gds.log 2>&1)
 
 # Views for the level above: the SDC loses its set_driving_cell lines, which
 # would count the slow library's driver into every arc of each corner.

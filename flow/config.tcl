@@ -1,10 +1,17 @@
 # KIT
+# The cell and technology LEF are the open flow platform's copies, which the
+# sign-off reads too: its Via5 rule and TopMetal1 pitch differ from the kit's.
+if {[info exists ::env(FLOW_HOME)]} {
+    set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+} else {
+    set platform_dir /opt/orfs/flow/platforms/ihp-sg13g2
+}
 set pdk_dir $::env(PDK_ROOT)/ihp-sg13g2
 set cell_dir $pdk_dir/libs.ref/sg13g2_stdcell
 set sram_dir $pdk_dir/libs.ref/sg13g2_sram
 
-set tech_lef $cell_dir/lef/sg13g2_tech.lef
-set cell_lef $cell_dir/lef/sg13g2_stdcell.lef
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
 set cell_gds $cell_dir/gds/sg13g2_stdcell.gds
 set klayout_tech $pdk_dir/libs.tech/klayout/tech/sg13g2.lyt
 set site CoreSite
@@ -14,9 +21,9 @@ set corners {slow fast}
 if {[info exists ::env(FLOW_CORNERS)]} {
     set corners $::env(FLOW_CORNERS)
 }
-set cell_lib(slow) $cell_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-set cell_lib(typ) $cell_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-set cell_lib(fast) $cell_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set cell_lib(slow) $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set cell_lib(typ) $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+set cell_lib(fast) $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 set corner_name(slow) slow_1p08V_125C
 set corner_name(typ) typ_1p20V_25C
 set corner_name(fast) fast_1p32V_m40C
@@ -24,12 +31,7 @@ set macro_corner(slow) slow_1p08V_125C
 set macro_corner(typ) typ_1p20V_25C
 set macro_corner(fast) fast_1p32V_m55C
 
-# Wire and extraction values fitted for this kit by the open flow's platform.
-if {[info exists ::env(FLOW_HOME)]} {
-    set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
-} else {
-    set platform_dir /opt/orfs/flow/platforms/ihp-sg13g2
-}
+# Wire and extraction values fitted for this kit by the platform.
 set rc_script $platform_dir/setRC.tcl
 set rcx_rules $platform_dir/IHP_rcx_patterns.rules
 
@@ -46,6 +48,7 @@ set antenna_cell sg13g2_antennanp
 set level $::env(FLOW_LEVEL)
 set build_dir build/$level
 set macros {}
+set blocks {}
 source flow/$level/settings.tcl
 
 set macro_lefs {}
@@ -61,12 +64,23 @@ foreach macro $macros {
     }
 }
 
+# Hardened blocks enter by their abstract views, one Liberty file a corner.
+set block_lefs {}
+set block_gds {}
+foreach name $blocks {
+    lappend block_lefs build/$name/abstract/$name.lef
+    lappend block_gds build/$name/final/final.gds
+    foreach corner {slow typ fast} {
+        lappend macro_libs($corner) build/$name/abstract/${name}_$corner_name($corner).lib
+    }
+}
+
 # SESSION
 proc read_views {} {
-    global tech_lef cell_lef macro_lefs corners cell_lib macro_libs
+    global tech_lef cell_lef macro_lefs block_lefs corners cell_lib macro_libs
     read_lef $tech_lef
     read_lef $cell_lef
-    foreach lef $macro_lefs {
+    foreach lef [concat $macro_lefs $block_lefs] {
         read_lef $lef
     }
     define_corners {*}$corners
