@@ -41,7 +41,7 @@ endef
 
 # STAGES
 define level_rules
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-finish $(1)-abstract
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-finish $(1)-abstract $(1)-picture
 
 $(1)-synth: $(foreach block,$(BLOCKS_$(1)),$(block)-abstract)
 	$$(call stage,$(1),synth,$$(RTL_$(1)) $$(SDC_$(1)) $$(call block_views,$(1)) tools/synth.tcl $(FLOW_COMMON) flow/$(1)/settings.tcl,$$(call synth_command,$(1)))
@@ -65,6 +65,11 @@ $(1)-finish: $(1)-route
 # would count the slow library's driver into every arc of each corner.
 $(1)-abstract: $(1)-finish
 	$$(call stage,$(1),abstract,build/$(1)/final/$(1).odb $$(SDC_$(1)) $(FLOW_COMMON) flow/abstract.tcl,grep -v '^set_driving_cell' constraints/$(1).func.sdc > build/$(1)/abstract/abstract.sdc && $$(call view_command,$(1),lef) && $$(call view_command,$(1),slow) && $$(call view_command,$(1),typ) && $$(call view_command,$(1),fast))
+
+# Picture of the placed level for the documents.
+$(1)-picture: $(1)-place
+	mkdir -p doc/img
+	FLOW_LEVEL=$(1) FLOW_STAGE=place FLOW_IMAGE=doc/img/$(1)_placed.png QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > build/$(1)/place/picture.log 2>&1
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))

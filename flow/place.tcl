@@ -1,7 +1,7 @@
 source flow/config.tcl
 open_stage floorplan
 
-set place_density 0.60
+set place_density 0.70
 source_hook place
 
 # SYNTHESIS BUFFERS

@@ -2,7 +2,7 @@ source flow/config.tcl
 set ::clock_tree_built 1
 open_stage cts
 
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set layer_adjustments {}
 set hold_margin 0.1
 set antenna_margin 10
 source_hook route

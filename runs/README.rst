@@ -1,0 +1,15 @@
+Layout runs
+===========
+
+Each run that decided something has a record beside this file. WNS, TNS and
+hold are the flow's own figures at its last stage (slow and fast corners in
+one session, extracted after routing); sign-off extracts afresh and may
+differ. Area is the standard-cell and macro area that the flow reports.
+
+===================== ============ ========= ======= ======== ======== ===== ============
+Run                   Stage        WNS (ns)  TNS     Hold     Overflow DRC   Area (um2)
+===================== ============ ========= ======= ======== ======== ===== ============
+``01_slice_grid``     floorplan    n/a       n/a     n/a      n/a      n/a   n/a
+``02_slice_kit_lef``  GDS          +1.478    0.000   +0.082   0        0     384,251
+``03_slice_platform`` abstract     +1.492    0.000   +0.065   0        0     387,381
+===================== ============ ========= ======= ======== ======== ===== ============
