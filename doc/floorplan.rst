@@ -179,22 +179,56 @@ The top's share of the static IR drop is 1.5% (18 mV at 1.2 V). With the
 TopMetal1 straps at 75.6 um, an early analysis gave 1.16% on VSS, so we
 halved their pitch.
 
+Placement
+---------
+
+The read access of a bank takes 6.45 ns at the slow corner (6.77 ns with
+OCV), which leaves about 1.5 ns for the wire to the capture register and its
+setup. Left to itself, the timing-driven placer put bank 0's capture flops
+next to the crossbar, 1.2 mm east of the bank's pins. The place hook
+(``flow/cle_top/place.tcl``) therefore gives each bank an inclusive region
+along its pin edge, 8 rows (30.24 um) deep beyond the halo and as wide as the
+bank. It holds the bank's request and capture registers and the tie cells of
+the memory's tied inputs (``u_bankN.*``, 259 cells a bank). Other cells may
+still use those rows.
+
 Status
 ------
 
-What was run, with the estimated slice abstract and a trial synthesis of the
-top in which the ring node and configuration registers were not yet
-written:
+What was run, with a stand-in slice abstract: the estimated outline, the
+pins where the slice floorplan puts them, and a timing view that gives every
+registered slice port the slice's side of the budget (3.155 ns). The top's
+RTL was taken as it stood, with the ring node and configuration registers
+not yet written (empty modules):
 
-- Floorplan, grid and global placement, with every macro placed, the keep-out
-  free of cells, wires and grid, and check_placement clean.
+- The team's floorplan and place stages with these hooks. Every macro is
+  placed, check_placement is clean, and the keep-out holds no cell, row, pin
+  or grid shape.
 - A static drop analysis at the slow corner with an activity of 0.2 on every
   net, fed from the TopMetal2 straps: 0.35% on VDD and 0.65% on VSS (0.85%
   and 1.16% with TopMetal1 at 75.6 um). The memories are included, the slices
   are not.
-- Timing-driven global placement with the clocks alone (no uncertainty,
-  derate or port budget): every bank's capture register was placed beside its
-  pins, and the worst read path met with 1.68 ns.
+- Placed timing at the slow corner, with ideal clocks, the uncertainty, OCV
+  and port budgets of the functional constraints. Worst read path slack,
+  from the memory's clock through its output to the capture register:
 
-Not run yet: the real slice abstract, clock tree, routing, the sign-off
-drop analysis and the per-bank load path slack from flat timing.
+  ==== ================= =================
+  Bank Without region    With region
+  ==== ================= =================
+  0    0.135             0.977
+  1    0.281             1.136
+  2    0.617             1.162
+  3    0.630             1.159
+  4    0.170             1.114
+  5    0.287             1.112
+  6    0.575             1.149
+  7    0.590             1.188
+  ==== ================= =================
+
+  Slack is in ns. The paths from the capture registers on to the crossbar
+  keep at least 3.09 ns.
+
+These figures rest on the stand-in abstract and on placement-stage wires,
+so they are estimates. Not run yet: the real slice abstract, clock tree,
+routing, the sign-off drop analysis and the per-bank load path slack from
+flat timing.
