@@ -41,7 +41,7 @@ Columns
 -------
 
 Slices and banks repeat at the same pitch in x, so one slice pin layout meets
-the same channels in all four places. The slice's north rows are mirrored
+the same channels in all four places. The slices of the north row are mirrored
 about the x axis, which leaves every x coordinate of the slice unchanged.
 
 - The slice pitch is 920.16 + 30 um rounded down to the site grid, 949.92 um.
@@ -131,11 +131,11 @@ The keep-out spans x = 2367.84 to 2667.84 um and y = 1605.12 to 1905.12 um.
 It gets a placement blockage and a routing blockage on every routing and cut
 layer, which also keeps the power grid out.
 
-Rows are cut 10 um around every macro. They are then removed from the macro
-bands west of the FIFO memories, so the channels, gaps and the west column
-hold no cells and stay free for the slice buses, and from the keep-out and
-its halo. Rows remain in the centre strip and the east column, 1.55 mm2 in
-all.
+Rows are cut 10 um around every macro. They are then removed from the
+keep-out with its halo and from the macro bands west of the FIFO memories,
+so that the channels, the gaps and the west column hold no cells and stay
+free for the slice buses. Rows remain in the centre strip and the east
+column, 1.55 mm2 in all.
 
 Pins
 ----
@@ -172,8 +172,8 @@ the slice's TopMetal1 supply pins directly. A routing blockage on TopMetal1
 over each slice keeps the top's straps off the slice's own. A memory's
 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) run north-south on Metal4,
 ``VDD!`` mostly within 39 um of the pin edge and ``VDDARRAY!`` over the
-rest.
-The Metal5 straps at 20 um cross both parts and reach the TopMetal1 straps.
+rest. The Metal5 straps at 20 um cross both parts and reach the TopMetal1
+straps.
 
 The top's share of the static IR drop is 1.5% (18 mV at 1.2 V). With the
 TopMetal1 straps at 75.6 um, an early analysis gave 1.16% on VSS, so we
