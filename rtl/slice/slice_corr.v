@@ -90,12 +90,6 @@ module slice_corr (
             wire        [25:0] base_i = fresh[c] ? 26'd0 : acc_i;
             wire        [25:0] base_q = fresh[c] ? 26'd0 : acc_q;
             wire        [3:0]  shift = sym_shift[4*c +: 4];
-            wire signed [26:0] wide_i = {acc_i, 1'b0};
-            wire signed [26:0] wide_q = {acc_q, 1'b0};
-            wire        [26:0] shifted_i = wide_i >>> shift;
-            wire        [26:0] shifted_q = wide_q >>> shift;
-            wire        [25:0] rounded_i = shifted_i[26:1] + {25'd0, shifted_i[0]};
-            wire        [25:0] rounded_q = shifted_q[26:1] + {25'd0, shifted_q[0]};
             wire               hold_clk;
             reg         [31:0] hold;
 
@@ -121,21 +115,34 @@ module slice_corr (
             );
 
             always @(posedge hold_clk) begin
-                hold[15:0] <= saturate(rounded_i);
-                hold[31:16] <= saturate(rounded_q);
+                hold[15:0] <= round_saturate(acc_i, shift);
+                hold[31:16] <= round_saturate(acc_q, shift);
             end
 
             assign holds[32*c +: 32] = hold;
         end
     endgenerate
 
-    function [15:0] saturate;
+    // Only the 16 bits below the cut and the rounding bit are shifted. The sum fits 16 bits
+    // when every bit from 15 + shift up equals the sign; 0x7fff is not rounded up.
+    function [15:0] round_saturate;
         input [25:0] value;
+        input [3:0]  shift;
+        reg   [31:0] extended;
+        reg   [16:0] window;
+        reg   [10:0] checked;
+        reg          fits;
+        reg          round_up;
         begin
-            if (value[25:15] == {11{value[25]}}) begin
-                saturate = value[15:0];
+            extended = {{5{value[25]}}, value, 1'b0};
+            window = extended[{1'b0, shift} +: 17];
+            checked = {11{1'b1}} << shift;
+            fits = ~|((value[25:15] ^ {11{value[25]}}) & checked);
+            round_up = window[0] & (window[16:1] != 16'h7fff);
+            if (fits) begin
+                round_saturate = window[16:1] + {15'd0, round_up};
             end else begin
-                saturate = {value[25], {15{~value[25]}}};
+                round_saturate = {value[25], {15{~value[25]}}};
             end
         end
     endfunction
