@@ -153,10 +153,12 @@ module cle_top (
     wire [7:0]          ring_addr;
     wire [15:0]         ring_wdata;
     wire                ring_rst_busy;
+    wire                ring_rst_ack;
     wire                core_ack;
     wire                core_err;
     wire [15:0]         core_rdata;
     wire                core_rst_busy;
+    wire                core_rst_ack;
 
     // SLICES
     cle_slice u_slice0 (
@@ -533,8 +535,8 @@ module cle_top (
 
     // CONFIGURATION
     cle_ring_node u_ring (
-        .clk            (clk_ring),
-        .rst_n          (ring_rst_n),
+        .clk_ring       (clk_ring),
+        .rst_ring_n     (ring_rst_n),
         .ring_in_valid  (ring_in_valid),
         .ring_in_ready  (ring_in_ready),
         .ring_in_sop    (ring_in_sop),
@@ -547,25 +549,29 @@ module cle_top (
         .ring_write     (ring_write),
         .ring_addr      (ring_addr),
         .ring_wdata     (ring_wdata),
-        .ring_rst_busy  (ring_rst_busy),
         .core_ack       (core_ack),
         .core_err       (core_err),
         .core_rdata     (core_rdata),
-        .core_rst_busy  (core_rst_busy)
+        .ring_rst_busy  (ring_rst_busy),
+        .ring_rst_ack   (ring_rst_ack),
+        .core_rst_busy  (core_rst_busy),
+        .core_rst_ack   (core_rst_ack)
     );
 
     cle_cfg_regs u_cfg (
-        .clk           (clk_core),
-        .rst_n         (core_rst_n),
+        .clk_core      (clk_core),
+        .rst_core_n    (core_rst_n),
         .ring_req      (ring_req),
         .ring_write    (ring_write),
         .ring_addr     (ring_addr),
         .ring_wdata    (ring_wdata),
-        .ring_rst_busy (ring_rst_busy),
         .core_ack      (core_ack),
         .core_err      (core_err),
         .core_rdata    (core_rdata),
+        .ring_rst_busy (ring_rst_busy),
+        .ring_rst_ack  (ring_rst_ack),
         .core_rst_busy (core_rst_busy),
+        .core_rst_ack  (core_rst_ack),
         .chip_out      (chip_out),
         .red_shift     (red_shift),
         .scr_init      (scr_init),
