@@ -1,0 +1,44 @@
+include = "signoff/cle_slice.limits.toml"
+design = "designs/cle_slice.json"
+
+[files]
+synth = "build/cle_slice/synth/synth.v"
+def = "build/cle_slice/final/final.def"
+gds = "build/cle_slice/final/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cle_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cle_slice.shift.sdc"]
+
+# PORT BUDGETS
+# One set for all four placements: the top uses up to 60% of the period
+# from its register to a slice pin, and the slice the rest.
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.1]
+output_ns = [0.0, 5.1]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 5.1]
+output_ns = [0.0, 5.1]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_2"
+load_ff = 20
