@@ -14,3 +14,17 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "cle_slice"
+lef = "build/cle_slice/abstract/cle_slice.lef"
+gds = "build/cle_slice/final/final.gds"
+lib = { slow = "build/cle_slice/abstract/cle_slice_slow_1p08V_125C.lib", typical = "build/cle_slice/abstract/cle_slice_typ_1p20V_25C.lib", fast = "build/cle_slice/abstract/cle_slice_fast_1p32V_m40C.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cle_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cle_top.shift.sdc"]
