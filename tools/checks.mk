@@ -1,0 +1,9 @@
+# Command lines behind the project's own checks (scripts/checks.mk).
+
+CHECK_THREADS ?= 4
+
+# $(call check_layout,LEVEL,SCRIPT,LOG): an OpenROAD script in the layout tool
+check_layout = FLOW_LEVEL=$(1) laypnr -exit -no_splash -threads $(CHECK_THREADS) $(2) > $(3) 2>&1
+
+# The layout tool's own lines, which the summary leaves out.
+check_quiet = grep -a -v -E '^(\[(INFO|WARNING) |read |wrote |generated-by)'
