@@ -84,3 +84,4 @@ signoff: cle_slice-finish
 
 clean:
 	rm -rf $(addprefix build/,$(LEVELS))
+-include scripts/checks.mk

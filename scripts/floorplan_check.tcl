@@ -1,0 +1,463 @@
+# Floorplan, pin, macro and scan chain targets of a placed level and its settings.
+source flow/config.tcl
+if {[info exists ::env(CHECK_SETTINGS)]} {
+    puts "floorplan_check: settings override $::env(CHECK_SETTINGS)"
+    source $::env(CHECK_SETTINGS)
+}
+
+set out_dir build/checks/floorplan
+file mkdir $out_dir
+set failures 0
+
+proc check {condition text} {
+    global failures
+    if {[uplevel 1 [list expr $condition]]} {
+        puts "  ok    $text"
+    } else {
+        puts "  FAIL  $text"
+        incr failures
+    }
+}
+
+proc stop {text} {
+    puts "floorplan_check: $text"
+    puts "floorplan_check: FAIL"
+    exit 1
+}
+
+# TARGETS
+# Slice: 52% at floorplan in a 1.6:1 core, four chains. Top: a 1.4:1 die with
+# the 300 um keep-out at its northeast corner, 18 chains.
+set target(cle_slice) {
+    utilization 0.52 aspect 1.6 aspect_of core chains 4 layers Metal1-Metal5 keepout 0
+    edges {
+        north {clk_core bank_req_* bank_rsp_* perm_* red_*}
+        west_north {issue_* cfg_* scan_* rst_core_n test_mode}
+    }
+}
+set target(cle_top) {
+    utilization {} aspect 1.4 aspect_of die chains 18 layers Metal1-TopMetal1 keepout 300.0
+    edges {
+        west {clk_core rst_core_n op_* smp_*}
+        east {clk_sym rst_sym_n sym_*}
+        south {clk_ring rst_ring_n ring_* scan_* test_mode}
+    }
+}
+set chain_limit 800
+if {![info exists target($level)]} {
+    stop "no targets for $level"
+}
+set goal $target($level)
+
+set db_file $build_dir/place/$level.odb
+if {![file exists $db_file]} {
+    stop "missing $db_file"
+}
+read_db $db_file
+set block [ord::get_db_block]
+set micron [expr {double([$block getDbUnitsPerMicron])}]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+proc um {value} {
+    global micron
+    expr {$value / $micron}
+}
+
+# SETTINGS
+puts "settings of $level"
+check {$signal_layers eq [dict get $goal layers]} "routing layers $signal_layers, target [dict get $goal layers]"
+check {[llength $scan_chains] == [dict get $goal chains]} "[llength $scan_chains] chains in the settings, target [dict get $goal chains]"
+check {$scan_chain_limit <= $chain_limit} "chain limit $scan_chain_limit, at most $chain_limit"
+if {[dict get $goal utilization] ne ""} {
+    check {abs($core_utilization - [dict get $goal utilization]) <= 0.01} \
+        "floorplan utilization setting [format %.3f $core_utilization], target [dict get $goal utilization] +-0.01"
+}
+if {[info exists top_aspect]} {
+    check {abs($top_aspect / [dict get $goal aspect] - 1.0) <= 0.01} "aspect setting $top_aspect, target [dict get $goal aspect] +-1%"
+}
+if {[info exists core_aspect]} {
+    check {abs($core_aspect / [dict get $goal aspect] - 1.0) <= 0.01} "aspect setting $core_aspect, target [dict get $goal aspect] +-1%"
+}
+if {[dict get $goal keepout] > 0} {
+    check {[info exists keepout_size] && $keepout_size == [dict get $goal keepout]} "keep-out setting [expr {[info exists keepout_size] ? $keepout_size : {none}}], target [dict get $goal keepout] um"
+}
+
+# OUTLINE
+puts "outline of $level"
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+set core_width [um [$core dx]]
+set core_height [um [$core dy]]
+puts [format "  die %.2f x %.2f um (%.4f:1), core %.2f x %.2f um (%.4f:1)" \
+    $die_width $die_height [expr {$die_width / $die_height}] $core_width $core_height [expr {$core_width / $core_height}]]
+if {[dict get $goal aspect_of] eq "core"} {
+    set aspect [expr {$core_width / $core_height}]
+} else {
+    set aspect [expr {$die_width / $die_height}]
+}
+check {abs($aspect / [dict get $goal aspect] - 1.0) <= 0.01} \
+    [format "%s aspect %.4f, target %s +-1%%" [dict get $goal aspect_of] $aspect [dict get $goal aspect]]
+
+# The floorplan sizes the core from the synthesized netlist, before scan
+# flops, ties and buffers, so utilization at floorplan is measured on it.
+if {[dict get $goal utilization] ne ""} {
+    set netlist $build_dir/synth/synth.v
+    if {![file exists $netlist]} {
+        stop "missing $netlist"
+    }
+    set db [ord::get_db]
+    set cell_area 0.0
+    set cells 0
+    set stream [open $netlist]
+    while {[gets $stream line] >= 0} {
+        if {[regexp {^\s*([A-Za-z_][A-Za-z0-9_]*)\s+\S+\s*\($} $line -> name]} {
+            set master [$db findMaster $name]
+            if {$master ne "NULL"} {
+                set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+                incr cells
+            }
+        }
+    }
+    close $stream
+    if {$cells == 0} {
+        stop "no cells read from $netlist"
+    }
+    set utilization [expr {$cell_area / ($core_width * $core_height)}]
+    check {abs($utilization - [dict get $goal utilization]) <= 0.01} \
+        [format "utilization at floorplan %.2f%% (%d cells, %.0f um2), target %.0f%% +-1 point" \
+            [expr {100 * $utilization}] $cells $cell_area [expr {100 * [dict get $goal utilization]}]]
+}
+
+# KEEP-OUT
+if {[dict get $goal keepout] > 0} {
+    puts "keep-out of $level"
+    set size [expr {round([dict get $goal keepout] * $micron)}]
+    set keep_x [expr {[$die xMax] - $size}]
+    set keep_y [expr {[$die yMax] - $size}]
+    set intruders 0
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        if {[$box xMax] > $keep_x && [$box yMax] > $keep_y} {
+            incr intruders
+        }
+    }
+    check {$intruders == 0} "$intruders cells in the northeast keep-out"
+    set blocked {}
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[$box xMin] <= $keep_x && [$box yMin] <= $keep_y && [$box xMax] >= [$die xMax] && [$box yMax] >= [$die yMax]} {
+            lappend blocked [[$box getTechLayer] getName]
+        }
+    }
+    foreach layer [[ord::get_db_tech] getLayers] {
+        if {[$layer getType] eq "ROUTING"} {
+            check {[lsearch -exact $blocked [$layer getName]] >= 0} "routing blockage over the keep-out on [$layer getName]"
+        }
+    }
+}
+
+# PORT EDGES
+# An edge with the suffix _north holds its pins in the northern third.
+proc pin_edge {bterm} {
+    global die
+    set box ""
+    foreach bpin [$bterm getBPins] {
+        foreach shape [$bpin getBoxes] {
+            set box $shape
+        }
+    }
+    if {$box eq ""} {
+        return none
+    }
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set distance [dict create \
+        west [expr {$x - [$die xMin]}] east [expr {[$die xMax] - $x}] \
+        south [expr {$y - [$die yMin]}] north [expr {[$die yMax] - $y}]]
+    set edge [lindex [lsort -real -stride 2 -index 1 $distance] 0]
+    if {$edge eq "west" && $y > [$die yMin] + 2 * [$die dy] / 3} {
+        return west_north
+    }
+    return $edge
+}
+
+puts "port edges of $level"
+set misplaced {}
+set unmatched {}
+set count 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    incr count
+    set name [$bterm getName]
+    set wanted ""
+    dict for {edge patterns} [dict get $goal edges] {
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                set wanted $edge
+            }
+        }
+    }
+    if {$wanted eq ""} {
+        lappend unmatched $name
+        continue
+    }
+    set edge [pin_edge $bterm]
+    if {$edge ne $wanted && !($wanted eq "west" && $edge eq "west_north")} {
+        lappend misplaced "$name ($edge, wanted $wanted)"
+    }
+}
+check {![llength $unmatched]} "$count ports, [llength $unmatched] in no edge rule [lrange $unmatched 0 4]"
+check {![llength $misplaced]} "[llength $misplaced] ports off their edge [lrange $misplaced 0 4]"
+
+# MACRO ORIENTATION
+# A macro's pin edge, from its signal pins in its own view, must face the
+# die's horizontal centre line: the logic above a slice's SRAM, and the
+# centre strip at the top.
+proc master_edge {master} {
+    set sum_x 0.0
+    set sum_y 0.0
+    set pins 0
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        foreach mpin [$mterm getMPins] {
+            foreach shape [$mpin getGeometry] {
+                set sum_x [expr {$sum_x + ([$shape xMin] + [$shape xMax]) / 2.0}]
+                set sum_y [expr {$sum_y + ([$shape yMin] + [$shape yMax]) / 2.0}]
+                incr pins
+            }
+        }
+    }
+    set x [expr {$sum_x / $pins}]
+    set y [expr {$sum_y / $pins}]
+    set distance [dict create west $x east [expr {[$master getWidth] - $x}] south $y north [expr {[$master getHeight] - $y}]]
+    lindex [lsort -real -stride 2 -index 1 $distance] 0
+}
+
+set turned {
+    R0 {north north south south east east west west}
+    MX {north south south north east east west west}
+    MY {north north south south east west west east}
+    R180 {north south south north east west west east}
+}
+
+puts "macros of $level"
+set middle [expr {([$die yMin] + [$die yMax]) / 2.0}]
+set macro_count 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+        continue
+    }
+    incr macro_count
+    set orient [$inst getOrient]
+    set box [$inst getBBox]
+    set centre [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set wanted [expr {$centre < $middle ? "north" : "south"}]
+    if {![dict exists $turned $orient]} {
+        check 0 "[$inst getName] has orientation $orient"
+        continue
+    }
+    set facing [dict get [dict get $turned $orient] [master_edge $master]]
+    check {$facing eq $wanted} "[$inst getName] ([$master getName], $orient) pins face $facing, wanted $wanted"
+}
+check {$macro_count > 0} "$macro_count macros"
+
+# SCAN CHAINS
+# Each chain is traced from its scan input port through scan data pins,
+# lockup latches, hold buffers and hardened blocks to its scan output port.
+# A block's own chain length comes from the block's check.
+set block_chains {}
+foreach name $blocks {
+    set file $out_dir/$name.chains
+    if {![file exists $file]} {
+        stop "missing $file, from the check of $name"
+    }
+    set stream [open $file]
+    dict set block_chains $name [read -nonewline $stream]
+    close $stream
+}
+
+proc scan_flop {inst} {
+    expr {[$inst findITerm SCD] ne "NULL" && [$inst findITerm SCE] ne "NULL"}
+}
+
+proc lockup {inst} {
+    string match sg13g2_dll* [[$inst getMaster] getName]
+}
+
+proc single_input {inst} {
+    set inputs 0
+    set outputs 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[$iterm isInputSignal]} {
+            incr inputs
+        } elseif {[$iterm isOutputSignal]} {
+            incr outputs
+        }
+    }
+    expr {$inputs == 1 && $outputs == 1 && ![[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]}
+}
+
+# Next chain elements reached from a net: {kind object}, where kind is flop,
+# latch, block (with the pin) or port.
+proc next_elements {net depth} {
+    set found {}
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+            lappend found [list port $bterm]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {[[$inst getMaster] isBlock]} {
+            if {[string match scan_in* $pin]} {
+                lappend found [list block $iterm]
+            }
+        } elseif {[scan_flop $inst]} {
+            if {$pin eq "SCD"} {
+                lappend found [list flop $inst]
+            }
+        } elseif {[lockup $inst]} {
+            if {$pin eq "D"} {
+                lappend found [list latch $inst]
+            }
+        } elseif {$depth < 8 && [single_input $inst]} {
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend found {*}[next_elements [$out getNet] [expr {$depth + 1}]]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+# A synchronizer's first stage drives only the next stage's D.
+proc next_stage {inst} {
+    global scan_sync_pattern
+    if {![string match $scan_sync_pattern [$inst getName]]} {
+        return ""
+    }
+    set net [output_net $inst]
+    foreach iterm [$net getITerms] {
+        set other [$iterm getInst]
+        if {$other ne $inst && [[$iterm getMTerm] getName] eq "D" && [scan_flop $other] && [string match $scan_sync_pattern [$other getName]]} {
+            return $other
+        }
+    }
+    return ""
+}
+
+puts "scan chains of $level"
+set chain_lengths {}
+set stitched 0
+set chain_count 0
+foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} {
+        continue
+    }
+    incr chain_count
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        check 0 "scan_in\[$index\] is not connected"
+        continue
+    }
+    set own 0
+    set inside 0
+    set end ""
+    set broken ""
+    set previous ""
+    while {$end eq ""} {
+        set elements [next_elements $net 0]
+        if {[llength $elements] != 1} {
+            set broken "[llength $elements] successors after [$net getName]"
+            break
+        }
+        lassign [lindex $elements 0] kind object
+        if {$previous ne ""} {
+            set stage [next_stage $previous]
+            if {$stage ne "" && !($kind eq "flop" && $object eq $stage)} {
+                set broken "leaves the synchronizer first stage [$previous getName]"
+                break
+            }
+        }
+        set previous ""
+        switch $kind {
+            port {
+                set end [$object getName]
+            }
+            flop {
+                incr own
+                set previous $object
+                set net [output_net $object]
+            }
+            latch {
+                set net [output_net $object]
+            }
+            block {
+                set inst [$object getInst]
+                set block_name [[$inst getMaster] getName]
+                regexp {\[(\d+)\]} [[$object getMTerm] getName] -> block_index
+                if {![dict exists $block_chains $block_name]} {
+                    set broken "enters $block_name, which has no chain lengths"
+                    break
+                }
+                incr inside [lindex [dict get $block_chains $block_name] $block_index]
+                set net [[$inst findITerm "scan_out\[$block_index\]"] getNet]
+            }
+        }
+        if {$net eq "NULL"} {
+            set broken "ends on an open output"
+            break
+        }
+    }
+    if {$broken ne ""} {
+        check 0 "chain scan_in\[$index\] $broken"
+        continue
+    }
+    set length [expr {$own + $inside}]
+    dict set chain_lengths $index $length
+    incr stitched $own
+    check {$end eq "scan_out\[$index\]" && $length <= $scan_chain_limit && $length <= $chain_limit} \
+        "chain $index: $length flops ($own here, $inside in blocks) to $end, at most [expr {min($scan_chain_limit, $chain_limit)}]"
+}
+check {$chain_count == [dict get $goal chains]} "$chain_count scan inputs, target [dict get $goal chains]"
+
+set flops 0
+foreach inst [$block getInsts] {
+    if {[scan_flop $inst]} {
+        incr flops
+    }
+}
+check {$stitched == $flops} "$stitched of $flops scan flops on a chain"
+
+if {$failures} {
+    puts "floorplan_check: $failures failed"
+    puts "floorplan_check: FAIL"
+    exit 1
+}
+# The level above reads these lengths.
+set stream [open $out_dir/$level.chains w]
+puts $stream [lmap index [lsort -integer [dict keys $chain_lengths]] { dict get $chain_lengths $index }]
+close $stream
+puts "floorplan_check: PASS"
