@@ -56,32 +56,30 @@ module cle_chan_gen (
     end
 
     // SYMBOL BOUNDARIES
-    // ones[k] is set when the low k bits of the position are all ones. The frame
-    // length is a multiple of 512, so the low nine bits never see the wrap.
-    wire [9:0] chip_ones;
-    wire [9:0] issue_ones [0:MACS-1];
+    // Entry e is set when the low e + 2 bits of the position are all ones. The
+    // frame length is a multiple of 512, so the low nine bits never see the wrap.
+    wire [7:0] chip_ones;
+    wire [7:0] issue_ones [0:MACS-1];
     wire [8:0] issue_low  [0:MACS-1];
 
     genvar k;
     genvar j;
     generate
-        assign chip_ones[0] = 1'b1;
-        for (k = 1; k < 10; k = k + 1) begin : g_chip_ones
-            assign chip_ones[k] = &chip_pos[k-1:0];
+        for (k = 0; k < 8; k = k + 1) begin : g_chip_ones
+            assign chip_ones[k] = &chip_pos[k+1:0];
         end
 
         for (j = 0; j < MACS; j = j + 1) begin : g_issue_chip
             localparam [8:0] OFFSET = j;
-            assign issue_low[j]     = issue_pos[8:0] + OFFSET;
-            assign issue_ones[j][0] = 1'b1;
-            for (k = 1; k < 10; k = k + 1) begin : g_issue_ones
-                assign issue_ones[j][k] = &issue_low[j][k-1:0];
+            assign issue_low[j] = issue_pos[8:0] + OFFSET;
+            for (k = 0; k < 8; k = k + 1) begin : g_issue_ones
+                assign issue_ones[j][k] = &issue_low[j][k+1:0];
             end
         end
     endgenerate
 
     // CHANNELS
-    // L outside 2..9 is clamped into that range.
+    // L is taken as L - 2 modulo 8, which covers the legal range 2 to 9.
     wire [19:0] issue_hit;
     wire [8:0]  chip_reversed;
 
@@ -94,20 +92,19 @@ module cle_chan_gen (
     genvar g;
     generate
         for (g = 0; g < 20; g = g + 1) begin : g_channel
-            wire [3:0] sf_field = ch_sf[4*g +: 4];
-            wire [3:0] length   = (sf_field < 4'd2) ? 4'd2 : ((sf_field > 4'd9) ? 4'd9 : sf_field);
-            wire [3:0] shift    = 4'd9 - length;
-            wire [8:0] code     = ch_code[9*g +: 9];
-            wire [8:0] aligned  = code << shift;
+            wire [3:0] length  = ch_sf[4*g +: 4] - 4'd2;
+            wire [2:0] entry   = length[2:0];
+            wire [8:0] code    = ch_code[9*g +: 9];
+            wire [8:0] aligned = code << (~entry);
             wire [MACS-1:0] hits;
 
-            // Code bit m pairs with position bit L-1-m.
+            // Code bit m pairs with position bit L - 1 - m.
             assign ovsf[g]  = ^(aligned & chip_reversed);
-            assign close[g] = ch_en[g] && chip_ones[length];
+            assign close[g] = ch_en[g] && chip_ones[entry];
             assign cen[g]   = ch_en[g];
 
             for (j = 0; j < MACS; j = j + 1) begin : g_hit
-                assign hits[j] = issue_ones[j][length];
+                assign hits[j] = issue_ones[j][entry];
             end
             assign issue_hit[g] = ch_en[g] && (|hits);
         end
