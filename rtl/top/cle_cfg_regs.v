@@ -110,8 +110,8 @@ module cle_cfg_regs (
         end
     end
 
-    // A request high before the exchange completed is never started: the
-    // ring dropped it before acknowledging the clear.
+    // A request that was high before the exchange completed is never started,
+    // because the ring drops it before it acknowledges the clear.
     wire start = core_state == XCH_OPEN && !ring_busy_seen && ring_req_seen && !core_ack && access_state == ACC_IDLE;
 
     // ADDRESS DECODE

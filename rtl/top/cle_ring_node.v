@@ -1,4 +1,4 @@
-// Configuration ring node: forwards packets, hands engine requests to the core by a level handshake.
+// Configuration ring node that forwards packets and hands engine requests to the core.
 module cle_ring_node (
     input  wire        clk_ring,
     input  wire        rst_ring_n,

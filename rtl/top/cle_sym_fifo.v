@@ -1,4 +1,4 @@
-// Symbol FIFO: merge buffer on clk_core, 512 words in two two-port SRAMs, read on clk_sym.
+// Symbol FIFO with a merge buffer on clk_core, two two-port SRAMs and a read port on clk_sym.
 module cle_sym_fifo (
     input  wire         clk_core,
     input  wire         rst_core_n,
@@ -164,9 +164,7 @@ module cle_sym_fifo (
     reg [4:0] mb_count;
 
     reg [2:0] source_rank [0:SOURCES-1];
-    reg [4:0] source_slot [0:SOURCES-1];
     reg [2:0] word_count;
-    reg [5:0] slot_sum;
     integer   source;
 
     always @(*) begin
@@ -174,11 +172,6 @@ module cle_sym_fifo (
         for (source = 0; source < SOURCES; source = source + 1) begin
             source_rank[source] = word_count;
             word_count = word_count + {2'b00, source_valid[source]};
-            slot_sum = {1'b0, mb_tail} + {3'b000, source_rank[source]};
-            if (slot_sum >= MB_WORDS) begin
-                slot_sum = slot_sum - MB_WORDS;
-            end
-            source_slot[source] = slot_sum[4:0];
         end
     end
 
@@ -190,7 +183,12 @@ module cle_sym_fifo (
     genvar entry;
     generate
         for (entry = 0; entry < MB_WORDS; entry = entry + 1) begin : g_merge
-            localparam [4:0] SLOT = entry;
+            localparam [5:0] SLOT = entry;
+
+            // The distance from the tail comes from registers alone, which
+            // keeps the slot adder off the path from the merge inputs.
+            wire [5:0] ahead = SLOT + MB_WORDS - {1'b0, mb_tail};
+            wire [5:0] distance = ahead >= MB_WORDS ? ahead - MB_WORDS : ahead;
 
             reg        load;
             reg [31:0] load_data;
@@ -202,7 +200,7 @@ module cle_sym_fifo (
                 load = 1'b0;
                 load_data = 32'd0;
                 for (input_index = 0; input_index < SOURCES; input_index = input_index + 1) begin
-                    if (wr_live && source_valid[input_index] && source_slot[input_index] == SLOT) begin
+                    if (wr_live && source_valid[input_index] && distance == {3'b000, source_rank[input_index]}) begin
                         load = 1'b1;
                         load_data = load_data | source_data[input_index];
                     end
@@ -256,7 +254,17 @@ module cle_sym_fifo (
         end
     end
 
-    wire [31:0] drain_data = mb_words[32*mb_head +: 32];
+    reg [31:0] drain_data;
+    integer    head_index;
+
+    always @(*) begin
+        drain_data = 32'd0;
+        for (head_index = 0; head_index < MB_WORDS; head_index = head_index + 1) begin
+            if (mb_head == head_index[4:0]) begin
+                drain_data = mb_words[32*head_index +: 32];
+            end
+        end
+    end
 
     // FREE WORDS
     reg [9:0] rd_ptr_seen;
@@ -270,6 +278,7 @@ module cle_sym_fifo (
     end
 
     wire [9:0] held_words = wr_ptr - rd_ptr_seen + {5'd0, mb_count};
+    wire [9:0] room_words = 10'd512 - held_words;
 
     always @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
@@ -280,7 +289,7 @@ module cle_sym_fifo (
             free_words <= 10'd512;
         end else begin
             rd_ptr_seen <= rd_ptr_binary;
-            free_words <= 10'd512 - held_words - {7'd0, accepted};
+            free_words <= room_words - {7'd0, accepted};
         end
     end
 
@@ -341,8 +350,8 @@ module cle_sym_fifo (
     wire rd_live = rd_state == XCH_OPEN && !wr_clear_req_seen;
 
     // READ PIPELINE
-    // A fetch reads the SRAM at the end of the cycle; the word waits on the
-    // SRAM output (fetched) until the output register takes it.
+    // A fetch reads the SRAM at the end of the cycle, and the word then waits
+    // on the SRAM output (fetched) until the output register takes it.
     reg [9:0] wr_ptr_seen;
     reg [9:0] wr_ptr_binary;
     reg       fetched;

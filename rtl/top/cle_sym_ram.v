@@ -1,4 +1,4 @@
-// Symbol FIFO memory: 256x32 two-port SRAM, written on port A and read on port B.
+// Symbol FIFO memory, a 256x32 two-port SRAM written on port A and read on port B.
 module cle_sym_ram (
     input  wire        wr_clk,
     input  wire        wr_enable,
