@@ -286,9 +286,11 @@ where a header is expected is dropped, and a header where data is expected
 drops the unfinished packet. After a ring reset the node ignores words until
 the next ``sop``.
 
-Error responses are given for an unmapped address and for any request while
-the core domain is in reset or has not yet answered the ring after its
-reset. An error response to a write means that the write took effect at
+Error responses are given for an unmapped address, for any request while
+the core domain is in reset, and after a reset of either the ring or the
+core domain until the two have completed their reset exchange (a few ring
+cycles), so a request in the first ring cycle after a reset is answered
+with an error. An error response to a write means that the write took effect at
 most once.
 
 Registers

@@ -261,9 +261,10 @@ offered.
 request at a time by a four-phase level handshake: ``ring_req``,
 ``ring_write``, ``ring_addr[7:0]``, ``ring_wdata[15:0]`` from the node,
 ``core_ack``, ``core_err``, ``core_rdata[15:0]`` back. Each side also sends a
-level that it is in reset or has not finished its reset exchange
-(``ring_rst_busy``, ``core_rst_busy``). Each takes the other's signals
-through ``cle_sync``.
+clear request, set by its own reset and held until acknowledged
+(``ring_rst_busy``, ``core_rst_busy``), and the acknowledge of the other
+side's request (``ring_rst_ack``, ``core_rst_ack``). Each takes the other's
+signals through ``cle_sync``.
 
 ``cle_cfg_regs`` outputs:
 
