@@ -4,6 +4,18 @@
 include tools/checks.mk
 
 CHECK_DIR := build/checks
+CHECK_PYTHON ?= /usr/bin/python3
+
+# Cell models for netlist simulation come from the typical Liberty, with a
+# model of the clock gate, which Liberty leaves without a function. SRAMs
+# take the kit's models.
+CHECK_CELLS := $(CHECK_DIR)/sim/cells.v scripts/sg13g2_slgcp_1.v
+CHECK_SRAMS := $(foreach sram,RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist \
+	RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/$(sram).v)
+CHECK_RTL = $(wildcard rtl/common/*.v) $(wildcard rtl/slice/*.v) $(wildcard rtl/top/*.v)
+CHECK_RTL_MODELS := +define+FUNCTIONAL +define+UNIT_DELAY= +incdir+rtl $(CHECK_SRAMS) \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 
 # $(call check_run,COMMAND,LOG): runs a check, shows its own lines and fails
 # unless it exits 0 with a PASS line.
@@ -15,8 +27,12 @@ define check_run
 	fi
 endef
 
+$(CHECK_DIR)/sim/cells.v: $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+	@mkdir -p $(dir $@)
+	yosys -q -p "read_liberty -ignore_miss_func $<; write_verilog -noattr $@" > $(CHECK_DIR)/sim/cells.log 2>&1 || { cat $(CHECK_DIR)/sim/cells.log; false; }
+
 define check_rules
-.PHONY: $(1)-check-views $(1)-check-timing $(1)-check-floorplan
+.PHONY: $(1)-check-views $(1)-check-timing $(1)-check-floorplan $(1)-check-scan
 
 # Routed netlist and parasitics from the final database.
 $(CHECK_DIR)/views/$(1)/$(1).spef: build/$(1)/final/$(1).odb scripts/final_views.tcl flow/config.tcl
@@ -29,6 +45,15 @@ $(1)-check-timing: $(foreach level,$(1) $(BLOCKS_$(1)),$(level)-check-views)
 
 $(1)-check-floorplan: $(foreach block,$(BLOCKS_$(1)),$(block)-check-floorplan)
 	$$(call check_run,$$(call check_layout,$(1),scripts/floorplan_check.tcl,$(CHECK_DIR)/floorplan/$(1).log),$(CHECK_DIR)/floorplan/$(1).log)
+
+# Chains traced in the routed netlist, then shifted in simulation.
+$(1)-check-scan: $(foreach level,$(1) $(BLOCKS_$(1)),$(level)-check-views) $(CHECK_DIR)/sim/cells.v
+	@mkdir -p $(CHECK_DIR)/scan/$(1)
+	$$(call check_run,$(CHECK_PYTHON) scripts/scan_chains.py $(1) $(CHECK_DIR)/scan/$(1) \
+		--models $(CHECK_CELLS) $(CHECK_SRAMS) --netlists $(foreach level,$(1) $(BLOCKS_$(1)),$(CHECK_DIR)/views/$(level)/$(level).v) \
+		> $(CHECK_DIR)/scan/$(1).log 2>&1,$(CHECK_DIR)/scan/$(1).log)
+	$$(call check_run,$$(call check_sim,scan_tb,$(CHECK_CELLS) $(CHECK_SRAMS) $(foreach level,$(1) $(BLOCKS_$(1)),$(CHECK_DIR)/views/$(level)/$(level).v) \
+		$(CHECK_DIR)/scan/$(1)/scan_tb.sv,$(CHECK_DIR)/scan/$(1).sim.log),$(CHECK_DIR)/scan/$(1).sim.log)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
@@ -42,3 +67,12 @@ check-floorplan-bad:
 	fi; \
 	grep -q '^floorplan_check: FAIL$$' $(CHECK_DIR)/floorplan/bad.log || { echo "floorplan_check did not judge bad settings, see $(CHECK_DIR)/floorplan/bad.log"; exit 1; }; \
 	echo "floorplan_check: bad settings fail $$(grep -c '^  FAIL' $(CHECK_DIR)/floorplan/bad.log) items, as they must"
+
+# Control outputs of the top stay known from reset on, in four-state
+# simulation of the RTL and of the routed netlists.
+.PHONY: check-xprop cle_top-check-xprop
+check-xprop:
+	$(call check_run,$(call check_sim,xprop_tb,$(CHECK_RTL_MODELS) $(CHECK_RTL) scripts/xprop_tb.sv,$(CHECK_DIR)/xprop/rtl.log),$(CHECK_DIR)/xprop/rtl.log)
+
+cle_top-check-xprop: cle_top-check-views cle_slice-check-views $(CHECK_DIR)/sim/cells.v
+	$(call check_run,$(call check_sim,xprop_tb,$(CHECK_CELLS) $(CHECK_SRAMS) $(CHECK_DIR)/views/cle_top/cle_top.v $(CHECK_DIR)/views/cle_slice/cle_slice.v scripts/xprop_tb.sv,$(CHECK_DIR)/xprop/netlist.log),$(CHECK_DIR)/xprop/netlist.log)

@@ -1,0 +1,349 @@
+#!/usr/bin/env python3
+"""Trace the scan chains of a routed netlist and write a shift testbench for them.
+
+Usage: scan_chains.py LEVEL OUT_DIR --models CELLS.v ... --netlists NETLIST.v ...
+"""
+import argparse
+import re
+import subprocess
+import sys
+
+CHAIN_LIMIT = 800
+
+
+def fail(message):
+    print(f"scan_chains: {message}")
+    print("scan_chains: FAIL")
+    sys.exit(1)
+
+
+def strip_comments(text):
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+    return re.sub(r"//[^\n]*", " ", text)
+
+
+def read_cell_pins(path):
+    """Input and output pins of each cell model."""
+    pins = {}
+    text = strip_comments(open(path).read())
+    for match in re.finditer(r"\bmodule\s+(\w+)\s*\((.*?)\);(.*?)\bendmodule", text, re.S):
+        name, body = match.group(1), match.group(3)
+        inputs = set(re.findall(r"\binput\s+(?:\[[^\]]*\]\s*)?(\w+)", body))
+        outputs = set(re.findall(r"\boutput\s+(?:\[[^\]]*\]\s*)?(\w+)", body))
+        pins[name] = (inputs, outputs)
+    return pins
+
+
+def expand(value):
+    """Bits of a connection, least significant first."""
+    value = value.strip()
+    if value.startswith("{"):
+        bits = []
+        for part in split_top(value[1:-1]):
+            bits = expand(part) + bits
+        return bits
+    match = re.fullmatch(r"([^\s\[]+)\[(\d+):(\d+)\]", value)
+    if match:
+        name, high, low = match.group(1), int(match.group(2)), int(match.group(3))
+        step = 1 if high >= low else -1
+        return [f"{name}[{index}]" for index in range(low, high + step, step)]
+    return [value]
+
+
+def split_top(text):
+    parts, depth, current = [], 0, ""
+    for char in text:
+        if char == "," and depth == 0:
+            parts.append(current)
+            current = ""
+            continue
+        depth += char == "{"
+        depth -= char == "}"
+        current += char
+    parts.append(current)
+    return [part for part in parts if part.strip()]
+
+
+def net_name(token):
+    token = token.strip()
+    if token.startswith("\\"):
+        token = token[1:]
+    return token
+
+
+class Module:
+    def __init__(self, name):
+        self.name = name
+        self.ports = []  # (direction, width, name)
+        self.instances = []  # (cell, name, {pin_bit: net})
+        self.aliases = {}
+
+
+def read_netlist(path):
+    modules = {}
+    text = strip_comments(open(path).read())
+    for match in re.finditer(r"\bmodule\s+(\S+)\s*\((.*?)\);(.*?)\bendmodule", text, re.S):
+        module = Module(net_name(match.group(1)))
+        for statement in match.group(3).split(";"):
+            statement = statement.strip()
+            if not statement:
+                continue
+            port = re.match(r"(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s*)?(\S+)$", statement)
+            if port:
+                width = abs(int(port.group(2)) - int(port.group(3))) + 1 if port.group(2) else 0
+                module.ports.append((port.group(1), width, net_name(port.group(4))))
+                continue
+            if re.match(r"(wire|reg|supply0|supply1)\b", statement):
+                continue
+            alias = re.match(r"assign\s+(.+?)\s*=\s*(.+)$", statement, re.S)
+            if alias:
+                for left, right in zip(expand(alias.group(1)), expand(alias.group(2))):
+                    module.aliases[net_name(left)] = net_name(right)
+                continue
+            instance = re.match(r"(\S+)\s+(\\\S+|\S+)\s*\((.*)\)$", statement, re.S)
+            if not instance:
+                fail(f"unparsed statement in {path}: {statement[:80]}")
+            pins = {}
+            for pin, value in re.findall(r"\.(\w+)\s*\(((?:[^()]|\([^()]*\))*)\)", instance.group(3)):
+                bits = expand(value) if value.strip() else []
+                if len(bits) == 1:
+                    pins[pin] = net_name(bits[0])
+                else:
+                    for index, bit in enumerate(bits):
+                        pins[f"{pin}[{index}]"] = net_name(bit)
+            module.instances.append((net_name(instance.group(1)), net_name(instance.group(2)), pins))
+        modules[module.name] = module
+    return modules
+
+
+class Tracer:
+    def __init__(self, modules, cell_pins):
+        self.modules = modules
+        self.cell_pins = cell_pins
+        self.loads = {}
+        self.drivers = {}
+        self.sync_pattern = None
+
+    def index(self, module):
+        if module.name in self.loads:
+            return
+        loads = {}
+        drivers = {}
+        for cell, name, pins in module.instances:
+            inputs, outputs = self.pin_directions(cell)
+            for pin, net in pins.items():
+                net = module.aliases.get(net, net)
+                base = pin.split("[")[0]
+                if base in outputs or pin in outputs:
+                    drivers[net] = (cell, name, pin, pins)
+                else:
+                    loads.setdefault(net, []).append((cell, name, pin, pins))
+        self.loads[module.name] = loads
+        self.drivers[module.name] = drivers
+
+    def pin_directions(self, cell):
+        if cell in self.cell_pins:
+            return self.cell_pins[cell]
+        if cell in self.modules:
+            module = self.modules[cell]
+            inputs = {name for direction, _, name in module.ports if direction == "input"}
+            outputs = {name for direction, _, name in module.ports if direction == "output"}
+            return inputs, outputs
+        fail(f"no model or module for cell {cell}")
+
+    def is_scan_flop(self, cell):
+        inputs, _ = self.pin_directions(cell)
+        return "SCD" in inputs and "SCE" in inputs
+
+    def next_elements(self, module, net, depth=0):
+        found = []
+        net = module.aliases.get(net, net)
+        for direction, width, name in module.ports:
+            if direction == "output" and name.startswith("scan_out"):
+                bits = [name] if width == 0 else [f"{name}[{index}]" for index in range(width)]
+                for bit in bits:
+                    if module.aliases.get(bit, bit) == net or bit == net:
+                        found.append(("port", bit, None))
+        for cell, name, pin, pins in self.loads[module.name].get(net, []):
+            if cell in self.modules:
+                if pin.startswith("scan_in"):
+                    found.append(("block", name, (cell, pin, pins)))
+            elif self.is_scan_flop(cell):
+                if pin == "SCD":
+                    found.append(("flop", name, pins))
+            elif cell.startswith("sg13g2_dll"):
+                if pin == "D":
+                    found.append(("latch", name, pins))
+            elif depth < 8:
+                inputs, outputs = self.pin_directions(cell)
+                if len(inputs) == 1 and len(outputs) == 1:
+                    output = pins.get(next(iter(outputs)))
+                    if output:
+                        found.extend(self.next_elements(module, output, depth + 1))
+        return found
+
+    def trace(self, module, start):
+        """Flops from port scan_in bit START to its scan_out port, with blocks counted."""
+        self.index(module)
+        net = module.aliases.get(start, start)
+        length = 0
+        order = []
+        while True:
+            elements = self.next_elements(module, net)
+            if len(elements) != 1:
+                fail(f"{module.name}: {len(elements)} chain successors of net {net} from {start}")
+            kind, name, data = elements[0]
+            if kind == "port":
+                return length, name, order
+            if kind == "flop":
+                length += 1
+                order.append(name)
+                net = data["Q"]
+            elif kind == "latch":
+                net = data["Q"]
+            else:
+                cell, pin, pins = data
+                inner, end, _ = self.trace(self.modules[cell], pin)
+                if end != pin.replace("scan_in", "scan_out"):
+                    fail(f"{name}: {pin} leaves the block by {end}")
+                length += inner
+                order.append(f"{name}/{pin}")
+                net = pins.get(end)
+                if net is None:
+                    fail(f"{name}: {end} is not connected")
+            net = module.aliases.get(net, net)
+
+
+def settings(level):
+    """Chain count, limit and shift clocks from the flow's settings."""
+    script = (f"source flow/{level}/settings.tcl\n"
+              "puts \"[llength $scan_chains] $scan_chain_limit [lsort -unique [lmap chain $scan_chains {dict get $chain clock}]]\"")
+    result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True)
+    if result.returncode != 0:
+        fail(f"settings of {level} not read: {result.stderr.strip()}")
+    count, limit, *clocks = result.stdout.split()
+    return int(count), int(limit), set(clocks)
+
+
+def write_bench(path, module, lengths, clocks):
+    chains = len(lengths)
+    cycles = max(lengths) + 64
+    lines = ["// Scan shift bench, written by scripts/scan_chains.py.", "`timescale 1ns/1ps", "", "module scan_tb;", ""]
+    lines.append(f"    localparam integer CHAINS = {chains};")
+    lines.append(f"    localparam integer CYCLES = {cycles};")
+    lines.append("    integer length [0:CHAINS-1];")
+    lines.append("    reg sent [0:CHAINS-1][0:CYCLES-1];")
+    lines.append("    reg clock = 1'b0;")
+    lines.append(f"    reg [{chains - 1}:0] scan_in = 0;")
+    lines.append(f"    wire [{chains - 1}:0] scan_out;")
+    lines.append("")
+    lines.append("    // Every clock shifts at 25 MHz.")
+    lines.append("    always #20 clock = ~clock;")
+    lines.append("")
+    connections = []
+    for direction, width, name in module.ports:
+        if name in ("scan_in", "scan_out"):
+            connections.append(f"        .{name} ({name})")
+        elif direction == "output":
+            connections.append(f"        .{name} ()")
+        elif name in clocks:
+            connections.append(f"        .{name} (clock)")
+        elif name.startswith("rst") or name in ("scan_en", "test_mode"):
+            connections.append(f"        .{name} (1'b1)")
+        else:
+            connections.append(f"        .{name} ({max(width, 1)}'d0)")
+    lines.append(f"    {module.name} dut (")
+    lines.append(",\n".join(connections))
+    lines.append("    );")
+    lines.append("")
+    lines.append("    // A random bit enters each chain while the clock is low, and each")
+    lines.append("    // output is compared just before the next rising edge with the bit")
+    lines.append("    // sent its own length of edges before.")
+    lines.append("    integer cycle;")
+    lines.append("    integer chain;")
+    lines.append("    integer errors = 0;")
+    lines.append("    integer compared = 0;")
+    lines.append("    initial begin")
+    for chain, length in enumerate(lengths):
+        lines.append(f"        length[{chain}] = {length};")
+    lines.append("        for (cycle = 0; cycle < CYCLES; cycle = cycle + 1) begin")
+    lines.append("            #5;")
+    lines.append("            for (chain = 0; chain < CHAINS; chain = chain + 1) begin")
+    lines.append("                sent[chain][cycle] = $urandom % 2;")
+    lines.append("                scan_in[chain] = sent[chain][cycle];")
+    lines.append("            end")
+    lines.append("            #10;")
+    lines.append("            for (chain = 0; chain < CHAINS; chain = chain + 1) begin")
+    lines.append("                if (cycle >= length[chain]) begin")
+    lines.append("                    compared = compared + 1;")
+    lines.append("                    if (scan_out[chain] !== sent[chain][cycle - length[chain]]) begin")
+    lines.append("                        errors = errors + 1;")
+    lines.append("                        if (errors <= 20) begin")
+    lines.append("                            $display(\"scan_shift: chain %0d edge %0d gave %b, sent %b\", chain, cycle,")
+    lines.append("                                scan_out[chain], sent[chain][cycle - length[chain]]);")
+    lines.append("                        end")
+    lines.append("                    end")
+    lines.append("                end")
+    lines.append("            end")
+    lines.append("            #25;")
+    lines.append("        end")
+    lines.append("        if (errors != 0 || compared == 0) begin")
+    lines.append("            $display(\"scan_shift: %0d of %0d bits wrong\", errors, compared);")
+    lines.append("            $display(\"scan_shift: FAIL\");")
+    lines.append("            $error(\"scan_shift: chains do not shift their traced lengths\");")
+    lines.append("        end else begin")
+    lines.append(f"            $display(\"scan_shift: {chains} chains, %0d bits out after exactly their lengths\", compared);")
+    lines.append("            $display(\"scan_shift: PASS\");")
+    lines.append("        end")
+    lines.append("        $finish;")
+    lines.append("    end")
+    lines.append("")
+    lines.append("endmodule")
+    open(path, "w").write("\n".join(lines) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("level")
+    parser.add_argument("out_dir")
+    parser.add_argument("--models", nargs="+", required=True)
+    parser.add_argument("--netlists", nargs="+", required=True)
+    arguments = parser.parse_args()
+    level, out_dir = arguments.level, arguments.out_dir
+    modules = {}
+    for path in arguments.netlists:
+        modules.update(read_netlist(path))
+    cell_pins = {}
+    for path in arguments.models:
+        cell_pins.update(read_cell_pins(path))
+    if level not in modules:
+        fail(f"no module {level} in the netlists")
+    top = modules[level]
+    tracer = Tracer(modules, cell_pins)
+
+    width = next((width for direction, width, name in top.ports if name == "scan_in"), 0)
+    count, limit, clocks = settings(level)
+    failed = False
+    if width != count:
+        print(f"scan_chains: {width} scan inputs, {count} chains in the settings")
+        failed = True
+    lengths = []
+    for chain in range(width):
+        length, end, order = tracer.trace(top, f"scan_in[{chain}]")
+        blocks = [name for name in order if "/" in name]
+        status = "ok" if end == f"scan_out[{chain}]" and length <= min(limit, CHAIN_LIMIT) else "FAIL"
+        failed |= status == "FAIL"
+        print(f"  {status:5} chain {chain}: {length} flops to {end}{' through ' + ', '.join(blocks) if blocks else ''}")
+        lengths.append(length)
+    print(f"scan_chains: {width} chains, longest {max(lengths) if lengths else 0}, limit {min(limit, CHAIN_LIMIT)}")
+    if failed or not lengths:
+        print("scan_chains: FAIL")
+        sys.exit(1)
+
+    open(f"{out_dir}/{level}.lengths", "w").write(" ".join(map(str, lengths)) + "\n")
+    write_bench(f"{out_dir}/scan_tb.sv", top, lengths, clocks)
+    print("scan_chains: PASS")
+
+
+if __name__ == "__main__":
+    main()
