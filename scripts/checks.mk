@@ -32,7 +32,7 @@ $(CHECK_DIR)/sim/cells.v: $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 	yosys -q -p "read_liberty -ignore_miss_func $<; write_verilog -noattr $@" > $(CHECK_DIR)/sim/cells.log 2>&1 || { cat $(CHECK_DIR)/sim/cells.log; false; }
 
 define check_rules
-.PHONY: $(1)-check-views $(1)-check-timing $(1)-check-floorplan $(1)-check-scan
+.PHONY: $(1)-check-views $(1)-check-timing $(1)-check-floorplan $(1)-check-scan $(1)-check-clocks
 
 # Routed netlist and parasitics from the final database.
 $(CHECK_DIR)/views/$(1)/$(1).spef: build/$(1)/final/$(1).odb scripts/final_views.tcl flow/config.tcl
@@ -45,6 +45,12 @@ $(1)-check-timing: $(foreach level,$(1) $(BLOCKS_$(1)),$(level)-check-views)
 
 $(1)-check-floorplan: $(foreach block,$(BLOCKS_$(1)),$(block)-check-floorplan)
 	$$(call check_run,$$(call check_layout,$(1),scripts/floorplan_check.tcl,$(CHECK_DIR)/floorplan/$(1).log),$(CHECK_DIR)/floorplan/$(1).log)
+
+# One run a corner, since a pin's arrival is read with one corner loaded.
+$(1)-check-clocks: $(1)-check-views
+	$$(call check_run,FLOW_CORNERS=slow $$(call check_layout,$(1),scripts/clock_report.tcl,$(CHECK_DIR)/clocks/$(1)_slow.log),$(CHECK_DIR)/clocks/$(1)_slow.log)
+	$$(call check_run,FLOW_CORNERS=fast $$(call check_layout,$(1),scripts/clock_report.tcl,$(CHECK_DIR)/clocks/$(1)_fast.log),$(CHECK_DIR)/clocks/$(1)_fast.log)
+	@cat $(CHECK_DIR)/clocks/$(1)_slow.rpt $(CHECK_DIR)/clocks/$(1)_fast.rpt > $(CHECK_DIR)/clocks/$(1).rpt
 
 # Chains traced in the routed netlist, then shifted in simulation.
 $(1)-check-scan: $(foreach level,$(1) $(BLOCKS_$(1)),$(level)-check-views) $(CHECK_DIR)/sim/cells.v

@@ -1,7 +1,11 @@
 # Flat timing of a level and its hardened blocks from routed netlists and extracted parasitics.
 source flow/config.tcl
 
+# Netlists and parasitics of the levels, from final_views.tcl unless named.
 set views build/checks/views
+if {[info exists ::env(CHECK_VIEWS)]} {
+    set views $::env(CHECK_VIEWS)
+}
 set report_dir build/checks/flat_timing
 file mkdir $report_dir
 set report $report_dir/$level.rpt

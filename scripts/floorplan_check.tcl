@@ -372,10 +372,14 @@ puts "scan chains of $level"
 set chain_lengths {}
 set stitched 0
 set chain_count 0
+set scan_inputs {}
 foreach bterm [$block getBTerms] {
-    if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} {
-        continue
+    if {[regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} {
+        lappend scan_inputs [list $index $bterm]
     }
+}
+foreach item [lsort -integer -index 0 $scan_inputs] {
+    lassign $item index bterm
     incr chain_count
     set net [$bterm getNet]
     if {$net eq "NULL"} {
