@@ -85,3 +85,4 @@ signoff: cle_slice-finish
 clean:
 	rm -rf $(addprefix build/,$(LEVELS))
 -include scripts/checks.mk
+-include ci.mk
