@@ -9,4 +9,4 @@ check_layout = FLOW_LEVEL=$(1) laypnr -exit -no_splash -threads $(CHECK_THREADS)
 check_quiet = grep -a -v -E '^(\[(INFO|WARNING) |read |wrote |generated-by)|: warning: '
 
 # $(call check_sim,TOP,FILES,LOG): four-state simulation, timing checks off
-check_sim = poppy sim --threads 2 -nospecify --seed 1 --top $(1) $(2) > $(3) 2>&1
+check_sim = poppy sim --threads 2 --build-threads 2 -nospecify --seed 1 --top $(1) $(2) > $(3) 2>&1
