@@ -52,14 +52,17 @@ $(1)-check-clocks: $(1)-check-views
 	$$(call check_run,FLOW_CORNERS=fast $$(call check_layout,$(1),scripts/clock_report.tcl,$(CHECK_DIR)/clocks/$(1)_fast.log),$(CHECK_DIR)/clocks/$(1)_fast.log)
 	@cat $(CHECK_DIR)/clocks/$(1)_slow.rpt $(CHECK_DIR)/clocks/$(1)_fast.rpt > $(CHECK_DIR)/clocks/$(1).rpt
 
-# Chains traced in the routed netlist, then shifted in simulation.
+# Chains traced in the routed netlist, then shifted in simulation. A chain
+# over the limit fails the check, after its shift has been simulated too.
 $(1)-check-scan: $(foreach level,$(1) $(BLOCKS_$(1)),$(level)-check-views) $(CHECK_DIR)/sim/cells.v
 	@mkdir -p $(CHECK_DIR)/scan/$(1)
-	$$(call check_run,$(CHECK_PYTHON) scripts/scan_chains.py $(1) $(CHECK_DIR)/scan/$(1) \
+	@rm -f $(CHECK_DIR)/scan/$(1)/scan_tb.sv
+	@$(CHECK_PYTHON) scripts/scan_chains.py $(1) $(CHECK_DIR)/scan/$(1) \
 		--models $(CHECK_CELLS) $(CHECK_SRAMS) --netlists $(foreach level,$(1) $(BLOCKS_$(1)),$(CHECK_DIR)/views/$(level)/$(level).v) \
-		> $(CHECK_DIR)/scan/$(1).log 2>&1,$(CHECK_DIR)/scan/$(1).log)
+		> $(CHECK_DIR)/scan/$(1).log 2>&1; cat $(CHECK_DIR)/scan/$(1).log; test -f $(CHECK_DIR)/scan/$(1)/scan_tb.sv
 	$$(call check_run,$$(call check_sim,scan_tb,$(CHECK_CELLS) $(CHECK_SRAMS) $(foreach level,$(1) $(BLOCKS_$(1)),$(CHECK_DIR)/views/$(level)/$(level).v) \
 		$(CHECK_DIR)/scan/$(1)/scan_tb.sv,$(CHECK_DIR)/scan/$(1).sim.log),$(CHECK_DIR)/scan/$(1).sim.log)
+	@grep -q '^scan_chains: PASS$$$$' $(CHECK_DIR)/scan/$(1).log || { echo "FAIL, see $(CHECK_DIR)/scan/$(1).log"; exit 1; }
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))

@@ -35,15 +35,24 @@ foreach name [concat $blocks [list $level]] {
 }
 
 # LIBRARIES
-# A hardened block enters by its own netlist, so its abstract Liberty is not read.
+# A hardened block enters by its own netlist, so its abstract Liberty is not
+# read, and its SRAMs, from its own settings, join those of the level.
+set all_macros $macros
+foreach name $blocks {
+    set settings [interp create]
+    $settings eval [list source flow/$name/settings.tcl]
+    lappend all_macros {*}[$settings eval {set macros}]
+    interp delete $settings
+}
+set all_macros [lsort -unique $all_macros]
 read_lef $tech_lef
 read_lef $cell_lef
-foreach lef $macro_lefs {
-    read_lef $lef
+foreach macro $all_macros {
+    read_lef $sram_dir/lef/$macro.lef
 }
 foreach corner $scene_corners {
     set libraries($corner) [list $cell_lib($corner)]
-    foreach macro $macros {
+    foreach macro $all_macros {
         lappend libraries($corner) $sram_dir/lib/${macro}_$macro_corner($corner).lib
     }
     foreach library $libraries($corner) {

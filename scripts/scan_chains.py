@@ -1,8 +1,5 @@
 #!/usr/bin/env python3
-"""Trace the scan chains of a routed netlist and write a shift testbench for them.
-
-Usage: scan_chains.py LEVEL OUT_DIR --models CELLS.v ... --netlists NETLIST.v ...
-"""
+"""Trace the scan chains of a routed netlist and write a shift testbench for them."""
 import argparse
 import re
 import subprocess
@@ -336,13 +333,15 @@ def main():
         print(f"  {status:5} chain {chain}: {length} flops to {end}{' through ' + ', '.join(blocks) if blocks else ''}")
         lengths.append(length)
     print(f"scan_chains: {width} chains, longest {max(lengths) if lengths else 0}, limit {min(limit, CHAIN_LIMIT)}")
-    if failed or not lengths:
-        print("scan_chains: FAIL")
-        sys.exit(1)
+    if not lengths:
+        fail("no chains")
 
+    # The bench is written for chains over the limit too, so that their
+    # shift is still simulated.
     open(f"{out_dir}/{level}.lengths", "w").write(" ".join(map(str, lengths)) + "\n")
     write_bench(f"{out_dir}/scan_tb.sv", top, lengths, clocks)
-    print("scan_chains: PASS")
+    print(f"scan_chains: {'FAIL' if failed else 'PASS'}")
+    sys.exit(1 if failed else 0)
 
 
 if __name__ == "__main__":
