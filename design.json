@@ -69,6 +69,7 @@
   "spec": "doc/specification.rst",
   "model": "tb/cle_model.sv",
   "macros": [
+    "cle_slice",
     "RM_IHPSG13_1P_512x32_c2_bm_bist",
     "RM_IHPSG13_1P_256x32_c2_bm_bist",
     "RM_IHPSG13_2P_256x32_c2_bm_bist"
