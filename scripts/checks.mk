@@ -85,3 +85,7 @@ check-xprop:
 
 cle_top-check-xprop: cle_top-check-views cle_slice-check-views $(CHECK_DIR)/sim/cells.v
 	$(call check_run,$(call check_sim,xprop_tb,$(CHECK_CELLS) $(CHECK_SRAMS) $(CHECK_DIR)/views/cle_top/cle_top.v $(CHECK_DIR)/views/cle_slice/cle_slice.v scripts/xprop_tb.sv,$(CHECK_DIR)/xprop/netlist.log),$(CHECK_DIR)/xprop/netlist.log)
+
+# The checks that need only the placed slice and the RTL.
+.PHONY: check-ci
+check-ci: cle_slice-check-floorplan check-floorplan-bad check-xprop

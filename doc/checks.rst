@@ -1,0 +1,204 @@
+Tinian-CLE project checks
+=========================
+
+The sign-off command judges each level on its own. These checks cover what it
+leaves out: timing across the hierarchy, the scan chains, unknown states after
+reset, the clock figures by level, and the floorplan and scan targets of the
+specification. They read what the flow has built and build nothing. A missing
+input, a line that cannot be read or a crash fails the check, and every check
+ends with a ``NAME: PASS`` or ``NAME: FAIL`` line and a non-zero exit on
+failure. Results land in ``build/checks/``. The tools behind each target are
+named in ``tools/checks.mk``.
+
+========================= ================================ =============================================
+Make target               Script                           Result
+========================= ================================ =============================================
+``LEVEL-check-views``     ``scripts/final_views.tcl``      ``views/LEVEL/LEVEL.v`` and ``LEVEL.spef``
+``LEVEL-check-timing``    ``scripts/flat_timing.tcl``      ``flat_timing/LEVEL.rpt``
+``LEVEL-check-scan``      ``scripts/scan_chains.py``       ``scan/LEVEL.log`` and ``scan/LEVEL.sim.log``
+``check-xprop``           ``scripts/xprop_tb.sv``          ``xprop/rtl.log``
+``cle_top-check-xprop``   ``scripts/xprop_tb.sv``          ``xprop/netlist.log``
+``LEVEL-check-clocks``    ``scripts/clock_report.tcl``     ``clocks/LEVEL.rpt``
+``LEVEL-check-floorplan`` ``scripts/floorplan_check.tcl``  ``floorplan/LEVEL.log``
+``check-floorplan-bad``   ``scripts/floorplan_bad.tcl``    ``floorplan/bad.log``
+``check-ci``              the slice's floorplan, the bad   as above
+                          settings and the RTL reset check
+========================= ================================ =============================================
+
+``LEVEL`` is ``cle_slice`` or ``cle_top``. A target of the top runs the
+slice's views or checks first where it needs them.
+
+Routed views
+------------
+
+The flow keeps no routed netlist or SPEF, so ``final_views.tcl`` writes them
+from ``final/LEVEL.odb``: the netlist without filler cells, and the
+parasitics from the extraction rules that the flow itself uses. Both corners
+read the same SPEF, since the flow has one set of rules. Slow with maximum and
+fast with minimum RC are therefore not yet told apart.
+
+Flat timing
+-----------
+
+``flat_timing.tcl`` reads the level's netlist and those of its hardened
+blocks, links the top with its hierarchy, and reads the top's SPEF and one
+copy of the slice's SPEF under each of ``u_slice0`` to ``u_slice3``. The
+slices' SRAMs come in by their own Liberty views, and the slices' abstracts
+are not read. Four scenes are timed: the functional and shift constraints,
+each at the slow and fast corner, with the derates and uncertainty of the
+constraint files and propagated clocks.
+
+The report gives WNS and TNS for setup and hold in each scene. For the
+functional mode at both corners it lists the worst setup and hold slack of
+each leg of the load path, for all 32 bank-slice pairs:
+
+==== ============================================================
+Leg  From and to
+==== ============================================================
+0-1  slice request register to crossbar input register
+1-2  crossbar input register to bank request register
+2-3  bank request register to SRAM inputs
+3-4  SRAM output to capture register
+4-5  capture register to return select register
+5-6  return select register to return repeater
+6-7  return repeater to slice return register
+==== ============================================================
+
+The registers of one lane are picked by their bit index. The farthest bank is
+taken as the one whose load path has the least setup slack at the slow corner
+over all slices and legs. The check fails on negative setup or hold slack in
+any scene, and on a leg with no path.
+
+Not checked: separate maximum and minimum RC (above), crosstalk, and the load
+path in shift mode.
+
+Seen to fail: the slice's SPEF with its capacitance unit raised twentyfold
+(``*C_UNIT 20 PF``, given by ``CHECK_VIEWS``) gave -66.8 ns setup at the slow
+corner and -0.43 ns hold, and FAIL.
+
+Scan shift
+----------
+
+``scan_chains.py`` traces every chain in the routed netlist from
+``scan_in[i]`` to ``scan_out[i]``, through scan data pins, hold buffers and
+lockup latches, and through each slice by the slice's own netlist. It counts
+the flops, compares the number of chains and the limit with the flow's
+settings (and with 800), and writes a testbench. The bench holds ``scan_en``,
+``test_mode`` and the resets high, runs every clock at 25 MHz, sends a random
+bit into each chain on each cycle, and checks in four-state simulation that
+every bit comes out after exactly its chain's length. Cell models are read
+from the typical Liberty by Yosys, with ``scripts/sg13g2_slgcp_1.v`` for the
+clock gate that Liberty leaves without a function, and the SRAMs use the
+kit's models.
+
+A chain over the limit fails the check after its shift has been simulated.
+
+Not checked: capture, the timing of the scan enable tree (flat timing covers
+shift mode), and unknown sources that shift masks.
+
+Seen to fail: the slice's bench with chain 2 given 582 flops in place of 581
+gave 33 wrong bits of 258, and FAIL.
+
+Reset and unknown states
+------------------------
+
+``xprop_tb.sv`` starts ``cle_top`` with every register unknown, drives every
+input with known values and runs all three clocks. The resets fall at 1 ns,
+before the first clock edge, stay low for four ring cycles and rise one after
+the other on their own clocks. From the end of the reset hold on, for 400 core
+cycles (``+cycles=N``), it samples ``op_ready``, ``op_idle``, ``smp_ready``,
+``sym_valid``, ``ring_in_ready``, ``ring_out_valid`` and ``ring_out_sop``
+at each rising edge of their clock, and fails on any unknown value. The RTL
+runs with the kit's models, the routed netlists with the cell models above.
+
+Not checked: the data outputs, and outputs under traffic (every valid input
+stays low).
+
+Seen to fail: the ring node with the reset of ``ring_out_valid`` removed gave
+five unknown samples of ``ring_out_valid``, and FAIL.
+
+Utilization and clocks
+----------------------
+
+``clock_report.tcl`` runs once for each corner on ``final/LEVEL.odb``:
+
+- Utilization is standard-cell plus macro area over core area. SRAMs and, at
+  the top, the slices count as macros. Filler cells are not counted.
+- Insertion delay is the arrival of the rising clock edge at each register's
+  clock pin, from the clock port through the built tree with extracted
+  wires, with derates set to 1. Skew is the largest less the smallest arrival
+  of one clock. Registers are the level's own flops, and macros are listed
+  apart.
+
+The report gives the smallest, mean and largest arrival for each clock. It
+sets no bound, so it fails only when a figure cannot be measured: a missing
+input, a clock without registers, or a register without an arrival.
+
+Seen to fail: a missing SPEF gave FAIL.
+
+Floorplan and scan targets
+--------------------------
+
+``floorplan_check.tcl`` reads ``place/LEVEL.odb`` and the level's settings and
+holds them to these targets:
+
+======================== =================================== =================================
+Item                     cle_slice                           cle_top
+======================== =================================== =================================
+utilization at floorplan 52% +-1 point                       not set
+outline                  core 1.6:1 +-1%                     die 1.4:1 +-1%
+keep-out                 none                                300 x 300 um at the northeast
+                                                             corner, no cell in it, a blockage
+                                                             on every routing layer
+north edge               ``clk_core``, bank, permute and     none
+                         reduction ports
+west edge                ``issue_*``, ``cfg_*``, scan ports, ``clk_core``, ``rst_core_n``,
+                         ``rst_core_n`` and ``test_mode``,   ``op_*`` and ``smp_*``
+                         in the northern third
+east edge                none                                ``clk_sym``, ``rst_sym_n`` and
+                                                             ``sym_*``
+south edge               none                                ``clk_ring``, ``rst_ring_n``,
+                                                             ``ring_*``, scan ports and
+                                                             ``test_mode``
+macros                   pin edge faces the die's            the same, which is the centre
+                         horizontal centre line              strip
+chains                   4, at most 800 flops                18, at most 800 flops with the
+                                                             slice's chain
+routing layers           Metal1-Metal5                       Metal1-TopMetal1
+======================== =================================== =================================
+
+Utilization at floorplan is the synthesized netlist's cell and macro area
+over the core, as the floorplan sizes it, since scan flops, ties and buffers
+come later. The slice's outline is held on its core, since its settings give
+the core's aspect, and the margins take the die to 1.570:1. A chain is traced
+from its scan input port to its output port and may not leave a
+synchronizer's first stage for anything but its second stage. Every scan flop
+must be on a chain. The slice's check writes its chain lengths to
+``floorplan/cle_slice.chains``, which the top's check adds to its own
+segments.
+
+``CHECK_SETTINGS=FILE`` sources a file after the settings, to try settings
+before a run. ``check-floorplan-bad`` runs the slice's check with
+``scripts/floorplan_bad.tcl`` (utilization 0.60, Metal1-TopMetal2 and a chain
+limit of 500) and passes only if the check fails, as it did on six items.
+
+Not checked: pin order within an edge, the clock tree, and routing (the
+placed database has none).
+
+Status
+------
+
+Run on this checkout:
+
+- The slice passes all five checks: WNS 1.236 ns and WHS 0.088 ns (fast,
+  functional), four chains of 581, 581, 581 and 578 flops, seven control
+  outputs never unknown, utilization 62.6% after routing, clock skew 0.094 ns
+  at the slow corner and 0.040 ns at the fast corner.
+- The top's floorplan check fails on its placed database: chains 0 to 15
+  hold 855 to 869 flops, a top segment of 277 to 288 flops ahead of a slice
+  chain of 578 or 581. The 13,881 core-clock flops (4,597 in the top and
+  2,321 in each slice) need at least 18 chains of 800 where the plan gives
+  16. Every other item passes.
+- With the top's pre-route database in place of a routed one, the flat run,
+  the scan shift of all 18 chains through the slices and the netlist reset
+  check ran. They wait for the top's final database to run for real.
