@@ -194,6 +194,10 @@ Run on this checkout:
   functional), four chains of 581, 581, 581 and 578 flops, seven control
   outputs never unknown, utilization 62.6% after routing, clock skew 0.094 ns
   at the slow corner and 0.040 ns at the fast corner.
+- A later slice placement with the configuration, scan and test ports moved
+  to the ends of the north edge fails the floorplan check on 44 ports, since
+  the plan puts them at the north end of the west edge. The plan or the pin
+  layout is to change.
 - The top's floorplan check fails on its placed database: chains 0 to 15
   hold 855 to 869 flops, a top segment of 277 to 288 flops ahead of a slice
   chain of 578 or 581. The 13,881 core-clock flops (4,597 in the top and
