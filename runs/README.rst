@@ -12,4 +12,5 @@ Run                   Stage        WNS (ns)  TNS     Hold     Overflow DRC   Are
 ``01_slice_grid``     floorplan    n/a       n/a     n/a      n/a      n/a   n/a
 ``02_slice_kit_lef``  GDS          +1.478    0.000   +0.082   0        0     384,251
 ``03_slice_platform`` abstract     +1.492    0.000   +0.065   0        0     387,381
+``04_slice_pins``     abstract     +1.307    0.000   +0.096   0        0     383,955
 ===================== ============ ========= ======= ======== ======== ===== ============

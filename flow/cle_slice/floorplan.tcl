@@ -45,8 +45,9 @@ $blockage setSoft
 
 # PINS
 # Data ports and the clock sit on the north edge, centred on the clock pin.
-# The broadcast, ring, reset and test ports sit at the north end of the west
-# edge, so that they face the spine in every placement of the slice.
+# The broadcast and reset ports sit at the north end of the west edge, and
+# the ring, scan and test ports at the two ends of the north edge, so that
+# they face the spine in every placement of the slice.
 proc port_names {patterns} {
     set names {}
     foreach pattern $patterns {
@@ -58,25 +59,65 @@ proc port_names {patterns} {
     return $names
 }
 
-set north_pitch 0.96
-set north_left [port_names {bank_req_* bank_rsp_*}]
-set north_right [port_names {perm_out_* perm_in_* red_out_* red_in_*}]
+# The bus pins are spread over the north edge in bus groups, one free slot
+# between groups, at a common pitch on the Metal4 grid. At the top most of
+# them lie over a bank row and climb to TopMetal1 beside the slice, so each
+# pin gets its own TopMetal1 track (2.28 um) without crowding the gap.
+set north_left [list {red_out_*} {bank_req_*}]
+set north_right [list {bank_rsp_*} {perm_out_*} {perm_in_*} {red_in_*}]
+set north_end 24.0
+proc slot_count {groups} {
+    set slots [expr {[llength $groups] - 1}]
+    foreach group $groups {
+        incr slots [llength [port_names $group]]
+    }
+    return $slots
+}
+set half_span [expr {$die_width / 2 - $north_end}]
+set slots [expr {max([slot_count $north_left], [slot_count $north_right]) + 1}]
+set north_pitch [expr {$site_width * floor($half_span / $slots / $site_width)}]
+puts [format "floorplan: north pins at %.2f um pitch, %d and %d slots beside clk_core" \
+    $north_pitch [slot_count $north_left] [slot_count $north_right]]
+
 set middle [expr {$site_width * round($die_width / 2 / $site_width)}]
 place_pin -pin_name clk_core -layer $pin_layer_vertical -location [list $middle $die_height] -force_to_die_boundary
-set x [expr {$middle - 2 * $north_pitch}]
-foreach name [lreverse $north_left] {
-    place_pin -pin_name $name -layer $pin_layer_vertical -location [list $x $die_height] -force_to_die_boundary
+set x [expr {$middle - $north_pitch}]
+foreach group [lreverse $north_left] {
+    foreach name [lreverse [port_names $group]] {
+        place_pin -pin_name $name -layer $pin_layer_vertical -location [list $x $die_height] -force_to_die_boundary
+        set x [expr {$x - $north_pitch}]
+    }
     set x [expr {$x - $north_pitch}]
 }
-set x [expr {$middle + 2 * $north_pitch}]
-foreach name $north_right {
-    place_pin -pin_name $name -layer $pin_layer_vertical -location [list $x $die_height] -force_to_die_boundary
+set x [expr {$middle + $north_pitch}]
+foreach group $north_right {
+    foreach name [port_names $group] {
+        place_pin -pin_name $name -layer $pin_layer_vertical -location [list $x $die_height] -force_to_die_boundary
+        set x [expr {$x + $north_pitch}]
+    }
     set x [expr {$x + $north_pitch}]
+}
+
+# The top's 29.76 um channel between two slices has about 137 upright
+# tracks (Metal2, Metal4, TopMetal1) and takes one slice's whole west edge,
+# so the ring, scan and test ports leave that edge for the ends of the
+# north edge. At the top these ends face the channels beside the banks.
+set corner_pitch 0.96
+set corner_start 4.8
+set x $corner_start
+foreach name [port_names {test_mode scan_en scan_in* scan_out* cfg_in_*}] {
+    place_pin -pin_name $name -layer $pin_layer_vertical -location [list $x $die_height] -force_to_die_boundary
+    set x [expr {$x + $corner_pitch}]
+}
+set x [expr {$site_width * round(($die_width - $corner_start) / $site_width)}]
+foreach name [port_names {cfg_out_*}] {
+    place_pin -pin_name $name -layer $pin_layer_vertical -location [list $x $die_height] -force_to_die_boundary
+    set x [expr {$x - $corner_pitch}]
 }
 
 set west_pitch 0.84
 set y [expr {$die_height - $margin_y - $west_pitch}]
-foreach name [port_names {rst_core_n test_mode scan_en scan_in* scan_out* cfg_in_* cfg_out_* issue_*}] {
+foreach name [port_names {rst_core_n issue_*}] {
     place_pin -pin_name $name -layer $pin_layer_horizontal -location [list 0 $y] -force_to_die_boundary
     set y [expr {$y - $west_pitch}]
 }
