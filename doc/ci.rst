@@ -1,0 +1,35 @@
+Continuous integration
+======================
+
+The project's test command is ``make ci``, which CI runs through
+``.ci/run`` after installing whatever of make, g++, Perl and Python is
+missing (the EDA tools, the kit and the sign-off come with the machine
+image). It runs the tests below in order, each timed and with its output in
+``build/ci/<test>.log``, and ends with one line ``N passed, M failed``; it
+fails when any test fails. A test passes when its command exits 0, which for
+the sign-off includes the partial verdict of ``--only`` and ``--early``. The
+placed-database checks are in ``flow/check_place.tcl``, and the equivalence
+run keeps its job and logs in ``build/cle_slice/equiv/``. Mutants and
+coverage join the function checks with ``CI_MUTANTS=yes`` and
+``CI_COVERAGE=yes`` once the benches pass them. From a fresh clone the whole
+run took 3.5 minutes with four threads a step.
+
+====================== ================================================ ===================================================
+Test                   Command                                          Fails on
+====================== ================================================ ===================================================
+``lock``               ``signoff lock``                                 a locked file that differs from its shared copy
+``function-cle_top``   ``signoff run signoff/cle_top.toml --only        the design description or a testbench run
+                       lock,design,bench``
+``function-cle_slice`` the same for ``signoff/cle_slice.toml``          the same, with the slice as the bench's instance
+``flow-cle_slice``     ``make ci-flow``                                 a flow stage through placement, an SDC warning
+                                                                        (such as a pattern that matches nothing), an
+                                                                        unconstrained endpoint, illegal placement, a
+                                                                        macro that is not fixed on the grid inside the
+                                                                        core, an unconnected supply pin or grid, or the
+                                                                        early sign-off of the placed DEF
+``equiv-cle_slice``    ``make cle_slice-equiv``                         a placed netlist that differs from the RTL with
+                                                                        ``scan_en`` at 0 and the scan outputs left out
+``early-cle_top``      ``make cle_top-synth``, then the early sign-off  the top's constraints
+                       of ``build/cle_top/synth/synth.v``
+``floorplan-check``    ``make floorplan-check``                         the floorplan and scan checks, or a missing target
+====================== ================================================ ===================================================
