@@ -14,7 +14,8 @@ BENCH_MODELS := $(foreach sram,$(BENCH_SRAMS),$(BENCH_KIT)/sg13g2_sram/verilog/$
 BENCH_RTL = $(wildcard rtl/common/*.v) $(wildcard rtl/slice/*.v) $(wildcard rtl/top/*.v)
 BENCH_SOURCES = tb/cle_model.sv tb/cle_tb.sv
 BENCH_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-	-DFUNCTIONAL -DUNIT_DELAY= -Irtl --top-module cle_tb -j 2
+	--x-initial unique --x-assign unique -DFUNCTIONAL -DUNIT_DELAY= -Irtl --top-module cle_tb -j 2 \
+	-MAKEFLAGS OPT_FAST=-O1 -MAKEFLAGS OPT_GLOBAL=-O1
 BENCH_RUNS := "+test=workload" "+test=latency" "+test=ops" "+test=reset_core" "+test=reset_sym" \
 	"+test=reset_ring" "+test=fifo_full" "+test=window" "+test=hazard" "+test=random +seed=1"
 
