@@ -56,8 +56,6 @@ module cle_sequencer (
 
     localparam MACS = `CLE_MACS_PER_SLICE;
     localparam [11:0] GROUP_CHIPS = MACS;
-    localparam [3:0]  GROUP_CHIPS_4 = MACS;
-    localparam [5:0]  GROUP_CHIPS_6 = MACS;
 
     localparam [2:0] MODE_IDLE = 3'd0;
     localparam [2:0] MODE_MEM  = 3'd1;
@@ -66,27 +64,27 @@ module cle_sequencer (
     localparam [2:0] MODE_FIR  = 3'd4;
 
     // OPERATION FIELDS
-    wire [3:0]  opcode  = head_data[63:60];
-    wire [2:0]  f_vd    = head_data[59:57];
-    wire [2:0]  f_va    = head_data[56:54];
-    wire [2:0]  f_vb    = head_data[53:51];
-    wire [2:0]  f_func  = head_data[50:48];
-    wire [1:0]  f_width = head_data[47:46];
-    wire        f_sat   = head_data[45];
-    wire [1:0]  f_kind  = head_data[44:43];
-    wire [4:0]  f_amount = head_data[42:38];
-    wire [11:0] f_base  = head_data[56:45];
-    wire [11:0] f_stride = head_data[44:33];
-    wire [7:0]  f_taddr = head_data[55:48];
-    wire [1:0]  f_lane  = head_data[47:46];
-    wire        f_one   = head_data[45];
-    wire [31:0] f_data  = head_data[31:0];
-    wire [11:0] f_n0    = head_data[59:48];
-    wire [9:0]  f_groups = head_data[47:38];
-    wire [2:0]  f_set   = head_data[37:35];
-    wire        f_rel   = head_data[34];
-    wire [11:0] f_r     = head_data[59:48];
-    wire        f_pattern = head_data[53];
+    wire [3:0]   opcode     = head_data[63:60];
+    wire [2:0]   op_vd      = head_data[59:57];
+    wire [2:0]   op_va      = head_data[56:54];
+    wire [2:0]   op_vb      = head_data[53:51];
+    wire [2:0]   op_func    = head_data[50:48];
+    wire [1:0]   op_width   = head_data[47:46];
+    wire         op_sat     = head_data[45];
+    wire [1:0]   op_kind    = head_data[44:43];
+    wire [4:0]   op_amount  = head_data[42:38];
+    wire [11:0]  op_base    = head_data[56:45];
+    wire [11:0]  op_stride  = head_data[44:33];
+    wire [7:0]   op_taddr   = head_data[55:48];
+    wire [1:0]   op_lane    = head_data[47:46];
+    wire         op_one     = head_data[45];
+    wire [31:0]  op_data    = head_data[31:0];
+    wire [11:0]  op_n0      = head_data[59:48];
+    wire [9:0]   op_groups  = head_data[47:38];
+    wire [2:0]   op_set     = head_data[37:35];
+    wire         op_rel     = head_data[34];
+    wire [11:0]  op_r       = head_data[59:48];
+    wire         op_pattern = head_data[53];
 
     // STATE
     reg [2:0]   mode;
@@ -121,9 +119,9 @@ module cle_sequencer (
     // step engine
     reg [3:0]   step_delay;
     reg         step_pending;
-    reg         pend_h0;
-    reg [2:0]   pend_words;
-    reg [2:0]   pend_base;
+    reg         pending_h0;
+    reg [2:0]   pending_words;
+    reg [2:0]   pending_base;
     reg         step_active;
     reg [4:0]   step_count;
     reg         step_h0;
@@ -131,9 +129,9 @@ module cle_sequencer (
     reg [2:0]   step_base;
 
     // chip queue and drains
-    reg         chip_p1_valid;
-    reg [31:0]  chip_p1_data;
-    reg [19:0]  chip_p1_close;
+    reg         chip_stage_valid;
+    reg [31:0]  chip_stage_data;
+    reg [19:0]  chip_stage_close;
     reg [31:0]  queue_data  [0:3];
     reg [19:0]  queue_close [0:3];
     reg [1:0]   queue_wr;
@@ -176,12 +174,12 @@ module cle_sequencer (
     reg [2:0]   drain_ch_q;
 
     // ADDRESS GENERATORS
-    reg         ag_load;
-    reg         ag_window;
-    reg [9:0]   ag_word;
-    reg [1:0]   ag_stream;
-    wire [2:0]  ag_bank [0:3];
-    wire [8:0]  ag_row  [0:3];
+    reg         addr_load;
+    reg         addr_window;
+    reg [9:0]   addr_word;
+    reg [1:0]   addr_stream;
+    wire [2:0]  addr_bank [0:3];
+    wire [8:0]  addr_row  [0:3];
 
     genvar s;
     generate
@@ -190,14 +188,14 @@ module cle_sequencer (
                 .LANE (s)
             ) u_addr_gen (
                 .clk    (clk),
-                .load   (ag_load),
-                .window (ag_window),
-                .base   (f_base),
-                .stride (f_stride),
-                .word   (ag_word),
-                .stream (ag_stream),
-                .bank   (ag_bank[s]),
-                .row    (ag_row[s])
+                .load   (addr_load),
+                .window (addr_window),
+                .base   (op_base),
+                .stride (op_stride),
+                .word   (addr_word),
+                .stream (addr_stream),
+                .bank   (addr_bank[s]),
+                .row    (addr_row[s])
             );
         end
     endgenerate
@@ -211,13 +209,13 @@ module cle_sequencer (
         end
     endgenerate
 
-    wire vd_free = reg_free[f_vd];
-    wire va_free = reg_free[f_va];
-    wire vb_free = reg_free[f_vb];
+    wire vd_free = reg_free[op_vd];
+    wire va_free = reg_free[op_va];
+    wire vb_free = reg_free[op_vb];
 
     // PIPELINE STATUS
     wire queue_empty = (queue_count == 3'd0);
-    wire tail_idle   = (chips_pending == 4'd0) && !chip_p1_valid && queue_empty;
+    wire tail_idle   = (chips_pending == 4'd0) && !chip_stage_valid && queue_empty;
     wire filter_idle = !read_active && !step_pending && !step_active && tail_idle;
     wire reads_quiet = !read_active && (release_count == 4'd0);
     wire quiet       = filter_idle && reads_quiet && (&reg_free) && (bank_busy == 4'd0) &&
@@ -226,7 +224,7 @@ module cle_sequencer (
     assign seq_idle = (mode == MODE_IDLE) && quiet;
 
     // CREDIT
-    wire [5:0]  group_words = (fir_chip_out ? GROUP_CHIPS_6 : 6'd0) + {1'b0, issue_closes};
+    wire [5:0]  group_words = (fir_chip_out ? GROUP_CHIPS[5:0] : 6'd0) + {1'b0, issue_closes};
     wire [10:0] group_need  = {1'b0, reserved} + {5'd0, group_words};
     wire [10:0] vout_need   = {1'b0, reserved} + 11'd4;
     wire        group_credit = ({1'b0, free_words} >= group_need);
@@ -288,30 +286,29 @@ module cle_sequencer (
     // DECISION
     // Every field below is registered at the end of the decision cycle D, so the
     // micro-operation sits in the slices' issue registers in cycle U = D + 2.
-    reg [3:0]  n_vop [0:3];
-    reg [2:0]  n_vd;
-    reg [2:0]  n_va;
-    reg [2:0]  n_vb;
-    reg [2:0]  n_func;
-    reg [1:0]  n_width;
-    reg        n_sat;
-    reg [4:0]  n_amount;
-    reg [31:0] n_imm;
-    reg [7:0]  n_taddr;
-    reg        n_mem;
+    reg [3:0]  next_vop [0:3];
+    reg [2:0]  next_vd;
+    reg [2:0]  next_va;
+    reg [2:0]  next_vb;
+    reg [2:0]  next_func;
+    reg [1:0]  next_width;
+    reg        next_sat;
+    reg [4:0]  next_amount;
+    reg [31:0] next_imm;
+    reg [7:0]  next_taddr;
+    reg        next_mem;
 
-    reg [2:0]  n_mode;
-    reg        n_take;
-    reg        n_load_mem;
-    reg        n_fir_start;
-    reg        n_restart;
-    reg        n_win;
-    reg        n_vout;
-    reg        n_perm;
-    reg        n_red;
-    reg [2:0]  n_write_reg;
-    reg        n_write;
-    reg [3:0]  n_write_latency;
+    reg [2:0]  next_mode;
+    reg        next_take;
+    reg        next_load_mem;
+    reg        next_fir_start;
+    reg        next_restart;
+    reg        next_win;
+    reg        next_vout;
+    reg        next_perm;
+    reg        next_red;
+    reg        next_write;
+    reg [3:0]  next_write_latency;
 
     reg [3:0]  mem_go;
     integer    lane;
@@ -319,164 +316,167 @@ module cle_sequencer (
 
     always @(*) begin
         for (lane = 0; lane < 4; lane = lane + 1) begin
-            n_vop[lane] = `VOP_NOP;
+            next_vop[lane] = `VOP_NOP;
         end
-        n_vd            = f_vd;
-        n_va            = f_va;
-        n_vb            = f_vb;
-        n_func          = f_func;
-        n_width         = f_width;
-        n_sat           = f_sat;
-        n_amount        = f_amount;
-        n_imm           = f_data;
-        n_taddr         = f_taddr;
-        n_mem           = 1'b0;
-        n_mode          = mode;
-        n_take          = 1'b0;
-        n_load_mem      = 1'b0;
-        n_fir_start     = 1'b0;
-        n_restart       = 1'b0;
-        n_win           = 1'b0;
-        n_vout          = 1'b0;
-        n_perm          = 1'b0;
-        n_red           = 1'b0;
-        n_write_reg     = f_vd;
-        n_write         = 1'b0;
-        n_write_latency = 4'd0;
+        next_vd            = op_vd;
+        next_va            = op_va;
+        next_vb            = op_vb;
+        next_func          = op_func;
+        next_width         = op_width;
+        next_sat           = op_sat;
+        next_amount        = op_amount;
+        next_imm           = op_data;
+        next_taddr         = op_taddr;
+        next_mem           = 1'b0;
+        next_mode          = mode;
+        next_take          = 1'b0;
+        next_load_mem      = 1'b0;
+        next_fir_start     = 1'b0;
+        next_restart       = 1'b0;
+        next_win           = 1'b0;
+        next_vout          = 1'b0;
+        next_perm          = 1'b0;
+        next_red           = 1'b0;
+        next_write         = 1'b0;
+        next_write_latency = 4'd0;
 
         // Lower lanes go first into a shared bank, and the writer's bank stays
         // free while its buffer is half full.
         for (lane = 0; lane < 4; lane = lane + 1) begin
-            mem_go[lane] = mem_pending[lane] && !(whalf && (ag_bank[lane] == wbank));
+            mem_go[lane] = mem_pending[lane] && !(whalf && (addr_bank[lane] == wbank));
             for (other = 0; other < lane; other = other + 1) begin
-                if (mem_pending[other] && (ag_bank[other] == ag_bank[lane])) begin
+                if (mem_pending[other] && (addr_bank[other] == addr_bank[lane])) begin
                     mem_go[lane] = 1'b0;
                 end
             end
         end
 
+        // VPERM, VRED, VOUT and CODE wait for an empty filter pipeline, so they
+        // never share red_out, perm_out or the code generators with filter chips.
+        // A FIR whose chip_out differs from the groups in flight waits for them,
+        // so reservations and chip words agree.
         case (mode)
             MODE_IDLE: begin
                 if (head_valid) begin
                     case (opcode)
                         `OP_NOP: begin
-                            n_take = 1'b1;
+                            next_take = 1'b1;
                         end
                         `OP_VLD: begin
                             if (vd_free) begin
-                                n_load_mem = 1'b1;
-                                n_mode     = MODE_MEM;
+                                next_load_mem = 1'b1;
+                                next_mode     = MODE_MEM;
                             end
                         end
                         `OP_VST: begin
                             if (vd_free) begin
-                                n_load_mem = 1'b1;
-                                n_mode     = MODE_MEM;
+                                next_load_mem = 1'b1;
+                                next_mode     = MODE_MEM;
                             end
                         end
                         `OP_TLD: begin
                             if (vd_free) begin
                                 for (lane = 0; lane < 4; lane = lane + 1) begin
-                                    n_vop[lane] = `VOP_TLD;
+                                    next_vop[lane] = `VOP_TLD;
                                 end
-                                n_write         = 1'b1;
-                                n_write_latency = 4'd2;
-                                n_take          = 1'b1;
+                                next_write         = 1'b1;
+                                next_write_latency = 4'd2;
+                                next_take          = 1'b1;
                             end
                         end
                         `OP_TST: begin
                             if (vd_free) begin
                                 for (lane = 0; lane < 4; lane = lane + 1) begin
-                                    n_vop[lane] = `VOP_TST;
+                                    next_vop[lane] = `VOP_TST;
                                 end
-                                n_va   = f_vd;
-                                n_take = 1'b1;
+                                next_va   = op_vd;
+                                next_take = 1'b1;
                             end
                         end
                         `OP_TWR: begin
-                            n_vop[f_lane] = `VOP_TWR;
-                            n_take        = 1'b1;
+                            next_vop[op_lane] = `VOP_TWR;
+                            next_take        = 1'b1;
                         end
                         `OP_VMOVI: begin
                             if (vd_free) begin
                                 for (lane = 0; lane < 4; lane = lane + 1) begin
-                                    if (!f_one || (f_lane == lane[1:0])) begin
-                                        n_vop[lane] = `VOP_VMOVI;
+                                    if (!op_one || (op_lane == lane[1:0])) begin
+                                        next_vop[lane] = `VOP_VMOVI;
                                     end
                                 end
-                                n_take = 1'b1;
+                                next_take = 1'b1;
                             end
                         end
                         `OP_VALU: begin
                             if (vd_free && va_free && vb_free) begin
                                 for (lane = 0; lane < 4; lane = lane + 1) begin
-                                    n_vop[lane] = `VOP_VALU;
+                                    next_vop[lane] = `VOP_VALU;
                                 end
-                                n_write         = 1'b1;
-                                n_write_latency = 4'd1;
-                                n_take          = 1'b1;
+                                next_write         = 1'b1;
+                                next_write_latency = 4'd1;
+                                next_take          = 1'b1;
                             end
                         end
                         `OP_VSHIFT: begin
                             if (vd_free && va_free) begin
                                 for (lane = 0; lane < 4; lane = lane + 1) begin
-                                    n_vop[lane] = `VOP_VSHIFT;
+                                    next_vop[lane] = `VOP_VSHIFT;
                                 end
-                                n_func          = {1'b0, f_kind};
-                                n_write         = 1'b1;
-                                n_write_latency = 4'd1;
-                                n_take          = 1'b1;
+                                next_func          = {1'b0, op_kind};
+                                next_write         = 1'b1;
+                                next_write_latency = 4'd1;
+                                next_take          = 1'b1;
                             end
                         end
                         `OP_VPERM: begin
                             if (vd_free && va_free && filter_idle) begin
                                 for (lane = 0; lane < 4; lane = lane + 1) begin
-                                    n_vop[lane] = `VOP_PSEND;
+                                    next_vop[lane] = `VOP_PSEND;
                                 end
-                                n_perm = 1'b1;
-                                n_mode = MODE_PERM;
+                                next_perm = 1'b1;
+                                next_mode = MODE_PERM;
                             end
                         end
                         `OP_VRED: begin
                             if (vd_free && va_free && filter_idle) begin
                                 for (lane = 0; lane < 4; lane = lane + 1) begin
-                                    n_vop[lane] = `VOP_RSEND;
+                                    next_vop[lane] = `VOP_RSEND;
                                 end
-                                n_red  = 1'b1;
-                                n_mode = MODE_RED;
+                                next_red  = 1'b1;
+                                next_mode = MODE_RED;
                             end
                         end
                         `OP_FIR: begin
                             if (filter_idle || (chip_out == fir_chip_out)) begin
-                                n_fir_start = 1'b1;
-                                n_mode      = MODE_FIR;
+                                next_fir_start = 1'b1;
+                                next_mode      = MODE_FIR;
                             end
                         end
                         `OP_WIN: begin
                             if (reads_quiet) begin
-                                n_win  = 1'b1;
-                                n_take = 1'b1;
+                                next_win  = 1'b1;
+                                next_take = 1'b1;
                             end
                         end
                         `OP_CODE: begin
                             if (filter_idle) begin
-                                n_restart = 1'b1;
-                                n_take    = 1'b1;
+                                next_restart = 1'b1;
+                                next_take    = 1'b1;
                             end
                         end
                         `OP_VOUT: begin
                             if (vd_free && filter_idle && vout_credit) begin
                                 for (lane = 0; lane < 4; lane = lane + 1) begin
-                                    n_vop[lane] = `VOP_PSEND;
+                                    next_vop[lane] = `VOP_PSEND;
                                 end
-                                n_va   = f_vd;
-                                n_vout = 1'b1;
-                                n_take = 1'b1;
+                                next_va   = op_vd;
+                                next_vout = 1'b1;
+                                next_take = 1'b1;
                             end
                         end
                         default: begin
                             if (quiet) begin
-                                n_take = 1'b1;
+                                next_take = 1'b1;
                             end
                         end
                     endcase
@@ -486,50 +486,50 @@ module cle_sequencer (
             MODE_MEM: begin
                 for (lane = 0; lane < 4; lane = lane + 1) begin
                     if (mem_go[lane]) begin
-                        n_vop[lane] = (opcode == `OP_VLD) ? `VOP_VLD : `VOP_VST;
+                        next_vop[lane] = (opcode == `OP_VLD) ? `VOP_VLD : `VOP_VST;
                     end
                 end
-                n_va        = f_vd;
-                n_mem       = 1'b1;
+                next_va        = op_vd;
+                next_mem       = 1'b1;
                 if (opcode == `OP_VLD) begin
-                    n_write         = |mem_go;
-                    n_write_latency = 4'd8;
+                    next_write         = |mem_go;
+                    next_write_latency = 4'd8;
                 end
                 if ((mem_pending & ~mem_go) == 4'd0) begin
-                    n_mode = MODE_IDLE;
-                    n_take = 1'b1;
+                    next_mode = MODE_IDLE;
+                    next_take = 1'b1;
                 end
             end
 
             MODE_PERM: begin
                 if (wait_count == 3'd0) begin
                     for (lane = 0; lane < 4; lane = lane + 1) begin
-                        n_vop[lane] = `VOP_PRECV;
+                        next_vop[lane] = `VOP_PRECV;
                     end
-                    n_mode = MODE_IDLE;
-                    n_take = 1'b1;
+                    next_mode = MODE_IDLE;
+                    next_take = 1'b1;
                 end
             end
 
             MODE_RED: begin
                 if (wait_count == 3'd0) begin
                     for (lane = 0; lane < 4; lane = lane + 1) begin
-                        n_vop[lane] = `VOP_RRECV;
+                        next_vop[lane] = `VOP_RRECV;
                     end
-                    n_mode = MODE_IDLE;
-                    n_take = 1'b1;
+                    next_mode = MODE_IDLE;
+                    next_take = 1'b1;
                 end
             end
 
             MODE_FIR: begin
                 if ((groups_left == 11'd0) && !read_active && !step_pending && !step_active) begin
-                    n_mode = MODE_IDLE;
-                    n_take = 1'b1;
+                    next_mode = MODE_IDLE;
+                    next_take = 1'b1;
                 end
             end
 
             default: begin
-                n_mode = MODE_IDLE;
+                next_mode = MODE_IDLE;
             end
         endcase
     end
@@ -552,40 +552,40 @@ module cle_sequencer (
                 busy[b] <= 4'd0;
             end
         end else begin
-            mode        <= n_mode;
+            mode        <= next_mode;
             win_err_evt <= group_start && (window_gap >= 12'd2048);
 
-            if (n_load_mem) begin
+            if (next_load_mem) begin
                 mem_pending <= 4'b1111;
             end else if (mode == MODE_MEM) begin
                 mem_pending <= mem_pending & ~mem_go;
             end
 
-            if (n_perm) begin
+            if (next_perm) begin
                 wait_count <= 3'd3;
-            end else if (n_red) begin
+            end else if (next_red) begin
                 wait_count <= 3'd4;
             end else if (wait_count != 3'd0) begin
                 wait_count <= wait_count - 3'd1;
             end
 
-            if (n_mem || read_go) begin
+            if (next_mem || read_go) begin
                 bank_busy <= 4'd10;
             end else if (bank_busy != 4'd0) begin
                 bank_busy <= bank_busy - 4'd1;
             end
 
             for (b = 0; b < 8; b = b + 1) begin
-                if (n_write && (n_write_reg == b[2:0])) begin
-                    busy[b] <= n_write_latency;
+                if (next_write && (op_vd == b[2:0])) begin
+                    busy[b] <= next_write_latency;
                 end else if (busy[b] != 4'd0) begin
                     busy[b] <= busy[b] - 4'd1;
                 end
             end
 
-            if (n_fir_start) begin
-                group_n     <= f_n0;
-                groups_left <= {1'b0, f_groups} + 11'd1;
+            if (next_fir_start) begin
+                group_n     <= op_n0;
+                groups_left <= {1'b0, op_groups} + 11'd1;
                 if (filter_idle) begin
                     fir_chip_out <= chip_out;
                 end
@@ -594,8 +594,8 @@ module cle_sequencer (
                 groups_left <= groups_left - 11'd1;
             end
 
-            if (n_win) begin
-                retain <= f_r;
+            if (next_win) begin
+                retain <= op_r;
             end else if ((release_count == 4'd1) && release_write) begin
                 retain <= release_value;
             end
@@ -603,7 +603,7 @@ module cle_sequencer (
     end
 
     // The op stays at the FIFO head until its last cycle, so its fields need no copy.
-    assign head_take = n_take;
+    assign head_take = next_take;
 
     // READ ENGINE
     // Word d of segment t is read at tau = 8t + d, ten cycles ahead of the
@@ -613,10 +613,10 @@ module cle_sequencer (
     wire       read_here = read_active && (read_d < read_words);
 
     always @(*) begin
-        ag_load   = n_load_mem || read_here;
-        ag_window = read_here;
-        ag_word   = read_word0 + {7'd0, read_d};
-        ag_stream = read_t;
+        addr_load   = next_load_mem || read_here;
+        addr_window = read_here;
+        addr_word   = read_word0 + {7'd0, read_d};
+        addr_stream = read_t;
     end
 
     always @(posedge clk or negedge rst_n) begin
@@ -655,9 +655,9 @@ module cle_sequencer (
             end
 
             if (group_start && chip_now) begin
-                chips_pending <= chips_pending + GROUP_CHIPS_4 - 4'd1;
+                chips_pending <= chips_pending + GROUP_CHIPS[3:0] - 4'd1;
             end else if (group_start) begin
-                chips_pending <= chips_pending + GROUP_CHIPS_4;
+                chips_pending <= chips_pending + GROUP_CHIPS[3:0];
             end else if (chip_now) begin
                 chips_pending <= chips_pending - 4'd1;
             end
@@ -669,7 +669,7 @@ module cle_sequencer (
             read_word0 <= group_first[10:1];
             read_words <= group_words_per_segment;
             read_n     <= group_n;
-            read_rel   <= f_rel;
+            read_rel   <= op_rel;
         end
         if (read_active && (read_tau == 5'd31)) begin
             release_value <= read_n + GROUP_CHIPS - 12'd31;
@@ -711,14 +711,14 @@ module cle_sequencer (
 
     always @(posedge clk) begin
         if (group_start) begin
-            pend_h0    <= group_h0;
-            pend_words <= group_words_per_segment;
-            pend_base  <= slot_count;
+            pending_h0    <= group_h0;
+            pending_words <= group_words_per_segment;
+            pending_base  <= slot_count;
         end
         if (step_pending && (step_delay == 4'd1)) begin
-            step_h0    <= pend_h0;
-            step_words <= pend_words;
-            step_base  <= pend_base;
+            step_h0    <= pending_h0;
+            step_words <= pending_words;
+            step_base  <= pending_base;
         end else if (step_active && (step_k == 3'd7)) begin
             step_base <= step_base + step_words;
         end
@@ -729,17 +729,17 @@ module cle_sequencer (
     // CHIP QUEUE
     // Chips enter the queue a cycle after reduction, so the first drain of a
     // chip sits in the slices at least three cycles after its correlation.
-    wire queue_push = chip_p1_valid;
+    wire queue_push = chip_stage_valid;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            chip_p1_valid <= 1'b0;
+            chip_stage_valid <= 1'b0;
             queue_wr      <= 2'd0;
             queue_rd      <= 2'd0;
             queue_count   <= 3'd0;
             drained       <= 5'd0;
         end else begin
-            chip_p1_valid <= chip_now && (fir_chip_out || (|close));
+            chip_stage_valid <= chip_now && (fir_chip_out || (|close));
 
             if (queue_push) begin
                 queue_wr <= queue_wr + 2'd1;
@@ -759,11 +759,11 @@ module cle_sequencer (
     end
 
     always @(posedge clk) begin
-        chip_p1_data  <= red_data;
-        chip_p1_close <= close;
+        chip_stage_data  <= red_data;
+        chip_stage_close <= close;
         if (queue_push) begin
-            queue_data[queue_wr]  <= chip_p1_data;
-            queue_close[queue_wr] <= chip_p1_close;
+            queue_data[queue_wr]  <= chip_stage_data;
+            queue_close[queue_wr] <= chip_stage_close;
         end
     end
 
@@ -785,10 +785,10 @@ module cle_sequencer (
                 offer_lanes[stage] <= 4'd0;
             end
         end else begin
-            offer_valid[0]  <= drain_go || n_vout;
+            offer_valid[0]  <= drain_go || next_vout;
             offer_chip[0]   <= drain_go && drain_first && fir_chip_out;
-            offer_last[0]   <= n_vout || drain_pop;
-            offer_lanes[0]  <= n_vout ? 4'b1111 : (drain_has ? drain_lanes : 4'd0);
+            offer_last[0]   <= next_vout || drain_pop;
+            offer_lanes[0]  <= next_vout ? 4'b1111 : (drain_has ? drain_lanes : 4'd0);
             offer_valid[3:1] <= offer_valid[2:0];
             offer_chip[3:1]  <= offer_chip[2:0];
             offer_last[3:1]  <= offer_last[2:0];
@@ -796,9 +796,9 @@ module cle_sequencer (
                 offer_lanes[stage] <= offer_lanes[stage-1];
             end
 
-            perm_stage    <= {perm_stage[1:0], n_perm};
-            pattern_stage <= {pattern_stage[1:0], f_pattern};
-            red_stage[0]  <= n_red ? ((f_width == 2'd1) ? 2'd1 : 2'd2) : 2'd0;
+            perm_stage    <= {perm_stage[1:0], next_perm};
+            pattern_stage <= {pattern_stage[1:0], op_pattern};
+            red_stage[0]  <= next_red ? ((op_width == 2'd1) ? 2'd1 : 2'd2) : 2'd0;
             red_stage[1]  <= red_stage[0];
             red_stage[2]  <= red_stage[1];
 
@@ -806,7 +806,7 @@ module cle_sequencer (
             // when the word leaves the reserved count.
             if (group_start) begin
                 reserved <= reserved + {4'd0, group_words} - {7'd0, offered};
-            end else if (n_vout) begin
+            end else if (next_vout) begin
                 reserved <= reserved + 10'd4 - {7'd0, offered};
             end else begin
                 reserved <= reserved - {7'd0, offered};
@@ -828,7 +828,7 @@ module cle_sequencer (
     assign perm_enable   = perm_stage[2];
     assign perm_pattern  = pattern_stage[2];
     assign red_mode      = red_stage[2];
-    assign code_restart  = n_restart;
+    assign code_restart  = next_restart;
 
     // MICRO-OPERATION REGISTER
     always @(posedge clk or negedge rst_n) begin
@@ -843,7 +843,7 @@ module cle_sequencer (
             drain_q     <= 1'b0;
         end else begin
             for (b = 0; b < 4; b = b + 1) begin
-                vop_q[b] <= n_vop[b];
+                vop_q[b] <= next_vop[b];
             end
             fir_rd_q    <= read_go;
             fir_step_q  <= step_active;
@@ -854,21 +854,21 @@ module cle_sequencer (
     end
 
     always @(posedge clk) begin
-        vd_q       <= n_vd;
-        va_q       <= n_va;
-        vb_q       <= n_vb;
-        func_q     <= n_func;
-        width_q    <= n_width;
-        sat_q      <= n_sat;
-        amount_q   <= n_amount;
-        imm_q      <= n_imm;
-        taddr_q    <= step_active ? {f_set, step_t, 3'd7 - step_k} : n_taddr;
+        vd_q       <= next_vd;
+        va_q       <= next_va;
+        vb_q       <= next_vb;
+        func_q     <= next_func;
+        width_q    <= next_width;
+        sat_q      <= next_sat;
+        amount_q   <= next_amount;
+        imm_q      <= next_imm;
+        taddr_q    <= step_active ? {op_set, step_t, 3'd7 - step_k} : next_taddr;
         slot_q     <= read_slot;
         sidx_q     <= step_sidx;
         drain_ch_q <= drain_sel;
         for (b = 0; b < 4; b = b + 1) begin
-            bank_q[b] <= ag_bank[b];
-            row_q[b]  <= ag_row[b];
+            bank_q[b] <= addr_bank[b];
+            row_q[b]  <= addr_row[b];
         end
     end
 
