@@ -203,6 +203,14 @@ Run on this checkout:
   chain of 578 or 581. The 13,881 core-clock flops (4,597 in the top and
   2,321 in each slice) need at least 18 chains of 800 where the plan gives
   16. Every other item passes.
-- With the top's pre-route database in place of a routed one, the flat run,
-  the scan shift of all 18 chains through the slices and the netlist reset
-  check ran. They wait for the top's final database to run for real.
+- On the first routed top, flat timing passes: WNS 0.579 ns (slow,
+  functional) and WHS 0.036 ns (fast). The farthest bank is bank 0, whose
+  SRAM to capture leg leaves 1.028 ns of setup at the slow corner; its worst
+  hold is 0.236 ns at the slow and 0.096 ns at the fast corner. The slice's
+  views were taken from its final database as it stood then, which may be
+  newer than the abstract the top was placed with.
+- On the same top, all 18 chains shift their traced lengths through the
+  slices and lockup latches (2,679 bits compared), the netlist reset check
+  passes, and the clock report gives a core clock skew of 0.185 ns at the
+  slow and 0.077 ns at the fast corner over 4,597 registers. The scan check
+  fails on the chain lengths above.

@@ -75,6 +75,10 @@ foreach clock [lsort [lmap clock [all_clocks] { get_full_name $clock }]] {
     set arrivals(registers) {}
     set arrivals(macros) {}
     foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+        # A macro with two clocks lists the pins of both.
+        if {[lsearch -exact [lmap other [get_property $pin clocks] { get_full_name $other }] $clock] < 0} {
+            continue
+        }
         set master [[$block findInst [get_full_name [get_cells -of_objects $pin]]] getMaster]
         set kind [expr {[$master isBlock] ? "macros" : "registers"}]
         set arrival [get_property $pin arrival_max_rise]
