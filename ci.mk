@@ -43,7 +43,7 @@ ci:
 	$(call ci_test,flow-cle_slice,$(MAKE) --no-print-directory ci-flow)
 	$(call ci_test,equiv-cle_slice,$(MAKE) --no-print-directory cle_slice-equiv)
 	$(call ci_test,early-cle_top,$(MAKE) --no-print-directory cle_top-synth && signoff run signoff/cle_top.toml -j $(CI_CORES) --early build/cle_top/synth/synth.v --out $(CI_DIR)/cle_top.early)
-	$(call ci_test,floorplan-check,if $(MAKE) -n floorplan-check > /dev/null 2>&1; then $(MAKE) --no-print-directory floorplan-check; else echo no floorplan-check target; false; fi)
+	$(call ci_test,project-checks,if $(MAKE) -n check-ci > /dev/null 2>&1; then $(MAKE) --no-print-directory check-ci; else echo no check-ci target; false; fi)
 	@passed=$$(grep -c '^PASS' $(CI_DIR)/results.txt); \
 	failed=$$(grep -c '^FAIL' $(CI_DIR)/results.txt); \
 	echo "$$passed passed, $$failed failed"; \

@@ -31,5 +31,6 @@ Test                   Command                                          Fails on
                                                                         ``scan_en`` at 0 and the scan outputs left out
 ``early-cle_top``      ``make cle_top-synth``, then the early sign-off  the top's constraints
                        of ``build/cle_top/synth/synth.v``
-``floorplan-check``    ``make floorplan-check``                         the floorplan and scan checks, or a missing target
+``project-checks``     ``make check-ci``                                the slice's floorplan and scan check, its bad
+                                                                        settings, the RTL reset check, or a missing target
 ====================== ================================================ ===================================================
