@@ -20,7 +20,9 @@ module cle_reduce (
     reg  [1:0]   input_mode;
 
     always @(posedge clk) begin
-        assert ((in_valid == 4'b0000) || (in_valid == 4'b1111));
+        if (rst_n) begin
+            assert ((in_valid == 4'b0000) || (in_valid == 4'b1111));
+        end
     end
 
     cle_clock_gate u_input_gate (

@@ -411,7 +411,7 @@ module cle_sym_fifo (
             assert ({7'd0, accepted} <= free_words);
             assert ({1'b0, mb_count} + {3'b000, accepted} - {5'd0, drain} <= MB_WORDS);
         end
-        if (wr_state != XCH_OPEN) begin
+        if (rst_core_n && (wr_state != XCH_OPEN)) begin
             assert (mb_count == 5'd0);
         end
     end
