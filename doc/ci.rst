@@ -12,7 +12,8 @@ placed-database checks are in ``flow/check_place.tcl``, and the equivalence
 run keeps its job and logs in ``build/cle_slice/equiv/``. Mutants and
 coverage join the function checks with ``CI_MUTANTS=yes`` and
 ``CI_COVERAGE=yes`` once the benches pass them. From a fresh clone the whole
-run took 3.5 minutes with four threads a step.
+run took about 3 minutes with four threads a step, without mutants or
+coverage.
 
 ====================== ================================================ ===================================================
 Test                   Command                                          Fails on
