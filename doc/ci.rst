@@ -5,7 +5,7 @@ The project's test command is ``make ci``, which CI runs through
 ``.ci/run`` after installing whatever of make, g++, Perl and Python is
 missing (the EDA tools, the kit and the sign-off come with the machine
 image). It runs the tests below in order, each timed and with its output in
-``build/ci/<test>.log``, and ends with one line ``N passed, M failed``; it
+``build/ci/<test>.log``, and ends with one line ``N passed, M failed``. It
 fails when any test fails. A test passes when its command exits 0, which for
 the sign-off includes the partial verdict of ``--only`` and ``--early``. The
 placed-database checks are in ``flow/check_place.tcl``, and the equivalence
