@@ -28,3 +28,37 @@ sdc = ["constraints/cle_top.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/cle_top.shift.sdc"]
+
+# PORT BUDGETS OUTSIDE THE SPECIFICATION'S MODES
+# The tester drives the scan ports in shift alone; in the functional mode
+# they keep half of their clock's period.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+# In shift mode the functional ports keep their functional budgets.
+[[timing.port]]
+name = "op_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "smp_*"
+modes = ["shift"]
+input_ns = [0.0, 4.25]
+output_ns = [0.0, 4.25]
+
+[[timing.port]]
+name = "sym_*"
+modes = ["shift"]
+input_ns = [0.0, 6.5]
+output_ns = [0.0, 6.5]
+
+[[timing.port]]
+name = "ring_*"
+modes = ["shift"]
+input_ns = [0.0, 13.0]
+output_ns = [0.0, 13.0]
