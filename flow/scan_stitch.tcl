@@ -14,6 +14,12 @@ proc scan_flop {inst} {
     expr {[$inst findITerm SCD] ne "NULL" && [$inst findITerm SCE] ne "NULL"}
 }
 
+# The database keeps the netlist's escapes (stage\[0\]), which the pattern
+# would have to repeat, so names are matched without them.
+proc sync_stage {inst pattern} {
+    string match $pattern [string map {\\ {}} [$inst getName]]
+}
+
 proc next_stage {inst pattern} {
     set net [[$inst findITerm Q] getNet]
     if {$net eq "NULL"} {
@@ -28,7 +34,7 @@ proc next_stage {inst pattern} {
         if {$other eq $inst} {
             continue
         }
-        if {[[$sink getMTerm] getName] ne "D" || ![scan_flop $other] || ![string match $pattern [$other getName]]} {
+        if {[[$sink getMTerm] getName] ne "D" || ![scan_flop $other] || ![sync_stage $other $pattern]} {
             return ""
         }
         if {$next ne ""} {
@@ -40,6 +46,7 @@ proc next_stage {inst pattern} {
 }
 
 proc scan_segments {insts pattern} {
+    global inner_stages
     set member {}
     foreach inst $insts {
         dict set member [$inst getName] $inst
@@ -47,13 +54,14 @@ proc scan_segments {insts pattern} {
     set following {}
     set preceded {}
     foreach inst $insts {
-        if {![string match $pattern [$inst getName]]} {
+        if {![sync_stage $inst $pattern]} {
             continue
         }
         set next [next_stage $inst $pattern]
         if {$next ne "" && [dict exists $member [$next getName]]} {
             dict set following [$inst getName] $next
             dict set preceded [$next getName] 1
+            dict set inner_stages [$inst getName] 1
         }
     }
     set segments {}
@@ -163,9 +171,58 @@ proc free_output {name} {
     return $bterm
 }
 
+# Links the segments in order from the net data and returns the last
+# flop's output net.
+proc stitch_segments {segments data} {
+    foreach segment $segments {
+        foreach inst $segment {
+            set scan_data [$inst findITerm SCD]
+            $scan_data disconnect
+            $scan_data connect $data
+            set data [[$inst findITerm Q] getNet]
+        }
+    }
+    return $data
+}
+
+proc nearest_segment {segments location} {
+    lassign $location x y
+    set best 0
+    set best_distance -1
+    set index 0
+    foreach segment $segments {
+        lassign [scan_location [lindex $segment end]] sx sy
+        set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+        if {$best_distance < 0 || $distance < $best_distance} {
+            set best $index
+            set best_distance $distance
+        }
+        incr index
+    }
+    return $best
+}
+
+# A chain may end, or enter a lockup latch, only on a flop that is not the
+# first or a middle stage of a synchronizer, or the crossing's metastable
+# stage would drive scan logic.
+proc check_chain_end {segments where} {
+    global inner_stages
+    set last [lindex $segments end end]
+    if {$last eq ""} {
+        error "scan_stitch: no flop before $where"
+    }
+    if {[dict exists $inner_stages [$last getName]]} {
+        error "scan_stitch: synchronizer stage [$last getName] before $where"
+    }
+}
+
 # CHAINS
 # Every scan flop of a clock joins one of that clock's chains in the level's
-# settings. Clock-gate test pins are left as they are.
+# settings. Clock-gate test pins are left as they are. A chain through a
+# block runs from its input over the top's flops to a lockup latch, through
+# the block, and ends on the top flop nearest its output port, so that every
+# scan output leaves a flop and meets a clocked budget.
+set inner_stages {}
 set band [expr {int(4 * 3.78 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
 foreach clock [lsort -unique [lmap chain $scan_chains { dict get $chain clock }]] {
     set chains {}
@@ -184,6 +241,9 @@ foreach clock [lsort -unique [lmap chain $scan_chains { dict get $chain clock }]
     set segments [serpentine [scan_segments $flops $scan_sync_pattern] $band]
     set count [llength $chains]
     set total [llength $flops]
+    if {$total < $count} {
+        error "scan_stitch: $total flops on $clock for $count chains"
+    }
     set per_chain [expr {($total + $count - 1) / $count}]
     if {$per_chain > $scan_chain_limit} {
         error "scan_stitch: $total flops on $clock need more than $count chains of $scan_chain_limit"
@@ -201,39 +261,46 @@ foreach clock [lsort -unique [lmap chain $scan_chains { dict get $chain clock }]
             incr members [llength $segment]
             incr start
         }
+        set in_name [dict get $chain in]
+        set out_name [dict get $chain out]
+        set out_location [scan_location [$block findBTerm $out_name]]
 
-        set data [port_net [dict get $chain in]]
-        set ordered [tour $group [scan_location [$block findBTerm [dict get $chain in]]]]
-        set length 0
-        foreach segment $ordered {
-            foreach inst $segment {
-                set scan_data [$inst findITerm SCD]
-                $scan_data disconnect
-                $scan_data connect $data
-                set data [[$inst findITerm Q] getNet]
-                incr length
-            }
+        set tail {}
+        if {[dict exists $chain block]} {
+            set index [nearest_segment $group $out_location]
+            set tail [list [lindex $group $index]]
+            set group [lreplace $group $index $index]
         }
-        set clock_net [[[lindex $ordered end end] findITerm CLK] getNet]
+        set ordered [tour $group [scan_location [$block findBTerm $in_name]]]
+        set data [stitch_segments $ordered [port_net $in_name]]
 
         if {[dict exists $chain block]} {
             lassign [dict get $chain block] instance index
+            if {[llength $ordered]} {
+                check_chain_end $ordered "the lockup latch of $instance chain $index"
+                set clock_net [[[lindex $ordered end end] findITerm CLK] getNet]
+            } else {
+                set clock_net [[[lindex $tail end end] findITerm CLK] getNet]
+            }
             set target [$block findInst $instance]
             set pin [$target findITerm "scan_in\[$index\]"]
             set data [lockup_latch ${instance}_lockup_in_$index $data $clock_net [scan_location $pin]]
             $pin connect $data
             set pin [$target findITerm "scan_out\[$index\]"]
-            set out [$pin getNet]
-            if {$out eq "NULL"} {
-                set out [odb::dbNet_create $block ${instance}_scan_out_$index]
-                $pin connect $out
+            set data [$pin getNet]
+            if {$data eq "NULL"} {
+                set data [odb::dbNet_create $block ${instance}_scan_out_$index]
+                $pin connect $data
             }
-            set data [lockup_latch ${instance}_lockup_out_$index $out $clock_net [scan_location $pin]]
+            set data [stitch_segments $tail $data]
+            set ordered [concat $ordered $tail]
         }
 
-        set bterm [free_output [dict get $chain out]]
+        check_chain_end $ordered $out_name
+        set bterm [free_output $out_name]
         $bterm connect $data
-        puts "scan_stitch: chain [dict get $chain out] on $clock holds $length flops"
+        set length [llength [concat {*}$ordered]]
+        puts "scan_stitch: chain $out_name on $clock holds $length flops"
         incr flop_count $length
     }
     if {$flop_count != $total} {
