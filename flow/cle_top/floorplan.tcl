@@ -190,14 +190,20 @@ if {$bank_count != 8} {
 }
 
 # SYMBOL FIFO
-# The first memory lies north of the strip with pins south, the second south
-# of it with pins north, both at the east end beside the symbol port.
+# The memories close the east column at its two ends, pins facing the
+# strip: the first under the keep-out, the second over a band of rows for
+# the ring node beside the south pins. The column between them stays one
+# open block of rows that joins the strip's east end. Placed beside the
+# strip, they cut the column into pockets that the placer filled with strip
+# logic, whose wires then crowded the narrow channel west of each memory.
 set fifo_insts [instances_of $fifo_master]
 if {[llength $fifo_insts] != 2} {
     error "floorplan: found [llength $fifo_insts] symbol FIFO memories, expected two"
 }
-place_fixed [lindex $fifo_insts 0] $east_x $north_strip_y [orient_facing $fifo_master south]
-place_fixed [lindex $fifo_insts 1] $east_x [expr {$south_strip_y - $fifo_h}] [orient_facing $fifo_master north]
+set fifo_north_y [expr {$core_y0 + [snap_down [expr {$die_h - $keepout_size - $macro_halo - $fifo_h - $core_y0}] $row_h]}]
+set fifo_south_y [expr {$core_y0 + [snap_up $ring_band $row_h]}]
+place_fixed [lindex $fifo_insts 0] $east_x $fifo_north_y [orient_facing $fifo_master south]
+place_fixed [lindex $fifo_insts 1] $east_x $fifo_south_y [orient_facing $fifo_master north]
 
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -249,7 +255,8 @@ foreach layer [[ord::get_db_tech] getLayers] {
 # ROWS
 # Rows remain only in the centre strip and the east column. The macro bands
 # west of the FIFO memories keep their gaps and channels free for the slice
-# buses, and the keep-out gets no rails.
+# buses. North of the first FIFO memory the column loses its rows, which
+# also keeps rails out of the keep-out.
 proc cut_rows_in {x0 y0 x1 y1} {
     lassign [lmap value [list $x0 $y0 $x1 $y1] { dbu $value }] x0 y0 x1 y1
     foreach row [$::block getRows] {
@@ -280,7 +287,7 @@ proc cut_rows_in {x0 y0 x1 y1} {
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 cut_rows_in $core_x0 [expr {$north_strip_y - $macro_halo}] $east_x $core_y1
 cut_rows_in $core_x0 $core_y0 $east_x [expr {$south_strip_y + $macro_halo}]
-cut_rows_in [expr {$die_w - $keepout_size - $macro_halo}] [expr {$die_h - $keepout_size - $macro_halo}] $die_w $die_h
+cut_rows_in $east_x [expr {$fifo_north_y - $macro_halo}] $core_x1 $core_y1
 set row_area 0.0
 foreach row [$block getRows] {
     set box [$row getBBox]

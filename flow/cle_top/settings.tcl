@@ -14,6 +14,7 @@ set slice_gap 30.0
 set slice_bank_gap 20.0
 set keepout_size 300.0
 set macro_halo 10.0
+set ring_band 45.0
 
 # ROUTING
 set signal_layers Metal1-TopMetal1
