@@ -23,10 +23,10 @@ module cle_cfg_regs (
     output reg          chip_out,
     output reg  [5:0]   red_shift,
     output reg  [17:0]  scr_init,
-    output reg  [19:0]  ch_en,
-    output reg  [79:0]  ch_sf,
-    output reg  [179:0] ch_code,
-    output reg  [127:0] pat,
+    output wire [19:0]  ch_en,
+    output wire [79:0]  ch_sf,
+    output wire [179:0] ch_code,
+    output wire [127:0] pat,
     output reg          cfg_out_valid,
     output reg  [15:0]  cfg_out_data,
     input  wire         cfg_in_valid,
@@ -124,6 +124,9 @@ module cle_cfg_regs (
     wire       pat_hit = ring_addr[7:3] == 5'b0100_0;
     wire       slice_hit = ring_addr[7:5] == 3'b100 && ring_addr[2:0] <= 3'd5;
 
+    wire [15:0] channel_word [0:19];
+    wire [15:0] pat_word [0:7];
+
     reg [15:0] read_value;
     reg        local_hit;
 
@@ -141,9 +144,9 @@ module cle_cfg_regs (
             8'h09: read_value = {4'd0, retain};
             default: begin
                 if (channel_hit) begin
-                    read_value = {ch_en[channel], ch_sf[4*channel +: 4], 2'b00, ch_code[9*channel +: 9]};
+                    read_value = channel_word[channel];
                 end else if (pat_hit) begin
-                    read_value = pat[16*ring_addr[2:0] +: 16];
+                    read_value = pat_word[ring_addr[2:0]];
                 end else begin
                     local_hit = 1'b0;
                 end
@@ -175,10 +178,6 @@ module cle_cfg_regs (
             chip_out <= 1'b0;
             red_shift <= 6'd13;
             scr_init <= 18'h00001;
-            ch_en <= 20'd0;
-            ch_sf <= 80'd0;
-            ch_code <= 180'd0;
-            pat <= {PAT_IDENTITY, PAT_IDENTITY};
         end else if (local_write) begin
             case (ring_addr)
                 8'h02: chip_out <= ring_wdata[0];
@@ -186,18 +185,53 @@ module cle_cfg_regs (
                 8'h04: scr_init[15:0] <= ring_wdata;
                 8'h05: scr_init[17:16] <= ring_wdata[1:0];
                 default: begin
-                    if (channel_hit) begin
-                        ch_en[channel] <= ring_wdata[15];
-                        ch_sf[4*channel +: 4] <= ring_wdata[14:11];
-                        ch_code[9*channel +: 9] <= ring_wdata[8:0];
-                    end
-                    if (pat_hit) begin
-                        pat[16*ring_addr[2:0] +: 16] <= ring_wdata;
-                    end
                 end
             endcase
         end
     end
+
+    // CHANNEL AND PATTERN REGISTERS
+    genvar index;
+
+    generate
+        for (index = 0; index < 20; index = index + 1) begin : g_channel
+            reg        enable;
+            reg [3:0]  sf;
+            reg [8:0]  code;
+
+            always @(posedge clk_core or negedge rst_core_n) begin
+                if (!rst_core_n) begin
+                    enable <= 1'b0;
+                    sf <= 4'd0;
+                    code <= 9'd0;
+                end else if (local_write && channel_hit && channel == index) begin
+                    enable <= ring_wdata[15];
+                    sf <= ring_wdata[14:11];
+                    code <= ring_wdata[8:0];
+                end
+            end
+
+            assign ch_en[index] = enable;
+            assign ch_sf[4*index +: 4] = sf;
+            assign ch_code[9*index +: 9] = code;
+            assign channel_word[index] = {enable, sf, 2'b00, code};
+        end
+
+        for (index = 0; index < 8; index = index + 1) begin : g_pattern
+            reg [15:0] bits;
+
+            always @(posedge clk_core or negedge rst_core_n) begin
+                if (!rst_core_n) begin
+                    bits <= PAT_IDENTITY[16*(index % 4) +: 16];
+                end else if (local_write && pat_hit && ring_addr[2:0] == index) begin
+                    bits <= ring_wdata;
+                end
+            end
+
+            assign pat[16*index +: 16] = bits;
+            assign pat_word[index] = bits;
+        end
+    endgenerate
 
     // ACCESS SEQUENCE
     // Local registers are read a cycle after the write, so the answer is the
