@@ -93,6 +93,7 @@ module cle_sequencer (
     reg [3:0]   busy [0:7];      // cycles until the register may be used again
     reg [3:0]   bank_busy;       // cycles until bank requests have completed
     reg [9:0]   reserved;        // FIFO words reserved and not yet offered
+    reg [4:0]   merge_level;     // words in the FIFO's merge buffer
 
     // filter groups
     reg [11:0]  group_n;         // first chip of the next group
@@ -229,6 +230,15 @@ module cle_sequencer (
     wire [10:0] vout_need   = {1'b0, reserved} + 11'd4;
     wire        group_credit = ({1'b0, free_words} >= group_need);
     wire        vout_credit  = ({1'b0, free_words} >= vout_need);
+
+    // MERGE BUFFER ROOM
+    // The merge buffer takes up to five words a cycle and drains one, so a run
+    // of VOUTs could overfill it while the FIFO still has free words. A VOUT
+    // waits until the 24 words hold it on top of five for every offer in flight.
+    wire [2:0] offers_in_flight = {2'd0, offer_valid[0]} + {2'd0, offer_valid[1]} +
+                                  {2'd0, offer_valid[2]} + {2'd0, offer_valid[3]};
+    wire [5:0] merge_ahead      = {1'b0, merge_level} + {offers_in_flight, 2'b00} + {3'd0, offers_in_flight};
+    wire       vout_room        = (merge_ahead <= 6'd20);
 
     // GROUP START CHECKS
     wire [11:0] commit_gap  = committed - (group_n + GROUP_CHIPS);
@@ -465,7 +475,7 @@ module cle_sequencer (
                             end
                         end
                         `OP_VOUT: begin
-                            if (vd_free && filter_idle && vout_credit) begin
+                            if (vd_free && filter_idle && vout_credit && vout_room) begin
                                 for (lane = 0; lane < 4; lane = lane + 1) begin
                                     next_vop[lane] = `VOP_PSEND;
                                 end
@@ -778,6 +788,7 @@ module cle_sequencer (
             perm_stage    <= 3'd0;
             pattern_stage <= 3'd0;
             reserved      <= 10'd0;
+            merge_level   <= 5'd0;
             for (stage = 0; stage < 3; stage = stage + 1) begin
                 red_stage[stage] <= 2'd0;
             end
@@ -804,6 +815,8 @@ module cle_sequencer (
 
             // The FIFO's free count takes a word in the cycle after it is offered,
             // when the word leaves the reserved count.
+            merge_level <= merge_level + {2'd0, offered} - {4'd0, (merge_level != 5'd0)};
+
             if (group_start) begin
                 reserved <= reserved + {4'd0, group_words} - {7'd0, offered};
             end else if (next_vout) begin
