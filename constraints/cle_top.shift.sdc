@@ -56,11 +56,11 @@ set_output_delay {*}$ring_clock -max 13.0 $ring_outputs
 set_output_delay {*}$ring_clock -min 0.0 $ring_outputs
 
 # SCAN PORTS
-# Chains 0 to 15 shift on clk_core, chain 16 on clk_sym and chain 17 on
+# Chains 0 to 17 shift on clk_core, chain 18 on clk_sym and chain 19 on
 # clk_ring. The tester gives each scan port a quarter of its 40 ns clock.
 set core_scan_in {}
 set core_scan_out {}
-for {set chain 0} {$chain < 16} {incr chain} {
+for {set chain 0} {$chain < 18} {incr chain} {
     lappend core_scan_in "scan_in\[$chain\]"
     lappend core_scan_out "scan_out\[$chain\]"
 }
@@ -68,14 +68,14 @@ set_input_delay {*}$core_clock -max 10.0 [get_ports $core_scan_in]
 set_input_delay {*}$core_clock -min 0.0 [get_ports $core_scan_in]
 set_output_delay {*}$core_clock -max 10.0 [get_ports $core_scan_out]
 set_output_delay {*}$core_clock -min 0.0 [get_ports $core_scan_out]
-set_input_delay {*}$sym_clock -max 10.0 [get_ports {scan_in[16]}]
-set_input_delay {*}$sym_clock -min 0.0 [get_ports {scan_in[16]}]
-set_output_delay {*}$sym_clock -max 10.0 [get_ports {scan_out[16]}]
-set_output_delay {*}$sym_clock -min 0.0 [get_ports {scan_out[16]}]
-set_input_delay {*}$ring_clock -max 10.0 [get_ports {scan_in[17]}]
-set_input_delay {*}$ring_clock -min 0.0 [get_ports {scan_in[17]}]
-set_output_delay {*}$ring_clock -max 10.0 [get_ports {scan_out[17]}]
-set_output_delay {*}$ring_clock -min 0.0 [get_ports {scan_out[17]}]
+set_input_delay {*}$sym_clock -max 10.0 [get_ports {scan_in[18]}]
+set_input_delay {*}$sym_clock -min 0.0 [get_ports {scan_in[18]}]
+set_output_delay {*}$sym_clock -max 10.0 [get_ports {scan_out[18]}]
+set_output_delay {*}$sym_clock -min 0.0 [get_ports {scan_out[18]}]
+set_input_delay {*}$ring_clock -max 10.0 [get_ports {scan_in[19]}]
+set_input_delay {*}$ring_clock -min 0.0 [get_ports {scan_in[19]}]
+set_output_delay {*}$ring_clock -max 10.0 [get_ports {scan_out[19]}]
+set_output_delay {*}$ring_clock -min 0.0 [get_ports {scan_out[19]}]
 
 # RESETS
 # In test mode the raw resets bypass their synchronizers and reach every

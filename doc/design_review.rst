@@ -4,7 +4,7 @@ Tinian-CLE design review
 The plan was reviewed before design work by reviewers who had no part in it
 and worked only from the requirements and the plan. Each finding below comes
 with the case that fails, and the plan was fixed for every one. Findings R1
-to R10 are from that review, and S1 to S6 from a second review of the plan.
+to R10 are from that review, S1 to S6 from a second review of the plan, and S7 from the first scan stitch.
 Every fix stands in the interface specification or the specification.
 
 The tests are runs of the testbench ``cle_tb``, named by their plusarg.
@@ -144,3 +144,11 @@ The tests are runs of the testbench ``cle_tb``, named by their plusarg.
        reset and while busy, and words are ignored until the first start
        after a reset.
      - ``+test=reset_ring``, ``+test=reset_core``
+   * - S7
+     - Sixteen core chains of at most 800 flops hold 12,800 flops, but the
+       first stitch found 13,881 core flops (4,597 in the top, 2,321 in
+       each slice), so chains 0 to 15 came out at 855 to 869.
+     - minor
+     - Two core chains of top logic only, on scan port bits 16 and 17;
+       the symbol and ring chains move to bits 18 and 19.
+     - the scan shift simulation and the floorplan and scan check

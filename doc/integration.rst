@@ -93,7 +93,7 @@ west edge. The sample port allows for the front-end filter across the die.
 Scan
 ----
 
-Every flop of the block is on one of 18 chains:
+Every flop of the block is on one of 20 chains:
 
 =================== ========== ==============================================
 Chain (port bit)    Clock      Contents
@@ -101,8 +101,9 @@ Chain (port bit)    Clock      Contents
 0 to 15             clk_core   top logic, then chain ``k`` of slice ``s``
                                for chain ``4s + k``, with a lockup latch
                                on each side of the slice
-16                  clk_sym    FIFO read side
-17                  clk_ring   ring node
+16, 17              clk_core   top logic only
+18                  clk_sym    FIFO read side
+19                  clk_ring   ring node
 =================== ========== ==============================================
 
 Chains hold at most 800 flops. Their lengths are to be measured from the

@@ -43,8 +43,8 @@ Port                  Dir    Clock     Function
 ``ring_out_data[15:0]`` out  clk_ring  ring word
 ``scan_en``           in               scan shift enable
 ``test_mode``         in               test mode: clock gates open, reset synchronizers bypassed
-``scan_in[17:0]``     in               scan chain inputs
-``scan_out[17:0]``    out              scan chain outputs
+``scan_in[19:0]``     in               scan chain inputs
+``scan_out[19:0]``    out              scan chain outputs
 ===================== ====== ========= ====================================================
 
 Every valid/ready port transfers one word on each rising clock edge at which

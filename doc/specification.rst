@@ -397,16 +397,23 @@ runs twice.
 Scan and clock gating
 ---------------------
 
-Every flop is a scan flop. A slice has four chains. The top has 18:
+Every flop is a scan flop. A slice has four chains. The top has 20:
 
 =================== ========== ==============================================
 Chain (port bit)    Clock      Contents
 =================== ========== ==============================================
 4s + k              clk_core   top segment, lockup latch, chain k of slice s,
                                lockup latch
-16                  clk_sym    FIFO read side
-17                  clk_ring   ring node
+16, 17              clk_core   top logic only
+18                  clk_sym    FIFO read side
+19                  clk_ring   ring node
 =================== ========== ==============================================
+
+The plan had 16 core chains. At the first stitch the top's own logic held
+4,597 core flops and each slice 2,321 (chains of 578 to 581), 13,881 core
+flops in all against 16 x 800 = 12,800, so two core chains of top logic
+were added. Sixteen slice chains leave 16 x 219 flops of room beside them
+and the two new chains 1,600, 5,104 in all for the top's core flops.
 
 A chain holds at most 800 flops, so a top segment takes at most 800 less its
 slice chain. A lockup latch is placed beside the slice's scan input and

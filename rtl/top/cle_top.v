@@ -33,8 +33,8 @@ module cle_top (
 
     input  wire        scan_en,
     input  wire        test_mode,
-    input  wire [17:0] scan_in,
-    output wire [17:0] scan_out
+    input  wire [19:0] scan_in,
+    output wire [19:0] scan_out
 );
 
     // RESETS
@@ -66,7 +66,7 @@ module cle_top (
     // Chains are stitched in the layout.
     wire [15:0] slice_scan_out;
 
-    assign scan_out = 18'd0;
+    assign scan_out = 20'd0;
 
     // NETS
     wire [3:0]          issue_valid;
