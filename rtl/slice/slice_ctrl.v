@@ -82,7 +82,7 @@ module slice_ctrl (
     output wire [4:0]        close,
     output wire [4:0]        cen,
     output wire [2:0]        drain_ch,
-    output reg  [19:0]       sym_shift,
+    output wire [19:0]       sym_shift,
     input  wire [31:0]       symbol
 );
 
@@ -362,13 +362,23 @@ module slice_ctrl (
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            sym_shift <= 20'd0;
-        end else if (cfg_store && cfg_reg < 3'd5) begin
-            sym_shift[4*cfg_reg +: 4] <= cfg_word[3:0];
+    genvar channel;
+
+    generate
+        for (channel = 0; channel < 5; channel = channel + 1) begin : g_sym_shift
+            reg [3:0] shift;
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    shift <= 4'd0;
+                end else if (cfg_store && cfg_reg == channel) begin
+                    shift <= cfg_word[3:0];
+                end
+            end
+
+            assign sym_shift[4*channel +: 4] = shift;
         end
-    end
+    endgenerate
 
     assign clear_latency = cfg_store & (cfg_reg == 3'd5);
 

@@ -72,17 +72,28 @@ module cle_smp_writer (
     // BUFFER
     // Two rows of four stream words. Input word 4i+q fills half q[1] of
     // streams q[0] (antenna 0) and 2+q[0] (antenna 1).
-    reg [255:0] buffer_data;
+    wire [255:0] buffer_data;
 
-    wire [2:0] antenna0_word = {fill_row[0], 1'b0, phase[0]};
-    wire [2:0] antenna1_word = {fill_row[0], 1'b1, phase[0]};
+    wire [3:0] antenna0_half = {fill_row[0], 1'b0, phase[0], phase[1]};
+    wire [3:0] antenna1_half = {fill_row[0], 1'b1, phase[0], phase[1]};
 
-    always @(posedge clk) begin
-        if (accept) begin
-            buffer_data[32*antenna0_word + 16*phase[1] +: 16] <= smp_data[15:0];
-            buffer_data[32*antenna1_word + 16*phase[1] +: 16] <= smp_data[31:16];
+    genvar half;
+
+    generate
+        for (half = 0; half < 16; half = half + 1) begin : g_buffer
+            reg [15:0] sample;
+
+            always @(posedge clk) begin
+                if (accept && antenna0_half == half) begin
+                    sample <= smp_data[15:0];
+                end else if (accept && antenna1_half == half) begin
+                    sample <= smp_data[31:16];
+                end
+            end
+
+            assign buffer_data[16*half +: 16] = sample;
         end
-    end
+    endgenerate
 
     // WRITE REQUEST
     // Stream t of window word i goes to bank (i[4:2] + 2t) mod 8, row {t, i[9:5], i[1:0]}.
