@@ -10,8 +10,9 @@ technology.load(tech)
 options = technology.load_layout_options
 # The technology names its layer map relative to itself, not to the DEF.
 options.lefdef_config.map_file = os.path.join(os.path.dirname(tech), options.lefdef_config.map_file)
-options.lefdef_config.lef_files = lefs.split()
-options.lefdef_config.macro_layout_files = gds.split()
+# Relative LEF paths would count from the DEF's folder.
+options.lefdef_config.lef_files = [os.path.abspath(path) for path in lefs.split()]
+options.lefdef_config.macro_layout_files = [os.path.abspath(path) for path in gds.split()]
 options.lefdef_config.read_lef_with_def = False
 
 layout = pya.Layout()
