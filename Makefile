@@ -41,7 +41,7 @@ endef
 
 # STAGES
 define level_rules
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-finish $(1)-abstract $(1)-picture
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-finish $(1)-abstract $(1)-picture $(1)-routed-picture
 
 $(1)-synth: $(foreach block,$(BLOCKS_$(1)),$(block)-abstract)
 	$$(call stage,$(1),synth,$$(RTL_$(1)) $$(SDC_$(1)) $$(call block_views,$(1)) tools/synth.tcl $(FLOW_COMMON) flow/$(1)/settings.tcl,$$(call synth_command,$(1)))
@@ -50,7 +50,7 @@ $(1)-floorplan: $(1)-synth
 	$$(call stage,$(1),floorplan,build/$(1)/synth/synth.v $$(SDC_$(1)) $(FLOW_COMMON) flow/floorplan.tcl flow/scan_swap.tcl $$(wildcard flow/$(1)/settings.tcl flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl),$$(call layout_command,$(1),floorplan,flow/floorplan.tcl))
 
 $(1)-place: $(1)-floorplan
-	$$(call stage,$(1),place,build/$(1)/floorplan/$(1).odb $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl $$(wildcard flow/$(1)/place.tcl),$$(call layout_command,$(1),place,flow/place.tcl))
+	$$(call stage,$(1),place,build/$(1)/floorplan/$(1).odb $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl $$(wildcard flow/$(1)/place.tcl) $$(foreach block,$$(BLOCKS_$(1)),build/$$(block)/place/scan_chains.txt),$$(call layout_command,$(1),place,flow/place.tcl))
 
 $(1)-cts: $(1)-place
 	$$(call stage,$(1),cts,build/$(1)/place/$(1).odb $(FLOW_COMMON) flow/cts.tcl $$(wildcard flow/$(1)/cts.tcl),$$(call layout_command,$(1),cts,flow/cts.tcl))
@@ -70,6 +70,11 @@ $(1)-abstract: $(1)-finish
 $(1)-picture: $(1)-place
 	mkdir -p doc/img
 	FLOW_LEVEL=$(1) FLOW_STAGE=place FLOW_IMAGE=doc/img/$(1)_placed.png QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > build/$(1)/place/picture.log 2>&1
+
+# Picture of the routed level, about 560 pixels wide.
+$(1)-routed-picture: $(1)-finish
+	mkdir -p doc/img
+	FLOW_LEVEL=$(1) FLOW_STAGE=final FLOW_IMAGE=doc/img/$(1)_routed.png FLOW_IMAGE_WIDTH=560 QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > build/$(1)/final/picture.log 2>&1
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))

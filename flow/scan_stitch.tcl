@@ -216,19 +216,73 @@ proc check_chain_end {segments where} {
     }
 }
 
+# Length of a block's chain, as the block's own stitch wrote it.
+proc block_chain_length {instance index} {
+    global block
+    set master [[[$block findInst $instance] getMaster] getName]
+    set file build/$master/place/scan_chains.txt
+    if {![file exists $file]} {
+        error "scan_stitch: no chain lengths of $master in $file"
+    }
+    set channel [open $file]
+    set lengths [read $channel]
+    close $channel
+    set name "scan_out\[$index\]"
+    if {![dict exists $lengths $name]} {
+        error "scan_stitch: $file has no chain $name"
+    }
+    dict get $lengths $name
+}
+
+# Shares total flops out so that the chains, each with its fixed length
+# from a block, come out as even as they can.
+proc chain_quotas {fixed total} {
+    set low 0
+    set high [expr {[tcl::mathfunc::max {*}$fixed] + $total}]
+    while {$low < $high} {
+        set level [expr {($low + $high) / 2}]
+        set room 0
+        foreach length $fixed {
+            incr room [expr {max(0, $level - $length)}]
+        }
+        if {$room >= $total} {
+            set high $level
+        } else {
+            set low [expr {$level + 1}]
+        }
+    }
+    set quotas [lmap length $fixed { expr {max(0, $low - $length)} }]
+    set excess [expr {[tcl::mathop::+ {*}$quotas] - $total}]
+    for {set index 0} {$excess > 0} {incr index} {
+        if {[lindex $quotas $index] > 0} {
+            lset quotas $index [expr {[lindex $quotas $index] - 1}]
+            incr excess -1
+        }
+    }
+    return $quotas
+}
+
 # CHAINS
 # Every scan flop of a clock joins one of that clock's chains in the level's
-# settings. Clock-gate test pins are left as they are. A chain through a
-# block runs from its input over the top's flops to a lockup latch, through
-# the block, and ends on the top flop nearest its output port, so that every
-# scan output leaves a flop and meets a clocked budget.
+# settings, and the chains through blocks take fewer of them by the length
+# of the block's chain. Clock-gate test pins are left as they are. A chain
+# through a block runs from its input over the level's flops to a lockup
+# latch, through the block, and ends on the level's flop nearest its output
+# port, so that every scan output leaves a flop and meets a clocked budget.
 set inner_stages {}
+set chain_lengths {}
 set band [expr {int(4 * 3.78 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
 foreach clock [lsort -unique [lmap chain $scan_chains { dict get $chain clock }]] {
     set chains {}
+    set fixed {}
     foreach chain $scan_chains {
         if {[dict get $chain clock] eq $clock} {
             lappend chains $chain
+            if {[dict exists $chain block]} {
+                lappend fixed [block_chain_length {*}[dict get $chain block]]
+            } else {
+                lappend fixed 0
+            }
         }
     }
     set flops {}
@@ -239,23 +293,16 @@ foreach clock [lsort -unique [lmap chain $scan_chains { dict get $chain clock }]
         }
     }
     set segments [serpentine [scan_segments $flops $scan_sync_pattern] $band]
-    set count [llength $chains]
     set total [llength $flops]
-    if {$total < $count} {
-        error "scan_stitch: $total flops on $clock for $count chains"
-    }
-    set per_chain [expr {($total + $count - 1) / $count}]
-    if {$per_chain > $scan_chain_limit} {
-        error "scan_stitch: $total flops on $clock need more than $count chains of $scan_chain_limit"
-    }
+    set quotas [chain_quotas $fixed $total]
 
     set start 0
     set flop_count 0
-    set last [expr {$count - 1}]
-    foreach chain $chains position [lsearch -all $chains *] {
+    set last [expr {[llength $chains] - 1}]
+    foreach chain $chains quota $quotas fixed_length $fixed position [lsearch -all $chains *] {
         set group {}
         set members 0
-        while {$start < [llength $segments] && ($members < $per_chain || $position == $last)} {
+        while {$start < [llength $segments] && ($members < $quota || $position == $last)} {
             set segment [lindex $segments $start]
             lappend group $segment
             incr members [llength $segment]
@@ -264,6 +311,9 @@ foreach clock [lsort -unique [lmap chain $scan_chains { dict get $chain clock }]
         set in_name [dict get $chain in]
         set out_name [dict get $chain out]
         set out_location [scan_location [$block findBTerm $out_name]]
+        if {![llength $group]} {
+            error "scan_stitch: no flop of $clock left for $out_name"
+        }
 
         set tail {}
         if {[dict exists $chain block]} {
@@ -300,10 +350,23 @@ foreach clock [lsort -unique [lmap chain $scan_chains { dict get $chain clock }]
         set bterm [free_output $out_name]
         $bterm connect $data
         set length [llength [concat {*}$ordered]]
-        puts "scan_stitch: chain $out_name on $clock holds $length flops"
+        set chain_length [expr {$length + $fixed_length}]
+        if {$chain_length > $scan_chain_limit} {
+            error "scan_stitch: chain $out_name holds $chain_length flops, over $scan_chain_limit"
+        }
+        puts "scan_stitch: chain $out_name on $clock holds $chain_length flops, $length of this level"
+        dict set chain_lengths $out_name $chain_length
         incr flop_count $length
     }
     if {$flop_count != $total} {
         error "scan_stitch: $flop_count of $total flops on $clock stitched"
     }
 }
+
+# The level above reads these lengths for chains through this level.
+file mkdir $build_dir/place
+set channel [open $build_dir/place/scan_chains.txt w]
+dict for {name length} $chain_lengths {
+    puts $channel [list $name $length]
+}
+close $channel

@@ -22,14 +22,17 @@ set pin_layer_vertical Metal4
 set pin_layer_horizontal Metal3
 
 # SCAN
-# Chain 4s + k runs through chain k of slice s. Chains 16 and 17 hold the
-# symbol read side and the ring node.
+# Chain 4s + k runs through chain k of slice s. Chains 16 and 17 hold top
+# logic alone, 18 the symbol read side and 19 the ring node.
 set scan_chain_limit 800
 set scan_chains {}
 for {set index 0} {$index < 16} {incr index} {
     lappend scan_chains [dict create clock clk_core in "scan_in\[$index\]" out "scan_out\[$index\]" \
         block [list u_slice[expr {$index / 4}] [expr {$index % 4}]]]
 }
-lappend scan_chains [dict create clock clk_sym in "scan_in\[16\]" out "scan_out\[16\]"]
-lappend scan_chains [dict create clock clk_ring in "scan_in\[17\]" out "scan_out\[17\]"]
+foreach index {16 17} {
+    lappend scan_chains [dict create clock clk_core in "scan_in\[$index\]" out "scan_out\[$index\]"]
+}
+lappend scan_chains [dict create clock clk_sym in "scan_in\[18\]" out "scan_out\[18\]"]
+lappend scan_chains [dict create clock clk_ring in "scan_in\[19\]" out "scan_out\[19\]"]
 set scan_sync_pattern {*stage\[*\]*}
