@@ -5,21 +5,21 @@ The top (``cle_top``) is laid out around its fourteen macros: four placed
 copies of the hardened slice, eight sample banks and the two symbol FIFO
 memories. A centre strip runs west to east through the die and holds the
 sequencer, crossbar, permute and reduction units, the code generators and
-the FIFO control. One row of four banks lies on each side of the strip, with
-its pins facing it, and one row of two slices lies beyond each bank row, with
-the slice port edges facing the strip. The FIFO memories close the strip at
-its east end, and a 300 x 300 um keep-out for the die's process and
-temperature monitor takes the northeast corner.
+the configuration registers. One row of four banks lies on each side of the
+strip, with its pins facing it, and one row of two slices lies beyond each
+bank row, with the slice port edges facing the strip. East of the slices an
+open column of rows joins the strip's east end. The FIFO memories close
+that column at its two ends, and a 300 x 300 um keep-out for the die's
+process and temperature monitor takes the northeast corner.
 
 The floorplan script (``flow/cle_top/floorplan.tcl``) reads every macro size
 and pin edge from the abstracts and computes the outline from them. The
-settings it takes are in ``flow/cle_top/settings.tcl``. The figures below are
-those of the estimated slice abstract (920.16 x 575.82 um). They are
-estimates until the slice's own layout gives its abstract, and the script
-then recomputes them.
+settings it takes are in ``flow/cle_top/settings.tcl``. The figures below
+follow from the slice's own abstract as of the last run (1007.52 um wide);
+the script recomputes them when the slice's width changes.
 
-.. image:: img/cle_top_floorplan.png
-   :alt: cle_top after global placement, with the estimated slice abstract
+.. image:: img/cle_top_routed.png
+   :alt: cle_top after routing
 
 Inputs
 ------
@@ -27,15 +27,15 @@ Inputs
 ========================================= ================= ==============================
 Item                                      Size (um)         Source
 ========================================= ================= ==============================
-``cle_slice``                             920.16 x 575.82   slice abstract (estimate)
+``cle_slice``                             1007.52 x 642.60  slice abstract
 ``RM_IHPSG13_1P_512x32_c2_bm_bist``       416.64 x 191.34   kit LEF, pins on the south edge
 ``RM_IHPSG13_2P_256x32_c2_bm_bist``       702.83 x 136.97   kit LEF, pins on the south edge
 ``CoreSite``                              0.48 x 3.78       kit LEF
 ========================================= ================= ==============================
 
 Settings: aspect ratio 1.4 (width over height), core margin 10 um, slice gap
-30 um, at least 20 um between a slice and its bank row, macro halo 10 um and
-the 300 um keep-out.
+30 um, at least 20 um between a slice and its bank row, macro halo 10 um, a
+45 um band of rows under the south FIFO memory and the 300 um keep-out.
 
 Columns
 -------
@@ -44,27 +44,61 @@ Slices and banks repeat at the same pitch in x, so one slice pin layout meets
 the same channels in all four places. The slices of the north row are mirrored
 about the x axis, which leaves every x coordinate of the slice unchanged.
 
-- The slice pitch is 920.16 + 30 um rounded down to the site grid, 949.92 um.
-  Slices in a row are therefore 29.76 um apart.
+- The slice pitch is 1007.52 + 30 um rounded down to the site grid,
+  1037.28 um. Slices in a row are therefore 29.76 um apart.
 - Two banks take 833.28 um of each pitch. The rest gives two channels of
-  (949.92 - 833.28) / 2 = 58.32 um.
-- The bank pair is centred under its slice: bank A starts 14.40 um east of the
-  slice's west edge, bank B one bank and one channel later. The middle
-  channel spans x = 431.04 to 489.60 um of the slice, which puts its centre
-  within 0.3 um of the slice's middle. The east channel spans 906.24 to
-  964.32 um and takes in the gap to the next slice.
-- A west channel of 30.24 um lies between the core edge and slice 0, for the
-  short-edge pins of slice 0. Those of slices 1 and 3 use the gap to their
-  west neighbour, which the east channel continues down to the strip.
-- The FIFO memories start one bank offset east of the last slice pitch.
+  about (1037.28 - 833.28) / 2 = 102 um.
+- The bank pair is centred under its slice: bank A starts 36.48 um east of the
+  slice's west edge, bank B one bank and one channel later (518.88 um on the
+  site grid). The middle channel spans x = 453.12 to 555.36 um of the slice,
+  0.48 um off its middle. The east channel spans 972.00 to 1073.76 um and
+  takes in the gap to the next slice.
+- A west channel of 30.24 um lies between the core edge and slice 0.
+- The east column starts one bank offset east of the last slice pitch and is
+  as wide as a FIFO memory.
 
-Slice port pins should therefore lie in the middle channel (58.56 um of the
-slice edge) or at the east end (the last 13.92 um of the slice edge). A pin
-over a bank climbs to Metal5 or TopMetal1 in the 22.86 um gap between slice
-and bank and crosses the bank on TopMetal1. The script reports how many port
-pins face a bank. With the current slice pin layout (all port pins packed
-around the clock pin at 0.96 um pitch on Metal4) that is 200 of 260 in each
-place.
+Slice pins and channels
+-----------------------
+
+The slice places its pins for these channels:
+
+=================== ============================ ===== ==================================
+Slice edge          Ports                        Pins  At the top
+=================== ============================ ===== ==================================
+north, x 4.8-29.8   ``test_mode``, ``scan_en``,  27    channel west of bank A
+                    ``scan_*``, ``cfg_in_*``
+north, x 73.9-957.6 bus groups, 3.36 um pitch    259   229 over a bank, 30 in the middle
+                                                       channel
+north, middle       ``clk_core``                 1     middle channel
+north, from 1002.72 ``cfg_out_*``                17    east channel
+west, north end     ``rst_core_n``, ``issue_*``  111   channel west of the slice
+=================== ============================ ===== ==================================
+
+Bus pins lie on Metal4 and short-edge pins on Metal3. The bus groups west of
+``clk_core`` are ``red_out`` and ``bank_req``, those east of it
+``bank_rsp``, ``perm_out``, ``perm_in`` and ``red_in``. A pin over a bank
+crosses it on TopMetal1 (2.28 um pitch). Over one bank 182 TopMetal1 tracks
+less eleven supply straps carry the 112 or 117 pins above it, in one
+direction only.
+
+The gap between a slice's port edge and its bank row is where those pins
+leave Metal4. Each needs a Metal4 stub, a Via4, a Metal5 jog of up to a
+TopMetal1 pitch (more beside a supply strap) and a TopVia1, whose TopMetal1
+landing keeps 1.64 um from the slice's TopMetal1 obstruction: about 5 um in
+all. The global router places these jogs in gcells that lie wholly outside
+both macros, and its gcells are 7.2 um tall, so the gap needs two of them
+beside the stack, about 20 um. The setting is 20 um, which the row grid takes
+to 20.34 um.
+
+The channel between two slices of a row is the narrow point. The east slice's
+short-edge wires must all cross the line of its port edge inside the
+29.76 um gap, which holds 62 Metal2, 62 Metal4 and 13 TopMetal1 tracks (137).
+The first spread pin layout kept all 155 broadcast, ring, scan and test pins
+on the short edge, and the global route overflowed there at 218% of what
+detailed routing can fill. The ring, scan and test pins therefore sit at the
+two ends of the port edge, which face the channels beside the banks, and the
+short edge keeps 111 pins. The global router cuts Metal2 and Metal3 capacity
+only over the rows, so the gap keeps all its tracks.
 
 Outline
 -------
@@ -73,22 +107,21 @@ Outline
 Term                                      um         Note
 ========================================= ========== ====================================
 west channel                              30.24      slice gap on the site grid
-two slice pitches                         1899.84
-bank offset                               14.40
+two slice pitches                         2074.56
+bank offset                               36.48
 FIFO memory width                         702.83
-core width                                2647.68    5516 sites
-die width                                 2667.84    core and two margins of 10.08
-die height                                1905.12    2667.84 / 1.4, rounded to 498 rows
-core height                               1882.44    margins of 11.34 (three rows)
+core width                                2844.48    5926 sites
+die width                                 2864.64    core and two margins of 10.08
+die height                                2044.98    2864.64 / 1.4, rounded to 535 rows
+core height                               2022.30    margins of 11.34 (three rows)
 ========================================= ========== ====================================
 
-The die is 2667.84 x 1905.12 um (1.4004:1, 5.08 mm2). The slices sit on the
+The die is 2864.64 x 2044.98 um (1.4008:1, 5.86 mm2). The slices sit on the
 north and south core edges. Each bank row's pin edge lies on a row boundary,
-so the north banks start at y = 1103.76 um and the south banks end at
-y = 801.36 um. The centre strip between them is 302.40 um (80 rows) tall, and
-282.40 um of it lies between the halos. The east column (x from 1954.56 to
-2657.76 um) holds the FIFO memories and, north and south of them, room for
-the FIFO logic and the ring node.
+so the north banks start at y = 1179.36 um and the south banks end at
+y = 865.62 um. The centre strip between them is 313.74 um (83 rows) tall, and
+293.74 um of it lies between the halos. The east column spans x = 2151.36 to
+2854.56 um.
 
 Macro placement
 ---------------
@@ -103,20 +136,20 @@ slices are MX and the south slices R0.
 =================================== ====== ========== ========== =====================
 Instance                            Orient x (um)     y (um)     Pins face
 =================================== ====== ========== ========== =====================
-``u_slice0``                        MX     40.32      1317.96    south
-``u_slice1``                        MX     990.24     1317.96    south
+``u_slice0``                        MX     40.32      1391.04    south
+``u_slice1``                        MX     1077.60    1391.04    south
 ``u_slice2``                        R0     40.32      11.34      north
-``u_slice3``                        R0     990.24     11.34      north
-``u_bank0.u_sram``                  R0     54.72      1103.76    south
-``u_bank1.u_sram``                  R0     529.92     1103.76    south
-``u_bank2.u_sram``                  R0     1004.64    1103.76    south
-``u_bank3.u_sram``                  R0     1479.84    1103.76    south
-``u_bank4.u_sram``                  MX     54.72      610.02     north
-``u_bank5.u_sram``                  MX     529.92     610.02     north
-``u_bank6.u_sram``                  MX     1004.64    610.02     north
-``u_bank7.u_sram``                  MX     1479.84    610.02     north
-``u_fifo.g_ram[0].u_ram.u_sram``    R0     1954.56    1103.76    south
-``u_fifo.g_ram[1].u_ram.u_sram``    MX     1954.56    664.39     north
+``u_slice3``                        R0     1077.60    11.34      north
+``u_bank0.u_sram``                  R0     76.80      1179.36    south
+``u_bank1.u_sram``                  R0     595.68     1179.36    south
+``u_bank2.u_sram``                  R0     1114.08    1179.36    south
+``u_bank3.u_sram``                  R0     1632.96    1179.36    south
+``u_bank4.u_sram``                  MX     76.80      674.28     north
+``u_bank5.u_sram``                  MX     595.68     674.28     north
+``u_bank6.u_sram``                  MX     1114.08    674.28     north
+``u_bank7.u_sram``                  MX     1632.96    674.28     north
+``u_fifo.g_ram[0].u_ram.u_sram``    R0     2151.36    1595.16    south
+``u_fifo.g_ram[1].u_ram.u_sram``    MX     2151.36    56.70      north
 =================================== ====== ========== ========== =====================
 
 Banks 0 and 1 lie under slice 0, banks 2 and 3 under slice 1, banks 4 and 5
@@ -124,18 +157,29 @@ over slice 2 and banks 6 and 7 over slice 3. The longest leg of the load
 path runs along the strip, from the crossbar register opposite slice 1 or 3
 to the request register beside bank 0 or 4, about 1.2 mm in x.
 
+The first FIFO memory sits under the keep-out (its top 12.85 um below it),
+the second over the band of rows for the ring node. We first placed them
+beside the strip, north and south of its east end. That cut the east column
+into pockets north and south of them, which the placer filled with strip
+logic, and every wire from there passed the 102.72 um channel west of a
+memory: global routing ended 14,452 tracks over capacity, most of them
+around the south memory, and the worst slack at global routing was -7.2 ns.
+With the memories at the column's ends the overflow fell to 1,172 tracks,
+most of them in the slice channels (run 05, with a slice 1008.96 um wide).
+
 Keep-out and rows
 -----------------
 
-The keep-out spans x = 2367.84 to 2667.84 um and y = 1605.12 to 1905.12 um.
+The keep-out spans x = 2564.64 to 2864.64 um and y = 1744.98 to 2044.98 um.
 It gets a placement blockage and a routing blockage on every routing and cut
 layer, which also keeps the power grid out.
 
-Rows are cut 10 um around every macro. They are then removed from the
-keep-out with its halo and from the macro bands west of the FIFO memories,
-so that the channels, the gaps and the west column hold no cells and stay
-free for the slice buses. Rows remain in the centre strip and the east
-column, 1.55 mm2 in all.
+Rows are cut 10 um around every macro. They are then removed from the macro
+bands west of the east column, so that the channels, the gaps and the west
+column hold no cells and stay free for the slice buses, and from the east
+column north of the first FIFO memory, which takes in the keep-out. Rows
+remain in the centre strip, the east column between the memories and the
+ring band, 1.62 mm2 in all.
 
 Pins
 ----
@@ -143,29 +187,29 @@ Pins
 ======== ======================= ================================================ =========
 Edge     Span (um)               Ports                                            Layer
 ======== ======================= ================================================ =========
-west     952.56                  ``clk_core``, at the middle of the strip         Metal3
-west     957.56 to 1093.76       ``op_*``, ``rst_core_n``                         Metal3
-west     811.36 to 947.56        ``smp_*``                                        Metal3
-east     811.36 to 1093.76       ``sym_*``, ``clk_sym``, ``rst_sym_n``            Metal3
-south    1954.56 to 2657.76      ``ring_*``, ``clk_ring``, ``rst_ring_n``,        Metal4
+west     1022.49                 ``clk_core``, at the middle of the strip         Metal3
+west     1027.49 to 1169.36      ``op_*``, ``rst_core_n``                         Metal3
+west     875.62 to 1017.49       ``smp_*``                                        Metal3
+east     875.62 to 1169.36       ``sym_*``, ``clk_sym``, ``rst_sym_n``            Metal3
+south    2151.36 to 2854.56      ``ring_*``, ``clk_ring``, ``rst_ring_n``,        Metal4
                                  ``scan_*``, ``test_mode``
 ======== ======================= ================================================ =========
 
 The pin placer orders the pins within each span. Every port must match one
 span, and the script stops on one that does not. The pins are then fixed, so
-later steps keep them.
+later steps keep them. The south pins face the ring band.
 
 Power grid
 ----------
 
-================= =========== ========= ========== ================================
-Layer             Width (um)  Pitch     Direction  Covers
-================= =========== ========= ========== ================================
-Metal1            0.44        rows      east-west  rails of the strip and east column
-Metal5            2.0         20.0      east-west  each memory, VDD first
+================= =========== ========= =========== ==================================
+Layer             Width (um)  Pitch     Direction   Covers
+================= =========== ========= =========== ==================================
+Metal1            0.44        rows      east-west   rails of the strip and east column
+Metal5            2.0         20.0      east-west   each memory, VDD first
 TopMetal1         2.2         37.8      north-south die, not over slices or keep-out
-TopMetal2         2.2         75.6      east-west  die, not over the keep-out
-================= =========== ========= ========== ================================
+TopMetal2         2.2         75.6      east-west   die, not over the keep-out
+================= =========== ========= =========== ==================================
 
 The TopMetal2 straps are the supply pins of the top. Over a slice they join
 the slice's TopMetal1 supply pins directly. A routing blockage on TopMetal1
@@ -176,8 +220,9 @@ rest. The Metal5 straps at 20 um cross both parts and reach the TopMetal1
 straps.
 
 The top's share of the static IR drop is 1.5% (18 mV at 1.2 V). With the
-TopMetal1 straps at 75.6 um, an early analysis gave 1.16% on VSS, so we
-halved their pitch.
+TopMetal1 straps at 75.6 um, an early analysis on the estimated outline gave
+1.16% on VSS, so we halved their pitch. The drop was not analysed again on
+the present outline.
 
 Placement
 ---------
@@ -190,45 +235,63 @@ next to the crossbar, 1.2 mm east of the bank's pins. The place hook
 along its pin edge, 8 rows (30.24 um) deep beyond the halo and as wide as the
 bank. It holds the bank's request and capture registers and the tie cells of
 the memory's tied inputs (``u_bankN.*``, 259 cells a bank). Other cells may
-still use those rows.
+still use those rows. The finish hook removes the regions from the final
+database, because sign-off's placement check reads a region as a fence and
+fails the repair and tree buffers in those rows (2,109 cells).
+
+With a stand-in slice abstract, placed read slack (ns) was:
+
+==== ================= =================
+Bank Without region    With region
+==== ================= =================
+0    0.135             0.977
+1    0.281             1.136
+2    0.617             1.162
+3    0.630             1.159
+4    0.170             1.114
+5    0.287             1.112
+6    0.575             1.149
+7    0.590             1.188
+==== ================= =================
+
+After routing with the slice's own abstract, the worst read path of each bank
+keeps 0.962 (bank 0) to 1.184 ns (bank 2), extracted at the slow corner.
+
+Clock tree and routing
+----------------------
+
+The tree builder reads the slice clock pin's insertion delay from the slice's
+timing view (0.97 to 1.46 ns at the slow corner), so it drives that pin
+about that much earlier than the top's own registers. After routing the
+clock reaches ``u_slice0/clk_core`` at 0.76 ns and the top registers at up to
+2.06 ns, and the worst hold slack at a slice input is 0.81 ns at the slow
+corner.
+
+The global router cuts Metal2 by half and Metal3 by 0.3 over the rows only.
+Before global routing the route hook puts an antenna diode
+(``sg13g2_antennanp``) in the row nearest each slice input and beside each
+top gate that a slice output drives, 1,627 diodes, because the slice's own
+diffusion joins the top's nets only through the slice pin on Metal4 or
+Metal3. Hold is repaired with 0.15 ns in hand at global routing, since
+extraction takes about 0.11 ns off the symbol FIFO's data inputs, whose nets
+reach both memories.
 
 Status
 ------
 
-What was run, with a stand-in slice abstract: the estimated outline, the
-pins where the slice floorplan puts them, and a timing view that gives every
-registered slice port the slice's side of the budget (3.155 ns). The top's
-RTL was taken as it stood, with the ring node and configuration registers
-not yet written (empty modules):
+What was run on this outline, with the slice's own abstract and the top RTL
+as committed:
 
-- The team's floorplan and place stages with these hooks. Every macro is
-  placed, check_placement is clean, and the keep-out holds no cell, row, pin
-  or grid shape.
-- A static drop analysis at the slow corner with an activity of 0.2 on every
-  net, fed from the TopMetal2 straps: 0.35% on VDD and 0.65% on VSS (0.85%
-  and 1.16% with TopMetal1 at 75.6 um). The memories are included, the slices
-  are not.
-- Placed timing at the slow corner, with ideal clocks, the uncertainty, OCV
-  and port budgets of the functional constraints. Worst read path slack,
-  from the memory's clock through its output to the capture register:
+- The team's flow from synthesis to ``final/final.def`` and the merged
+  ``final/final.gds``. Global routing left 8 gcell edges over their cut
+  capacity by 16 tracks, all with free tracks, and detailed routing ended
+  with no violation. No antenna violation was found after repair.
+- Flow timing after extraction: WNS +0.437 ns at the slow corner, worst
+  hold +0.060 ns at the fast corner and +0.15 ns at the slow corner (the
+  symbol FIFO's data inputs at both).
+- Twenty scan chains of 105 to 772 flops, none ending on a synchronizer's
+  first stage.
+- Sign-off's placement, grid, macro and routing checks on the final DEF.
 
-  ==== ================= =================
-  Bank Without region    With region
-  ==== ================= =================
-  0    0.135             0.977
-  1    0.281             1.136
-  2    0.617             1.162
-  3    0.630             1.159
-  4    0.170             1.114
-  5    0.287             1.112
-  6    0.575             1.149
-  7    0.590             1.188
-  ==== ================= =================
-
-  Slack is in ns. The paths from the capture registers on to the crossbar
-  keep at least 3.09 ns.
-
-These figures rest on the stand-in abstract and on placement-stage wires,
-so they are estimates. Not run yet: the real slice abstract, clock tree,
-routing, the sign-off drop analysis and the per-bank load path slack from
-flat timing.
+Not run: the static drop on this outline, the full sign-off, and a strict
+antenna check of the merged GDS.

@@ -6,11 +6,13 @@ hold are the flow's own figures at its last stage (slow and fast corners in
 one session, extracted after routing); sign-off extracts afresh and may
 differ. Area is the standard-cell and macro area that the flow reports.
 
-===================== ============ ========= ======= ======== ======== ===== ============
-Run                   Stage        WNS (ns)  TNS     Hold     Overflow DRC   Area (um2)
-===================== ============ ========= ======= ======== ======== ===== ============
-``01_slice_grid``     floorplan    n/a       n/a     n/a      n/a      n/a   n/a
-``02_slice_kit_lef``  GDS          +1.478    0.000   +0.082   0        0     384,251
-``03_slice_platform`` abstract     +1.492    0.000   +0.065   0        0     387,381
-``04_slice_pins``     abstract     +1.307    0.000   +0.096   0        0     383,955
-===================== ============ ========= ======= ======== ======== ===== ============
+======================= ============ ========= ======= ======== ======== ===== ============
+Run                     Stage        WNS (ns)  TNS     Hold     Overflow DRC   Area (um2)
+======================= ============ ========= ======= ======== ======== ===== ============
+``01_slice_grid``       floorplan    n/a       n/a     n/a      n/a      n/a   n/a
+``02_slice_kit_lef``    GDS          +1.478    0.000   +0.082   0        0     384,251
+``03_slice_platform``   abstract     +1.492    0.000   +0.065   0        0     387,381
+``04_slice_pins``       abstract     +1.307    0.000   +0.096   0        0     383,955
+``05_top_fifo_column``  global route +0.421    0.000   +0.004   1,172    n/a   4,020,615
+``06_top_routed``       GDS          +0.437    0.000   +0.060   0        0     4,029,760
+======================= ============ ========= ======= ======== ======== ===== ============
