@@ -35,10 +35,11 @@ set hold_margin 0.15
 set antenna_margin 10
 
 # SLICE ANTENNA DIODES
-# The slice abstract gives no diffusion behind its pins that the top's lower
-# metals could discharge into before the upper layers join them. A diode
-# therefore goes beside every slice input, in the row nearest its pin, and
-# beside every top gate that a slice output drives.
+# A slice's gates and drivers join a top net only at the slice pin, so the
+# pieces of the net that are etched before their upper layers join see no
+# diffusion on the slice's side, and checks against the abstract miss them.
+# A diode therefore goes beside every slice input, in the row nearest its
+# pin, and beside every top gate that a slice output drives.
 proc nearest_row_point {x y} {
     set best ""
     foreach row [$::block getRows] {
