@@ -1,10 +1,13 @@
 include = "signoff/cle_slice.limits.toml"
 design = "designs/cle_slice.json"
 
+[vars]
+build = "build"
+
 [files]
-synth = "build/cle_slice/synth/synth.v"
-def = "build/cle_slice/final/final.def"
-gds = "build/cle_slice/final/final.gds"
+synth = "$build/cle_slice/synth/synth.v"
+def = "$build/cle_slice/final/final.def"
+gds = "$build/cle_slice/final/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"

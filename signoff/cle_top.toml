@@ -1,10 +1,14 @@
 include = "signoff/cle_top.limits.toml"
 design = "design.json"
+patience = 4
+
+[vars]
+build = "build"
 
 [files]
-synth = "build/cle_top/synth/synth.v"
-def = "build/cle_top/final/final.def"
-gds = "build/cle_top/final/final.gds"
+synth = "$build/cle_top/synth/synth.v"
+def = "$build/cle_top/final/final.def"
+gds = "$build/cle_top/final/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
@@ -17,9 +21,9 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "cle_slice"
-lef = "build/cle_slice/abstract/cle_slice.lef"
-gds = "build/cle_slice/final/final.gds"
-lib = { slow = "build/cle_slice/abstract/cle_slice_slow_1p08V_125C.lib", typical = "build/cle_slice/abstract/cle_slice_typ_1p20V_25C.lib", fast = "build/cle_slice/abstract/cle_slice_fast_1p32V_m40C.lib" }
+lef = "$build/cle_slice/abstract/cle_slice.lef"
+gds = "$build/cle_slice/final/final.gds"
+lib = { slow = "$build/cle_slice/abstract/cle_slice_slow_1p08V_125C.lib", typical = "$build/cle_slice/abstract/cle_slice_typ_1p20V_25C.lib", fast = "$build/cle_slice/abstract/cle_slice_fast_1p32V_m40C.lib" }
 
 [[mode]]
 name = "func"
