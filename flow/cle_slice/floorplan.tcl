@@ -45,9 +45,9 @@ $blockage setSoft
 
 # PINS
 # Data ports and the clock sit on the north edge, centred on the clock pin.
-# The broadcast and reset ports sit at the north end of the west edge, and
-# the ring, scan and test ports at the two ends of the north edge, so that
-# they face the spine in every placement of the slice.
+# The broadcast, ring, reset, scan and test ports sit at the north end of the
+# west edge, next to the port edge, so that they face the spine in every
+# placement of the slice.
 proc port_names {patterns} {
     set names {}
     foreach pattern $patterns {
@@ -98,26 +98,9 @@ foreach group $north_right {
     set x [expr {$x + $north_pitch}]
 }
 
-# The top's 29.76 um channel between two slices has about 137 upright
-# tracks (Metal2, Metal4, TopMetal1) and takes one slice's whole west edge,
-# so the ring, scan and test ports leave that edge for the ends of the
-# north edge. At the top these ends face the channels beside the banks.
-set corner_pitch 0.96
-set corner_start 4.8
-set x $corner_start
-foreach name [port_names {test_mode scan_en scan_in* scan_out* cfg_in_*}] {
-    place_pin -pin_name $name -layer $pin_layer_vertical -location [list $x $die_height] -force_to_die_boundary
-    set x [expr {$x + $corner_pitch}]
-}
-set x [expr {$site_width * round(($die_width - $corner_start) / $site_width)}]
-foreach name [port_names {cfg_out_*}] {
-    place_pin -pin_name $name -layer $pin_layer_vertical -location [list $x $die_height] -force_to_die_boundary
-    set x [expr {$x - $corner_pitch}]
-}
-
 set west_pitch 0.84
 set y [expr {$die_height - $margin_y - $west_pitch}]
-foreach name [port_names {rst_core_n issue_*}] {
+foreach name [port_names {rst_core_n test_mode scan_en scan_in* scan_out* cfg_in_* cfg_out_* issue_*}] {
     place_pin -pin_name $name -layer $pin_layer_horizontal -location [list 0 $y] -force_to_die_boundary
     set y [expr {$y - $west_pitch}]
 }

@@ -83,6 +83,34 @@ proc orient_facing {master facing {names {}}} {
     expr {[pin_edge $master $names] eq $facing ? "R0" : "MX"}
 }
 
+# Signal pins of the master that are off the given edge, and the one edge
+# that holds them all.
+proc pins_off_edge {master edge} {
+    set mterms {}
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] eq "SIGNAL" && [pin_side $master $mterm] ne $edge} {
+            lappend mterms $mterm
+        }
+    }
+    return $mterms
+}
+
+proc short_edge {master port_edge} {
+    set sides [lsort -unique [lmap mterm [pins_off_edge $master $port_edge] { pin_side $master $mterm }]]
+    if {[llength $sides] != 1 || $sides ni {west east}} {
+        error "floorplan: pins of [$master getName] off its port edge are not on one short edge"
+    }
+    return $sides
+}
+
+# Orientation that turns the port edge toward port_facing and the short edge
+# toward short_facing.
+proc orient_turning {port_edge short_edge port_facing short_facing} {
+    set flip_y [expr {$port_edge ne $port_facing}]
+    set flip_x [expr {$short_edge ne $short_facing}]
+    lindex {R0 MY MX R180} [expr {2 * $flip_y + $flip_x}]
+}
+
 proc place_fixed {inst x y orient} {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
     $inst setPlacementStatus FIRM
@@ -118,13 +146,52 @@ if {$bank_channel < 2 * $macro_halo} {
 set bank_offset [snap_up [expr {$slice_w / 2 - $bank_w - $bank_channel / 2}] $site_w]
 set bank_step [snap_up [expr {$bank_w + $bank_channel}] $site_w]
 
+# SIDE CHANNELS
+# The short-edge pins of a slice face away from the channel between the two
+# slices of its row, so their wires run upright on the die's west side or
+# beside the east column. Each side channel gets upright tracks for all of
+# them at the share side_fill.
+set slice_port_edge [pin_edge $slice_master bank_req_valid]
+set slice_short_edge [short_edge $slice_master $slice_port_edge]
+set short_pins [llength [pins_off_edge $slice_master $slice_port_edge]]
+set short_y 0.0
+foreach mterm [pins_off_edge $slice_master $slice_port_edge] {
+    set box [$mterm getBBox]
+    set short_y [expr {$short_y + ([$box yMin] + [$box yMax]) / 2.0 / $short_pins}]
+}
+if {($short_y > [$slice_master getHeight] / 2.0) != ($slice_port_edge eq "north")} {
+    error "floorplan: the slice's short-edge pins are not at the end next to its port edge"
+}
+set upright_tracks 0.0
+lassign [split $signal_layers -] bottom_layer top_layer
+set in_range 0
+foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] ne "ROUTING"} {
+        continue
+    }
+    if {[$layer getName] eq $bottom_layer} {
+        set in_range 1
+    }
+    if {$in_range && [$layer getDirection] eq "VERTICAL"} {
+        set upright_tracks [expr {$upright_tracks + 1.0 / [um [$layer getPitch]]}]
+    }
+    if {[$layer getName] eq $top_layer} {
+        set in_range 0
+    }
+}
+set side_channel [snap_up [expr {max($slice_gap, $short_pins / $upright_tracks / $side_fill)}] $site_w]
+puts [format "floorplan: %d slice pins on the %s edge, %.2f upright tracks per um, side channel %.2f um" \
+    $short_pins $slice_short_edge $upright_tracks $side_channel]
+
 # DIE AND CORE
-# The width is the west channel, two slice pitches, the bank offset and the
-# FIFO memories. The height follows from the aspect ratio of the die.
+# The width is the west side channel, two slice pitches, the east side
+# channel less the gap between the slices, and the FIFO memories. The east
+# column starts no nearer the last slice than the bank offset would put it.
+# The height follows from the aspect ratio of the die.
 set margin_x [snap_up $core_margin $site_w]
 set margin_y [snap_up $core_margin $row_h]
-set west_channel [snap_up $slice_gap $site_w]
-set core_w [expr {$west_channel + 2 * $slice_pitch + $bank_offset + $fifo_w}]
+set east_offset [expr {max($bank_offset, $side_channel - ($slice_pitch - $slice_w))}]
+set core_w [expr {$side_channel + 2 * $slice_pitch + $east_offset + $fifo_w}]
 set core_sites [expr {int(ceil($core_w / $site_w - 1e-6))}]
 set die_w [expr {$core_sites * $site_w + 2 * $margin_x}]
 set core_rows [expr {int(round(($die_w / $top_aspect - 2 * $margin_y) / $row_h))}]
@@ -142,27 +209,32 @@ make_routing_tracks
 # ROWS OF MACROS
 # Slices sit on the north and south core edges. The banks' pin edges lie on
 # row boundaries, so that the centre strip holds whole rows up to the halos.
-set slice_x0 [expr {$core_x0 + $west_channel}]
+set slice_x0 [expr {$core_x0 + $side_channel}]
 set north_slice_y [expr {$core_y1 - $slice_h}]
 set south_slice_y $core_y0
 set north_strip_y [expr {$core_y0 + [snap_down [expr {$north_slice_y - $slice_bank_gap - $bank_h - $core_y0}] $row_h]}]
 set south_strip_y [expr {$core_y0 + [snap_up [expr {$south_slice_y + $slice_h + $slice_bank_gap + $bank_h - $core_y0}] $row_h]}]
-set east_x [expr {$slice_x0 + 2 * $slice_pitch + $bank_offset}]
+set east_x [expr {$slice_x0 + 2 * $slice_pitch + $east_offset}]
 puts [format "floorplan: die %.2f x %.2f um, slice pitch %.2f um, bank channel %.2f um, centre strip %.2f um" \
     $die_w $die_h $slice_pitch $bank_channel [expr {$north_strip_y - $south_strip_y}]]
 
 # SLICES
-# The port edge (bank_req_valid's edge) faces the centre strip: the north row
-# is mirrored about the x axis, the south row is not.
+# The port edge (bank_req_valid's edge) faces the centre strip, and the
+# short edge faces the die's west side in the west column and the east
+# column in the east one. The short-edge pins lie at the end next to the
+# port edge, so they face the strip's ends in every place.
 foreach inst [instances_of $slice_master] {
     if {![regexp {^u_slice([0-3])$} [$inst getName] -> index]} {
         error "floorplan: unexpected partition instance [$inst getName]"
     }
     set slice_x($index) [expr {$slice_x0 + ($index % 2) * $slice_pitch}]
+    set short_facing [expr {$index % 2 ? "east" : "west"}]
     if {$index < 2} {
-        place_fixed $inst $slice_x($index) $north_slice_y [orient_facing $slice_master south bank_req_valid]
+        set orient [orient_turning $slice_port_edge $slice_short_edge south $short_facing]
+        place_fixed $inst $slice_x($index) $north_slice_y $orient
     } else {
-        place_fixed $inst $slice_x($index) $south_slice_y [orient_facing $slice_master north bank_req_valid]
+        set orient [orient_turning $slice_port_edge $slice_short_edge north $short_facing]
+        place_fixed $inst $slice_x($index) $south_slice_y $orient
     }
 }
 if {[array size slice_x] != 4} {
@@ -216,13 +288,12 @@ foreach inst [$block getInsts] {
 # Slice port pins should face a channel. Those over a bank must climb to
 # Metal5 or TopMetal1 in the gap between slice and bank.
 set banks [instances_of $bank_master]
-set port_edge [pin_edge $slice_master bank_req_valid]
 foreach inst [instances_of $slice_master] {
     set facing 0
     set over_bank 0
     foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
-        if {[$mterm getSigType] ne "SIGNAL" || [pin_side $slice_master $mterm] ne $port_edge} {
+        if {[$mterm getSigType] ne "SIGNAL" || [pin_side $slice_master $mterm] ne $slice_port_edge} {
             continue
         }
         set pin_box [$iterm getBBox]

@@ -11,6 +11,10 @@ set sdc(shift) constraints/cle_top.shift.sdc
 set top_aspect 1.4
 set core_margin 10.0
 set slice_gap 30.0
+# Share of the upright tracks beside a slice that its short-edge wires may
+# take. The 29.76 um gap between slices routed 111 of them on 137 tracks
+# (81%) and overflowed with 155.
+set side_fill 0.6
 set slice_bank_gap 20.0
 set keepout_size 300.0
 set macro_halo 10.0
