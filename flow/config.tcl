@@ -103,6 +103,18 @@ proc read_constraints {} {
     set_signoff_parts -noise_cures 0
 }
 
+# The functional constraints hold scan_en and test_mode at 0, which hides
+# every path into a scan data pin, a lockup latch or a block's scan input.
+# Sign-off times the shift mode too, so after the functional repair a second
+# hold repair runs without that case analysis, with its own margin, and the
+# case analysis goes back to the functional values.
+proc repair_shift_hold {margin} {
+    set test_ports [get_ports {scan_en test_mode}]
+    unset_case_analysis $test_ports
+    repair_timing -hold -hold_margin $margin
+    set_case_analysis 0 $test_ports
+}
+
 proc open_stage {stage} {
     global build_dir level
     read_views

@@ -4,6 +4,7 @@ open_stage place
 set cts_cluster_size 8
 set cts_max_skew 0.15
 set hold_margin 0.1
+set shift_hold_margin 0.05
 set setup_margin 0.0
 source_hook cts
 
@@ -34,6 +35,7 @@ estimate_parasitics -placement
 # TIMING REPAIR
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+repair_shift_hold $shift_hold_margin
 detailed_placement
 check_placement
 estimate_parasitics -placement

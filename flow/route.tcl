@@ -4,6 +4,7 @@ open_stage cts
 
 set layer_adjustments {}
 set hold_margin 0.1
+set shift_hold_margin 0.05
 set antenna_margin 10
 source_hook route
 
@@ -20,6 +21,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+repair_shift_hold $shift_hold_margin
 detailed_placement
 global_route -end_incremental
 
