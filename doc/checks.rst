@@ -162,7 +162,11 @@ south edge               none                                ``clk_ring``, ``rst
                                                              ``test_mode``
 macros                   pin edge faces the die's            the same, which is the centre
                          horizontal centre line              strip
-chains                   4, at most 800 flops                18, at most 800 flops with the
+short edges              none                                each slice's short-edge pins
+                                                             face no other slice of its row
+                                                             and lie in the half of the edge
+                                                             nearer the centre line
+chains                   4, at most 800 flops                20, at most 800 flops with the
                                                              slice's chain
 routing layers           Metal1-Metal5                       Metal1-TopMetal1
 ======================== =================================== =================================
@@ -181,6 +185,9 @@ segments.
 before a run. ``check-floorplan-bad`` runs the slice's check with
 ``scripts/floorplan_bad.tcl`` (utilization 0.60, Metal1-TopMetal2 and a chain
 limit of 500) and passes only if the check fails, as it did on six items.
+The short-edge rule failed on ``u_slice1`` and ``u_slice3`` of the top placed
+with every slice's short edge to the west, whose pins then faced the slice
+beside them.
 
 Not checked: pin order within an edge, the clock tree, and routing (the
 placed database has none).
@@ -194,15 +201,11 @@ Run on this checkout:
   functional), four chains of 581, 581, 581 and 578 flops, seven control
   outputs never unknown, utilization 62.6% after routing, clock skew 0.094 ns
   at the slow corner and 0.040 ns at the fast corner.
-- A later slice placement with the configuration, scan and test ports moved
-  to the ends of the north edge fails the floorplan check on 44 ports, since
-  the plan puts them at the north end of the west edge. The plan or the pin
-  layout is to change.
-- The top's floorplan check fails on its placed database: chains 0 to 15
-  hold 855 to 869 flops, a top segment of 277 to 288 flops ahead of a slice
-  chain of 578 or 581. The 13,881 core-clock flops (4,597 in the top and
-  2,321 in each slice) need at least 18 chains of 800 where the plan gives
-  16. Every other item passes.
+- A slice placement with the configuration, scan and test ports moved to
+  the ends of the north edge failed the floorplan check on 44 ports. They are
+  back at the north end of the west edge, and the slice's floorplan check
+  passes again. The top's floorplan check passes with the slices turned
+  outward and twenty chains of 105 to 772 flops.
 - On the first routed top, flat timing passes: WNS 0.579 ns (slow,
   functional) and WHS 0.036 ns (fast). The farthest bank is bank 0, whose
   SRAM to capture leg leaves 1.028 ns of setup at the slow corner; its worst

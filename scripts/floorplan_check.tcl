@@ -13,10 +13,11 @@ proc check {condition text} {
     global failures
     if {[uplevel 1 [list expr $condition]]} {
         puts "  ok    $text"
-    } else {
-        puts "  FAIL  $text"
-        incr failures
+        return 1
     }
+    puts "  FAIL  $text"
+    incr failures
+    return 0
 }
 
 proc stop {text} {
@@ -27,16 +28,17 @@ proc stop {text} {
 
 # TARGETS
 # Slice: 52% at floorplan in a 1.6:1 core, four chains. Top: a 1.4:1 die with
-# the 300 um keep-out at its northeast corner, 18 chains.
+# the 300 um keep-out at its northeast corner, 20 chains, and the slices'
+# short-edge pins turned away from the slice beside them.
 set target(cle_slice) {
-    utilization 0.52 aspect 1.6 aspect_of core chains 4 layers Metal1-Metal5 keepout 0
+    utilization 0.52 aspect 1.6 aspect_of core chains 4 layers Metal1-Metal5 keepout 0 short_edges 0
     edges {
         north {clk_core bank_req_* bank_rsp_* perm_* red_*}
         west_north {issue_* cfg_* scan_* rst_core_n test_mode}
     }
 }
 set target(cle_top) {
-    utilization {} aspect 1.4 aspect_of die chains 18 layers Metal1-TopMetal1 keepout 300.0
+    utilization {} aspect 1.4 aspect_of die chains 20 layers Metal1-TopMetal1 keepout 300.0 short_edges 1
     edges {
         west {clk_core rst_core_n op_* smp_*}
         east {clk_sym rst_sym_n sym_*}
@@ -265,6 +267,65 @@ foreach inst [$block getInsts] {
     check {$facing eq $wanted} "[$inst getName] ([$master getName], $orient) pins face $facing, wanted $wanted"
 }
 check {$macro_count > 0} "$macro_count macros"
+
+# SHORT EDGES
+# A block's pins on its short edges (nearest a short side of the placed block)
+# must face away from every other block of its row, since the channel
+# between two blocks is too narrow for them, and lie in the half of the edge
+# nearer the die's horizontal centre line, which the spine follows.
+if {[dict get $goal short_edges]} {
+    puts "short edges of $level"
+    set blocks_placed {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] in $blocks} {
+            lappend blocks_placed $inst
+        }
+    }
+    check {[llength $blocks_placed] > 0} "[llength $blocks_placed] placed blocks"
+    foreach inst $blocks_placed {
+        set box [$inst getBBox]
+        set sides {}
+        set sum_y 0.0
+        set pins 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND}} {
+                continue
+            }
+            set pin [$iterm getBBox]
+            set x [expr {([$pin xMin] + [$pin xMax]) / 2.0}]
+            set y [expr {([$pin yMin] + [$pin yMax]) / 2.0}]
+            set distance [dict create \
+                west [expr {$x - [$box xMin]}] east [expr {[$box xMax] - $x}] \
+                south [expr {$y - [$box yMin]}] north [expr {[$box yMax] - $y}]]
+            set side [lindex [lsort -real -stride 2 -index 1 $distance] 0]
+            if {$side in {west east}} {
+                lappend sides $side
+                set sum_y [expr {$sum_y + $y}]
+                incr pins
+            }
+        }
+        set sides [lsort -unique $sides]
+        if {![check {$pins > 0 && [llength $sides] == 1} "[$inst getName] has $pins pins on one short edge ($sides)"]} {
+            continue
+        }
+        set neighbours {}
+        foreach other $blocks_placed {
+            set other_box [$other getBBox]
+            if {$other eq $inst || [$other_box yMax] <= [$box yMin] || [$other_box yMin] >= [$box yMax]} {
+                continue
+            }
+            if {($sides eq "west" && [$other_box xMax] <= [$box xMin]) || ($sides eq "east" && [$other_box xMin] >= [$box xMax])} {
+                lappend neighbours [$other getName]
+            }
+        }
+        check {![llength $neighbours]} "[$inst getName] short-edge pins face $sides, blocks that way: [llength $neighbours] $neighbours"
+        set centre [expr {([$box yMin] + [$box yMax]) / 2.0}]
+        set pins_y [expr {$sum_y / $pins}]
+        set inward [expr {abs($pins_y - $middle) < abs($centre - $middle)}]
+        check {$inward} [format "%s short-edge pins at %.0f um, block centre at %.0f um, die centre line at %.0f um" \
+            [$inst getName] [um $pins_y] [um $centre] [um $middle]]
+    }
+}
 
 # SCAN CHAINS
 # Each chain is traced from its scan input port through scan data pins,
