@@ -98,9 +98,9 @@ Every flop of the block is on one of 20 chains:
 =================== ========== ==============================================
 Chain (port bit)    Clock      Contents
 =================== ========== ==============================================
-0 to 15             clk_core   top logic, then chain ``k`` of slice ``s``
-                               for chain ``4s + k``, with a lockup latch
-                               on each side of the slice
+0 to 15             clk_core   top logic, a lockup latch, chain ``k`` of
+                               slice ``s`` for chain ``4s + k`` and one top
+                               flop before the port
 16, 17              clk_core   top logic only
 18                  clk_sym    FIFO read side
 19                  clk_ring   ring node

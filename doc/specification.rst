@@ -403,7 +403,7 @@ Every flop is a scan flop. A slice has four chains. The top has 20:
 Chain (port bit)    Clock      Contents
 =================== ========== ==============================================
 4s + k              clk_core   top segment, lockup latch, chain k of slice s,
-                               lockup latch
+                               one top flop
 16, 17              clk_core   top logic only
 18                  clk_sym    FIFO read side
 19                  clk_ring   ring node
@@ -416,10 +416,10 @@ were added. Sixteen slice chains leave 16 x 219 flops of room beside them
 and the two new chains 1,600, 5,104 in all for the top's core flops.
 
 A chain holds at most 800 flops, so a top segment takes at most 800 less its
-slice chain. A lockup latch is placed beside the slice's scan input and
-another beside its scan output, where the chain crosses between the top's
-clock tree and the slice's. No chain ends
-on a synchronizer's first stage. ``scan_en`` gets a buffer tree.
+slice chain. A lockup latch is placed beside the slice's scan input, where
+the chain enters the slice's clock tree, and the chain ends on the top flop
+nearest its scan output port, so every scan output leaves a flop. No chain
+ends on a synchronizer's first stage. ``scan_en`` gets a buffer tree.
 
 Clock gates are instantiated through ``cle_clock_gate`` on the vector
 registers, sample window, accumulators and hold registers, MAC, ALU and
@@ -468,9 +468,10 @@ the per-bank slack. In short, the top is a 1.4:1 rectangle (about 2,620 x
 The centre strip runs west to east and holds the sequencer, crossbar,
 permute, reduction, code generators and FIFO control. One row of four banks
 lies on each side of it, and one row of two slices beyond each bank row,
-with the slice port edges facing the strip (the northern slices mirrored).
-Two banks sit under each slice, so one pin layout of the slice meets the
-channels in all four places. The FIFO SRAMs are at the east end, and the
+with the slice port edges facing the strip. Each slice is mirrored or
+turned so that its short-edge pins face the die's west side or the east
+column, never the slice beside it. Two banks sit under each slice, so one
+pin layout of the slice meets the channels in all four places. The FIFO SRAMs are at the east end, and the
 ring node in the southeast. The slice is a 1.6:1 rectangle at 52% starting
 utilization, with its tap SRAM along the long edge opposite its port edge.
 
