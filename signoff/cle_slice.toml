@@ -52,3 +52,10 @@ output_ns = [0.0, 5.1]
 name = "*"
 driver = "sg13g2_buf_2"
 load_ff = 20
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "every flop is swapped for its scan twin after the floorplan and the chains are stitched after the first placement"
