@@ -66,3 +66,10 @@ name = "ring_*"
 modes = ["shift"]
 input_ns = [0.0, 13.0]
 output_ns = [0.0, 13.0]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "every flop is swapped for its scan twin after the floorplan, and the chains, with a lockup latch before each slice chain, are stitched after the first placement"
