@@ -34,15 +34,18 @@ Item                                      Size (um)         Source
 ========================================= ================= ==============================
 
 Settings: aspect ratio 1.4 (width over height), core margin 10 um, slice gap
-30 um, at least 20 um between a slice and its bank row, macro halo 10 um, a
-45 um band of rows under the south FIFO memory and the 300 um keep-out.
+30 um, a share of 0.6 of the upright tracks for the slices' short-edge wires,
+at least 20 um between a slice and its bank row, macro halo 10 um, a 45 um
+band of rows under the south FIFO memory and the 300 um keep-out.
 
 Columns
 -------
 
 Slices and banks repeat at the same pitch in x, so one slice pin layout meets
-the same channels in all four places. The slices of the north row are mirrored
-about the x axis, which leaves every x coordinate of the slice unchanged.
+the same channels in all four places. The bank pair is centred under its
+slice, so a slice mirrored about the y axis still has the same pins over a
+bank and in a channel, give or take 0.96 um at a bank edge (229 of its 259
+port-edge pins lie over a bank in every place).
 
 - The slice pitch is 1007.52 + 30 um rounded down to the site grid,
   1037.28 um. Slices in a row are therefore 29.76 um apart.
@@ -53,9 +56,11 @@ about the x axis, which leaves every x coordinate of the slice unchanged.
   site grid). The middle channel spans x = 453.12 to 555.36 um of the slice,
   0.48 um off its middle. The east channel spans 972.00 to 1073.76 um and
   takes in the gap to the next slice.
-- A west channel of 30.24 um lies between the core edge and slice 0.
-- The east column starts one bank offset east of the last slice pitch and is
-  as wide as a FIFO memory.
+- A side channel of 56.16 um lies between the core edge and the west slices
+  (derived below).
+- The east column starts one bank offset east of the last slice pitch, 66.24
+  um from the east slices, and is as wide as a FIFO memory. The side channel
+  would need only 56.16 um there.
 
 Slice pins and channels
 -----------------------
@@ -65,13 +70,13 @@ The slice places its pins for these channels:
 =================== ============================ ===== ==================================
 Slice edge          Ports                        Pins  At the top
 =================== ============================ ===== ==================================
-north, x 4.8-29.8   ``test_mode``, ``scan_en``,  27    channel west of bank A
-                    ``scan_*``, ``cfg_in_*``
 north, x 73.9-957.6 bus groups, 3.36 um pitch    259   229 over a bank, 30 in the middle
                                                        channel
 north, middle       ``clk_core``                 1     middle channel
-north, from 1002.72 ``cfg_out_*``                17    east channel
-west, north end     ``rst_core_n``, ``issue_*``  111   channel west of the slice
+west, north end     ``rst_core_n``,              155   side channel at the die's west
+                    ``test_mode``, ``scan_en``,        side or beside the east column
+                    ``scan_*``, ``cfg_*``,
+                    ``issue_*``
 =================== ============================ ===== ==================================
 
 Bus pins lie on Metal4 and short-edge pins on Metal3. The bus groups west of
@@ -90,15 +95,30 @@ both macros, and its gcells are 7.2 um tall, so the gap needs two of them
 beside the stack, about 20 um. The setting is 20 um, which the row grid takes
 to 20.34 um.
 
-The channel between two slices of a row is the narrow point. The east slice's
-short-edge wires must all cross the line of its port edge inside the
-29.76 um gap, which holds 62 Metal2, 62 Metal4 and 13 TopMetal1 tracks (137).
-The first spread pin layout kept all 155 broadcast, ring, scan and test pins
-on the short edge, and the global route overflowed there at 218% of what
-detailed routing can fill. The ring, scan and test pins therefore sit at the
-two ends of the port edge, which face the channels beside the banks, and the
-short edge keeps 111 pins. The global router cuts Metal2 and Metal3 capacity
-only over the rows, so the gap keeps all its tracks.
+The short-edge pins sit at the north end of the west edge, next to the port
+edge, at 0.84 um on Metal3 (y = 500 to 630 um of the slice). The channel
+between two slices of a row is too narrow for their wires. With every slice's
+short edge to the west, the east slice's 155 wires had to cross the line of
+its port edge inside the 29.76 um gap, which holds 62 Metal2, 62 Metal4 and
+13 TopMetal1 tracks (137), and the global route overflowed there at 218% of
+what detailed routing can fill. Run 04 then moved 44 of the pins to the ends
+of the port edge, which broke the rule that they sit on a short edge. Instead
+each slice is now turned so that its short edge faces away from the other
+slice of its row (see macro placement), and the gap carries no slice pin.
+
+The short-edge wires then run upright beside the slice, in a side channel
+at the die's west side or between the east slices and the east column. On
+the top's signal layers the upright tracks are Metal2 and Metal4 at 0.48 um
+and TopMetal1 at 2.28 um, 4.61 tracks per um. In the gap 111 wires on 137
+tracks (81%) routed, and 155 (113%) did not. We give the 155 wires 60% of the
+tracks, which also leaves room for the top's own routes to the strip's west
+end:
+
+  155 / 4.61 / 0.6 = 56.05 um, 56.16 um on the site grid.
+
+The floorplan script counts the pins and reads the layer pitches, so the side
+channel follows the slice's abstract. The global router cuts Metal2 and
+Metal3 capacity only over the rows, and the side channels have none.
 
 Outline
 -------
@@ -106,50 +126,55 @@ Outline
 ========================================= ========== ====================================
 Term                                      um         Note
 ========================================= ========== ====================================
-west channel                              30.24      slice gap on the site grid
+west side channel                         56.16      derived above
 two slice pitches                         2074.56
-bank offset                               36.48
+bank offset                               36.48      more than the 26.40 that the east
+                                                     side channel needs past the gap
 FIFO memory width                         702.83
-core width                                2844.48    5926 sites
-die width                                 2864.64    core and two margins of 10.08
-die height                                2044.98    2864.64 / 1.4, rounded to 535 rows
-core height                               2022.30    margins of 11.34 (three rows)
+core width                                2870.40    5980 sites
+die width                                 2890.56    core and two margins of 10.08
+die height                                2063.88    2890.56 / 1.4, rounded to 540 rows
+core height                               2041.20    margins of 11.34 (three rows)
 ========================================= ========== ====================================
 
-The die is 2864.64 x 2044.98 um (1.4008:1, 5.86 mm2). The slices sit on the
-north and south core edges. Each bank row's pin edge lies on a row boundary,
-so the north banks start at y = 1179.36 um and the south banks end at
-y = 865.62 um. The centre strip between them is 313.74 um (83 rows) tall, and
-293.74 um of it lies between the halos. The east column spans x = 2151.36 to
-2854.56 um.
+The die is 2890.56 x 2063.88 um (1.4006:1, 5.97 mm2), 25.92 um wider than
+with a west channel of one slice gap. The slices sit on the north and south
+core edges. Each bank row's pin edge lies on a row boundary, so the north
+banks start at y = 1198.26 um and the south banks end at y = 865.62 um. The
+centre strip between them is 332.64 um (88 rows) tall, and 312.64 um of it
+lies between the halos. The east column spans x = 2177.28 to 2880.48 um.
 
 Macro placement
 ---------------
 
 Each macro is found by its master and instance name and placed fixed at the
-lower-left corner given below. Orientations follow from the pin edge read
+lower-left corner given below. Orientations follow from the pin edges read
 from each LEF: the memories have all signal pins on the south edge, so a
 memory facing south is R0 and one facing north is MX. The slice's port edge
-is the edge of ``bank_req_valid`` (north in its own view), so the north
-slices are MX and the south slices R0.
+is the edge of ``bank_req_valid`` (north in its own view), and its short
+edge is the one edge that holds all its other signal pins (west). Each slice
+is turned so that the port edge faces the strip and the short edge faces
+the die's west side (slices 0 and 2) or the east column (slices 1 and 3).
+The script stops if the short-edge pins are not at the end next to the port
+edge, since they would then face away from the strip.
 
 =================================== ====== ========== ========== =====================
 Instance                            Orient x (um)     y (um)     Pins face
 =================================== ====== ========== ========== =====================
-``u_slice0``                        MX     40.32      1391.04    south
-``u_slice1``                        MX     1077.60    1391.04    south
-``u_slice2``                        R0     40.32      11.34      north
-``u_slice3``                        R0     1077.60    11.34      north
-``u_bank0.u_sram``                  R0     76.80      1179.36    south
-``u_bank1.u_sram``                  R0     595.68     1179.36    south
-``u_bank2.u_sram``                  R0     1114.08    1179.36    south
-``u_bank3.u_sram``                  R0     1632.96    1179.36    south
-``u_bank4.u_sram``                  MX     76.80      674.28     north
-``u_bank5.u_sram``                  MX     595.68     674.28     north
-``u_bank6.u_sram``                  MX     1114.08    674.28     north
-``u_bank7.u_sram``                  MX     1632.96    674.28     north
-``u_fifo.g_ram[0].u_ram.u_sram``    R0     2151.36    1595.16    south
-``u_fifo.g_ram[1].u_ram.u_sram``    MX     2151.36    56.70      north
+``u_slice0``                        MX     66.24      1409.94    south, short edge west
+``u_slice1``                        R180   1103.52    1409.94    south, short edge east
+``u_slice2``                        R0     66.24      11.34      north, short edge west
+``u_slice3``                        MY     1103.52    11.34      north, short edge east
+``u_bank0.u_sram``                  R0     102.72     1198.26    south
+``u_bank1.u_sram``                  R0     621.60     1198.26    south
+``u_bank2.u_sram``                  R0     1140.00    1198.26    south
+``u_bank3.u_sram``                  R0     1658.88    1198.26    south
+``u_bank4.u_sram``                  MX     102.72     674.28     north
+``u_bank5.u_sram``                  MX     621.60     674.28     north
+``u_bank6.u_sram``                  MX     1140.00    674.28     north
+``u_bank7.u_sram``                  MX     1658.88    674.28     north
+``u_fifo.g_ram[0].u_ram.u_sram``    R0     2177.28    1614.06    south
+``u_fifo.g_ram[1].u_ram.u_sram``    MX     2177.28    56.70      north
 =================================== ====== ========== ========== =====================
 
 Banks 0 and 1 lie under slice 0, banks 2 and 3 under slice 1, banks 4 and 5
@@ -170,7 +195,7 @@ most of them in the slice channels (run 05, with a slice 1008.96 um wide).
 Keep-out and rows
 -----------------
 
-The keep-out spans x = 2564.64 to 2864.64 um and y = 1744.98 to 2044.98 um.
+The keep-out spans x = 2590.56 to 2890.56 um and y = 1763.88 to 2063.88 um.
 It gets a placement blockage and a routing blockage on every routing and cut
 layer, which also keeps the power grid out.
 
@@ -179,7 +204,7 @@ bands west of the east column, so that the channels, the gaps and the west
 column hold no cells and stay free for the slice buses, and from the east
 column north of the first FIFO memory, which takes in the keep-out. Rows
 remain in the centre strip, the east column between the memories and the
-ring band, 1.62 mm2 in all.
+ring band, 1.68 mm2 in all.
 
 Pins
 ----
@@ -187,11 +212,11 @@ Pins
 ======== ======================= ================================================ =========
 Edge     Span (um)               Ports                                            Layer
 ======== ======================= ================================================ =========
-west     1022.49                 ``clk_core``, at the middle of the strip         Metal3
-west     1027.49 to 1169.36      ``op_*``, ``rst_core_n``                         Metal3
-west     875.62 to 1017.49       ``smp_*``                                        Metal3
-east     875.62 to 1169.36       ``sym_*``, ``clk_sym``, ``rst_sym_n``            Metal3
-south    2151.36 to 2854.56      ``ring_*``, ``clk_ring``, ``rst_ring_n``,        Metal4
+west     1031.94                 ``clk_core``, at the middle of the strip         Metal3
+west     1036.94 to 1188.26      ``op_*``, ``rst_core_n``                         Metal3
+west     875.62 to 1026.94       ``smp_*``                                        Metal3
+east     875.62 to 1188.26       ``sym_*``, ``clk_sym``, ``rst_sym_n``            Metal3
+south    2177.28 to 2880.48      ``ring_*``, ``clk_ring``, ``rst_ring_n``,        Metal4
                                  ``scan_*``, ``test_mode``
 ======== ======================= ================================================ =========
 
@@ -221,8 +246,22 @@ straps.
 
 The top's share of the static IR drop is 1.5% (18 mV at 1.2 V). With the
 TopMetal1 straps at 75.6 um, an early analysis on the estimated outline gave
-1.16% on VSS, so we halved their pitch. The drop was not analysed again on
-the present outline.
+1.16% on VSS, so we halved their pitch.
+
+On the routed top of run 07 the flow's grid analysis gave a worst drop of
+1.57 mV (0.13%) on VDD and 1.31 mV (0.11%) on VSS, both at clock buffers in
+the strip and the east column. The estimate is static, at the typical
+corner (1.2 V, 25 C), with wires extracted by the flow's rules. Every data
+net and input toggles 0.2 times a clock cycle, about twice the usual figure
+for control logic, because the crossbar, permute and reduction move new
+sample data on most cycles, and clocks toggle twice a cycle. That gives
+75.8 mW for the top: 24.5 mW in registers, 14.9 mW in gates, 10.8 mW in the
+clock tree and 25.7 mW in the ten memories. The slices' timing views carry
+no power, so their current is left out. It enters the slices' own TopMetal1
+pins straight from the TopMetal2 straps. The sources are the analysis's
+default bumps on the TopMetal2 straps, 70 um wide on a 140 um grid with one
+in three for each net. Sign-off's drop check, which uses a simulated
+workload, was not run.
 
 Placement
 ---------
@@ -255,43 +294,50 @@ Bank Without region    With region
 ==== ================= =================
 
 After routing with the slice's own abstract, the worst read path of each bank
-keeps 0.962 (bank 0) to 1.184 ns (bank 2), extracted at the slow corner.
+keeps 1.003 (bank 0) to 1.195 ns (bank 2), extracted at the slow corner
+(run 07).
 
 Clock tree and routing
 ----------------------
 
 The tree builder reads the slice clock pin's insertion delay from the slice's
 timing view (0.97 to 1.46 ns at the slow corner), so it drives that pin
-about that much earlier than the top's own registers. After routing the
-clock reaches ``u_slice0/clk_core`` at 0.76 ns and the top registers at up to
-2.06 ns, and the worst hold slack at a slice input is 0.81 ns at the slow
+about that much earlier than the top's own registers. In run 06 the clock
+reached ``u_slice0/clk_core`` at 0.76 ns and the top registers at up to
+2.06 ns. In run 07 the core clock reaches the top's sinks at 0.69 to
+2.04 ns, and the worst hold slack at a slice input is 0.80 ns at the slow
 corner.
 
 The global router cuts Metal2 by half and Metal3 by 0.3 over the rows only.
 Before global routing the route hook puts an antenna diode
 (``sg13g2_antennanp``) in the row nearest each slice input and beside each
-top gate that a slice output drives, 1,627 diodes, because the slice's own
+top gate that a slice output drives, 1,663 diodes, because the slice's own
 diffusion joins the top's nets only through the slice pin on Metal4 or
 Metal3. Hold is repaired with 0.15 ns in hand at global routing, since
 extraction takes about 0.11 ns off the symbol FIFO's data inputs, whose nets
-reach both memories.
+reach both memories. A second hold repair then sees the shift paths too
+(``flow/README.rst``). After extraction the worst scan data pin keeps
+0.128 ns of shift-mode hold at the fast corner.
 
 Status
 ------
 
-What was run on this outline, with the slice's own abstract and the top RTL
-as committed:
+What was run on this outline (run 07), with the slice's own abstract and the
+top RTL as committed:
 
 - The team's flow from synthesis to ``final/final.def`` and the merged
-  ``final/final.gds``. Global routing left 8 gcell edges over their cut
-  capacity by 16 tracks, all with free tracks, and detailed routing ended
+  ``final/final.gds``. Global routing left 66 gcell edges over their cut
+  capacity by 69 tracks, all with free tracks, and detailed routing ended
   with no violation. No antenna violation was found after repair.
-- Flow timing after extraction: WNS +0.437 ns at the slow corner, worst
-  hold +0.060 ns at the fast corner and +0.15 ns at the slow corner (the
-  symbol FIFO's data inputs at both).
-- Twenty scan chains of 105 to 772 flops, none ending on a synchronizer's
-  first stage.
-- Sign-off's placement, grid, macro and routing checks on the final DEF.
+- Flow timing after extraction, functional mode: WNS +0.509 ns at the slow
+  corner, worst hold +0.035 ns at the fast corner and +0.071 ns at the slow
+  corner (the symbol FIFO's data inputs at both). Shift mode: worst hold
+  +0.035 ns at the fast corner on the same pin, and +0.128 ns on a scan data
+  pin.
+- The floorplan check, with twenty scan chains of 105 to 772 flops and every
+  slice's short edge facing away from the other slice of its row.
+- The static drop above, and sign-off's placement, grid, macro, routing and
+  antenna checks on the final DEF (their result is in run 07).
 
-Not run: the static drop on this outline, the full sign-off, and a strict
-antenna check of the merged GDS.
+Not run: the full sign-off, sign-off's drop check and a strict antenna check
+of the merged GDS.
