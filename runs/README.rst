@@ -15,4 +15,6 @@ Run                     Stage        WNS (ns)  TNS     Hold     Overflow DRC   A
 ``04_slice_pins``       abstract     +1.307    0.000   +0.096   0        0     383,955
 ``05_top_fifo_column``  global route +0.421    0.000   +0.004   1,172    n/a   4,020,615
 ``06_top_routed``       GDS          +0.437    0.000   +0.060   0        0     4,029,760
+``07_slices_turned``    abstract     +1.323    0.000   +0.078   0        0     383,188
+``07_slices_turned``    GDS          +0.509    0.000   +0.035   0        0     4,029,328
 ======================= ============ ========= ======= ======== ======== ===== ============
