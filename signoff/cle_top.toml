@@ -73,3 +73,64 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "every flop is swapped for its scan twin after the floorplan, and the chains, with a lockup latch before each slice chain, are stitched after the first placement"
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["u_slice*_lockup_in_*"]
+reason = "lockup latches ahead of each slice chain, where a chain passes from the top's clock tree into the slice's"
+
+[[allow]]
+what = "unread_input"
+names = ["op_data[32]"]
+reason = "no operation has a field at bit 32; the port keeps the control processor's 64-bit operation word"
+
+# CROSSINGS
+# In shift mode test_mode passes the raw resets around their synchronizers.
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_core_n", "rst_sym_n", "rst_ring_n"]
+reason = "test mode bypasses the reset synchronizers so that scan controls every flop's reset; the tester holds the resets still while it shifts"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n"]
+to = ["u_rst_core.stage"]
+reason = "asynchronous core reset, released through its two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_sym_n"]
+to = ["u_rst_sym.stage"]
+reason = "asynchronous symbol-side reset, released through its two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_ring_n"]
+to = ["u_rst_ring.stage"]
+reason = "asynchronous ring reset, released through its two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg.core_ack", "u_cfg.core_rst_ack", "u_cfg.core_rst_busy", "u_ring.ring_req", "u_ring.ring_rst_ack", "u_ring.ring_rst_busy", "u_fifo.rd_clear_ack", "u_fifo.rd_clear_req", "u_fifo.wr_clear_ack", "u_fifo.wr_clear_req"]
+reason = "four-phase request and acknowledge levels of the ring handshake and the reset exchanges, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.rd_gray", "u_fifo.wr_gray"]
+stages = 3
+reason = "Gray-coded FIFO pointers through three stages, one more than the reset-exchange flags"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.ring_addr", "u_ring.ring_wdata", "u_ring.ring_write"]
+reason = "request fields held stable by the ring node while its request is high; the core reads them only after the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg.core_rdata", "u_cfg.core_err"]
+reason = "answer held stable by the core while its acknowledge is high; the ring node reads it only after the synchronized acknowledge rises"
