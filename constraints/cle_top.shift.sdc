@@ -22,8 +22,8 @@ set_case_analysis 1 [get_ports test_mode]
 
 # PORT DRIVERS AND LOADS
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+# The tester loads every output alike, the operation port included.
 set_load 0.020 [all_outputs]
-set_load 0.010 [get_ports {op_ready op_idle}]
 
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl

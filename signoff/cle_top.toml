@@ -70,9 +70,9 @@ output_ns = [0.0, 13.0]
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_slice*/scan_in*"]
 stage = "layout"
-reason = "every flop is swapped for its scan twin after the floorplan, and the chains, with a lockup latch before each slice chain, are stitched after the first placement"
+reason = "every flop is swapped for its scan twin after the floorplan, and the chains, with a lockup latch before each slice chain, are stitched after the first placement, which rewires the slices' scan inputs"
 
 # STRUCTURE
 [[allow]]
