@@ -40,6 +40,7 @@
       "+test=reset_sym",
       "+test=reset_ring",
       "+test=fifo_full",
+      "+test=despread",
       "+test=window",
       "+test=hazard",
       "+test=random +seed=1"

@@ -17,7 +17,7 @@ BENCH_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-s
 	--x-initial unique --x-assign unique -DFUNCTIONAL -DUNIT_DELAY= -Irtl --top-module cle_tb -j 2 \
 	-MAKEFLAGS OPT_FAST=-O1 -MAKEFLAGS OPT_GLOBAL=-O1
 BENCH_RUNS := "+test=workload" "+test=latency" "+test=ops" "+test=reset_core" "+test=reset_sym" \
-	"+test=reset_ring" "+test=fifo_full" "+test=window" "+test=hazard" "+test=random +seed=1"
+	"+test=reset_ring" "+test=fifo_full" "+test=despread" "+test=window" "+test=hazard" "+test=random +seed=1"
 
 # $(call bench_run,FOLDER): every run from the project root, one log each
 define bench_run
