@@ -69,10 +69,10 @@ output_ns = [0.0, 13.0]
 
 # SCAN
 [[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_slice*/scan_in*"]
+hold = { scan_en = 0, "u_slice*/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "every flop is swapped for its scan twin after the floorplan, and the chains, with a lockup latch before each slice chain, are stitched after the first placement, which rewires the slices' scan inputs"
+reason = "every flop is swapped for its scan twin after the floorplan, and the chains, with a lockup latch before each slice chain, are stitched after the first placement. That rewires the slices' scan inputs from the scan ports to lockup latches; with scan_en at 0 the slices never read them, so both netlists are compared with them held at 0"
 
 # STRUCTURE
 [[allow]]
