@@ -84,8 +84,19 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 ci-flow: cle_slice-place
 	signoff run signoff/cle_slice.toml --early build/cle_slice/place/cle_slice.def
 
-signoff: cle_slice-finish
+# Every level from its sources to GDS, each judged by the sign-off in turn,
+# the slice first since the top's run reads the slice's verdict, then the
+# project's own checks. Each run's main figures are held to the recorded
+# ones in runs/signoff.csv.
+signoff: cle_slice-abstract cle_top-finish
 	signoff run signoff/cle_slice.toml
+	signoff run signoff/cle_top.toml
+	$(MAKE) --no-print-directory checks
+
+.PHONY: checks
+checks: cle_slice-check-floorplan cle_top-check-floorplan check-floorplan-bad \
+	cle_slice-check-scan cle_top-check-scan cle_top-check-timing \
+	cle_slice-check-clocks cle_top-check-clocks check-xprop cle_top-check-xprop
 
 clean:
 	rm -rf $(addprefix build/,$(LEVELS))

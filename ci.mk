@@ -2,8 +2,8 @@
 include tools/equiv.mk
 
 # Mutants and coverage join the function checks once the benches pass them.
-CI_MUTANTS ?= no
-CI_COVERAGE ?= no
+CI_MUTANTS ?= yes
+CI_COVERAGE ?= yes
 CI_CORES ?= 4
 CI_DIR := build/ci
 
