@@ -479,17 +479,28 @@ Sizing
 ------
 
 ``MACS_PER_SLICE`` is planned at 2. After the first synthesis it is set to
-whichever of 2 and 3 brings the slice nearer 16,000 cells.
+whichever of 2 and 3 brings the slice nearer 16,000 cells. Both sizes were
+synthesized with the functional constraints, and 2 is the nearer, so it
+stays. Counts are of synthesized cells, SRAMs included, and placed cells
+without fill.
 
-====================== ============ =================
-Level                  Estimate     Trial synthesis
-====================== ============ =================
-cle_slice, M = 2       16,000       to be measured
-cle_slice, M = 3       not made     to be measured
-cle_top, own cells     13,000       to be measured
-unique                 29,000       to be measured
-placed                 77,000       to be measured
-====================== ============ =================
+====================== ============ ============================= ==================
+Level                  Estimate     Synthesis                     Placed and routed
+====================== ============ ============================= ==================
+cle_slice, M = 2       16,000       18,480                        22,140
+cle_slice, M = 3       not made     21,668 (trial)                not built
+cle_top, own cells     13,000       27,246                        39,481
+unique                 29,000       45,726                        61,621
+placed                 77,000                                     128,037
+====================== ============ ============================= ==================
+
+The top's own logic is twice the plan's estimate. The largest parts are the
+crossbar with its per-slice tag pipelines (about 4,600 cells), the symbol
+FIFO's 24-word merge buffer with five inputs (about 4,700), the reduction and
+permute networks (about 3,000 each) and the sequencer (about 3,400). The
+placed top adds about 1,600 antenna diodes at the slice pins and the hold
+delay cells on the SRAM inputs. The figures come from the build of the
+sign-off run recorded in runs/signoff.csv.
 
 Sign-off figures
 ----------------
