@@ -67,9 +67,11 @@ module slice_corr (
         .gclk      (acc_clk)
     );
 
+    // Every sum restarts with the first chip after reset. The accumulators sit on a gated clock
+    // and keep their power-up value where the synchronized reset is low from the start and never falls.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            fresh <= 5'd0;
+            fresh <= 5'b11111;
             round <= 5'd0;
         end else begin
             if (despread_valid) begin

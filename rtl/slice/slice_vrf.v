@@ -33,9 +33,11 @@ module slice_vrf (
                         | ({32{hit[2]}} & write_data[95:64])
                         | ({32{hit[3]}} & write_data[127:96]);
 
+            // Open in reset, so that the register clears at a clock edge even where the
+            // synchronized reset is low from power-up and never falls.
             cle_clock_gate u_gate (
                 .clk       (clk),
-                .enable    (|hit),
+                .enable    ((|hit) | ~rst_n),
                 .test_mode (test_mode),
                 .gclk      (gclk)
             );
