@@ -10,10 +10,10 @@ fails when any test fails. A test passes when its command exits 0, which for
 the sign-off includes the partial verdict of ``--only`` and ``--early``. The
 placed-database checks are in ``flow/check_place.tcl``, and the equivalence
 run keeps its job and logs in ``build/cle_slice/equiv/``. Mutants and
-coverage join the function checks with ``CI_MUTANTS=yes`` and
-``CI_COVERAGE=yes`` once the benches pass them. From a fresh clone the whole
-run took about 3 minutes with four threads a step, without mutants or
-coverage.
+coverage run in the two function checks, as ``CI_MUTANTS`` and
+``CI_COVERAGE`` set by default, since the benches pass. From a fresh clone
+the run took about 3 minutes with four threads a step before mutants and
+coverage joined, which add about 7 minutes.
 
 ====================== ================================================ ===================================================
 Test                   Command                                          Fails on
