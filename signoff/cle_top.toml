@@ -134,3 +134,10 @@ reason = "request fields held stable by the ring node while its request is high;
 scheme = "qualified"
 from = ["u_cfg.core_rdata", "u_cfg.core_err"]
 reason = "answer held stable by the core while its acknowledge is high; the ring node reads it only after the synchronized acknowledge rises"
+
+# DECKS
+# The kit's extra rules run on one core and took over half an hour alone at
+# this die size; the release bar of the sign-off leaves them out above
+# 10,000 cells as well. The main rules run in full.
+[decks]
+extra_rules = false
