@@ -393,7 +393,7 @@ proc next_elements {net depth} {
             if {$pin eq "D"} {
                 lappend found [list latch $inst]
             }
-        } elseif {$depth < 8 && [single_input $inst]} {
+        } elseif {$depth < 64 && [single_input $inst]} {
             foreach out [$inst getITerms] {
                 if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
                     lappend found {*}[next_elements [$out getNet] [expr {$depth + 1}]]
@@ -411,6 +411,18 @@ proc output_net {inst} {
         }
     }
     return NULL
+}
+
+# A scan flop has two outputs, and the chain may leave on either of them.
+proc chain_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            if {[llength [next_elements [$iterm getNet] 0]] > 0} {
+                return [$iterm getNet]
+            }
+        }
+    }
+    return [output_net $inst]
 }
 
 # A synchronizer's first stage drives only the next stage's D.
@@ -474,10 +486,10 @@ foreach item [lsort -integer -index 0 $scan_inputs] {
             flop {
                 incr own
                 set previous $object
-                set net [output_net $object]
+                set net [chain_net $object]
             }
             latch {
-                set net [output_net $object]
+                set net [chain_net $object]
             }
             block {
                 set inst [$object getInst]

@@ -171,7 +171,7 @@ class Tracer:
             elif cell.startswith("sg13g2_dll"):
                 if pin == "D":
                     found.append(("latch", name, pins))
-            elif depth < 8:
+            elif depth < 64:
                 inputs, outputs = self.pin_directions(cell)
                 if len(inputs) == 1 and len(outputs) == 1:
                     output = pins.get(next(iter(outputs)))
