@@ -98,6 +98,23 @@ checks: cle_slice-check-floorplan cle_top-check-floorplan check-floorplan-bad \
 	cle_slice-check-scan cle_top-check-scan cle_top-check-timing \
 	cle_slice-check-clocks cle_top-check-clocks check-xprop cle_top-check-xprop
 
+# HAND-OFF
+# GDS, routed netlist, SPEF and constraints of both levels, with the LEF and
+# one Liberty view per corner of each, in build/handoff/LEVEL/.
+HANDOFF_DIR := build/handoff
+
+.PHONY: handoff
+handoff: cle_slice-abstract cle_top-abstract cle_slice-check-views cle_top-check-views
+	rm -rf $(HANDOFF_DIR)
+	for level in $(LEVELS); do \
+		mkdir -p $(HANDOFF_DIR)/$$level && \
+		cp build/$$level/final/final.gds $(HANDOFF_DIR)/$$level/$$level.gds && \
+		cp build/checks/views/$$level/$$level.v build/checks/views/$$level/$$level.spef $(HANDOFF_DIR)/$$level/ && \
+		cp build/$$level/abstract/$$level.lef build/$$level/abstract/$${level}_*.lib $(HANDOFF_DIR)/$$level/ && \
+		cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF_DIR)/$$level/ || exit 1; \
+	done
+	ls -l $(HANDOFF_DIR)/*
+
 clean:
 	rm -rf $(addprefix build/,$(LEVELS))
 -include scripts/checks.mk
