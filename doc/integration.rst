@@ -27,8 +27,16 @@ divided clock itself (or its phase), never as the fast clock with an
 enable, because the port budgets are timed against the clock at the pin.
 ``clk_core`` enters at the middle of the west edge, where its trunk starts.
 
-The insertion delay of each clock from its pin is to be measured from the
-first routed block and will be given here for the chip's clock balancing.
+The insertion delay from each clock pin to the registers, from the routed
+top with its slices (``make cle_top-check-clocks``, RTL freeze build):
+
+============ ======================= =======================
+Clock        slow corner, mean (ns)  fast corner, mean (ns)
+============ ======================= =======================
+``clk_core`` 2.07 (skew 0.20)        0.90 (skew 0.08)
+``clk_sym``  0.84                    0.36
+``clk_ring`` 0.56                    0.24
+============ ======================= =======================
 
 Resets
 ------
@@ -62,9 +70,9 @@ top of this and is the chip's to budget.
 ============================== =================
 Figure                         Value
 ============================== =================
-power, sustained workload      to be measured
-worst static IR drop, top      to be measured
-worst static IR drop, slice    to be measured
+power, sustained workload      96.6 mW (typical corner)
+worst static IR drop, top      0.055 %
+worst static IR drop, slice    0.030 %
 ============================== =================
 
 Port budgets
@@ -125,7 +133,8 @@ Hand-off
 --------
 
 Each level (``cle_slice``, ``cle_top``) is built by its own make targets,
-and every file lands under ``build/LEVEL/``.
+and every file lands under ``build/LEVEL/``. ``make handoff`` builds what is
+missing and collects the views of both levels in ``build/handoff/LEVEL/``.
 
 =========================== ====================== ==========================================
 View                        Make target            File
@@ -137,8 +146,9 @@ LEF                         ``LEVEL-abstract``     ``abstract/LEVEL.lef``
 Liberty, three corners      ``LEVEL-abstract``     ``abstract/LEVEL_CORNER.lib``, CORNER as
                                                    the kit names it (``slow_1p08V_125C``)
 netlist, synthesized        ``LEVEL-synth``        ``synth/synth.v`` (before scan insertion)
-netlist, routed             not yet built
-SPEF, slow and fast         not yet built
+netlist, routed             ``handoff``            ``build/handoff/LEVEL/LEVEL.v``
+SPEF                        ``handoff``            ``build/handoff/LEVEL/LEVEL.spef``, from the
+                                                   flow's nominal extraction rules
 SDC, functional and shift   sources                ``constraints/LEVEL.func.sdc`` and
                                                    ``constraints/LEVEL.shift.sdc``
 =========================== ====================== ==========================================
@@ -150,15 +160,19 @@ counted into every arc of the other corners.
 ============================== =================
 Figure                         Value
 ============================== =================
-block size                     to be measured
-placed cells, top with slices  to be measured
-slack, slow corner (flat)      to be measured
-slack, fast corner (flat)      to be measured
+block size                     2892.48 x 2067.66 um
+placed cells, top with slices  128,914
+slack, slow corner (flat)      +0.640 ns setup
+slack, fast corner (flat)      +0.078 ns hold
 ============================== =================
 
 Open items
 ----------
 
-- Layout not yet built.
-- The flow writes no routed netlist or SPEF yet, and there is no single
-  target that collects the hand-off.
+- The top is not signed off: its sign-off run is open on the mutant bar
+  (25 of 30 caught against 26), with every other check passing. The slice
+  is signed off.
+- The SPEF of the hand-off comes from the flow's nominal extraction rules;
+  the sign-off extracts its own corners and does not keep them in the
+  hand-off.
+- The kit's extra DRC rules were not run on the top (the main rules were).

@@ -487,11 +487,11 @@ without fill.
 ====================== ============ ============================= ==================
 Level                  Estimate     Synthesis                     Placed and routed
 ====================== ============ ============================= ==================
-cle_slice, M = 2       16,000       18,480                        22,140
+cle_slice, M = 2       16,000       18,380                        22,353
 cle_slice, M = 3       not made     21,668 (trial)                not built
-cle_top, own cells     13,000       27,246                        39,481
-unique                 29,000       45,726                        61,621
-placed                 77,000                                     128,037
+cle_top, own cells     13,000       27,857                        39,506
+unique                 29,000       46,237                        61,859
+placed                 77,000                                     128,914
 ====================== ============ ============================= ==================
 
 The top's own logic is twice the plan's estimate. The largest parts are the
@@ -500,24 +500,39 @@ FIFO's 24-word merge buffer with five inputs (about 4,700), the reduction and
 permute networks (about 3,000 each) and the sequencer (about 3,400). The
 placed top adds about 1,600 antenna diodes at the slice pins and the hold
 delay cells on the SRAM inputs. The figures come from the build of the
-sign-off run recorded in runs/signoff.csv.
+sign-off runs recorded in runs/signoff.csv, which is that of the RTL freeze.
 
 Sign-off figures
 ----------------
 
-================================= ============================= =================
+================================= ============================= ===========================
 Figure                            Target                        Result
-================================= ============================= =================
-cycles per chip (workload)        at most 16 (10.67 at M = 3)   to be measured
-load latency, largest of 32 pairs at most 7 cycles              to be measured
-farthest bank, slack, slow corner 0 or more                     to be measured
-farthest bank, slack, fast corner 0 or more                     to be measured
-================================= ============================= =================
+================================= ============================= ===========================
+cycles per chip (workload)        at most 16 (10.67 at M = 3)   15.99 (10.65 at M = 3)
+load latency, largest of 32 pairs at most 7 cycles              7, every pair
+farthest bank, slack, slow corner 0 or more                     +1.108 ns setup (bank 5)
+farthest bank, slack, fast corner 0 or more                     +0.100 ns hold (bank 7)
+================================= ============================= ===========================
 
-The workload prints ``FIGURE cycles_per_chip``, which is the number of
-cycles from the first to the last chip at the reduction output divided by
-the number of chips less one, with the window preloaded and the stream at
-the field rate. The load-latency run prints ``FIGURE load_latency_cycles``
-and asserts the latency of every pair, so the netlist runs check it too.
-Flat timing of the top with all four slices lists the farthest bank's load
-paths at both corners.
+The workload prints ``FIGURE cycles_per_chip``: the core cycles from the
+arrival of chip 128 at the symbol port to that of the last of 1,152 chips,
+over the chips between, with the window preloaded and the stream at the
+field rate. It starts after the pipeline has filled and spans two filter
+operations. The load-latency run prints ``FIGURE load_latency_cycles`` from
+the slices' ``LOAD_LAT`` registers and asserts the latency of every pair, so
+the gate-level runs of the sign-off check it on both netlists too. The
+farthest bank is the one whose load path has the least slack: bank 5 in
+setup at the slow corner, on its SRAM to capture register leg, and bank 7 in
+hold at the fast corner, on its request register to SRAM leg. The figures come from the flat timing check of the routed levels
+(``make cle_top-check-timing``) and the bench of the sign-off runs recorded
+in runs/signoff.csv. The flat timing report lists every leg of all 32
+bank-slice pairs at both corners.
+
+RTL freeze
+----------
+
+The RTL and the testbench were frozen at commit 508f1d7, once both levels had
+been through layout and sign-off and the gate-level runs from random starts
+had passed. From then on an RTL change needs a reason from a report, a
+review finding or a failing test, given in its commit. The outline, areas,
+utilization and cell counts at freeze are in the freeze record of the runs.
