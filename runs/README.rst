@@ -17,8 +17,8 @@ Run                     Stage        WNS (ns)  TNS     Hold     Overflow DRC   A
 ``06_top_routed``       GDS          +0.437    0.000   +0.060   0        0     4,029,760
 ``07_slices_turned``    abstract     +1.323    0.000   +0.078   0        0     383,188
 ``07_slices_turned``    GDS          +0.509    0.000   +0.035   0        0     4,029,328
-``08_random_start``     abstract     +1.375    0.000   +0.085   0        0     see freeze
-``08_random_start``     GDS          +0.647    0.000   +0.078   0        0     see freeze
+``08_random_start``     abstract     +1.375    0.000   +0.085   0        0     384,458
+``08_random_start``     GDS          +0.647    0.000   +0.078   0        0     4,033,552
 ======================= ============ ========= ======= ======== ======== ===== ============
 
 The sign-off's own figures for the run 08 layouts, which are those of the
