@@ -12,8 +12,9 @@ placed-database checks are in ``flow/check_place.tcl``, and the equivalence
 run keeps its job and logs in ``build/cle_slice/equiv/``. Mutants and
 coverage run in the two function checks, as ``CI_MUTANTS`` and
 ``CI_COVERAGE`` set by default, since the benches pass. From a fresh clone
-the run took about 3 minutes with four threads a step before mutants and
-coverage joined, which add about 7 minutes.
+at the RTL freeze, with six cores a step, ``.ci/run`` took about 14 minutes
+and ended ``7 passed, 0 failed``; the top's function check with its mutants
+was 8 of them.
 
 ====================== ================================================ ===================================================
 Test                   Command                                          Fails on
