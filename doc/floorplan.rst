@@ -297,6 +297,30 @@ After routing with the slice's own abstract, the worst read path of each bank
 keeps 1.003 (bank 0) to 1.195 ns (bank 2), extracted at the slow corner
 (run 07).
 
+Flat timing of the RTL freeze build (``make cle_top-check-timing``, the top
+with its four routed slices, functional mode) gives the least slack of each
+bank's load path over all four slices and all seven legs. The bank's own
+legs bind: setup on the SRAM to capture register leg (3-4) at the slow
+corner, and hold on the request register to SRAM leg (2-3) at the fast
+corner, except where a return-select leg (5-6) is lower.
+
+==== ================ ========================= ================ =========================
+Bank Setup, slow (ns) Leg                       Hold, fast (ns)  Leg
+==== ================ ========================= ================ =========================
+0    +1.158           SRAM to capture           +0.138           return select, slice 2
+1    +1.166           SRAM to capture           +0.138           request to SRAM
+2    +1.212           SRAM to capture           +0.136           request to SRAM
+3    +1.117           SRAM to capture           +0.118           request to SRAM
+4    +1.168           SRAM to capture           +0.126           request to SRAM
+5    +1.108           SRAM to capture           +0.138           return select, slice 2
+6    +1.187           SRAM to capture           +0.126           request to SRAM
+7    +1.139           SRAM to capture           +0.100           request to SRAM
+==== ================ ========================= ================ =========================
+
+Bank 5 is the farthest in setup and bank 7 in hold. The full report, every
+leg of all 32 bank-slice pairs at both corners, is
+``build/checks/flat_timing/cle_top.rpt``.
+
 Clock tree and routing
 ----------------------
 
