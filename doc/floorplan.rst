@@ -15,8 +15,10 @@ process and temperature monitor takes the northeast corner.
 The floorplan script (``flow/cle_top/floorplan.tcl``) reads every macro size
 and pin edge from the abstracts and computes the outline from them. The
 settings it takes are in ``flow/cle_top/settings.tcl``. The figures below
-follow from the slice's own abstract as of the last run (1007.52 um wide);
-the script recomputes them when the slice's width changes.
+follow from the slice's abstract of run 07 (1007.52 um wide); the script
+recomputes them when the slice's width changes. At the RTL freeze (run 08)
+the slice is 1008.48 um wide and the die 2892.48 x 2067.66 um (1.399:1,
+5.98 mm2), with the same derivation.
 
 .. image:: img/cle_top_routed.png
    :alt: cle_top after routing
@@ -346,22 +348,10 @@ reach both memories. A second hold repair then sees the shift paths too
 Status
 ------
 
-What was run on this outline (run 07), with the slice's own abstract and the
-top RTL as committed:
-
-- The team's flow from synthesis to ``final/final.def`` and the merged
-  ``final/final.gds``. Global routing left 66 gcell edges over their cut
-  capacity by 69 tracks, all with free tracks, and detailed routing ended
-  with no violation. No antenna violation was found after repair.
-- Flow timing after extraction, functional mode: WNS +0.509 ns at the slow
-  corner, worst hold +0.035 ns at the fast corner and +0.071 ns at the slow
-  corner (the symbol FIFO's data inputs at both). Shift mode: worst hold
-  +0.035 ns at the fast corner on the same pin, and +0.128 ns on a scan data
-  pin.
-- The floorplan check, with twenty scan chains of 105 to 772 flops and every
-  slice's short edge facing away from the other slice of its row.
-- The static drop above, and sign-off's placement, grid, macro, routing and
-  antenna checks on the final DEF (their result is in run 07).
-
-Not run: the full sign-off, sign-off's drop check and a strict antenna check
-of the merged GDS.
+The RTL freeze build (run 08) was laid out by the same scripts and judged by
+the sign-off: placement, grid, macros, routing, antennas, DRC (main rules)
+and LVS pass at the top, with every slice's short edge facing away from the
+other slice of its row and twenty scan chains of at most 800 flops (the
+floorplan and scan check). The sign-off's static drop at the top is 0.055 %
+of VDD at the workload's power. The kit's extra DRC rules and a strict
+antenna deck on the merged GDS were not run on the top.
