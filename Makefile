@@ -23,6 +23,10 @@ BLOCKS_cle_top := cle_slice
 block_views = $(foreach block,$(BLOCKS_$(1)),build/$(block)/abstract/$(block).lef build/$(block)/abstract/$(block)_slow_1p08V_125C.lib build/$(block)/abstract/$(block)_typ_1p20V_25C.lib build/$(block)/abstract/$(block)_fast_1p32V_m40C.lib)
 block_gds = $(foreach block,$(BLOCKS_$(1)),build/$(block)/final/final.gds)
 
+# $(call extract_command,LEVEL,DEF,OUTPUT PREFIX,LOG): parasitics of a
+# routed DEF, nominal and for each timing corner
+extract_command = mkdir -p $(dir $(3)) && FLOW_LEVEL=$(1) EXTRACT_DEF=$(2) EXTRACT_OUT=$(3) openroad -no_splash -exit -threads $(LAYOUT_THREADS) flow/extract.tcl > $(4) 2>&1 || { tail -20 $(4); false; }
+
 # STAGE STAMPS
 # A stage runs again only when the content of its inputs changed. The build
 # folder outlives the checkout, whose files are all new each session, so
@@ -41,7 +45,7 @@ endef
 
 # STAGES
 define level_rules
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-finish $(1)-abstract $(1)-picture $(1)-routed-picture
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-eco $(1)-finish $(1)-abstract $(1)-picture $(1)-routed-picture
 
 $(1)-synth: $(foreach block,$(BLOCKS_$(1)),$(block)-abstract)
 	$$(call stage,$(1),synth,$$(RTL_$(1)) $$(SDC_$(1)) $$(call block_views,$(1)) tools/synth.tcl $(FLOW_COMMON) flow/$(1)/settings.tcl,$$(call synth_command,$(1)))
@@ -58,8 +62,13 @@ $(1)-cts: $(1)-place
 $(1)-route: $(1)-cts
 	$$(call stage,$(1),route,build/$(1)/cts/$(1).odb $(FLOW_COMMON) flow/route.tcl $$(wildcard flow/$(1)/route.tcl),$$(call layout_command,$(1),route,flow/route.tcl))
 
-$(1)-finish: $(1)-route
-	$$(call stage,$(1),final,build/$(1)/route/$(1).odb $(FLOW_COMMON) flow/finish.tcl flow/merge_gds.py $$(wildcard flow/$(1)/finish.tcl),$$(call layout_command,$(1),final,flow/finish.tcl) && klayout -zz -rd tech=$(KIT_TECH) -rd def_file=build/$(1)/final/final.def -rd lefs="$(KIT_LEFS) $$(call macro_files,$(1),lef) $$(foreach block,$$(BLOCKS_$(1)),build/$$(block)/abstract/$$(block).lef)" -rd gds="$(KIT_GDS) $$(call macro_files,$(1),gds) $$(call block_gds,$(1))" -rd out=build/$(1)/final/final.gds -r flow/merge_gds.py > build/$(1)/final/gds.log 2>&1)
+# Hold repair on the routed wires, extracted by OpenROAD as the sign-off
+# extracts them.
+$(1)-eco: $(1)-route
+	$$(call stage,$(1),eco,build/$(1)/route/$(1).odb build/$(1)/route/$(1).def $(FLOW_COMMON) flow/extract.tcl flow/eco.tcl $$(wildcard flow/$(1)/eco.tcl),$$(call extract_command,$(1),build/$(1)/route/$(1).def,build/$(1)/eco/$(1),build/$(1)/eco/extract.log) && $$(call layout_command,$(1),eco,flow/eco.tcl))
+
+$(1)-finish: $(1)-eco
+	$$(call stage,$(1),final,build/$(1)/eco/$(1).odb $(FLOW_COMMON) flow/finish.tcl flow/merge_gds.py $$(wildcard flow/$(1)/finish.tcl),$$(call layout_command,$(1),final,flow/finish.tcl) && klayout -zz -rd tech=$(KIT_TECH) -rd def_file=build/$(1)/final/final.def -rd lefs="$(KIT_LEFS) $$(call macro_files,$(1),lef) $$(foreach block,$$(BLOCKS_$(1)),build/$$(block)/abstract/$$(block).lef)" -rd gds="$(KIT_GDS) $$(call macro_files,$(1),gds) $$(call block_gds,$(1))" -rd out=build/$(1)/final/final.gds -r flow/merge_gds.py > build/$(1)/final/gds.log 2>&1)
 
 # Views for the level above: the SDC loses its set_driving_cell lines, which
 # would count the slow library's driver into every arc of each corner.

@@ -1,6 +1,6 @@
 source flow/config.tcl
 set ::clock_tree_built 1
-open_stage route
+open_stage eco
 source_hook finish
 
 # FILL
