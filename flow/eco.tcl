@@ -2,26 +2,29 @@ source flow/config.tcl
 set ::clock_tree_built 1
 open_stage route
 
+set setup_margin 0.3
 set hold_margin 0.1
 set shift_hold_margin 0.05
 set antenna_margin 10
 source_hook eco
 
 # PARASITICS
-# Hold was repaired on global routes, which read up to 0.11 ns optimistic
-# into the SRAM inputs at the fast corner. The routed wires, extracted as
-# the sign-off extracts them, replace those estimates.
+# Timing was repaired on global routes, which read hold into the SRAM inputs
+# up to 0.11 ns optimistic at the fast corner, and long detours slower than
+# estimated. The routed wires, extracted as the sign-off extracts them,
+# replace those estimates.
 foreach corner $corners {
     read_spef -corner $corner $build_dir/eco/${level}_$corner.spef
 }
 report_stage route
 
-# HOLD REPAIR
+# TIMING REPAIR
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
     set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 repair_shift_hold $shift_hold_margin
 detailed_placement
