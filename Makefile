@@ -91,7 +91,6 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # CHECKS
 .PHONY: ci-flow signoff clean
 ci-flow: cle_slice-place
-	signoff run signoff/cle_slice.toml --early build/cle_slice/place/cle_slice.def
 
 # Every level from its sources to GDS, each judged by the sign-off in turn,
 # the slice first since the top's run reads the slice's verdict, then the

@@ -42,6 +42,7 @@ ci:
 	$(call ci_test,function-cle_slice,signoff run signoff/cle_slice.toml -j $(CI_CORES) --only $(ci_function_checks) --out $(CI_DIR)/cle_slice)
 	$(call ci_test,flow-cle_slice,$(MAKE) --no-print-directory ci-flow)
 	$(call ci_test,equiv-cle_slice,$(MAKE) --no-print-directory cle_slice-equiv)
+	$(call ci_test,early-cle_slice,$(MAKE) --no-print-directory cle_slice-place && signoff run signoff/cle_slice.toml -j $(CI_CORES) --early build/cle_slice/place/cle_slice.def --out $(CI_DIR)/cle_slice.early)
 	$(call ci_test,early-cle_top,$(MAKE) --no-print-directory cle_top-synth && signoff run signoff/cle_top.toml -j $(CI_CORES) --early build/cle_top/synth/synth.v --out $(CI_DIR)/cle_top.early)
 	$(call ci_test,project-checks,if $(MAKE) -n check-ci > /dev/null 2>&1; then $(MAKE) --no-print-directory check-ci; else echo no check-ci target; false; fi)
 	@passed=$$(grep -c '^PASS' $(CI_DIR)/results.txt); \

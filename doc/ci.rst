@@ -16,6 +16,12 @@ at the RTL freeze, with six cores a step, ``.ci/run`` took about 14 minutes
 and ended ``7 passed, 0 failed``; the top's function check with its mutants
 was 8 of them.
 
+Each level's constraints meet the sign-off's early run in CI: the slice on
+its placed DEF, the top on its synthesized netlist, since CI does not place
+the top. The slice's early run was seen to fail once on a bad input: given
+its placed DEF cut short after 2 MB, it ended ``SIGNOFF FAIL`` with exit 1,
+which fails the test.
+
 ====================== ================================================ ===================================================
 Test                   Command                                          Fails on
 ====================== ================================================ ===================================================
@@ -27,10 +33,11 @@ Test                   Command                                          Fails on
                                                                         (such as a pattern that matches nothing), an
                                                                         unconstrained endpoint, illegal placement, a
                                                                         macro that is not fixed on the grid inside the
-                                                                        core, an unconnected supply pin or grid, or the
-                                                                        early sign-off of the placed DEF
+                                                                        core, or an unconnected supply pin or grid
 ``equiv-cle_slice``    ``make cle_slice-equiv``                         a placed netlist that differs from the RTL with
                                                                         ``scan_en`` at 0 and the scan outputs left out
+``early-cle_slice``    ``make cle_slice-place``, then the early         the slice's constraints, port budgets and taps on
+                       sign-off of the placed DEF                       the placed DEF
 ``early-cle_top``      ``make cle_top-synth``, then the early sign-off  the top's constraints
                        of ``build/cle_top/synth/synth.v``
 ``project-checks``     ``make check-ci``                                the slice's floorplan and scan check, its bad
