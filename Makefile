@@ -100,6 +100,7 @@ signoff: cle_slice-abstract cle_top-finish
 	signoff run signoff/cle_slice.toml
 	signoff run signoff/cle_top.toml
 	$(MAKE) --no-print-directory checks
+	$(MAKE) --no-print-directory handoff
 
 .PHONY: checks
 checks: cle_slice-check-floorplan cle_top-check-floorplan check-floorplan-bad \
@@ -107,8 +108,9 @@ checks: cle_slice-check-floorplan cle_top-check-floorplan check-floorplan-bad \
 	cle_slice-check-clocks cle_top-check-clocks check-xprop cle_top-check-xprop
 
 # HAND-OFF
-# GDS, routed netlist, SPEF and constraints of both levels, with the LEF and
-# one Liberty view per corner of each, in build/handoff/LEVEL/.
+# GDS, routed netlist, SPEF and constraints of both levels, with the LEF,
+# one Liberty view per corner and the port budgets as a table, in
+# build/handoff/LEVEL/.
 HANDOFF_DIR := build/handoff
 
 .PHONY: handoff
@@ -119,7 +121,8 @@ handoff: cle_slice-abstract cle_top-abstract cle_slice-check-views cle_top-check
 		cp build/$$level/final/final.gds $(HANDOFF_DIR)/$$level/$$level.gds && \
 		cp build/checks/views/$$level/$$level.v build/checks/views/$$level/$$level.spef $(HANDOFF_DIR)/$$level/ && \
 		cp build/$$level/abstract/$$level.lef build/$$level/abstract/$${level}_*.lib $(HANDOFF_DIR)/$$level/ && \
-		cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF_DIR)/$$level/ || exit 1; \
+		cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF_DIR)/$$level/ && \
+		tclsh scripts/budget_table.tcl $$level > $(HANDOFF_DIR)/$$level/$$level.budgets.csv || exit 1; \
 	done
 	ls -l $(HANDOFF_DIR)/*
 
