@@ -75,10 +75,10 @@ $(1)-finish: $(1)-eco
 $(1)-abstract: $(1)-finish
 	$$(call stage,$(1),abstract,build/$(1)/final/$(1).odb $$(SDC_$(1)) $(FLOW_COMMON) flow/abstract.tcl,grep -v '^set_driving_cell' constraints/$(1).func.sdc > build/$(1)/abstract/abstract.sdc && $$(call view_command,$(1),lef) && $$(call view_command,$(1),slow) && $$(call view_command,$(1),typ) && $$(call view_command,$(1),fast))
 
-# Picture of the placed level for the documents.
+# Picture of the placed level for the documents, with the macros named.
 $(1)-picture: $(1)-place
 	mkdir -p doc/img
-	FLOW_LEVEL=$(1) FLOW_STAGE=place FLOW_IMAGE=doc/img/$(1)_placed.png QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > build/$(1)/place/picture.log 2>&1
+	FLOW_LEVEL=$(1) FLOW_STAGE=place FLOW_IMAGE=doc/img/$(1)_placed.png FLOW_IMAGE_WIDTH=1100 FLOW_LABELS=1 QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > build/$(1)/place/picture.log 2>&1
 
 # Picture of the routed level, about 560 pixels wide.
 $(1)-routed-picture: $(1)-finish
