@@ -3,7 +3,7 @@
 CHECK_THREADS ?= 4
 
 # $(call check_layout,LEVEL,SCRIPT,LOG): an OpenROAD script in the layout tool
-check_layout = FLOW_LEVEL=$(1) laypnr -exit -no_splash -threads $(CHECK_THREADS) $(2) > $(3) 2>&1
+check_layout = FLOW_LEVEL=$(1) FLOW_TOOL_SETTINGS=tools/layout.tcl laypnr -exit -no_splash -threads $(CHECK_THREADS) $(2) > $(3) 2>&1
 
 # The tools' own notes, which the summary leaves out.
 check_quiet = grep -a -v -E '^(\[(INFO|WARNING) |read |wrote |generated-by)|: warning: '
