@@ -8,7 +8,7 @@ RTL_cle_slice := rtl/cle_defs.vh $(wildcard rtl/common/*.v) $(wildcard rtl/slice
 RTL_cle_top := rtl/cle_defs.vh $(wildcard rtl/common/*.v) $(wildcard rtl/top/*.v)
 SDC_cle_slice := $(wildcard constraints/cle_slice.*.sdc)
 SDC_cle_top := $(wildcard constraints/cle_top.*.sdc)
-FLOW_COMMON := flow/config.tcl
+FLOW_COMMON := flow/config.tcl tools/layout.tcl
 
 PLATFORM_DIR := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2
 KIT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyt

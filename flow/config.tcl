@@ -97,10 +97,9 @@ proc read_constraints {} {
     read_sdc $sdc(func)
     source $rc_script
     set_dont_use $dont_use_cells
-
-    # Repairs would otherwise buffer nets against crosstalk, which no limit
-    # asks for and which crowds the routes.
-    set_signoff_parts -noise_cures 0
+    if {[info exists ::env(FLOW_TOOL_SETTINGS)]} {
+        source $::env(FLOW_TOOL_SETTINGS)
+    }
 }
 
 # The functional constraints hold scan_en and test_mode at 0, which hides
