@@ -77,6 +77,23 @@ check-floorplan-bad:
 	grep -q '^floorplan_check: FAIL$$' $(CHECK_DIR)/floorplan/bad.log || { echo "floorplan_check did not judge bad settings, see $(CHECK_DIR)/floorplan/bad.log"; exit 1; }; \
 	echo "floorplan_check: bad settings fail $$(grep -c '^  FAIL' $(CHECK_DIR)/floorplan/bad.log) items, as they must"
 
+# Top-side share of the slice port budgets at each slice copy, from the
+# views of both levels with per-corner parasitics.
+.PHONY: cle_top-check-budget check-budget-bad
+cle_top-check-budget: cle_top-check-views cle_slice-check-views
+	$(call check_run,$(call check_layout,cle_top,scripts/budget_check.tcl,$(CHECK_DIR)/budget/cle_top.log),$(CHECK_DIR)/budget/cle_top.log)
+
+# The budget check must fail when the budget is cut below what the top takes,
+# on items that meet the budgets of the slice constraints.
+check-budget-bad: cle_top-check-views cle_slice-check-views
+	@mkdir -p $(CHECK_DIR)/budget
+	@if CHECK_BUDGET_NS=1.0 $(call check_layout,cle_top,scripts/budget_check.tcl,$(CHECK_DIR)/budget/bad.log); then \
+		echo "budget_check passed a 1.0 ns budget, see $(CHECK_DIR)/budget/bad.log"; exit 1; \
+	fi; \
+	grep -q '^budget_check: FAIL$$' $(CHECK_DIR)/budget/bad.log || { echo "budget_check did not judge a 1.0 ns budget, see $(CHECK_DIR)/budget/bad.log"; exit 1; }; \
+	grep -q '^  FAIL .*(meets the constraint budget' $(CHECK_DIR)/budget/bad.log || { echo "budget_check failed no item that meets its constraint budget, see $(CHECK_DIR)/budget/bad.log"; exit 1; }; \
+	echo "budget_check: a 1.0 ns budget fails $$(grep -c '^  FAIL' $(CHECK_DIR)/budget/bad.log) items, as it must"
+
 # Control outputs of the top stay known from reset on, in four-state
 # simulation of the RTL and of the routed netlists.
 .PHONY: check-xprop cle_top-check-xprop
