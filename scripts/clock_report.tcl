@@ -71,6 +71,7 @@ set_timing_derate -late 1.0 -net_delay
 
 note [format "%-10s %-9s %7s %9s %9s %9s %9s" clock sinks count "min ns" "mean ns" "max ns" "skew ns"]
 set unmeasured {}
+set macro_pins {}
 foreach clock [lsort [lmap clock [all_clocks] { get_full_name $clock }]] {
     set arrivals(registers) {}
     set arrivals(macros) {}
@@ -87,6 +88,9 @@ foreach clock [lsort [lmap clock [all_clocks] { get_full_name $clock }]] {
             continue
         }
         lappend arrivals($kind) $arrival
+        if {$kind eq "macros"} {
+            lappend macro_pins [list [get_full_name $pin] $clock $arrival]
+        }
     }
     if {![llength $arrivals(registers)]} {
         lappend unmeasured $clock
@@ -100,6 +104,16 @@ foreach clock [lsort [lmap clock [all_clocks] { get_full_name $clock }]] {
         set high [tcl::mathfunc::max {*}$values]
         set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
         note [format "%-10s %-9s %7d %9.3f %9.3f %9.3f %9.3f" $clock $kind [llength $values] $low $mean $high [expr {$high - $low}]]
+    }
+}
+
+# MACRO CLOCK PINS
+# Insertion delay from the clock port to each SRAM's and hardened block's
+# clock pin; a block's own tree comes on top of its pin's figure.
+if {[llength $macro_pins]} {
+    note [format "%-40s %-10s %9s" "macro clock pin" clock "arrival ns"]
+    foreach row [lsort -dictionary -index 0 $macro_pins] {
+        note [format "%-40s %-10s %9.3f" {*}$row]
     }
 }
 close $report
