@@ -103,7 +103,7 @@ proc read_constraints {} {
 }
 
 # The functional constraints hold scan_en and test_mode at 0, which hides
-# every path into a scan data pin, a lockup latch or a block's scan input.
+# every path into a scan data pin or a block's scan input.
 # Sign-off times the shift mode too, so after the functional repair a second
 # hold repair runs without that case analysis, with its own margin, and the
 # case analysis goes back to the functional values.
@@ -144,6 +144,50 @@ proc make_routing_tracks {} {
     }
     make_tracks TopMetal1
     make_tracks TopMetal2
+}
+
+# A hardened block was timed alone against port budgets, and its Liberty view
+# times each boundary path whole, so a slow top side can pass against a
+# fast block. Before each setup repair, every block input that this level
+# drives gets a path delay limit of the budget less a margin, counted from
+# the launching register's clock. The limit also subtracts the input's own
+# setup time in the view, so that time is added back.
+proc apply_block_budgets {} {
+    global blocks block_budget block_budget_margin
+    if {![llength $blocks]} {
+        return
+    }
+    set pins {}
+    foreach name $blocks {
+        foreach inst [get_cells -quiet -filter "ref_name == $name" *] {
+            foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+                set net [get_nets -quiet -of_objects $pin]
+                if {$net eq "" || [llength [get_property $pin clocks]]} {
+                    continue
+                }
+                set block_driven 0
+                foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+                    if {[lsearch -exact $blocks [get_property [get_cells -of_objects $driver] ref_name]] >= 0} {
+                        set block_driven 1
+                    }
+                }
+                if {!$block_driven} {
+                    lappend pins $pin
+                }
+            }
+        }
+    }
+    set limited 0
+    foreach pin $pins {
+        set path [lindex [find_timing_paths -to $pin -path_delay max] 0]
+        if {$path eq "" || [get_property $path startpoint_clock] eq ""} {
+            continue
+        }
+        set setup [expr {[$path margin] * 1e9}]
+        set_max_delay -ignore_clock_latency [expr {$block_budget - $block_budget_margin + $setup}] -to $pin
+        incr limited
+    }
+    puts "block budgets: $limited of [llength $pins] block inputs limited to [expr {$block_budget - $block_budget_margin}] ns"
 }
 
 proc report_stage {name} {

@@ -31,6 +31,7 @@ foreach clock [all_clocks] {
 set ::clock_tree_built 1
 read_sdc $sdc(func)
 estimate_parasitics -placement
+apply_block_budgets
 
 # TIMING REPAIR
 repair_timing -setup -setup_margin $setup_margin

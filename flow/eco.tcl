@@ -16,6 +16,7 @@ source_hook eco
 foreach corner $corners {
     read_spef -corner $corner $build_dir/eco/${level}_$corner.spef
 }
+apply_block_budgets
 report_stage route
 
 # TIMING REPAIR

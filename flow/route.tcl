@@ -18,6 +18,7 @@ global_route -guide_file $build_dir/route/route.guide -congestion_iterations 100
 
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
+apply_block_budgets
 global_route -start_incremental
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin

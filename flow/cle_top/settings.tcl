@@ -20,6 +20,13 @@ set keepout_size 300.0
 set macro_halo 10.0
 set ring_band 45.0
 
+# SLICE BUDGETS
+# The slice was signed off with 5.1 ns (60% of the period) on the top's side
+# of each boundary path. The repairs aim 0.2 ns lower, which covers the
+# spread of the launching registers' clocks about the slice's mean.
+set block_budget 5.1
+set block_budget_margin 0.2
+
 # ROUTING
 set signal_layers Metal1-TopMetal1
 set pin_layer_vertical Metal4
