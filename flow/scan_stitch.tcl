@@ -131,27 +131,6 @@ proc port_net {name} {
     return $net
 }
 
-# A lockup latch, open while the clock is low, holds the bit for half a
-# cycle where a chain crosses into or out of a block with its own tree.
-proc lockup_latch {name data clock_net location} {
-    global block db
-    set latch [odb::dbInst_create $block [$db findMaster sg13g2_dllrq_1] $name]
-    set tie [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] ${name}_tie]
-    set high [odb::dbNet_create $block ${name}_reset_b]
-    [$tie findITerm L_HI] connect $high
-    [$latch findITerm RESET_B] connect $high
-    [$latch findITerm GATE_N] connect $clock_net
-    [$latch findITerm D] connect $data
-    set out [odb::dbNet_create $block ${name}_q]
-    [$latch findITerm Q] connect $out
-    lassign $location x y
-    $latch setLocation $x $y
-    $latch setPlacementStatus PLACED
-    $tie setLocation $x $y
-    $tie setPlacementStatus PLACED
-    return $out
-}
-
 # An output port driven by a tie cell until now is freed for the chain.
 proc free_output {name} {
     global block
@@ -202,8 +181,8 @@ proc nearest_segment {segments location} {
     return $best
 }
 
-# A chain may end, or enter a lockup latch, only on a flop that is not the
-# first or a middle stage of a synchronizer, or the crossing's metastable
+# A chain may end, or enter a block's scan input, only on a flop that is not
+# the first or a middle stage of a synchronizer, or the crossing's metastable
 # stage would drive scan logic.
 proc check_chain_end {segments where} {
     global inner_stages
@@ -266,9 +245,11 @@ proc chain_quotas {fixed total} {
 # Every scan flop of a clock joins one of that clock's chains in the level's
 # settings, and the chains through blocks take fewer of them by the length
 # of the block's chain. Clock-gate test pins are left as they are. A chain
-# through a block runs from its input over the level's flops to a lockup
-# latch, through the block, and ends on the level's flop nearest its output
-# port, so that every scan output leaves a flop and meets a clocked budget.
+# through a block runs from its input over the level's flops, through the
+# block, and ends on the level's flop nearest its output port, so that every
+# scan output leaves a flop and meets a clocked budget. The block's scan
+# input is driven by a flop of this level and keeps the block's data budget;
+# the shift-mode hold repair covers the skew between the two trees.
 set inner_stages {}
 set chain_lengths {}
 set band [expr {int(4 * 3.78 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
@@ -327,14 +308,10 @@ foreach clock [lsort -unique [lmap chain $scan_chains { dict get $chain clock }]
         if {[dict exists $chain block]} {
             lassign [dict get $chain block] instance index
             if {[llength $ordered]} {
-                check_chain_end $ordered "the lockup latch of $instance chain $index"
-                set clock_net [[[lindex $ordered end end] findITerm CLK] getNet]
-            } else {
-                set clock_net [[[lindex $tail end end] findITerm CLK] getNet]
+                check_chain_end $ordered "the scan input of $instance chain $index"
             }
             set target [$block findInst $instance]
             set pin [$target findITerm "scan_in\[$index\]"]
-            set data [lockup_latch ${instance}_lockup_in_$index $data $clock_net [scan_location $pin]]
             $pin connect $data
             set pin [$target findITerm "scan_out\[$index\]"]
             set data [$pin getNet]

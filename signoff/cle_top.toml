@@ -72,13 +72,9 @@ output_ns = [0.0, 13.0]
 hold = { scan_en = 0, "u_slice*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "every flop is swapped for its scan twin after the floorplan, and the chains, with a lockup latch before each slice chain, are stitched after the first placement. That rewires the slices' scan inputs from the scan ports to lockup latches; with scan_en at 0 the slices never read them, so both netlists are compared with them held at 0"
+reason = "every flop is swapped for its scan twin after the floorplan, and the chains are stitched after the first placement. That rewires the slices' scan inputs from the scan ports to top flops; with scan_en at 0 the slices never read them, so both netlists are compared with them held at 0"
 
 # STRUCTURE
-[[allow]]
-what = "latch"
-names = ["u_slice*_lockup_in_*"]
-reason = "lockup latches ahead of each slice chain, where a chain passes from the top's clock tree into the slice's"
 
 [[allow]]
 what = "unread_input"
