@@ -105,11 +105,12 @@ signoff: cle_slice-abstract cle_top-finish
 .PHONY: checks
 checks: cle_slice-check-floorplan cle_top-check-floorplan check-floorplan-bad \
 	cle_slice-check-scan cle_top-check-scan cle_top-check-timing \
+	cle_top-check-budget check-budget-bad \
 	cle_slice-check-clocks cle_top-check-clocks check-xprop cle_top-check-xprop
 
 # HAND-OFF
-# GDS, routed netlist, SPEF and constraints of both levels, with the LEF,
-# one Liberty view per corner and the port budgets as a table, in
+# GDS, routed netlist, constraints of both modes, and the LEF, Liberty and
+# SPEF of each corner of both levels, with the port budgets as a table, in
 # build/handoff/LEVEL/.
 HANDOFF_DIR := build/handoff
 
@@ -119,7 +120,10 @@ handoff: cle_slice-abstract cle_top-abstract cle_slice-check-views cle_top-check
 	for level in $(LEVELS); do \
 		mkdir -p $(HANDOFF_DIR)/$$level && \
 		cp build/$$level/final/final.gds $(HANDOFF_DIR)/$$level/$$level.gds && \
-		cp build/checks/views/$$level/$$level.v build/checks/views/$$level/$$level.spef $(HANDOFF_DIR)/$$level/ && \
+		cp build/checks/views/$$level/$$level.v $(HANDOFF_DIR)/$$level/ && \
+		cp build/checks/views/$$level/$$level.spef $(HANDOFF_DIR)/$$level/$${level}_typ_1p20V_25C.spef && \
+		cp build/checks/views/$$level/$${level}_slow.spef $(HANDOFF_DIR)/$$level/$${level}_slow_1p08V_125C.spef && \
+		cp build/checks/views/$$level/$${level}_fast.spef $(HANDOFF_DIR)/$$level/$${level}_fast_1p32V_m40C.spef && \
 		cp build/$$level/abstract/$$level.lef build/$$level/abstract/$${level}_*.lib $(HANDOFF_DIR)/$$level/ && \
 		cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF_DIR)/$$level/ && \
 		tclsh scripts/budget_table.tcl $$level > $(HANDOFF_DIR)/$$level/$$level.budgets.csv || exit 1; \

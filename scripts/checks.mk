@@ -34,9 +34,11 @@ $(CHECK_DIR)/sim/cells.v: $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 define check_rules
 .PHONY: $(1)-check-views $(1)-check-timing $(1)-check-floorplan $(1)-check-scan $(1)-check-clocks
 
-# Routed netlist and parasitics from the final database.
-$(CHECK_DIR)/views/$(1)/$(1).spef: build/$(1)/final/$(1).odb scripts/final_views.tcl flow/config.tcl
+# Routed netlist from the final database, and parasitics of the final DEF,
+# nominal and for each timing corner, extracted as for the ECO stage.
+$(CHECK_DIR)/views/$(1)/$(1).spef: build/$(1)/final/$(1).odb build/$(1)/final/final.def scripts/final_views.tcl flow/config.tcl flow/extract.tcl
 	$$(call check_run,$$(call check_layout,$(1),scripts/final_views.tcl,$(CHECK_DIR)/views/$(1).log),$(CHECK_DIR)/views/$(1).log)
+	$$(call extract_command,$(1),build/$(1)/final/final.def,$(CHECK_DIR)/views/$(1)/$(1),$(CHECK_DIR)/views/$(1).extract.log)
 
 $(1)-check-views: $(CHECK_DIR)/views/$(1)/$(1).spef
 

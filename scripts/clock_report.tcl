@@ -11,7 +11,7 @@ set views build/checks/views
 if {[info exists ::env(CHECK_VIEWS)]} {
     set views $::env(CHECK_VIEWS)
 }
-set spef $views/$level/$level.spef
+set spef $views/$level/${level}_$corner.spef
 set db_file $build_dir/final/$level.odb
 foreach file [list $spef $db_file] {
     if {![file exists $file]} {

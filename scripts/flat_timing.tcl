@@ -26,8 +26,7 @@ proc note {text} {
 
 # INPUTS
 foreach name [concat $blocks [list $level]] {
-    foreach kind {v spef} {
-        set file $views/$name/$name.$kind
+    foreach file [concat $views/$name/$name.v [lmap corner $scene_corners { set _ $views/$name/${name}_$corner.spef }]] {
         if {![file exists $file]} {
             fail "missing $file"
         }
@@ -71,8 +70,9 @@ link_design -hier $top
 # Each mode reads its own constraints with propagated clocks; the derates and
 # uncertainty are those of the constraints. Every block copy gets its own
 # parasitics under its instance path, which needs the hierarchy kept. The
-# parasitics are read unnamed once the scenes exist, so that the files add
-# up and reach every scene; read before, they reach only the first.
+# slow scenes take the maximum-RC files and the fast ones the minimum-RC
+# files, read unnamed for each scene once the scenes exist, so that the
+# level's file and the copies' files add up.
 set ::clock_tree_built 1
 foreach mode $modes {
     read_sdc -mode $mode $sdc($mode)
@@ -82,12 +82,18 @@ foreach mode $modes {
         define_scene ${mode}_$corner -mode $mode -liberty $libraries($corner)
     }
 }
-read_spef $views/$level/$level.spef
 set copies 0
-foreach name $blocks {
-    foreach instance [lsort -dictionary [lmap cell [get_cells -quiet -filter "ref_name =~ ${name}*"] { get_full_name $cell }]] {
-        read_spef -path $instance $views/$name/$name.spef
-        incr copies
+foreach mode $modes {
+    foreach corner $scene_corners {
+        set scene ${mode}_$corner
+        read_spef -corner $scene $views/$level/${level}_$corner.spef
+        set copies 0
+        foreach name $blocks {
+            foreach instance [lsort -dictionary [lmap cell [get_cells -quiet -filter "ref_name =~ ${name}*"] { get_full_name $cell }]] {
+                read_spef -corner $scene -path $instance $views/$name/${name}_$corner.spef
+                incr copies
+            }
+        }
     }
 }
 
