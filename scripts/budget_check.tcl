@@ -50,6 +50,12 @@ foreach mode $modes {
     }
 }
 set late_budget(shift,scan) 10.0
+
+# In shift mode test_mode takes each slice's reset from the rst_core_n port
+# around the synchronizer. The tester holds it still while it shifts, and the
+# top bounds it by a path delay from the port, not by the clock, so it has no
+# clocked budget there and is listed as static if no clocked path reaches it.
+set static(shift,reset) "driven from the rst_core_n port in shift, held still by the tester"
 if {[info exists ::env(CHECK_BUDGET_NS)]} {
     if {![string is double -strict $::env(CHECK_BUDGET_NS)]} {
         fail "CHECK_BUDGET_NS is no number: $::env(CHECK_BUDGET_NS)"
@@ -479,6 +485,9 @@ foreach copy $copies {
                     }
                     lappend failures $text
                 }
+            } elseif {[info exists static($mode,$group)]} {
+                set late_text [format %9s static]
+                set late_port "($static($mode,$group))"
             } else {
                 set late_text [format %9s untimed]
                 set late_port -
@@ -489,6 +498,8 @@ foreach copy $copies {
                 if {[lindex $found(early) 0] < $early_limit} {
                     lappend failures [format "%s %s %s early %.3f ns under %.3f ns at %s" $copy $group $mode [lindex $found(early) 0] $early_limit [lindex $found(early) 1]]
                 }
+            } elseif {[info exists static($mode,$group)]} {
+                set early_text [format %9s static]
             } else {
                 set early_text [format %9s untimed]
                 lappend failures "$copy $group $mode early: no timed pin"
