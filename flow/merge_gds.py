@@ -31,5 +31,8 @@ if missing:
     print("merge_gds: cells without layout:", " ".join(missing))
     sys.exit(1)
 
-layout.write(out)
+# No time stamps, so that a rebuild of the same layout gives the same file.
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(out, save_options)
 print("merge_gds: wrote", out)
