@@ -68,7 +68,7 @@ $(1)-eco: $(1)-route
 	$$(call stage,$(1),eco,build/$(1)/route/$(1).odb build/$(1)/route/$(1).def $(FLOW_COMMON) flow/extract.tcl flow/eco.tcl $$(wildcard flow/$(1)/eco.tcl),$$(call extract_command,$(1),build/$(1)/route/$(1).def,build/$(1)/eco/$(1),build/$(1)/eco/extract.log) && $$(call layout_command,$(1),eco,flow/eco.tcl))
 
 $(1)-finish: $(1)-eco
-	$$(call stage,$(1),final,build/$(1)/eco/$(1).odb $(FLOW_COMMON) flow/finish.tcl flow/merge_gds.py $$(wildcard flow/$(1)/finish.tcl),$$(call layout_command,$(1),final,flow/finish.tcl) && klayout -zz -rd tech=$(KIT_TECH) -rd def_file=build/$(1)/final/final.def -rd lefs="$(KIT_LEFS) $$(call macro_files,$(1),lef) $$(foreach block,$$(BLOCKS_$(1)),build/$$(block)/abstract/$$(block).lef)" -rd gds="$(KIT_GDS) $$(call macro_files,$(1),gds) $$(call block_gds,$(1))" -rd out=build/$(1)/final/final.gds -r flow/merge_gds.py > build/$(1)/final/gds.log 2>&1)
+	$$(call stage,$(1),final,build/$(1)/eco/$(1).odb $(FLOW_COMMON) flow/finish.tcl flow/merge_gds.py $$(wildcard flow/$(1)/finish.tcl) $$(call block_gds,$(1)),$$(call layout_command,$(1),final,flow/finish.tcl) && klayout -zz -rd tech=$(KIT_TECH) -rd def_file=build/$(1)/final/final.def -rd lefs="$(KIT_LEFS) $$(call macro_files,$(1),lef) $$(foreach block,$$(BLOCKS_$(1)),build/$$(block)/abstract/$$(block).lef)" -rd gds="$(KIT_GDS) $$(call macro_files,$(1),gds) $$(call block_gds,$(1))" -rd out=build/$(1)/final/final.gds -r flow/merge_gds.py > build/$(1)/final/gds.log 2>&1)
 
 # Views for the level above: the SDC loses its set_driving_cell lines, which
 # would count the slow library's driver into every arc of each corner.
