@@ -108,6 +108,19 @@ checks: cle_slice-check-floorplan cle_top-check-floorplan check-floorplan-bad \
 	cle_top-check-budget check-budget-bad \
 	cle_slice-check-clocks cle_top-check-clocks check-xprop cle_top-check-xprop
 
+# FULL DRC OF THE TOP
+# The kit's main and extra rules on the top's GDS. The extra rules run on one
+# core for over an hour at this size, so this target stays out of make
+# signoff and CI. It needs the slice's sign-off run of the same slice GDS.
+DRC_FULL_DIR := build/drc_full
+
+.PHONY: cle_top-drc-full
+cle_top-drc-full: cle_top-finish
+	mkdir -p $(DRC_FULL_DIR)
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/cle_top.toml > $(DRC_FULL_DIR)/cle_top.toml
+	grep -qx 'extra_rules = true' $(DRC_FULL_DIR)/cle_top.toml
+	signoff run $(DRC_FULL_DIR)/cle_top.toml --only drc --out $(DRC_FULL_DIR)/run
+
 # HAND-OFF
 # GDS, routed netlist, constraints of both modes, and the LEF, Liberty and
 # SPEF of each corner of both levels, with the port budgets as a table, in
