@@ -81,7 +81,7 @@ Scan shift
 
 ``scan_chains.py`` traces every chain in the routed netlist from
 ``scan_in[i]`` to ``scan_out[i]``, through scan data pins, hold buffers and
-lockup latches, and through each slice by the slice's own netlist. It counts
+any lockup latches, and through each slice by the slice's own netlist. It counts
 the flops, compares the number of chains and the limit with the flow's
 settings (and with 800), and writes a testbench. The bench holds ``scan_en``,
 ``test_mode`` and the resets high, runs every clock at 25 MHz, sends a random

@@ -402,8 +402,7 @@ Every flop is a scan flop. A slice has four chains. The top has 20:
 =================== ========== ==============================================
 Chain (port bit)    Clock      Contents
 =================== ========== ==============================================
-4s + k              clk_core   top segment, lockup latch, chain k of slice s,
-                               one top flop
+4s + k              clk_core   top segment, chain k of slice s, one top flop
 16, 17              clk_core   top logic only
 18                  clk_sym    FIFO read side
 19                  clk_ring   ring node
@@ -416,10 +415,15 @@ were added. Sixteen slice chains leave 16 x 219 flops of room beside them
 and the two new chains 1,600, 5,104 in all for the top's core flops.
 
 A chain holds at most 800 flops, so a top segment takes at most 800 less its
-slice chain. A lockup latch is placed beside the slice's scan input, where
-the chain enters the slice's clock tree, and the chain ends on the top flop
-nearest its scan output port, so every scan output leaves a flop. No chain
-ends on a synchronizer's first stage. ``scan_en`` gets a buffer tree.
+slice chain. The last flop of the top segment drives the slice's scan input,
+and the chain ends on the top flop nearest its scan output port, so every
+scan output leaves a flop. No lockup latch is used at the slice boundary: a
+latch open on the low phase would hand the bit to the slice half a period
+late, outside the slice's scan-input budget (5.1 ns in the functional mode,
+10 ns in shift), while the slice's registers are clocked within a few tens
+of picoseconds of the top registers' mean and the shift-mode hold repair
+covers the difference. No chain ends on a synchronizer's first stage.
+``scan_en`` gets a buffer tree.
 
 Clock gates are instantiated through ``cle_clock_gate`` on the vector
 registers, sample window, accumulators and hold registers, MAC, ALU and
