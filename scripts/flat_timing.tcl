@@ -242,9 +242,11 @@ if {$bank_count == 0 || $copies == 0} {
                     append line [format " %7.3f/%-7.3f" $setup $hold]
                     if {![info exists bank_worst($corner,$bank)] || $setup < $bank_worst($corner,$bank)} {
                         set bank_worst($corner,$bank) $setup
+                        set bank_worst_leg($corner,$bank) [list $name $from $to]
                     }
                     if {![info exists bank_hold($corner,$bank)] || $hold < $bank_hold($corner,$bank)} {
                         set bank_hold($corner,$bank) $hold
+                        set bank_hold_leg($corner,$bank) [list $name $from $to]
                     }
                 }
                 note $line
@@ -262,14 +264,23 @@ if {$bank_count == 0 || $copies == 0} {
         }
     }
     foreach corner $scene_corners {
-        note [format "farthest bank %d, %s: setup %.3f ns, hold %.3f ns" $farthest $corner \
-            $bank_worst($corner,$farthest) $bank_hold($corner,$farthest)]
+        note [format "farthest bank %d, %s: setup %.3f ns (leg %s), hold %.3f ns (leg %s)" $farthest $corner \
+            $bank_worst($corner,$farthest) [lindex $bank_worst_leg($corner,$farthest) 0] \
+            $bank_hold($corner,$farthest) [lindex $bank_hold_leg($corner,$farthest) 0]]
     }
+    set farthest_paths [list [list func_slow max {*}[lrange $bank_worst_leg(slow,$farthest) 1 2]] \
+        [list func_fast min {*}[lrange $bank_hold_leg(fast,$farthest) 1 2]]]
 }
 note ""
 
 # WORST PATHS
 close $report_file
+if {[info exists farthest_paths]} {
+    foreach entry $farthest_paths {
+        lassign $entry scene delay from to
+        report_checks -scenes $scene -path_delay $delay -from $from -to $to -digits 3 >> $report
+    }
+}
 foreach mode $modes {
     foreach corner $scene_corners {
         foreach delay {max min} {
