@@ -9,6 +9,10 @@ Every fix stands in the interface specification or the specification.
 
 The tests are runs of the testbench ``cle_tb``, named by their plusarg.
 
+Findings M1 to M4 are weaknesses found by reasoning over the survivors of
+the top's mutant check, after the RTL freeze. No port shows any of them, so
+no test can fail on them, and the RTL stays as it is.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 38 9 30 18
@@ -152,3 +156,37 @@ The tests are runs of the testbench ``cle_tb``, named by their plusarg.
      - Two core chains of top logic only, on scan port bits 16 and 17;
        the symbol and ring chains move to bits 18 and 19.
      - the scan shift simulation and the floorplan and scan check
+   * - M1
+     - No sequence of operations sets ``STATUS`` bit 3 or makes the
+       crossbar choose between two slices, so a fault in its priority
+       chain (bank 7 granting slice 2 beside slice 0) passes every test.
+     - weakness
+     - None in the frozen RTL. The specification states that the bit and
+       the priority terms are an error path, which the sequencer's lane
+       rule and its modes never reach.
+     - reasoning only; ``+test=hazard`` shares bank 7 among three lanes
+       after filter operations, and every run checks the bit
+   * - M2
+     - A slice accumulator that is never reset passes every test, because
+       every group's first step overwrites it.
+     - weakness
+     - None needed. The reset value is never read.
+     - reasoning only
+   * - M3
+     - The write side's synchronizer of the read side's clear request can
+       lose its reset. It then acknowledges two core cycles earlier, which
+       the equally long request path of the same exchange hides.
+     - weakness
+     - None needed. The interface leaves the reopening cycle free.
+     - ``+test=reset_sym`` overlaps the two resets in both orders, with
+       equal port traces
+   * - M4
+     - A clock inverted at v5's clock gate in slice 0 or at the first FIFO
+       SRAM's write port writes half a cycle early. The bench can't see
+       it, because no read meets such a write on one edge.
+     - weakness
+     - None in the frozen RTL. Netlist checks compare every register's
+       clock edge with the RTL, so only an error in the RTL itself stays
+       unseen.
+     - reasoning only; ``+test=hazard`` and ``+test=fifo_full`` release
+       readers and writers at the scoreboard's and the FIFO's limits

@@ -209,6 +209,10 @@ A store and a sample write to the same word are not ordered against each
 other: the word keeps whichever write is granted last. Software keeps stores
 out of the protected window.
 
+Since lanes that share a bank go one after the other, no sequence of
+operations makes the engine refuse a bank request. ``STATUS`` bit 3 stays 0
+in operation and marks a fault of the engine.
+
 Filter
 ------
 
@@ -368,3 +372,9 @@ Ring reset alone:
 A domain whose reset is shorter than the other domain's clock period still
 completes this exchange: each side keeps its crossing closed until the other
 side has returned a synchronized sign that it is cleared.
+
+The interface gives no cycle count for the FIFO's exchange. The words of an
+operation taken in the first core cycles after a core release may therefore
+be kept or dropped, also where the core and symbol resets overlap in either
+order. Software waits until ``STATUS`` bit 4 reads 0 before it relies on
+them.

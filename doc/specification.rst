@@ -108,6 +108,11 @@ Forty bits per component is the accumulator width of the reference
 organization. A chip needs 32 products of 25 bits per slice, which use 30 of
 them.
 
+The sequencer marks step 0 of every group as the first, and the first step
+loads each accumulator with its product alone. A core reset clears the step
+flags with the accumulators, so no sum is read before a group's first step
+and the accumulators' reset value never reaches a port.
+
 Reduction and correlator
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
@@ -223,6 +228,28 @@ cycle. When the writer's buffer is half full, the sequencer holds back the
 lane of a ``VLD`` or ``VST`` that would take the writer's bank for a cycle.
 Filter reads are never held back. A held-back lane returns later than the
 others, which is why the scoreboard waits for all four lanes of a load.
+
+Bank conflicts
+^^^^^^^^^^^^^^
+
+The crossbar grants a bank to one slice a cycle, lower slices first, and
+sets ``STATUS`` bit 3 when it refuses a slice. The sequencer never lets two
+slices ask one bank in one cycle, so the bit and every priority term past
+slice 0 form an error path that no operation sequence reaches:
+
+- Filter reads of one cycle fall in four different banks (Bank mapping).
+- A lane of a ``VLD`` or ``VST`` waits while a lower lane of the same
+  operation is still pending on its bank, so lanes that share a bank go one
+  per cycle, lowest first.
+- Loads and stores start only from the idle mode, and the filter mode ends
+  only after the last read and the last step of the last group. A load's
+  lanes therefore never share a cycle with filter reads or with another
+  operation's lanes. In the bench the first lane of a load reached the
+  crossbar 16 cycles after the filter's last read.
+
+No test can set the bit or exercise the priority chain. Every run checks
+that the bit reads 0 at its end, and an assertion in ``cle_xbar`` fails a
+run on any refused request.
 
 Window management
 -----------------
@@ -531,6 +558,30 @@ hold at the fast corner, on its request register to SRAM leg. The figures come f
 (``make cle_top-check-timing``) and the bench of the sign-off runs recorded
 in runs/signoff.csv. The flat timing report lists every leg of all 32
 bank-slice pairs at both corners.
+
+Logic that no port shows
+------------------------
+
+The mutant check of the top leaves five survivors (mutant numbers of its
+fixed draw) that change no port in any run. The reason of each follows from
+the RTL, and the run record of the top mutants gives the tests tried.
+
+====== ========================================= ==================================================
+Mutant Change                                    Why no port shows it
+====== ========================================= ==================================================
+11     bank 7 grants slice 2 as well when        two slices never ask one bank in one cycle (Bank
+       slice 0 or 1 asks for it                  conflicts)
+16     one accumulator of slice 0 is not reset   every group's first step overwrites it
+20     v5 of slice 0 written on the falling      the scoreboard releases a reader one cycle after
+       clock edge                                the write lands, and a later write comes after
+                                                 every earlier read
+22     the write side's synchronizer of the      it only brings the write side's acknowledge two
+       read side's clear request is not reset    core cycles forward, and the equally long request
+                                                 path of the same exchange sets the reopening
+24     the first FIFO SRAM written on the        a word is read at least three symbol cycles after
+       falling clock edge                        its write, and rewritten three core cycles after
+                                                 its read, through the pointer synchronizers
+====== ========================================= ==================================================
 
 RTL freeze
 ----------
