@@ -19,6 +19,7 @@ Run                     Stage        WNS (ns)  TNS     Hold     Overflow DRC   A
 ``07_slices_turned``    GDS          +0.509    0.000   +0.035   0        0     4,029,328
 ``08_random_start``     abstract     +1.375    0.000   +0.085   0        0     384,458
 ``08_random_start``     GDS          +0.647    0.000   +0.078   0        0     4,033,552
+``09_top_mutants``      bench        n/a       n/a     n/a      n/a      n/a   n/a
 ======================= ============ ========= ======= ======== ======== ===== ============
 
 The sign-off's own figures for the run 08 layouts, which are those of the
