@@ -38,12 +38,10 @@ over the cycles after the release, at 17 release phases 1 ns apart, found
 the first kept set at the same cycle on the RTL and on the mutant:
 
 =================================== ====================== ======================
-Order                               RTL, first kept cycle  Mutant 22
+Order, cycles counted from          RTL, first kept cycle  Mutant 22
 =================================== ====================== ======================
-symbol reset first (from core       6 to 8                 6 to 8
-release)
-core reset first (from symbol       13 to 15               13 to 15
-release)
+symbol first, from core release     6 to 8                 6 to 8
+core first, from symbol release     13 to 15               13 to 15
 =================================== ====================== ======================
 
 The mutant check then gave::
@@ -125,7 +123,6 @@ existing runs, so the run list did not change. The tracer and the crossbar
 probe reach inside the top and are not part of the bench. No other draw was
 used. No run drives ``test_mode``, whose open clock gates reload the vector
 registers in every cycle, because the interface gives no function in test
-mode. The final bench passed the
-sign-off's design and bench checks, the three-MAC bench
-(``make bench-macs3``), and all eleven runs on the RTL from random starts 1
-to 10. The gate-level runs were not repeated.
+mode. The final bench passed the sign-off's design and bench checks, the
+three-MAC bench (``make bench-macs3``), and all eleven runs on the RTL from
+random starts 1 to 10. The gate-level runs were not repeated.
