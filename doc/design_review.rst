@@ -11,7 +11,9 @@ The tests are runs of the testbench ``cle_tb``, named by their plusarg.
 
 Findings M1 to M4 are weaknesses found by reasoning over the survivors of
 the top's mutant check, after the RTL freeze. No port shows any of them, so
-no test can fail on them, and the RTL stays as it is.
+no test can fail on them, and the RTL stays as it is. Findings C1 to C5 came
+from the closure checks after the RTL freeze; the first three were fixed in
+the flow, and C4 and C5 stay open as weaknesses.
 
 .. list-table::
    :header-rows: 1
@@ -190,3 +192,50 @@ no test can fail on them, and the RTL stays as it is.
        unseen.
      - reasoning only; ``+test=hazard`` and ``+test=fifo_full`` release
        readers and writers at the scoreboard's and the FIFO's limits
+   * - C1
+     - The top's side of the issue inputs of ``u_slice0`` and ``u_slice2``
+       took 5.34 and 5.38 ns at the slow corner against the slice's 5.1 ns
+       budget. The slice's Liberty view times each boundary path whole, so
+       the fast slice hid the slow top path from the repairs and from the
+       sign-off.
+     - serious
+     - Before each setup repair every slice input that a top cell drives
+       gets a path delay limit of 4.9 ns. A check measures the budget at
+       each slice copy.
+     - ``make cle_top-check-budget``; ``make check-budget-bad`` fails it
+       with a 1.0 ns budget
+   * - C2
+     - The lockup latch before each slice chain opens on the low phase, so
+       a slice's scan input arrived half a period late: 5.2 ns against
+       5.1 ns in the functional mode, about 21 ns against 10 ns in shift.
+     - serious
+     - The chains enter the slices from a top flop. The slices' registers
+       are clocked within a few tens of picoseconds of the top's mean, and
+       the shift-mode hold repair covers the rest.
+     - ``make cle_top-check-budget``, the scan shift simulation, sign-off
+       timing of the shift mode
+   * - C3
+     - Hold into the symbol FIFO's SRAMs kept +0.037 ns in sign-off. The
+       flow repaired it on global-route estimates, and flat timing read
+       +0.078 ns with nominal parasitics.
+     - minor
+     - An ECO stage repairs setup and hold on the routed wires extracted
+       as the sign-off extracts them. Flat timing and the hand-off use
+       minimum and maximum RC per corner.
+     - sign-off slack (+0.131 ns hold at the top), run 10
+   * - C4
+     - The slice was timed with an ``sg13g2_buf_2`` at each input and
+       20 fF on each output, but in place its inputs see slews up to
+       1.77 ns and its outputs drive up to 0.24 pF, so its own side of a
+       boundary path is slower than in its sign-off.
+     - weakness
+     - None yet. No check holds the top to those assumptions.
+     - flat timing covers the whole path (+0.488 ns setup); the budget
+       check lists the slews and loads
+   * - C5
+     - The run list in ``tb/bench.mk`` and the plusargs in ``design.json``
+       are kept by hand. A run added to one alone is not run by the
+       sign-off, or not by ``make bench``.
+     - weakness
+     - None yet.
+     - reasoning only

@@ -14,38 +14,43 @@ significant bit. A "word" is 32 bits.
 Top-level ports
 ---------------
 
-===================== ====== ========= ====================================================
-Port                  Dir    Clock     Function
-===================== ====== ========= ====================================================
-``clk_core``          in               core clock, 117.5 MHz
-``rst_core_n``        in     async     core domain reset, active low
-``clk_sym``           in               symbol read clock, 61.44 MHz
-``rst_sym_n``         in     async     symbol domain reset, active low
-``clk_ring``          in               configuration ring clock, 30.72 MHz
-``rst_ring_n``        in     async     ring domain reset, active low
-``op_valid``          in     clk_core  operation offered
-``op_ready``          out    clk_core  operation accepted when both are high
-``op_data[63:0]``     in     clk_core  operation word
-``op_idle``           out    clk_core  no operation queued or in progress
-``smp_valid``         in     clk_core  sample word offered
-``smp_ready``         out    clk_core  sample word accepted when both are high
-``smp_data[31:0]``    in     clk_core  two samples of one sampling instant
-``sym_valid``         out    clk_sym   symbol word offered
-``sym_ready``         in     clk_sym   symbol word taken when both are high
-``sym_data[31:0]``    out    clk_sym   symbol, chip or vector word
-``ring_in_valid``     in     clk_ring  ring word offered
-``ring_in_ready``     out    clk_ring  ring word accepted when both are high
-``ring_in_sop``       in     clk_ring  first word of a packet
-``ring_in_data[15:0]`` in    clk_ring  ring word
-``ring_out_valid``    out    clk_ring  ring word offered downstream
-``ring_out_ready``    in     clk_ring  downstream accepts when both are high
-``ring_out_sop``      out    clk_ring  first word of a packet
-``ring_out_data[15:0]`` out  clk_ring  ring word
-``scan_en``           in               scan shift enable
-``test_mode``         in               test mode: clock gates open, reset synchronizers bypassed
-``scan_in[19:0]``     in               scan chain inputs
-``scan_out[19:0]``    out              scan chain outputs
-===================== ====== ========= ====================================================
+======================= ====== ========= =========================================================
+Port                    Dir    Clock     Function
+======================= ====== ========= =========================================================
+``clk_core``            in               core clock, 117.5 MHz
+``rst_core_n``          in     async     core domain reset, active low
+``clk_sym``             in               symbol read clock, 61.44 MHz
+``rst_sym_n``           in     async     symbol domain reset, active low
+``clk_ring``            in               configuration ring clock, 30.72 MHz
+``rst_ring_n``          in     async     ring domain reset, active low
+``op_valid``            in     clk_core  operation offered
+``op_ready``            out    clk_core  operation accepted when both are high
+``op_data[63:0]``       in     clk_core  operation word
+``op_idle``             out    clk_core  no operation queued or in progress
+``smp_valid``           in     clk_core  sample word offered
+``smp_ready``           out    clk_core  sample word accepted when both are high
+``smp_data[31:0]``      in     clk_core  two samples of one sampling instant
+``sym_valid``           out    clk_sym   symbol word offered
+``sym_ready``           in     clk_sym   symbol word taken when both are high
+``sym_data[31:0]``      out    clk_sym   symbol, chip or vector word
+``ring_in_valid``       in     clk_ring  ring word offered
+``ring_in_ready``       out    clk_ring  ring word accepted when both are high
+``ring_in_sop``         in     clk_ring  first word of a packet
+``ring_in_data[15:0]``  in     clk_ring  ring word
+``ring_out_valid``      out    clk_ring  ring word offered downstream
+``ring_out_ready``      in     clk_ring  downstream accepts when both are high
+``ring_out_sop``        out    clk_ring  first word of a packet
+``ring_out_data[15:0]`` out    clk_ring  ring word
+``scan_en``             in               scan shift enable
+``test_mode``           in               test mode: clock gates open, reset synchronizers bypassed
+``scan_in[19:0]``       in               scan chain inputs
+``scan_out[19:0]``      out              scan chain outputs
+======================= ====== ========= =========================================================
+
+``test_mode`` serves scan test alone. With it high every clock gate is open,
+so the registers written through a clock gate (vector registers, sample
+window, accumulators, hold registers) load on every cycle, and the block
+keeps neither its state nor its function.
 
 Every valid/ready port transfers one word on each rising clock edge at which
 both are high. A source never withdraws an offered word. ``op_ready`` and
@@ -270,16 +275,16 @@ Configuration ring
 The ring carries packets of two 16-bit words, header then data, with
 ``sop`` on the header.
 
-==== ===================================================================
-bits header
-==== ===================================================================
+===== ===================================================================
+bits  header
+===== ===================================================================
 15:12 hop count. A request with hop count 0 is for this engine.
-11   write (1) or read (0)
-10   response (1) or request (0)
-9    error (responses only)
-8    zero
-7:0  register address
-==== ===================================================================
+11    write (1) or read (0)
+10    response (1) or request (0)
+9     error (responses only)
+8     zero
+7:0   register address
+===== ===================================================================
 
 The node forwards responses unchanged and requests with a hop count above
 zero with the count less one. It answers a request for the engine with a
@@ -302,33 +307,33 @@ Registers
 
 All registers are 16 bits. Fields not listed read 0.
 
-======== =============== ====== ==========================================================
-Address  Name            Access Fields (reset value)
-======== =============== ====== ==========================================================
-0x00     ID              RO     0xC1E5
-0x01     STATUS          RO/W1C 0 idle (RO), 1 overrun, 2 window error, 3 bank conflict,
-                                4 symbol FIFO closed (RO); sticky bits cleared by writing 1
-0x02     CTRL            RW     0 chip_out (0)
-0x03     RED_SHIFT       RW     5:0 (13)
-0x04     SCR_INIT_LO     RW     x initial state bits 15:0 (0x0001)
-0x05     SCR_INIT_HI     RW     x initial state bits 17:16 (0)
-0x08     WIN_COMMIT      RO     11:0 committed chip count C
-0x09     WIN_RETAIN      RO     11:0 retained start R
-0x10+g   CH_CFG g        RW     15 enable, 14:11 L, 8:0 code number (0); g = 0..19
-0x40+4p+k PAT p.k        RW     bits 16k+15 to 16k of permute pattern p (identity:
-                                nibble j = j); p = 0..1, k = 0..3
-0x80+8s+r SLICE s.r      RW     registers of slice s (below)
-======== =============== ====== ==========================================================
+========= =============== ====== ===========================================================
+Address   Name            Access Fields (reset value)
+========= =============== ====== ===========================================================
+0x00      ID              RO     0xC1E5
+0x01      STATUS          RO/W1C 0 idle (RO), 1 overrun, 2 window error, 3 bank conflict,
+                                 4 symbol FIFO closed (RO); sticky bits cleared by writing 1
+0x02      CTRL            RW     0 chip_out (0)
+0x03      RED_SHIFT       RW     5:0 (13)
+0x04      SCR_INIT_LO     RW     x initial state bits 15:0 (0x0001)
+0x05      SCR_INIT_HI     RW     x initial state bits 17:16 (0)
+0x08      WIN_COMMIT      RO     11:0 committed chip count C
+0x09      WIN_RETAIN      RO     11:0 retained start R
+0x10+g    CH_CFG g        RW     15 enable, 14:11 L, 8:0 code number (0); g = 0..19
+0x40+4p+k PAT p.k         RW     bits 16k+15 to 16k of permute pattern p (identity:
+                                 nibble j = j); p = 0..1, k = 0..3
+0x80+8s+r SLICE s.r       RW     registers of slice s (below)
+========= =============== ====== ===========================================================
 
 Slice registers (``r``):
 
-== ========== ====== =================================================================
-r  Name       Access Fields (reset value)
-== ========== ====== =================================================================
-0-4 SYM_SHIFT RW     3:0 symbol shift k of channel ``4r + s`` (0)
-5  LOAD_LAT   RO/WC  3:0 longest load latency seen in cycles, 15:8 banks loaded from;
-                     any write clears both
-== ========== ====== =================================================================
+=== ========== ====== =================================================================
+r   Name       Access Fields (reset value)
+=== ========== ====== =================================================================
+0-4 SYM_SHIFT  RW     3:0 symbol shift k of channel ``4r + s`` (0)
+5   LOAD_LAT   RO/WC  3:0 longest load latency seen in cycles, 15:8 banks loaded from;
+                      any write clears both
+=== ========== ====== =================================================================
 
 ``LOAD_LAT`` counts from the slice's registered request port to its
 registered return port.

@@ -28,26 +28,26 @@ runs the bench with the define set to 3.
 Slice ports
 -----------
 
-====================================== === ============================================
-Port                                   Dir Use
-====================================== === ============================================
-``clk_core``, ``rst_core_n``           in  clock, synchronized reset from the top
-``issue_valid``, ``issue_uop[108:0]``  in  micro-operation, registered on entry
-``cfg_in_valid``, ``cfg_in_data[15:0]`` in configuration segment in, registered
-``cfg_out_valid``, ``cfg_out_data[15:0]`` out configuration segment out, registered
+=========================================== ====== =================================================
+Port                                        Dir    Use
+=========================================== ====== =================================================
+``clk_core``, ``rst_core_n``                in     clock, synchronized reset from the top
+``issue_valid``, ``issue_uop[108:0]``       in     micro-operation, registered on entry
+``cfg_in_valid``, ``cfg_in_data[15:0]``     in     configuration segment in, registered
+``cfg_out_valid``, ``cfg_out_data[15:0]``   out    configuration segment out, registered
 ``bank_req_valid``, ``bank_req_write``,
 ``bank_req_bank[2:0]``,
 ``bank_req_addr[8:0]``,
-``bank_req_wdata[31:0]``               out bank request port, registered (latency edge 0)
+``bank_req_wdata[31:0]``                    out    bank request port, registered (latency edge 0)
 ``bank_rsp_valid``,
-``bank_rsp_rdata[31:0]``               in  bank return port, registered (latency edge 7)
-``perm_out_valid``, ``perm_out_data[31:0]`` out permute or symbol word, registered
-``perm_in_valid``, ``perm_in_data[31:0]`` in permuted word, registered
-``red_out_valid``, ``red_out_data[79:0]`` out partial sum (Q 79:40, I 39:0), registered
-``red_in_valid``, ``red_in_data[31:0]`` in  reduced chip or sum (Q 31:16, I 15:0), registered
-``scan_en``, ``test_mode``             in  not registered
-``scan_in[3:0]``, ``scan_out[3:0]``    in/out scan chains, stitched in the layout
-====================================== === ============================================
+``bank_rsp_rdata[31:0]``                    in     bank return port, registered (latency edge 7)
+``perm_out_valid``, ``perm_out_data[31:0]``        out permute or symbol word, registered
+``perm_in_valid``, ``perm_in_data[31:0]``   in     permuted word, registered
+``red_out_valid``, ``red_out_data[79:0]``   out    partial sum (Q 79:40, I 39:0), registered
+``red_in_valid``, ``red_in_data[31:0]``     in     reduced chip or sum (Q 31:16, I 15:0), registered
+``scan_en``, ``test_mode``                  in     not registered
+``scan_in[3:0]``, ``scan_out[3:0]``         in/out scan chains, stitched in the layout
+=========================================== ====== =================================================
 
 Micro-operation
 ---------------
@@ -185,28 +185,28 @@ at edge 3) and the output capture register (edge 4).
 
 ``cle_xbar`` ports (lane ``s`` at bit ``s``, or bits ``[W*s +: W]``):
 
-=============================== === =====================================================
-Port                            Dir Use
-=============================== === =====================================================
-``clk``, ``rst_n``              in  core clock and reset
+=================================== === =====================================================
+Port                                Dir Use
+=================================== === =====================================================
+``clk``, ``rst_n``                  in  core clock and reset
 ``sreq_valid[3:0]``,
 ``sreq_write[3:0]``,
 ``sreq_bank[11:0]``,
 ``sreq_addr[35:0]``,
-``sreq_wdata[127:0]``           in  slice request ports
+``sreq_wdata[127:0]``               in  slice request ports
 ``srsp_valid[3:0]``,
-``srsp_rdata[127:0]``           out to the slice return ports (edge 6 registers)
+``srsp_rdata[127:0]``               out to the slice return ports (edge 6 registers)
 ``wreq_valid``, ``wreq_bank[2:0]``,
 ``wreq_addr[8:0]``,
-``wreq_wdata[31:0]``            in  sample writer request, held until granted
-``wreq_grant``                  out the writer's request is taken in this cycle
+``wreq_wdata[31:0]``                in  sample writer request, held until granted
+``wreq_grant``                      out the writer's request is taken in this cycle
 ``breq_valid[7:0]``,
 ``breq_write[7:0]``,
 ``breq_addr[71:0]``,
-``breq_wdata[255:0]``           out to the banks' request registers
-``brsp_rdata[255:0]``           in  from the banks' capture registers
-``conflict``                    out a slice request was refused in this cycle
-=============================== === =====================================================
+``breq_wdata[255:0]``               out to the banks' request registers
+``brsp_rdata[255:0]``               in  from the banks' capture registers
+``conflict``                        out a slice request was refused in this cycle
+=================================== === =====================================================
 
 The arbiter grants each bank by fixed priority, slices 0 to 3, then the
 writer. A refused slice request is an error: it raises ``conflict`` and an
@@ -217,40 +217,40 @@ assertion in ``cle_xbar`` fails.
 
 ``cle_smp_writer`` ports:
 
-=============================== === =====================================================
-Port                            Dir Use
-=============================== === =====================================================
-``clk``, ``rst_n``              in
-``smp_valid``, ``smp_data[31:0]`` in top-level sample port
-``smp_ready``                   out
-``wreq_*``, ``wreq_grant``      out/in to ``cle_xbar``
-``retain[11:0]``                in  retained start R
-``committed[11:0]``             out committed chip count C
-``wbank[2:0]``, ``whalf``       out bank of the oldest buffered word; buffer half full
-``overrun``                     out one-cycle pulse per overrun cycle
-=============================== === =====================================================
+================================= ====== =====================================================
+Port                              Dir    Use
+================================= ====== =====================================================
+``clk``, ``rst_n``                in
+``smp_valid``, ``smp_data[31:0]`` in     top-level sample port
+``smp_ready``                     out
+``wreq_*``, ``wreq_grant``        out/in to ``cle_xbar``
+``retain[11:0]``                  in     retained start R
+``committed[11:0]``               out    committed chip count C
+``wbank[2:0]``, ``whalf``         out    bank of the oldest buffered word; buffer half full
+``overrun``                       out    one-cycle pulse per overrun cycle
+================================= ====== =====================================================
 
 Symbol FIFO and configuration
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 ``cle_sym_fifo`` ports:
 
-=============================== === =====================================================
-Port                            Dir Use
-=============================== === =====================================================
-``clk_core``, ``rst_core_n``    in  write side (synchronized reset)
+================================= === =====================================================
+Port                              Dir Use
+================================= === =====================================================
+``clk_core``, ``rst_core_n``      in  write side (synchronized reset)
 ``mb_valid[3:0]``,
-``mb_data[127:0]``              in  words of this cycle, stored lane 0 first
+``mb_data[127:0]``                in  words of this cycle, stored lane 0 first
 ``mb_chip_valid``,
-``mb_chip_data[31:0]``          in  a chip word, stored ahead of the lane words
-``mb_last``                     in  this cycle ends a set
-``free_words[9:0]``             out 512 less the words held (merge buffer and SRAM)
-``wr_open``                     out the write side stores sets (else discards them)
-``clk_sym``, ``rst_sym_n``      in  read side (synchronized reset)
+``mb_chip_data[31:0]``            in  a chip word, stored ahead of the lane words
+``mb_last``                       in  this cycle ends a set
+``free_words[9:0]``               out 512 less the words held (merge buffer and SRAM)
+``wr_open``                       out the write side stores sets (else discards them)
+``clk_sym``, ``rst_sym_n``        in  read side (synchronized reset)
 ``sym_valid``, ``sym_data[31:0]`` out symbol port
-``sym_ready``                   in
-``test_mode``                   in  clock gate enable
-=============================== === =====================================================
+``sym_ready``                     in
+``test_mode``                     in  clock gate enable
+================================= === =====================================================
 
 A set is the words of consecutive cycles up to one with ``mb_last``. The
 merge buffer holds 24 words. The top never offers words that do not fit:
@@ -295,19 +295,19 @@ end of X + 1 and rounds or clips into its output register at the end of
 X + 2, so ``out_valid`` is seen in X + 3. The output register drives
 ``red_in`` of all four slices.
 
-=============================== === =====================================================
-Port                            Dir Use
-=============================== === =====================================================
-``clk``, ``rst_n``              in
+================================= === =====================================================
+Port                              Dir Use
+================================= === =====================================================
+``clk``, ``rst_n``                in
 ``in_valid[3:0]``,
-``in_data[319:0]``              in  slices' red_out, slice s at ``[80s +: 80]``
-``in_mode[1:0]``                in  with the inputs: 0 filter chip, 1 complex 16-bit sum,
-                                    2 32-bit sum
-``red_shift[5:0]``              in  RED_SHIFT
-``test_mode``                   in  clock gate enable
+``in_data[319:0]``                in  slices' red_out, slice s at ``[80s +: 80]``
+``in_mode[1:0]``                  in  with the inputs: 0 filter chip, 1 complex 16-bit sum,
+                                      2 32-bit sum
+``red_shift[5:0]``                in  RED_SHIFT
+``test_mode``                     in  clock gate enable
 ``out_valid``, ``out_mode[1:0]``,
-``out_data[31:0]``              out result, registered
-=============================== === =====================================================
+``out_data[31:0]``                out result, registered
+================================= === =====================================================
 
 The result is taken when all four ``in_valid`` bits are high; any other
 non-zero pattern is an error that an assertion reports.
