@@ -15,10 +15,13 @@ process and temperature monitor takes the northeast corner.
 The floorplan script (``flow/cle_top/floorplan.tcl``) reads every macro size
 and pin edge from the abstracts and computes the outline from them. The
 settings it takes are in ``flow/cle_top/settings.tcl``. The figures below
-follow from the slice's abstract of run 07 (1007.52 um wide); the script
-recomputes them when the slice's width changes. At the RTL freeze (run 08)
-the slice is 1008.48 um wide and the die 2892.48 x 2067.66 um (1.399:1,
-5.98 mm2), with the same derivation.
+are those of the release build (``make signoff`` of the release commit),
+with the slice's abstract 1008.48 um wide, and were read from its final
+database.
+
+.. image:: img/cle_top_placed.png
+   :alt: cle_top after placement, with the slices, banks and symbol FIFO
+         memories named
 
 .. image:: img/cle_top_routed.png
    :alt: cle_top after routing
@@ -29,7 +32,7 @@ Inputs
 ========================================= ================= ==============================
 Item                                      Size (um)         Source
 ========================================= ================= ==============================
-``cle_slice``                             1007.52 x 642.60  slice abstract
+``cle_slice``                             1008.48 x 642.60  slice abstract
 ``RM_IHPSG13_1P_512x32_c2_bm_bist``       416.64 x 191.34   kit LEF, pins on the south edge
 ``RM_IHPSG13_2P_256x32_c2_bm_bist``       702.83 x 136.97   kit LEF, pins on the south edge
 ``CoreSite``                              0.48 x 3.78       kit LEF
@@ -49,14 +52,13 @@ slice, so a slice mirrored about the y axis still has the same pins over a
 bank and in a channel, give or take 0.96 um at a bank edge (229 of its 259
 port-edge pins lie over a bank in every place).
 
-- The slice pitch is 1007.52 + 30 um rounded down to the site grid,
-  1037.28 um. Slices in a row are therefore 29.76 um apart.
+- The slice pitch is 1008.48 + 30 um rounded down to the site grid,
+  1038.24 um. Slices in a row are therefore 29.76 um apart.
 - Two banks take 833.28 um of each pitch. The rest gives two channels of
-  about (1037.28 - 833.28) / 2 = 102 um.
+  about (1038.24 - 833.28) / 2 = 102.5 um.
 - The bank pair is centred under its slice: bank A starts 36.48 um east of the
-  slice's west edge, bank B one bank and one channel later (518.88 um on the
-  site grid). The middle channel spans x = 453.12 to 555.36 um of the slice,
-  0.48 um off its middle. The east channel spans 972.00 to 1073.76 um and
+  slice's west edge, bank B one bank and one channel later (519.36 um on the
+  site grid), which leaves a middle channel of 102.72 um. The east channel
   takes in the gap to the next slice.
 - A side channel of 56.16 um lies between the core edge and the west slices
   (derived below).
@@ -129,22 +131,23 @@ Outline
 Term                                      um         Note
 ========================================= ========== ====================================
 west side channel                         56.16      derived above
-two slice pitches                         2074.56
+two slice pitches                         2076.48
 bank offset                               36.48      more than the 26.40 that the east
                                                      side channel needs past the gap
-FIFO memory width                         702.83
-core width                                2870.40    5980 sites
-die width                                 2890.56    core and two margins of 10.08
-die height                                2063.88    2890.56 / 1.4, rounded to 540 rows
-core height                               2041.20    margins of 11.34 (three rows)
+FIFO memory width                         702.83     rounded up to the site grid
+core width                                2872.32    5984 sites
+die width                                 2892.48    core and two margins of 10.08
+die height                                2067.66    2892.48 / 1.4, rounded up to whole
+                                                     rows
+core height                               2044.98    margins of 11.34 (three rows)
 ========================================= ========== ====================================
 
-The die is 2890.56 x 2063.88 um (1.4006:1, 5.97 mm2), 25.92 um wider than
-with a west channel of one slice gap. The slices sit on the north and south
-core edges. Each bank row's pin edge lies on a row boundary, so the north
-banks start at y = 1198.26 um and the south banks end at y = 865.62 um. The
-centre strip between them is 332.64 um (88 rows) tall, and 312.64 um of it
-lies between the halos. The east column spans x = 2177.28 to 2880.48 um.
+The die is 2892.48 x 2067.66 um (1.399:1, 5.98 mm2, under the 6.0 mm2 that
+the outline may take). The slices sit on the north and south core edges.
+Each bank row's pin edge lies on a row boundary, so the north banks start at
+y = 1202.04 um and the south banks end at y = 865.62 um. The centre strip
+between them is 336.42 um (89 rows) tall. The east column spans
+x = 2179.20 to 2882.40 um.
 
 Macro placement
 ---------------
@@ -163,20 +166,20 @@ edge, since they would then face away from the strip.
 =================================== ====== ========== ========== =====================
 Instance                            Orient x (um)     y (um)     Pins face
 =================================== ====== ========== ========== =====================
-``u_slice0``                        MX     66.24      1409.94    south, short edge west
-``u_slice1``                        R180   1103.52    1409.94    south, short edge east
+``u_slice0``                        MX     66.24      1413.72    south, short edge west
+``u_slice1``                        R180   1104.48    1413.72    south, short edge east
 ``u_slice2``                        R0     66.24      11.34      north, short edge west
-``u_slice3``                        MY     1103.52    11.34      north, short edge east
-``u_bank0.u_sram``                  R0     102.72     1198.26    south
-``u_bank1.u_sram``                  R0     621.60     1198.26    south
-``u_bank2.u_sram``                  R0     1140.00    1198.26    south
-``u_bank3.u_sram``                  R0     1658.88    1198.26    south
+``u_slice3``                        MY     1104.48    11.34      north, short edge east
+``u_bank0.u_sram``                  R0     102.72     1202.04    south
+``u_bank1.u_sram``                  R0     622.08     1202.04    south
+``u_bank2.u_sram``                  R0     1140.96    1202.04    south
+``u_bank3.u_sram``                  R0     1660.32    1202.04    south
 ``u_bank4.u_sram``                  MX     102.72     674.28     north
-``u_bank5.u_sram``                  MX     621.60     674.28     north
-``u_bank6.u_sram``                  MX     1140.00    674.28     north
-``u_bank7.u_sram``                  MX     1658.88    674.28     north
-``u_fifo.g_ram[0].u_ram.u_sram``    R0     2177.28    1614.06    south
-``u_fifo.g_ram[1].u_ram.u_sram``    MX     2177.28    56.70      north
+``u_bank5.u_sram``                  MX     622.08     674.28     north
+``u_bank6.u_sram``                  MX     1140.96    674.28     north
+``u_bank7.u_sram``                  MX     1660.32    674.28     north
+``u_fifo.g_ram[0].u_ram.u_sram``    R0     2179.20    1617.84    south
+``u_fifo.g_ram[1].u_ram.u_sram``    MX     2179.20    56.70      north
 =================================== ====== ========== ========== =====================
 
 Banks 0 and 1 lie under slice 0, banks 2 and 3 under slice 1, banks 4 and 5
@@ -197,7 +200,7 @@ most of them in the slice channels (run 05, with a slice 1008.96 um wide).
 Keep-out and rows
 -----------------
 
-The keep-out spans x = 2590.56 to 2890.56 um and y = 1763.88 to 2063.88 um.
+The keep-out spans x = 2592.48 to 2892.48 um and y = 1767.66 to 2067.66 um.
 It gets a placement blockage and a routing blockage on every routing and cut
 layer, which also keeps the power grid out.
 
@@ -299,59 +302,64 @@ After routing with the slice's own abstract, the worst read path of each bank
 keeps 1.003 (bank 0) to 1.195 ns (bank 2), extracted at the slow corner
 (run 07).
 
-Flat timing of the RTL freeze build (``make cle_top-check-timing``, the top
-with its four routed slices, functional mode) gives the least slack of each
-bank's load path over all four slices and all seven legs. The bank's own
-legs bind: setup on the SRAM to capture register leg (3-4) at the slow
-corner, and hold on the request register to SRAM leg (2-3) at the fast
-corner, except where a return-select leg (5-6) is lower.
+Flat timing of the release build (``make cle_top-check-timing``, the top
+with its four routed slices, functional mode, maximum RC at the slow corner
+and minimum RC at the fast corner) gives the least slack of each bank's
+load path over all four slices and all seven legs:
 
 ==== ================ ========================= ================ =========================
 Bank Setup, slow (ns) Leg                       Hold, fast (ns)  Leg
 ==== ================ ========================= ================ =========================
-0    +1.158           SRAM to capture           +0.138           return select, slice 2
-1    +1.166           SRAM to capture           +0.138           request to SRAM
-2    +1.212           SRAM to capture           +0.136           request to SRAM
-3    +1.117           SRAM to capture           +0.118           request to SRAM
-4    +1.168           SRAM to capture           +0.126           request to SRAM
-5    +1.108           SRAM to capture           +0.138           return select, slice 2
-6    +1.187           SRAM to capture           +0.126           request to SRAM
-7    +1.139           SRAM to capture           +0.100           request to SRAM
+0    +1.165           SRAM to capture           +0.154           return select to repeater
+1    +1.105           SRAM to capture           +0.146           request to SRAM
+2    +1.085           SRAM to capture           +0.139           request to SRAM
+3    +1.017           crossbar to bank request  +0.154           request to SRAM
+4    +1.191           SRAM to capture           +0.154           return select to repeater
+5    +1.108           SRAM to capture           +0.154           return select to repeater
+6    +1.060           SRAM to capture           +0.154           return select to repeater
+7    +0.696           crossbar to bank request  +0.154           request to SRAM
 ==== ================ ========================= ================ =========================
 
-Bank 5 is the farthest in setup and bank 7 in hold. The full report, every
-leg of all 32 bank-slice pairs at both corners, is
+Bank 7, at the east end of the south row, is the farthest. Its worst setup
+path runs from slice 0's crossbar input register to the bank's request
+register (``u_xbar.in_bank[1]`` to ``u_bank7.request_wdata[5]``), and its
+worst hold at the fast corner is on the
+return select leg (``u_xbar.select_data[12]`` to ``u_xbar.srsp_rdata[12]``)
+and the request to SRAM leg. At the slow corner the worst hold of any bank
+is +0.402 ns. The full report, every leg of all 32 bank-slice pairs at both
+corners and the farthest bank's two paths, is
 ``build/checks/flat_timing/cle_top.rpt``.
 
 Clock tree and routing
 ----------------------
 
 The tree builder reads the slice clock pin's insertion delay from the slice's
-timing view (0.97 to 1.46 ns at the slow corner), so it drives that pin
-about that much earlier than the top's own registers. In run 06 the clock
-reached ``u_slice0/clk_core`` at 0.76 ns and the top registers at up to
-2.06 ns. In run 07 the core clock reaches the top's sinks at 0.69 to
-2.04 ns, and the worst hold slack at a slice input is 0.80 ns at the slow
-corner.
+timing view, so it drives that pin about that much earlier than the top's
+own registers. In the release build the core clock reaches the slice pins at
+1.05 to 1.13 ns and the top's registers at 1.85 to 2.07 ns at the slow
+corner, and the slices' registers have a mean arrival of 1.96 to 2.05 ns,
+against 1.96 ns for the top's (integration notes).
 
 The global router cuts Metal2 by half and Metal3 by 0.3 over the rows only.
 Before global routing the route hook puts an antenna diode
 (``sg13g2_antennanp``) in the row nearest each slice input and beside each
-top gate that a slice output drives, 1,663 diodes, because the slice's own
-diffusion joins the top's nets only through the slice pin on Metal4 or
-Metal3. Hold is repaired with 0.15 ns in hand at global routing, since
-extraction takes about 0.11 ns off the symbol FIFO's data inputs, whose nets
-reach both memories. A second hold repair then sees the shift paths too
-(``flow/README.rst``). After extraction the worst scan data pin keeps
-0.128 ns of shift-mode hold at the fast corner.
+top gate that a slice output drives, because the slice's own diffusion joins
+the top's nets only through the slice pin on Metal4 or Metal3. Hold is
+repaired with 0.15 ns in hand at global routing, and a second repair sees
+the shift paths too (``flow/README.rst``). Global-route estimates read hold
+into the symbol FIFO's SRAMs up to 0.11 ns optimistic at the fast corner, so
+the ECO stage after routing extracts the wires with OpenROAD, as the
+sign-off does, and repairs setup to 0.3 ns and hold to 0.1 ns on them before
+fill (run 10). Before each setup repair every slice input that a top cell
+drives gets a path delay limit of 4.9 ns, so that the top keeps within the
+slice's 5.1 ns budget at every copy.
 
 Status
 ------
 
-The RTL freeze build (run 08) was laid out by the same scripts and judged by
-the sign-off: placement, grid, macros, routing, antennas, DRC (main rules)
-and LVS pass at the top, with every slice's short edge facing away from the
-other slice of its row and twenty scan chains of at most 800 flops (the
-floorplan and scan check). The sign-off's static drop at the top is 0.055 %
-of VDD at the workload's power. The kit's extra DRC rules and a strict
-antenna deck on the merged GDS were not run on the top.
+The release build was laid out by these scripts and judged by the sign-off
+(README). Placement, grid, macros, routing, antennas, DRC and LVS pass at
+the top, every slice's short edge faces away from the other slice of its row,
+and the twenty scan chains hold at most 772 flops (the floorplan and scan
+check). The kit's extra DRC rules on the top are recorded in run 11. A
+strict antenna deck on the merged GDS was not run.
