@@ -20,8 +20,11 @@ Run                     Stage        WNS (ns)  TNS     Hold     Overflow DRC   A
 ``08_random_start``     abstract     +1.375    0.000   +0.085   0        0     384,458
 ``08_random_start``     GDS          +0.647    0.000   +0.078   0        0     4,033,552
 ``09_top_mutants``      bench        n/a       n/a     n/a      n/a      n/a   n/a
+``10_hold_eco``         slice ECO    +1.416    0.000   +0.139   0        0     386,149
+``10_hold_eco``         top ECO      +0.485    0.000   +0.139   0        0     4,035,818
 ======================= ============ ========= ======= ======== ======== ===== ============
 
-The sign-off's own figures for the run 08 layouts, which are those of the
-RTL freeze, are in ``signoff.csv`` and ``signoff/``; ``freeze.rst`` gives the
-outline, areas and cell counts.
+The run 10 layouts are those of the release. The sign-off's own figures for
+them are in ``signoff.csv`` and ``signoff/``, from ``make signoff`` in a
+clean clone (README). ``freeze.rst`` gives the outline, areas and cell
+counts of the RTL freeze layouts (run 08).
