@@ -22,6 +22,7 @@ Run                     Stage        WNS (ns)  TNS     Hold     Overflow DRC   A
 ``09_top_mutants``      bench        n/a       n/a     n/a      n/a      n/a   n/a
 ``10_hold_eco``         slice ECO    +1.416    0.000   +0.139   0        0     386,149
 ``10_hold_eco``         top ECO      +0.485    0.000   +0.139   0        0     4,035,818
+``11_top_full_drc``     GDS, DRC     n/a       n/a     n/a      n/a      0     n/a
 ======================= ============ ========= ======= ======== ======== ===== ============
 
 The run 10 layouts are those of the release. The sign-off's own figures for
