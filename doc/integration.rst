@@ -3,10 +3,13 @@ Tinian-CLE integration notes
 
 Tinian-CLE is handed to chip integration as one hard block, ``cle_top``,
 which contains four placed copies of the hardened slice ``cle_slice``. The
-block is a 1.4:1 rectangle with a keep-out at its northeast corner. Its
-ports and their behaviour are in the interface specification, and its
-outline, pin placement and grid in the floorplan note. These notes list
-what the block needs from the chip and what the hand-off contains.
+block is a 1.4:1 rectangle, 2892.48 x 2067.66 um, with a keep-out at its
+northeast corner. Its ports and their behaviour are in the interface
+specification, and its outline, pin placement and grid in the floorplan
+note. These notes list what the block needs from the chip and what the
+hand-off contains. Figures name the run that made them; "the release build"
+is ``make signoff`` run once in a clean clone of the release commit, which
+the README names.
 
 Clocks
 ------
@@ -22,21 +25,39 @@ Clock        Frequency  Edge  Source
 
 The block treats the three clocks as asynchronous to each other and
 synchronizes every crossing itself, so the chip may derive them from one
-source or from several. A clock made by division is delivered at the block pin as the
-divided clock itself (or its phase), never as the fast clock with an
-enable, because the port budgets are timed against the clock at the pin.
+source or from several. A clock made by division is delivered at the block
+pin as the divided clock itself (or its phase), never as the fast clock with
+an enable, because the port budgets are timed against the clock at the pin.
 ``clk_core`` enters at the middle of the west edge, where its trunk starts.
 
-The insertion delay from each clock pin to the registers, from the routed
-top with its slices (``make cle_top-check-clocks``, RTL freeze build):
+Insertion delay from each clock pin to the registers of the routed top with
+its slices, without derates (``make cle_top-check-clocks``, release build):
 
-============ ======================= =======================
-Clock        slow corner, mean (ns)  fast corner, mean (ns)
-============ ======================= =======================
-``clk_core`` 2.07 (skew 0.20)        0.90 (skew 0.08)
-``clk_sym``  0.84                    0.36
-``clk_ring`` 0.56                    0.24
-============ ======================= =======================
+============ ============================= =============================
+Clock        slow corner, mean (skew) ns   fast corner, mean (skew) ns
+============ ============================= =============================
+``clk_core`` 1.961 (0.225)                 0.845 (0.063)
+``clk_sym``  0.860 (0.025)                 0.371 (0.006)
+``clk_ring`` 0.589 (0.011)                 0.254 (0.005)
+============ ============================= =============================
+
+The ``clk_core`` figures count the top's 4,602 registers. Each slice's
+2,321 registers hang below its ``clk_core`` pin on the slice's own tree,
+which adds 0.976 ns at the slow corner and 0.420 ns at the fast corner
+(``make cle_slice-check-clocks``). The top's tree drives the slice pins that
+much earlier:
+
+================= ============== ============== ===========================
+Slice pin         slow (ns)      fast (ns)      slice registers, slow mean
+================= ============== ============== ===========================
+``u_slice0``      1.134          0.484          2.046
+``u_slice1``      1.052          0.470          1.961
+``u_slice2``      1.097          0.473          2.006
+``u_slice3``      1.053          0.470          1.961
+================= ============== ============== ===========================
+
+The SRAMs' clock pins are reached at 1.72 to 1.99 ns (``clk_core``) and
+0.80 to 0.82 ns (``clk_sym``) at the slow corner.
 
 Resets
 ------
@@ -45,43 +66,73 @@ Resets
 low, and each resets its own domain. The block synchronizes their release
 itself, so the chip needs no release sequencing and may assert any of them
 alone at any time, also for less than a clock period. Each reset pin sits on
-the edge of its clock.
+the edge of its clock. The top times each release path from its pin with a
+path delay of one period of its clock, and no hold check.
 
 Keep-out
 --------
 
-The 300 x 300 um square at the block's northeast corner holds the die's
-process and temperature monitor. The block puts no cell, signal wire or
-grid strap there on any layer. The chip places the monitor and brings its
-wires and supply in from the north or east edge of the block.
+The 300 x 300 um square at the block's northeast corner (x = 2592.48 to
+2892.48 um, y = 1767.66 to 2067.66 um) holds the die's process and
+temperature monitor. The block puts no cell, signal wire or grid strap there
+on any layer. The chip places the monitor and brings its wires and supply in
+from the north or east edge of the block.
+
+Pins
+----
+
+======== ======================= ================================================ =========
+Edge     Span (um)               Ports                                            Layer
+======== ======================= ================================================ =========
+west     1031.94                 ``clk_core``, at the middle of the strip         Metal3
+west     1036.94 to 1188.26      ``op_*``, ``rst_core_n``                         Metal3
+west     875.62 to 1026.94       ``smp_*``                                        Metal3
+east     875.62 to 1188.26       ``sym_*``, ``clk_sym``, ``rst_sym_n``            Metal3
+south    2177.28 to 2880.48      ``ring_*``, ``clk_ring``, ``rst_ring_n``,        Metal4
+                                 ``scan_*``, ``test_mode``
+======== ======================= ================================================ =========
+
+The pin placer orders the pins within each span, and the LEF gives each
+pin's place. The slice's own pins and their layers are in the floorplan
+note.
 
 Power
 -----
 
 The block has one supply, ``VDD``, and one ground, ``VSS``, joined inside to
 the cells, the slices and the SRAMs (including their array supply). The pins
-are the TopMetal2 straps of the top's grid, which run along the rows over
-the whole block except the keep-out. The chip must connect every strap.
+are the TopMetal2 straps of the top's grid (2.2 um wide, 75.6 um pitch,
+east-west), which run over the whole block except the keep-out. The chip
+must connect every strap. Under them the top has TopMetal1 straps
+(north-south, 37.8 um), Metal5 straps over each memory and Metal1 rails. A
+slice carries its own grid on Metal5 and TopMetal1, and its TopMetal1
+supply pins join the top's TopMetal2 straps directly.
 
-The block keeps static IR drop within 3% of ``VDD`` from its pins, as 1.5%
-in the top and 1.5% in the slice. The chip's own drop up to the pins comes on
-top of this and is the chip's to budget.
+Static IR drop is held to 3% of ``VDD`` on each rail, shared as 1.5% for
+the top and 1.5% for the slice, since the two drops add. The chip's own drop
+up to the block pins comes on top of this and is the chip's to budget.
 
-============================== =================
-Figure                         Value
-============================== =================
-power, sustained workload      96.6 mW (typical corner)
-worst static IR drop, top      0.055 %
+============================== ================================================
+Figure                         Value (release build, sign-off)
+============================== ================================================
+power, top with its slices     97.3 mW (typical corner, bench workload; each
+                               slice counted at the 15.0 mW of its own run)
+power, slice                   15.0 mW (typical corner, slice bench)
+worst static IR drop, top      0.065 % (ideal supplies on the 27 TopMetal2
+                               pin shapes of each net)
 worst static IR drop, slice    0.030 %
-============================== =================
+============================== ================================================
 
 Port budgets
 ------------
 
 The budget is the time the chip may use outside the block. It runs from the
 chip's launching register to the block pin for an input, and from the pin to
-the chip's capturing register, setup included, for an output. The block assumes an
-``sg13g2_buf_2`` driving every input and the loads below on its outputs.
+the chip's capturing register, setup included, for an output. Both count
+from the mean clock arrival at the block's registers. The block assumes an
+``sg13g2_buf_2`` driving every input and the loads below on its outputs. The
+hand-off carries these budgets as a table, read from the constraints that
+signed the block off.
 
 ============ ================================================ ====== =========== ========= ======
 Group        Ports                                            Edge   Clock       Budget    Load
@@ -98,6 +149,55 @@ scan         ``scan_en``, ``test_mode``, ``scan_in``,         south  shift      
 The operation port's budget assumes that the control processor abuts the
 west edge. The sample port allows for the front-end filter across the die.
 
+Slice budgets at each location
+------------------------------
+
+The slice was signed off once, against one set of port budgets: the top may
+take 5.1 ns (60% of the period) from its register to a slice input, and from
+a slice output to its register, and must take at least 0.0 ns. The scan
+ports get 10 ns in shift. The budget check (``make cle_top-check-budget``,
+``scripts/budget_check.tcl``) measures the top's side of every boundary path
+at each of the four copies in flat timing of the routed top with its routed
+slices. The top-side delay of an input is the data arrival at the slice pin
+less the mean clock arrival at that copy's registers; that of an output is
+the time from the pin to the top's capturing register, setup included, less
+the same mean. Late figures are at the slow corner with maximum RC, early
+ones at the fast corner with minimum RC. The check fails where any copy
+exceeds a budget; with every budget set to 1.0 ns
+(``make check-budget-bad``) it fails 52 items, as it must.
+
+Worst top-side delay in the functional mode, release build (ns, late / early):
+
+============== ============= ============= ============= ============= ========
+Group          ``u_slice0``  ``u_slice1``  ``u_slice2``  ``u_slice3``  Budget
+               (MX)          (R180)        (R0)          (MY)
+============== ============= ============= ============= ============= ========
+bank request   0.672 / 0.140 0.545 / 0.119 0.630 / 0.125 0.570 / 0.114 5.1 / 0
+bank return    1.738 / 0.127 1.246 / 0.118 2.046 / 0.095 2.121 / 0.161 5.1 / 0
+permute        2.433 / 0.117 2.297 / 0.118 2.917 / 0.113 2.093 / 0.107 5.1 / 0
+reduction      3.796 / 0.409 3.884 / 0.114 3.870 / 0.400 3.918 / 0.115 5.1 / 0
+issue          3.791 / 0.143 4.388 / 0.146 3.781 / 0.161 4.323 / 0.094 5.1 / 0
+config ring    3.560 / 0.537 3.762 / 0.562 2.971 / 0.591 3.160 / 0.178 5.1 / 0
+scan           2.953 / 0.218 3.314 / 0.146 3.458 / 0.224 3.207 / 0.120 5.1 / 0
+reset          3.159 / 0.921 3.640 / 1.062 3.196 / 0.931 3.812 / 1.149 5.1 / 0
+============== ============= ============= ============= ============= ========
+
+The shift mode gives the same figures against 10 ns for scan and 5.1 ns for
+the rest. In shift the slices' ``rst_core_n`` comes from the port around the
+synchronizer and is held still by the tester, so no clocked budget applies
+to it there. Before this check existed, the issue inputs of ``u_slice0`` and
+``u_slice2`` took 5.34 and 5.38 ns, and the scan inputs, driven from lockup
+latches, half a period more than their budget. The flow now limits the top's
+side of every slice input during its repairs, and the chains enter the
+slices from a top flop.
+
+The slice was timed with an ``sg13g2_buf_2`` at each input and 20 fF on each
+output. In place its inputs see slews up to 1.77 ns and its outputs drive up
+to 0.24 pF, so a slice's own side of a boundary path is slower in the top
+than in its own sign-off. Flat timing covers the whole path (+0.488 ns
+setup, +0.133 ns hold, release build), but no check holds the top to the
+slice's drive and load assumptions.
+
 Scan
 ----
 
@@ -106,16 +206,16 @@ Every flop of the block is on one of 20 chains:
 =================== ========== ==============================================
 Chain (port bit)    Clock      Contents
 =================== ========== ==============================================
-0 to 15             clk_core   top logic, a lockup latch, chain ``k`` of
-                               slice ``s`` for chain ``4s + k`` and one top
-                               flop before the port
+0 to 15             clk_core   top logic, chain ``k`` of slice ``s`` for
+                               chain ``4s + k``, and one top flop before the
+                               port
 16, 17              clk_core   top logic only
 18                  clk_sym    FIFO read side
 19                  clk_ring   ring node
 =================== ========== ==============================================
 
-Chains hold at most 800 flops. Their lengths are to be measured from the
-stitched netlist.
+Chains hold at most 772 flops (limit 800), as traced in the routed netlist
+and shifted in simulation by ``make cle_top-check-scan``.
 
 ============ ========== =========== ================================================
 Mode         scan_en    test_mode   Clocks
@@ -132,47 +232,50 @@ three clock domains must be masked by the pattern generation.
 Hand-off
 --------
 
-Each level (``cle_slice``, ``cle_top``) is built by its own make targets,
-and every file lands under ``build/LEVEL/``. ``make handoff`` builds what is
-missing and collects the views of both levels in ``build/handoff/LEVEL/``.
+``make handoff`` collects the views of both levels in
+``build/handoff/LEVEL/``; ``make signoff`` ends with it. Each level is built
+by its own stages (``make LEVEL-finish``, ``make LEVEL-abstract``).
 
-=========================== ====================== ==========================================
-View                        Make target            File
-=========================== ====================== ==========================================
-GDS                         ``LEVEL-finish``       ``final/final.gds`` (top: slices and SRAMs
-                                                   merged in)
-DEF                         ``LEVEL-finish``       ``final/final.def``
-LEF                         ``LEVEL-abstract``     ``abstract/LEVEL.lef``
-Liberty, three corners      ``LEVEL-abstract``     ``abstract/LEVEL_CORNER.lib``, CORNER as
-                                                   the kit names it (``slow_1p08V_125C``)
-netlist, synthesized        ``LEVEL-synth``        ``synth/synth.v`` (before scan insertion)
-netlist, routed             ``handoff``            ``build/handoff/LEVEL/LEVEL.v``
-SPEF                        ``handoff``            ``build/handoff/LEVEL/LEVEL.spef``, from the
-                                                   flow's nominal extraction rules
-SDC, functional and shift   sources                ``constraints/LEVEL.func.sdc`` and
-                                                   ``constraints/LEVEL.shift.sdc``
-=========================== ====================== ==========================================
+=========================== ======================================= =============================== ======================================
+View                        File in ``build/handoff/LEVEL/``        Made by                         Read by
+=========================== ======================================= =============================== ======================================
+GDS                         ``LEVEL.gds``                           ``LEVEL-finish`` (KLayout merge sign-off DRC and LVS of the level
+                                                                    of the routed DEF)
+LEF                         ``LEVEL.lef``                           ``LEVEL-abstract``              slice: the top's flow and sign-off;
+                                                                                                    top: no check
+Liberty, slow, typical,     ``LEVEL_CORNER.lib``                    ``LEVEL-abstract``, one corner  slice: the top's flow and sign-off
+fast                                                                a session                       timing; top: no check
+netlist, routed             ``LEVEL.v``                             ``LEVEL-check-views``           flat timing, budget check, scan
+                                                                                                    shift, reset check
+SPEF, slow, typical, fast   ``LEVEL_CORNER.spef``                   ``LEVEL-check-views`` (OpenROAD flat timing (slow, fast), budget check,
+                                                                    extraction, capacitance 1.12,   clock report
+                                                                    1.0 and 0.88 of nominal)
+SDC, functional and shift   ``LEVEL.func.sdc``, ``LEVEL.shift.sdc`` sources in ``constraints/``     sign-off timing of the level
+port budgets                ``LEVEL.budgets.csv``                   ``scripts/budget_table.tcl``    no check (read from the same SDC)
+=========================== ======================================= =============================== ======================================
 
-The SDC for the views (``abstract/abstract.sdc``) is the functional one
-without its driving-cell lines, so that the slow library's driver is not
-counted into every arc of the other corners.
+What no check reads:
 
-============================== =================
-Figure                         Value
-============================== =================
-block size                     2892.48 x 2067.66 um
-placed cells, top with slices  128,914
-slack, slow corner (flat)      +0.640 ns setup
-slack, fast corner (flat)      +0.078 ns hold
-============================== =================
+- No check compares the slice's Liberty with its own layout. The top's
+  sign-off times the slices through these views, so its slack on paths
+  through a slice is an estimate; flat timing with the routed slice netlists
+  and their parasitics stands for it.
+- The top's own LEF and Liberty are written but read by nothing, since no
+  level lies above the top. They are estimates of the same kind.
+- The typical-corner SPEF is written for the chip and read by no check.
+- The budget table is generated from the SDC files and read by no check.
 
 Open items
 ----------
 
-- The top is not signed off: its sign-off run is open on the mutant bar
-  (25 of 30 caught against 26), with every other check passing. The slice
-  is signed off.
-- The SPEF of the hand-off comes from the flow's nominal extraction rules;
-  the sign-off extracts its own corners and does not keep them in the
-  hand-off.
-- The kit's extra DRC rules were not run on the top (the main rules were).
+- The top is not signed off. Its sign-off run is open on the mutant bar
+  alone (25 of 30 caught against 26); three attempts at better tests are in
+  run 09, and each survivor's cause is in the design review (M1 to M4). The
+  slice is signed off.
+- No check holds the top to the slice's input drive and output load
+  assumptions (design review C4). Flat timing covers the paths.
+- The kit's extra DRC rules on the top are recorded in run 11; the slice
+  ran them clean in its sign-off.
+- A strict antenna deck on the merged top GDS was not run; the sign-off's
+  antenna check passes.
+- The top's own LEF and Liberty are not read by any check.
