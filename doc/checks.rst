@@ -13,8 +13,11 @@ named in ``tools/checks.mk``.
 ========================= ================================ =============================================
 Make target               Script                           Result
 ========================= ================================ =============================================
-``LEVEL-check-views``     ``scripts/final_views.tcl``      ``views/LEVEL/LEVEL.v`` and ``LEVEL.spef``
+``LEVEL-check-views``     ``scripts/final_views.tcl``,     ``views/LEVEL/LEVEL.v``, ``LEVEL.spef``,
+                          ``flow/extract.tcl``             ``LEVEL_slow.spef``, ``LEVEL_fast.spef``
 ``LEVEL-check-timing``    ``scripts/flat_timing.tcl``      ``flat_timing/LEVEL.rpt``
+``cle_top-check-budget``  ``scripts/budget_check.tcl``     ``budget/cle_top.rpt``
+``check-budget-bad``      ``scripts/budget_check.tcl``     ``budget/bad.log``
 ``LEVEL-check-scan``      ``scripts/scan_chains.py``       ``scan/LEVEL.log`` and ``scan/LEVEL.sim.log``
 ``check-xprop``           ``scripts/xprop_tb.sv``          ``xprop/rtl.log``
 ``cle_top-check-xprop``   ``scripts/xprop_tb.sv``          ``xprop/netlist.log``
@@ -31,18 +34,20 @@ slice's views or checks first where it needs them.
 Routed views
 ------------
 
-The flow keeps no routed netlist or SPEF, so ``final_views.tcl`` writes them
-from ``final/LEVEL.odb``: the netlist without filler cells, and the
-parasitics from the extraction rules that the flow itself uses. Both corners
-read the same SPEF, since the flow has one set of rules. Slow with maximum and
-fast with minimum RC are therefore not yet told apart.
+The flow keeps no routed netlist or SPEF, so ``final_views.tcl`` writes the
+netlist from ``final/LEVEL.odb`` without filler cells, and ``extract.tcl``
+extracts ``final/final.def`` with OpenROAD and the kit's rules, as the ECO
+stage and the sign-off do. The kit has one set of rules, so the slow corner
+takes the nominal capacitance times 1.12 (maximum RC) and the fast corner
+times 0.88 (minimum RC), as the sign-off times them.
 
 Flat timing
 -----------
 
 ``flat_timing.tcl`` reads the level's netlist and those of its hardened
-blocks, links the top with its hierarchy, and reads the top's SPEF and one
-copy of the slice's SPEF under each of ``u_slice0`` to ``u_slice3``. The
+blocks, links the top with its hierarchy, and reads, for each scene, the
+top's SPEF of that corner and one copy of the slice's under each of
+``u_slice0`` to ``u_slice3``. The
 slices' SRAMs come in by their own Liberty views, and the slices' abstracts
 are not read. Four scenes are timed: the functional and shift constraints,
 each at the slow and fast corner, with the derates and uncertainty of the
@@ -66,15 +71,43 @@ Leg  From and to
 
 The registers of one lane are picked by their bit index. The farthest bank is
 taken as the one whose load path has the least setup slack at the slow corner
-over all slices and legs. The check fails on negative setup or hold slack in
-any scene, and on a leg with no path.
+over all slices and legs, and the report gives the full paths of its worst
+setup leg (slow) and worst hold leg (fast). The check fails on negative
+setup or hold slack in any scene, and on a leg with no path.
 
-Not checked: separate maximum and minimum RC (above), crosstalk, and the load
-path in shift mode.
+Not checked: crosstalk, and the load path in shift mode.
 
 Seen to fail: the slice's SPEF with its capacitance unit raised twentyfold
 (``*C_UNIT 20 PF``, given by ``CHECK_VIEWS``) gave -66.8 ns setup at the slow
 corner and -0.43 ns hold, and FAIL.
+
+Slice budgets by copy
+---------------------
+
+``budget_check.tcl`` reads the same views and scenes as flat timing and
+measures the top's side of every slice boundary path at each of the four
+copies, against the budgets that signed the slice off (5.1 ns late and
+0.0 ns early in both modes, 10 ns late for the scan ports in shift). The
+top-side delay of an input is the data arrival at the slice pin less the
+mean clock arrival at that copy's registers, from the same scene; that of an
+output is the copy's mean clock arrival plus one period less the setup
+uncertainty, less the required time that the top's capturing registers set
+at the pin (early: plus the hold uncertainty alone). Late figures come from
+the slow corner and early ones from the fast corner. The report lists the
+worst pin of each copy and group (bank request, bank return, permute,
+reduction, issue, configuration ring, scan, reset), untimed pins, and the
+slews and loads that the slice sees in place, which are not judged. The
+check fails where any copy exceeds a budget, on a group with no timed pin,
+and on parasitics whose slow and fast files do not differ by 1.12/0.88. In
+shift mode a slice's reset comes from the port around the synchronizer and
+is listed as static.
+
+Seen to fail: on the RTL freeze layouts it failed 18 items (the issue inputs
+of ``u_slice0`` and ``u_slice2`` at 5.34 and 5.38 ns, and the scan inputs
+behind lockup latches), which the flow then fixed. ``check-budget-bad`` runs
+it with every late budget at 1.0 ns (``CHECK_BUDGET_NS``) and passes only if
+it fails on items that meet their real budget; on the release build it
+failed 52 items.
 
 Scan shift
 ----------
@@ -195,25 +228,12 @@ placed database has none).
 Status
 ------
 
-Run on this checkout:
-
-- The slice passes all five checks: WNS 1.236 ns and WHS 0.088 ns (fast,
-  functional), four chains of 581, 581, 581 and 578 flops, seven control
-  outputs never unknown, utilization 62.6% after routing, clock skew 0.094 ns
-  at the slow corner and 0.040 ns at the fast corner.
-- A slice placement with the configuration, scan and test ports moved to
-  the ends of the north edge failed the floorplan check on 44 ports. They are
-  back at the north end of the west edge, and the slice's floorplan check
-  passes again. The top's floorplan check passes with the slices turned
-  outward and twenty chains of 105 to 772 flops.
-- On the first routed top, flat timing passes: WNS 0.579 ns (slow,
-  functional) and WHS 0.036 ns (fast). The farthest bank is bank 0, whose
-  SRAM to capture leg leaves 1.028 ns of setup at the slow corner; its worst
-  hold is 0.236 ns at the slow and 0.096 ns at the fast corner. The slice's
-  views were taken from its final database as it stood then, which may be
-  newer than the abstract the top was placed with.
-- On the same top, all 18 chains shift their traced lengths through the
-  slices and lockup latches (2,679 bits compared), the netlist reset check
-  passes, and the clock report gives a core clock skew of 0.185 ns at the
-  slow and 0.077 ns at the fast corner over 4,597 registers. The scan check
-  fails on the chain lengths above.
+Run by ``make signoff`` in a clean clone of commit be853c7 (the release
+build): every check above passes. Flat timing gives +0.488 ns setup (slow,
+functional) and +0.133 ns hold (fast); the farthest bank is bank 7, with
++0.696 ns of setup on its crossbar to bank request leg. The budget check's
+worst top-side delay is 4.388 ns late (``u_slice1`` issue) and 0.094 ns
+early. Twenty chains of at most 772 flops shift 2,600 bits through the
+slices, the slice's four chains 259 bits. Seven control outputs are never
+unknown after reset on RTL and netlist. The lines are in
+``runs/signoff/checks.txt``.
