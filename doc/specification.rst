@@ -518,11 +518,11 @@ without fill.
 ====================== ============ ============================= ==================
 Level                  Estimate     Synthesis                     Placed and routed
 ====================== ============ ============================= ==================
-cle_slice, M = 2       16,000       18,380                        22,353
+cle_slice, M = 2       16,000       18,380                        22,581
 cle_slice, M = 3       not made     21,668 (trial)                not built
-cle_top, own cells     13,000       27,857                        39,506
-unique                 29,000       46,237                        61,859
-placed                 77,000                                     128,914
+cle_top, own cells     13,000       27,264                        39,578
+unique                 29,000       45,644                        62,159
+placed                 77,000                                     129,902
 ====================== ============ ============================= ==================
 
 The top's own logic is twice the plan's estimate. The largest parts are the
@@ -530,8 +530,10 @@ crossbar with its per-slice tag pipelines (about 4,600 cells), the symbol
 FIFO's 24-word merge buffer with five inputs (about 4,700), the reduction and
 permute networks (about 3,000 each) and the sequencer (about 3,400). The
 placed top adds about 1,600 antenna diodes at the slice pins and the hold
-delay cells on the SRAM inputs. The figures come from the build of the
-sign-off runs recorded in runs/signoff.csv, which is that of the RTL freeze.
+delay cells on the SRAM inputs. The figures come from the release build,
+whose sign-off runs are recorded in runs/signoff.csv. At the RTL freeze the
+top synthesized to 27,857 cells; its synthesis changed with the slice's
+timing views once the slice had its ECO stage.
 
 Sign-off figures
 ----------------
@@ -541,8 +543,8 @@ Figure                            Target                        Result
 ================================= ============================= ===========================
 cycles per chip (workload)        at most 16 (10.67 at M = 3)   15.99 (10.65 at M = 3)
 load latency, largest of 32 pairs at most 7 cycles              7, every pair
-farthest bank, slack, slow corner 0 or more                     +1.108 ns setup (bank 5)
-farthest bank, slack, fast corner 0 or more                     +0.100 ns hold (bank 7)
+farthest bank, slack, slow corner 0 or more                     +0.696 ns setup (bank 7)
+farthest bank, slack, fast corner 0 or more                     +0.154 ns hold (bank 7)
 ================================= ============================= ===========================
 
 The workload prints ``FIGURE cycles_per_chip``: the core cycles from the
@@ -552,11 +554,13 @@ field rate. It starts after the pipeline has filled and spans two filter
 operations. The load-latency run prints ``FIGURE load_latency_cycles`` from
 the slices' ``LOAD_LAT`` registers and asserts the latency of every pair, so
 the gate-level runs of the sign-off check it on both netlists too. The
-farthest bank is the one whose load path has the least slack: bank 5 in
-setup at the slow corner, on its SRAM to capture register leg, and bank 7 in
-hold at the fast corner, on its request register to SRAM leg. The figures come from the flat timing check of the routed levels
-(``make cle_top-check-timing``) and the bench of the sign-off runs recorded
-in runs/signoff.csv. The flat timing report lists every leg of all 32
+farthest bank is the one whose load path has the least setup slack at the
+slow corner: bank 7, on its crossbar input register to bank request register
+leg from slice 0, with maximum RC. Its least hold slack at the fast corner,
+with minimum RC, is on the return select and request to SRAM legs. The
+figures come from the flat timing check of the release build (``make
+cle_top-check-timing``) and the bench of the sign-off runs recorded in
+runs/signoff.csv. The flat timing report lists every leg of all 32
 bank-slice pairs at both corners.
 
 Logic that no port shows
