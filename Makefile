@@ -106,7 +106,8 @@ signoff: cle_slice-abstract cle_top-finish
 checks: cle_slice-check-floorplan cle_top-check-floorplan check-floorplan-bad \
 	cle_slice-check-scan cle_top-check-scan cle_top-check-timing \
 	cle_top-check-budget check-budget-bad \
-	cle_slice-check-clocks cle_top-check-clocks check-xprop cle_top-check-xprop
+	cle_slice-check-clocks cle_top-check-clocks check-xprop cle_top-check-xprop \
+	check-bench-runs check-bench-runs-bad
 
 # FULL DRC OF THE TOP
 # The kit's main and extra rules on the top's GDS. The extra rules run on one

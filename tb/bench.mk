@@ -16,8 +16,13 @@ BENCH_SOURCES = tb/cle_model.sv tb/cle_tb.sv
 BENCH_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 	--x-initial unique --x-assign unique -DFUNCTIONAL -DUNIT_DELAY= -Irtl --top-module cle_tb -j 2 \
 	-MAKEFLAGS OPT_FAST=-O1 -MAKEFLAGS OPT_GLOBAL=-O1
-BENCH_RUNS := "+test=workload" "+test=latency" "+test=ops" "+test=reset_core" "+test=reset_sym" \
-	"+test=reset_ring" "+test=fifo_full" "+test=despread" "+test=window" "+test=hazard" "+test=random +seed=1"
+
+# The sign-off's run list in design.json is the only one. make bench reads it,
+# and the slice's design file holds a copy written by bench-runs-write.
+BENCH_RUNS := $(shell python3 scripts/bench_runs.py make design.json)
+ifeq ($(strip $(BENCH_RUNS)),)
+$(error design.json gives no bench runs)
+endif
 
 # $(call bench_run,FOLDER): every run from the project root, one log each
 define bench_run
@@ -39,7 +44,7 @@ define bench_run
 	exit $$failed
 endef
 
-.PHONY: bench bench-macs3
+.PHONY: bench bench-macs3 bench-runs-write check-bench-runs check-bench-runs-bad
 
 $(BENCH_DIR)/macs2/Vcle_tb: $(BENCH_RTL) $(BENCH_SOURCES) rtl/cle_defs.vh
 	@mkdir -p $(BENCH_DIR)
@@ -56,3 +61,22 @@ bench: $(BENCH_DIR)/macs2/Vcle_tb
 
 bench-macs3: $(BENCH_DIR)/macs3/Vcle_tb
 	$(call bench_run,$(BENCH_DIR)/macs3)
+
+# RUN LIST COPIES
+bench-runs-write:
+	python3 scripts/bench_runs.py write design.json designs/cle_slice.json
+
+check-bench-runs:
+	python3 scripts/bench_runs.py check design.json designs/cle_slice.json
+
+# Seen to fail: a copy of the slice's file without its last run.
+check-bench-runs-bad:
+	@mkdir -p build/checks/bench_runs
+	python3 -c "import json; d = json.load(open('designs/cle_slice.json')); d['bench']['plusargs'].pop(); json.dump(d, open('build/checks/bench_runs/cle_slice.json', 'w'))"
+	@if python3 scripts/bench_runs.py check design.json build/checks/bench_runs/cle_slice.json; then \
+		echo "check-bench-runs-bad: FAIL, the check passed a list without its last run"; exit 1; \
+	else \
+		echo "check-bench-runs-bad: PASS, the check failed as it must"; \
+	fi
+
+check-ci: check-bench-runs check-bench-runs-bad
