@@ -98,6 +98,7 @@ module cle_slice (
     slice_ctrl u_ctrl (
         .clk              (clk_core),
         .rst_n            (rst_core_n),
+        .test_mode        (test_mode),
         .issue_valid      (issue_valid),
         .issue_uop        (issue_uop),
         .cfg_in_valid     (cfg_in_valid),

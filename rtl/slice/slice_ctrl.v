@@ -4,6 +4,7 @@
 module slice_ctrl (
     input  wire              clk,
     input  wire              rst_n,
+    input  wire              test_mode,
 
     input  wire              issue_valid,
     input  wire [`UOP_W-1:0] issue_uop,
@@ -231,21 +232,29 @@ module slice_ctrl (
     assign mac_enable = product_step | sum_step;
 
     // BANK REQUEST PORT
+    wire request = is_vld | is_vst | fir_rd;
+    wire request_clk;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             bank_req_valid <= 1'b0;
         end else begin
-            bank_req_valid <= is_vld | is_vst | fir_rd;
+            bank_req_valid <= request;
         end
     end
 
-    always @(posedge clk) begin
-        if (is_vld | is_vst | fir_rd) begin
-            bank_req_write <= is_vst;
-            bank_req_bank <= uop[`UOP_BANK];
-            bank_req_addr <= uop[`UOP_ROW];
-            bank_req_wdata <= read_data_a;
-        end
+    cle_clock_gate u_request_gate (
+        .clk       (clk),
+        .enable    (request),
+        .test_mode (test_mode),
+        .gclk      (request_clk)
+    );
+
+    always @(posedge request_clk) begin
+        bank_req_write <= is_vst;
+        bank_req_bank <= uop[`UOP_BANK];
+        bank_req_addr <= uop[`UOP_ROW];
+        bank_req_wdata <= read_data_a;
     end
 
     // LOAD DESTINATION QUEUE
@@ -276,11 +285,24 @@ module slice_ctrl (
         end
     end
 
-    always @(posedge clk) begin
-        if (push) begin
-            queue[queue_write[2:0]] <= {fir_rd, fir_rd ? uop[`UOP_SLOT] : vd, now, uop[`UOP_BANK]};
+    genvar entry;
+
+    generate
+        for (entry = 0; entry < 8; entry = entry + 1) begin : g_queue
+            wire gclk;
+
+            cle_clock_gate u_gate (
+                .clk       (clk),
+                .enable    (push & (queue_write[2:0] == entry)),
+                .test_mode (test_mode),
+                .gclk      (gclk)
+            );
+
+            always @(posedge gclk) begin
+                queue[entry] <= {fir_rd, fir_rd ? uop[`UOP_SLOT] : vd, now, uop[`UOP_BANK]};
+            end
         end
-    end
+    endgenerate
 
     always @(posedge clk) begin
         if (rst_n) begin
@@ -302,15 +324,25 @@ module slice_ctrl (
     reg  [3:0] latency_max;
     reg  [7:0] banks_seen;
     wire       clear_latency;
+    wire       monitor_clk;
 
-    always @(posedge clk or negedge rst_n) begin
+    // A gate in front of registers with a reset is held open in reset, so that they clear at a
+    // clock edge even where the synchronized reset is low from power-up and never falls.
+    cle_clock_gate u_monitor_gate (
+        .clk       (clk),
+        .enable    (clear_latency | pop | ~rst_n),
+        .test_mode (test_mode),
+        .gclk      (monitor_clk)
+    );
+
+    always @(posedge monitor_clk or negedge rst_n) begin
         if (!rst_n) begin
             latency_max <= 4'd0;
             banks_seen <= 8'd0;
         end else if (clear_latency) begin
             latency_max <= 4'd0;
             banks_seen <= 8'd0;
-        end else if (pop) begin
+        end else begin
             if (latency_clipped > latency_max) begin
                 latency_max <= latency_clipped;
             end
@@ -325,6 +357,8 @@ module slice_ctrl (
     reg        cfg_mine;
     reg        cfg_write;
     reg [2:0]  cfg_reg;
+    wire       cfg_clk;
+    wire       header_clk;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -344,21 +378,39 @@ module slice_ctrl (
     wire       cfg_access = cfg_valid & cfg_data_phase & cfg_mine;
     wire       cfg_store = cfg_access & cfg_write;
 
-    always @(posedge clk or negedge rst_n) begin
+    // Word phase and output word
+    cle_clock_gate u_cfg_gate (
+        .clk       (clk),
+        .enable    (cfg_valid | ~rst_n),
+        .test_mode (test_mode),
+        .gclk      (cfg_clk)
+    );
+
+    always @(posedge cfg_clk or negedge rst_n) begin
         if (!rst_n) begin
             cfg_data_phase <= 1'b0;
+        end else begin
+            cfg_data_phase <= ~cfg_data_phase;
+        end
+    end
+
+    // Header fields
+    cle_clock_gate u_header_gate (
+        .clk       (clk),
+        .enable    (cfg_header | ~rst_n),
+        .test_mode (test_mode),
+        .gclk      (header_clk)
+    );
+
+    always @(posedge header_clk or negedge rst_n) begin
+        if (!rst_n) begin
             cfg_mine <= 1'b0;
             cfg_write <= 1'b0;
             cfg_reg <= 3'd0;
         end else begin
-            if (cfg_valid) begin
-                cfg_data_phase <= ~cfg_data_phase;
-            end
-            if (cfg_header) begin
-                cfg_mine <= cfg_request & (cfg_hop == 2'd0);
-                cfg_write <= cfg_word[11];
-                cfg_reg <= cfg_word[2:0];
-            end
+            cfg_mine <= cfg_request & (cfg_hop == 2'd0);
+            cfg_write <= cfg_word[11];
+            cfg_reg <= cfg_word[2:0];
         end
     end
 
@@ -366,12 +418,20 @@ module slice_ctrl (
 
     generate
         for (channel = 0; channel < 5; channel = channel + 1) begin : g_sym_shift
+            wire      gclk;
             reg [3:0] shift;
 
-            always @(posedge clk or negedge rst_n) begin
+            cle_clock_gate u_gate (
+                .clk       (clk),
+                .enable    ((cfg_store & (cfg_reg == channel)) | ~rst_n),
+                .test_mode (test_mode),
+                .gclk      (gclk)
+            );
+
+            always @(posedge gclk or negedge rst_n) begin
                 if (!rst_n) begin
                     shift <= 4'd0;
-                end else if (cfg_store && cfg_reg == channel) begin
+                end else begin
                     shift <= cfg_word[3:0];
                 end
             end
@@ -418,12 +478,16 @@ module slice_ctrl (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             cfg_out_valid <= 1'b0;
-            cfg_out_data <= 16'd0;
         end else begin
             cfg_out_valid <= cfg_valid;
-            if (cfg_valid) begin
-                cfg_out_data <= cfg_next;
-            end
+        end
+    end
+
+    always @(posedge cfg_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cfg_out_data <= 16'd0;
+        end else begin
+            cfg_out_data <= cfg_next;
         end
     end
 
@@ -443,23 +507,41 @@ module slice_ctrl (
                             ? {{24{send_word[31]}}, send_word[31:16], {24{send_word[15]}}, send_word[15:0]}
                             : {40'd0, {8{send_word[31]}}, send_word};
 
+    wire perm_send = is_psend | drain;
+    wire red_send = is_rsend | hold_valid;
+    wire perm_clk;
+    wire red_clk;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             perm_out_valid <= 1'b0;
             red_out_valid <= 1'b0;
         end else begin
-            perm_out_valid <= is_psend | drain;
-            red_out_valid <= is_rsend | hold_valid;
+            perm_out_valid <= perm_send;
+            red_out_valid <= red_send;
         end
     end
 
-    always @(posedge clk) begin
-        if (is_psend | drain) begin
-            perm_out_data <= is_psend ? send_word : symbol;
-        end
-        if (is_rsend | hold_valid) begin
-            red_out_data <= is_rsend ? reduce_word : hold_data;
-        end
+    cle_clock_gate u_perm_gate (
+        .clk       (clk),
+        .enable    (perm_send),
+        .test_mode (test_mode),
+        .gclk      (perm_clk)
+    );
+
+    cle_clock_gate u_red_gate (
+        .clk       (clk),
+        .enable    (red_send),
+        .test_mode (test_mode),
+        .gclk      (red_clk)
+    );
+
+    always @(posedge perm_clk) begin
+        perm_out_data <= is_psend ? send_word : symbol;
+    end
+
+    always @(posedge red_clk) begin
+        red_out_data <= is_rsend ? reduce_word : hold_data;
     end
 
     always @(posedge clk) begin
