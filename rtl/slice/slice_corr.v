@@ -19,6 +19,7 @@ module slice_corr (
     wire signed [16:0] chip_q = {chip[31], chip[31:16]};
     wire               despread_clk;
     wire               acc_clk;
+    wire               fresh_clk;
 
     reg                despread_valid;
     reg  signed [16:0] z_i;
@@ -69,14 +70,26 @@ module slice_corr (
 
     // Every sum restarts with the first chip after reset. The accumulators sit on a gated clock
     // and keep their power-up value where the synchronized reset is low from the start and never falls.
-    always @(posedge clk or negedge rst_n) begin
+    // The gate of fresh opens in reset for the same case, so that fresh is set at a clock edge.
+    cle_clock_gate u_fresh_gate (
+        .clk       (clk),
+        .enable    (despread_valid | ~rst_n),
+        .test_mode (test_mode),
+        .gclk      (fresh_clk)
+    );
+
+    always @(posedge fresh_clk or negedge rst_n) begin
         if (!rst_n) begin
             fresh <= 5'b11111;
+        end else begin
+            fresh <= z_close & z_cen;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             round <= 5'd0;
         end else begin
-            if (despread_valid) begin
-                fresh <= z_close & z_cen;
-            end
             round <= {5{despread_valid}} & z_close & z_cen;
         end
     end
