@@ -138,9 +138,34 @@ module slice_ctrl (
         end
     end
 
+    // The input words are read only in the cycle after their valid, so they
+    // are captured only then.
+    wire perm_clk_in;
+    wire red_clk_in;
+
+    cle_clock_gate u_perm_in_gate (
+        .clk       (clk),
+        .enable    (perm_in_valid),
+        .test_mode (test_mode),
+        .gclk      (perm_clk_in)
+    );
+
+    cle_clock_gate u_red_in_gate (
+        .clk       (clk),
+        .enable    (red_in_valid),
+        .test_mode (test_mode),
+        .gclk      (red_clk_in)
+    );
+
     always @(posedge clk) begin
         rsp_data <= bank_rsp_rdata;
+    end
+
+    always @(posedge perm_clk_in) begin
         perm_data <= perm_in_data;
+    end
+
+    always @(posedge red_clk_in) begin
         red_data <= red_in_data;
     end
 
@@ -368,7 +393,16 @@ module slice_ctrl (
         end
     end
 
-    always @(posedge clk) begin
+    wire cfg_clk_in;
+
+    cle_clock_gate u_cfg_in_gate (
+        .clk       (clk),
+        .enable    (cfg_in_valid),
+        .test_mode (test_mode),
+        .gclk      (cfg_clk_in)
+    );
+
+    always @(posedge cfg_clk_in) begin
         cfg_word <= cfg_in_data;
     end
 
