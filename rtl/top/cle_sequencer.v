@@ -4,6 +4,7 @@
 module cle_sequencer (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         test_mode,
 
     // operation FIFO head
     input  wire         head_valid,
@@ -553,14 +554,8 @@ module cle_sequencer (
             mem_pending   <= 4'd0;
             wait_count    <= 3'd0;
             bank_busy     <= 4'd0;
-            retain        <= 12'd0;
             win_err_evt   <= 1'b0;
             fir_chip_out  <= 1'b0;
-            group_n       <= 12'd0;
-            groups_left   <= 11'd0;
-            for (b = 0; b < 8; b = b + 1) begin
-                busy[b] <= 4'd0;
-            end
         end else begin
             mode        <= next_mode;
             win_err_evt <= group_start && (window_gap >= 12'd2048);
@@ -585,30 +580,80 @@ module cle_sequencer (
                 bank_busy <= bank_busy - 4'd1;
             end
 
-            for (b = 0; b < 8; b = b + 1) begin
-                if (next_write && (op_vd == b[2:0])) begin
-                    busy[b] <= next_write_latency;
-                end else if (busy[b] != 4'd0) begin
-                    busy[b] <= busy[b] - 4'd1;
+            if (next_fir_start && filter_idle) begin
+                fir_chip_out <= chip_out;
+            end
+        end
+    end
+
+    // SCOREBOARD COUNTERS
+    // Gated registers with a reset keep their gate open in reset, so that they
+    // clear at a clock edge even where the synchronized reset is low from
+    // power-up and never falls.
+    generate
+        for (r = 0; r < 8; r = r + 1) begin : g_busy
+            wire write_here = next_write && (op_vd == r);
+            wire busy_clk;
+
+            cle_clock_gate u_gate (
+                .clk       (clk),
+                .enable    (write_here | (busy[r] != 4'd0) | ~rst_n),
+                .test_mode (test_mode),
+                .gclk      (busy_clk)
+            );
+
+            always @(posedge busy_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    busy[r] <= 4'd0;
+                end else if (write_here) begin
+                    busy[r] <= next_write_latency;
+                end else begin
+                    busy[r] <= busy[r] - 4'd1;
                 end
             end
+        end
+    endgenerate
 
-            if (next_fir_start) begin
-                group_n     <= op_n0;
-                groups_left <= {1'b0, op_groups} + 11'd1;
-                if (filter_idle) begin
-                    fir_chip_out <= chip_out;
-                end
-            end else if (group_start) begin
-                group_n     <= group_n + GROUP_CHIPS;
-                groups_left <= groups_left - 11'd1;
-            end
+    // GROUP COUNT
+    wire group_clk;
 
-            if (next_win) begin
-                retain <= op_r;
-            end else if ((release_count == 4'd1) && release_write) begin
-                retain <= release_value;
-            end
+    cle_clock_gate u_group_gate (
+        .clk       (clk),
+        .enable    (next_fir_start | group_start | ~rst_n),
+        .test_mode (test_mode),
+        .gclk      (group_clk)
+    );
+
+    always @(posedge group_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            group_n     <= 12'd0;
+            groups_left <= 11'd0;
+        end else if (next_fir_start) begin
+            group_n     <= op_n0;
+            groups_left <= {1'b0, op_groups} + 11'd1;
+        end else begin
+            group_n     <= group_n + GROUP_CHIPS;
+            groups_left <= groups_left - 11'd1;
+        end
+    end
+
+    // RETAINED START
+    wire retain_clk;
+
+    cle_clock_gate u_retain_gate (
+        .clk       (clk),
+        .enable    (next_win | ((release_count == 4'd1) & release_write) | ~rst_n),
+        .test_mode (test_mode),
+        .gclk      (retain_clk)
+    );
+
+    always @(posedge retain_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            retain <= 12'd0;
+        end else if (next_win) begin
+            retain <= op_r;
+        end else begin
+            retain <= release_value;
         end
     end
 
@@ -674,16 +719,33 @@ module cle_sequencer (
         end
     end
 
-    always @(posedge clk) begin
-        if (group_start) begin
-            read_word0 <= group_first[10:1];
-            read_words <= group_words_per_segment;
-            read_n     <= group_n;
-            read_rel   <= op_rel;
-        end
-        if (read_active && (read_tau == 5'd31)) begin
-            release_value <= read_n + GROUP_CHIPS - 12'd31;
-        end
+    // The group's fields for the read and step engines share one gate.
+    wire start_clk;
+    wire release_clk;
+
+    cle_clock_gate u_start_gate (
+        .clk       (clk),
+        .enable    (group_start),
+        .test_mode (test_mode),
+        .gclk      (start_clk)
+    );
+
+    cle_clock_gate u_release_gate (
+        .clk       (clk),
+        .enable    (read_active & (read_tau == 5'd31)),
+        .test_mode (test_mode),
+        .gclk      (release_clk)
+    );
+
+    always @(posedge start_clk) begin
+        read_word0 <= group_first[10:1];
+        read_words <= group_words_per_segment;
+        read_n     <= group_n;
+        read_rel   <= op_rel;
+    end
+
+    always @(posedge release_clk) begin
+        release_value <= read_n + GROUP_CHIPS - 12'd31;
     end
 
     // STEP ENGINE
@@ -719,16 +781,30 @@ module cle_sequencer (
         end
     end
 
+    wire step_start = step_pending && (step_delay == 4'd1);
+    wire step_clk;
+
+    cle_clock_gate u_step_gate (
+        .clk       (clk),
+        .enable    (step_start),
+        .test_mode (test_mode),
+        .gclk      (step_clk)
+    );
+
+    always @(posedge start_clk) begin
+        pending_h0    <= group_h0;
+        pending_words <= group_words_per_segment;
+        pending_base  <= slot_count;
+    end
+
+    always @(posedge step_clk) begin
+        step_h0    <= pending_h0;
+        step_words <= pending_words;
+    end
+
     always @(posedge clk) begin
-        if (group_start) begin
-            pending_h0    <= group_h0;
-            pending_words <= group_words_per_segment;
-            pending_base  <= slot_count;
-        end
-        if (step_pending && (step_delay == 4'd1)) begin
-            step_h0    <= pending_h0;
-            step_words <= pending_words;
-            step_base  <= pending_base;
+        if (step_start) begin
+            step_base <= pending_base;
         end else if (step_active && (step_k == 3'd7)) begin
             step_base <= step_base + step_words;
         end
@@ -747,7 +823,6 @@ module cle_sequencer (
             queue_wr      <= 2'd0;
             queue_rd      <= 2'd0;
             queue_count   <= 3'd0;
-            drained       <= 5'd0;
         end else begin
             chip_stage_valid <= chip_now && (fir_chip_out || (|close));
 
@@ -756,9 +831,6 @@ module cle_sequencer (
             end
             if (drain_pop) begin
                 queue_rd <= queue_rd + 2'd1;
-                drained  <= 5'd0;
-            end else if (drain_go) begin
-                drained <= drained | drain_onehot;
             end
             if (queue_push && !drain_pop) begin
                 queue_count <= queue_count + 3'd1;
@@ -768,14 +840,48 @@ module cle_sequencer (
         end
     end
 
+    wire drained_clk;
+
+    cle_clock_gate u_drained_gate (
+        .clk       (clk),
+        .enable    (drain_go | ~rst_n),
+        .test_mode (test_mode),
+        .gclk      (drained_clk)
+    );
+
+    always @(posedge drained_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            drained <= 5'd0;
+        end else if (drain_pop) begin
+            drained <= 5'd0;
+        end else begin
+            drained <= drained | drain_onehot;
+        end
+    end
+
     always @(posedge clk) begin
         chip_stage_data  <= red_data;
         chip_stage_close <= close;
-        if (queue_push) begin
-            queue_data[queue_wr]  <= chip_stage_data;
-            queue_close[queue_wr] <= chip_stage_close;
-        end
     end
+
+    genvar q;
+    generate
+        for (q = 0; q < 4; q = q + 1) begin : g_queue
+            wire entry_clk;
+
+            cle_clock_gate u_gate (
+                .clk       (clk),
+                .enable    (queue_push & (queue_wr == q)),
+                .test_mode (test_mode),
+                .gclk      (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                queue_data[q]  <= chip_stage_data;
+                queue_close[q] <= chip_stage_close;
+            end
+        end
+    endgenerate
 
     // OFFER PIPELINE
     integer stage;

@@ -450,6 +450,7 @@ module cle_top (
     cle_sequencer u_seq (
         .clk           (clk_core),
         .rst_n         (core_rst_n),
+        .test_mode     (test_mode),
         .head_valid    (head_valid),
         .head_data     (head_data),
         .head_take     (head_take),
