@@ -2,6 +2,7 @@
 module cle_cfg_regs (
     input  wire         clk_core,
     input  wire         rst_core_n,
+    input  wire         test_mode,
     input  wire         ring_req,
     input  wire         ring_write,
     input  wire [7:0]   ring_addr,
@@ -173,20 +174,53 @@ module cle_cfg_regs (
     end
 
     // READ-WRITE REGISTERS
+    // Gated registers with a reset keep their gate open in reset, so that they
+    // clear at a clock edge even where the synchronized reset is low from
+    // power-up and never falls.
+    wire shift_clk;
+    wire scrambler_clk;
+
+    cle_clock_gate u_shift_gate (
+        .clk       (clk_core),
+        .enable    ((local_write & (ring_addr == 8'h03)) | ~rst_core_n),
+        .test_mode (test_mode),
+        .gclk      (shift_clk)
+    );
+
+    cle_clock_gate u_scrambler_gate (
+        .clk       (clk_core),
+        .enable    ((local_write & (ring_addr == 8'h04)) | ~rst_core_n),
+        .test_mode (test_mode),
+        .gclk      (scrambler_clk)
+    );
+
     always @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
             chip_out <= 1'b0;
-            red_shift <= 6'd13;
-            scr_init <= 18'h00001;
+            scr_init[17:16] <= 2'b00;
         end else if (local_write) begin
             case (ring_addr)
                 8'h02: chip_out <= ring_wdata[0];
-                8'h03: red_shift <= ring_wdata[5:0];
-                8'h04: scr_init[15:0] <= ring_wdata;
                 8'h05: scr_init[17:16] <= ring_wdata[1:0];
                 default: begin
                 end
             endcase
+        end
+    end
+
+    always @(posedge shift_clk or negedge rst_core_n) begin
+        if (!rst_core_n) begin
+            red_shift <= 6'd13;
+        end else begin
+            red_shift <= ring_wdata[5:0];
+        end
+    end
+
+    always @(posedge scrambler_clk or negedge rst_core_n) begin
+        if (!rst_core_n) begin
+            scr_init[15:0] <= 16'h0001;
+        end else begin
+            scr_init[15:0] <= ring_wdata;
         end
     end
 
@@ -195,16 +229,24 @@ module cle_cfg_regs (
 
     generate
         for (index = 0; index < 20; index = index + 1) begin : g_channel
+            wire       channel_clk;
             reg        enable;
             reg [3:0]  sf;
             reg [8:0]  code;
 
-            always @(posedge clk_core or negedge rst_core_n) begin
+            cle_clock_gate u_gate (
+                .clk       (clk_core),
+                .enable    ((local_write & channel_hit & (channel == index)) | ~rst_core_n),
+                .test_mode (test_mode),
+                .gclk      (channel_clk)
+            );
+
+            always @(posedge channel_clk or negedge rst_core_n) begin
                 if (!rst_core_n) begin
                     enable <= 1'b0;
                     sf <= 4'd0;
                     code <= 9'd0;
-                end else if (local_write && channel_hit && channel == index) begin
+                end else begin
                     enable <= ring_wdata[15];
                     sf <= ring_wdata[14:11];
                     code <= ring_wdata[8:0];
@@ -218,12 +260,20 @@ module cle_cfg_regs (
         end
 
         for (index = 0; index < 8; index = index + 1) begin : g_pattern
+            wire       pattern_clk;
             reg [15:0] bits;
 
-            always @(posedge clk_core or negedge rst_core_n) begin
+            cle_clock_gate u_gate (
+                .clk       (clk_core),
+                .enable    ((local_write & pat_hit & (ring_addr[2:0] == index)) | ~rst_core_n),
+                .test_mode (test_mode),
+                .gclk      (pattern_clk)
+            );
+
+            always @(posedge pattern_clk or negedge rst_core_n) begin
                 if (!rst_core_n) begin
                     bits <= PAT_IDENTITY[16*(index % 4) +: 16];
-                end else if (local_write && pat_hit && ring_addr[2:0] == index) begin
+                end else begin
                     bits <= ring_wdata;
                 end
             end
@@ -280,18 +330,36 @@ module cle_cfg_regs (
         end
     end
 
+    wire header_load = access_state == ACC_IDLE && start && slice_hit;
+    wire answer_load = access_state == ACC_LOCAL || (access_state == ACC_SLICE_VALUE && cfg_in_valid);
+    wire packet_clk;
+    wire answer_clk;
+
+    cle_clock_gate u_packet_gate (
+        .clk       (clk_core),
+        .enable    (header_load | (access_state == ACC_SLICE_DATA)),
+        .test_mode (test_mode),
+        .gclk      (packet_clk)
+    );
+
+    cle_clock_gate u_answer_gate (
+        .clk       (clk_core),
+        .enable    (answer_load),
+        .test_mode (test_mode),
+        .gclk      (answer_clk)
+    );
+
+    always @(posedge packet_clk) begin
+        cfg_out_data <= header_load ? slice_header : ring_wdata;
+    end
+
     // The answer holds no reset, so it stays stable through a core reset
     // while the ring node may be sampling it.
-    always @(posedge clk_core) begin
-        if (access_state == ACC_IDLE && start && slice_hit) begin
-            cfg_out_data <= slice_header;
-        end else if (access_state == ACC_SLICE_DATA) begin
-            cfg_out_data <= ring_wdata;
-        end
+    always @(posedge answer_clk) begin
         if (access_state == ACC_LOCAL) begin
             core_err <= !local_hit;
             core_rdata <= read_value;
-        end else if (access_state == ACC_SLICE_VALUE && cfg_in_valid) begin
+        end else begin
             core_err <= 1'b0;
             core_rdata <= cfg_in_data;
         end

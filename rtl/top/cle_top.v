@@ -562,6 +562,7 @@ module cle_top (
     cle_cfg_regs u_cfg (
         .clk_core      (clk_core),
         .rst_core_n    (core_rst_n),
+        .test_mode     (test_mode),
         .ring_req      (ring_req),
         .ring_write    (ring_write),
         .ring_addr     (ring_addr),
