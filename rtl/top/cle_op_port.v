@@ -2,6 +2,7 @@
 module cle_op_port (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        test_mode,
 
     input  wire        op_valid,
     output wire        op_ready,
@@ -55,10 +56,23 @@ module cle_op_port (
     end
 
     // STORAGE
-    always @(posedge clk) begin
-        if (push) begin
-            entry[wr_ptr] <= op_data;
+    genvar index;
+
+    generate
+        for (index = 0; index < 4; index = index + 1) begin : g_entry
+            wire entry_clk;
+
+            cle_clock_gate u_gate (
+                .clk       (clk),
+                .enable    (push & (wr_ptr == index)),
+                .test_mode (test_mode),
+                .gclk      (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                entry[index] <= op_data;
+            end
         end
-    end
+    endgenerate
 
 endmodule

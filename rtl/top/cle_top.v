@@ -437,6 +437,7 @@ module cle_top (
     cle_op_port u_op_port (
         .clk        (clk_core),
         .rst_n      (core_rst_n),
+        .test_mode  (test_mode),
         .op_valid   (op_valid),
         .op_ready   (op_ready),
         .op_data    (op_data),
