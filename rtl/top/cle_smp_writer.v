@@ -2,6 +2,7 @@
 module cle_smp_writer (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        test_mode,
     input  wire        smp_valid,
     input  wire [31:0] smp_data,
     output reg         smp_ready,
@@ -50,7 +51,6 @@ module cle_smp_writer (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             phase <= 2'd0;
-            fill_row <= 11'd0;
             drain_row <= 11'd0;
             drain_word <= 2'd0;
             rows_held <= 2'd0;
@@ -59,13 +59,33 @@ module cle_smp_writer (
             overrun <= 1'b0;
         end else begin
             phase <= next_phase;
-            fill_row <= next_fill_row;
             drain_row <= next_drain_row;
             drain_word <= next_drain_word;
             rows_held <= next_rows_held;
             smp_ready <= next_ready;
             window_block <= next_window_block;
             overrun <= smp_valid & window_block;
+        end
+    end
+
+    // FILL ROW
+    // Gated registers with a reset keep their gate open in reset, so that they
+    // clear at a clock edge even where the synchronized reset is low from
+    // power-up and never falls.
+    wire fill_clk;
+
+    cle_clock_gate u_fill_gate (
+        .clk       (clk),
+        .enable    (row_done | ~rst_n),
+        .test_mode (test_mode),
+        .gclk      (fill_clk)
+    );
+
+    always @(posedge fill_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fill_row <= 11'd0;
+        end else begin
+            fill_row <= fill_row + 11'd1;
         end
     end
 
@@ -81,12 +101,20 @@ module cle_smp_writer (
 
     generate
         for (half = 0; half < 16; half = half + 1) begin : g_buffer
+            wire       sample_clk;
             reg [15:0] sample;
 
-            always @(posedge clk) begin
-                if (accept && antenna0_half == half) begin
+            cle_clock_gate u_gate (
+                .clk       (clk),
+                .enable    (accept & ((antenna0_half == half) | (antenna1_half == half))),
+                .test_mode (test_mode),
+                .gclk      (sample_clk)
+            );
+
+            always @(posedge sample_clk) begin
+                if (antenna0_half == half) begin
                     sample <= smp_data[15:0];
-                end else if (accept && antenna1_half == half) begin
+                end else begin
                     sample <= smp_data[31:16];
                 end
             end

@@ -389,6 +389,7 @@ module cle_top (
     cle_smp_writer u_writer (
         .clk        (clk_core),
         .rst_n      (core_rst_n),
+        .test_mode  (test_mode),
         .smp_valid  (smp_valid),
         .smp_data   (smp_data),
         .smp_ready  (smp_ready),
