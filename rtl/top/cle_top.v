@@ -389,6 +389,7 @@ module cle_top (
     cle_smp_writer u_writer (
         .clk        (clk_core),
         .rst_n      (core_rst_n),
+        .test_mode  (test_mode),
         .smp_valid  (smp_valid),
         .smp_data   (smp_data),
         .smp_ready  (smp_ready),
@@ -437,6 +438,7 @@ module cle_top (
     cle_op_port u_op_port (
         .clk        (clk_core),
         .rst_n      (core_rst_n),
+        .test_mode  (test_mode),
         .op_valid   (op_valid),
         .op_ready   (op_ready),
         .op_data    (op_data),
@@ -450,6 +452,7 @@ module cle_top (
     cle_sequencer u_seq (
         .clk           (clk_core),
         .rst_n         (core_rst_n),
+        .test_mode     (test_mode),
         .head_valid    (head_valid),
         .head_data     (head_data),
         .head_take     (head_take),
@@ -561,6 +564,7 @@ module cle_top (
     cle_cfg_regs u_cfg (
         .clk_core      (clk_core),
         .rst_core_n    (core_rst_n),
+        .test_mode     (test_mode),
         .ring_req      (ring_req),
         .ring_write    (ring_write),
         .ring_addr     (ring_addr),
