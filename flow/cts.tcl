@@ -10,8 +10,17 @@ source_hook cts
 
 # CLOCK TREE
 # The kit's fanout limit of 8 binds the tree too. Skew is bounded, or the
-# builder spends it on timing.
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
+# builder spends it on timing. A level's settings may name the tree's cells
+# (cts_buffers) and the cell that drives each cluster of sinks
+# (cts_leaf_buffer); otherwise the builder picks them from the library.
+set tree_cells {}
+if {[info exists cts_buffers]} {
+    lappend tree_cells -buf_list $cts_buffers
+}
+if {[info exists cts_leaf_buffer]} {
+    lappend tree_cells -sink_clustering_buffer $cts_leaf_buffer
+}
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew {*}$tree_cells
 set_propagated_clock [all_clocks]
 
 # A clock of a few registers can be left without a tree; one buffer mends it.
