@@ -27,6 +27,15 @@ set ring_band 45.0
 set block_budget 5.1
 set block_budget_margin 0.2
 
+# CLOCK TREE
+# Buffers alone, so that the paths from a clock port to its registers keep
+# alike over the corners. Each cluster of sinks is driven by an
+# sg13g2_buf_2, as in the slice. The leaves are then more and smaller than
+# the builder's own sg13g2_buf_4 and buf_8 leaves, and the x16 buffers of the
+# trunk are not needed.
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set cts_leaf_buffer sg13g2_buf_2
+
 # ROUTING
 set signal_layers Metal1-TopMetal1
 set pin_layer_vertical Metal4
