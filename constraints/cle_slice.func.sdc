@@ -18,8 +18,22 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
 # PORT DRIVERS AND LOADS
-set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
-set_load 0.020 [all_outputs]
+# In place, the top's wires bring edges up to its transition limit to the
+# inputs and load each output with up to 0.28 pF. Every input needs a driving
+# cell, whose own slew the timer takes over a set input transition, so the
+# data inputs are driven by the weakest buffer through 0.17 pF. That gives
+# 1.1 to 1.2 ns at the input cells at the slow corner, under the limit below
+# with room for larger input cells, and adds about 0.85 ns of buffer delay to
+# each input path on top of its budget.
+set_driving_cell -lib_cell sg13g2_buf_1 -pin X [all_inputs]
+set_load 0.17 [all_inputs -no_clocks]
+set_load 0.30 [all_outputs]
+
+# TRANSITION LIMITS
+# The data limit is the cells' last table point below the 2.51 ns edge. The
+# clock limit keeps register clock pins under 150 ps at the typical corner.
+set_max_transition 1.263 [current_design]
+set_max_transition -clock_path 0.20 [all_clocks]
 
 # CORE INTERFACE
 # One budget serves all four places of the slice. The top may use 60% of the

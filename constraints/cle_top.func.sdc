@@ -27,6 +27,13 @@ set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 set_load 0.010 [get_ports {op_ready op_idle}]
 
+# TRANSITION AND LOAD LIMITS
+# Data and clock limits as in the slice. Each slice output may carry at most
+# the load that the slice was timed with.
+set_max_transition 1.263 [current_design]
+set_max_transition -clock_path 0.20 [all_clocks]
+set_max_capacitance 0.30 [get_pins -of_objects [get_cells u_slice*] -filter "direction == output"]
+
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk_core]
