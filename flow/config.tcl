@@ -102,12 +102,29 @@ proc read_constraints {} {
     }
 }
 
+# The tree, route and ECO stages each end their repairs with this step.
+# Only placement repairs slew and load, and the routes then lengthen wires
+# past its estimates (a slice output of the top grew from 0.224 to 0.252 pF),
+# so a broken limit is repaired again once the wires are routed and
+# extracted, at the ECO stage. On global routes the repair also splits nets
+# that meet every limit (865 buffers in the top), so it waits for extraction.
 # The functional constraints hold scan_en and test_mode at 0, which hides
 # every path into a scan data pin or a block's scan input.
 # Sign-off times the shift mode too, so after the functional repair a second
 # hold repair runs without that case analysis, with its own margin, and the
-# case analysis goes back to the functional values.
+# case analysis goes back to the functional values. It also takes back hold
+# on the nets that the limit repair changed.
 proc repair_shift_hold {margin} {
+    set routed 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+            set routed 1
+            break
+        }
+    }
+    if {$routed && ([sta::max_slew_violation_count] || [sta::max_capacitance_violation_count] || [sta::max_fanout_violation_count])} {
+        repair_design
+    }
     set test_ports [get_ports {scan_en test_mode}]
     unset_case_analysis $test_ports
     repair_timing -hold -hold_margin $margin
