@@ -1,4 +1,4 @@
-# Top-side share of the slice port budgets at every slice copy, from routed netlists and per-corner parasitics.
+# Top-side share of the slice port budgets and the slice's port conditions at every slice copy, from routed netlists and per-corner parasitics.
 source flow/config.tcl
 
 set views build/checks/views
@@ -8,7 +8,7 @@ if {[info exists ::env(CHECK_VIEWS)]} {
 set report_dir build/checks/budget
 file mkdir $report_dir
 set report $report_dir/$level.rpt
-if {[info exists ::env(CHECK_BUDGET_NS)]} {
+if {[info exists ::env(CHECK_BUDGET_NS)] || [info exists ::env(CHECK_CONDITIONS)]} {
     set report $report_dir/${level}_override.rpt
 }
 set modes {func shift}
@@ -89,6 +89,9 @@ foreach name $blocks {
     set settings [interp create]
     $settings eval [list source flow/$name/settings.tcl]
     lappend all_macros {*}[$settings eval {set macros}]
+    if {$name eq $block} {
+        array set block_sdc [$settings eval {array get sdc}]
+    }
     interp delete $settings
 }
 set all_macros [lsort -unique $all_macros]
@@ -526,38 +529,162 @@ foreach entry $untimed {
 }
 note ""
 
-# PORT DRIVE AND LOAD
-# The slice is timed with a sg13g2_buf_2 at each input and 0.020 pF on each
-# output. Listed for reading, not judged: the worst slew at the slice's own
-# input cells and the worst total load on its output nets, slow corner.
-note "Worst input slew at the copy's input cells (worst scene) and worst output load (func_slow)"
-note [format "%-10s %-13s %10s %12s" copy group "slew ns" "load pF"]
+# SLICE PORT CONDITIONS
+# The slice is timed with edges near its own transition limit at its inputs
+# and a fixed load on each output, both set in its constraints of each mode.
+# They are read from those files, each evaluated with every constraint
+# command but set_max_transition and set_load doing nothing. CHECK_CONDITIONS
+# names a folder that holds other copies of the files.
+proc port_conditions {file} {
+    if {![file exists $file]} {
+        fail "missing $file"
+    }
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    set reader [interp create]
+    $reader eval {
+        set slews {}
+        set loads {}
+        proc unknown {args} { return "" }
+        proc source {args} { return "" }
+        proc current_design {args} { return design }
+        proc all_outputs {args} { return outputs }
+        proc set_max_transition {args} { lappend ::slews $args }
+        proc set_load {args} { lappend ::loads $args }
+    }
+    if {[catch {$reader eval $text} message]} {
+        fail "$file could not be read for its port conditions: $message"
+    }
+    set slews {}
+    foreach call [$reader eval {set slews}] {
+        if {[lindex $call end] eq "design" && ![string match -* [lindex $call 0]]} {
+            lappend slews $call
+        }
+    }
+    set loads {}
+    foreach call [$reader eval {set loads}] {
+        if {[lindex $call end] eq "outputs"} {
+            lappend loads $call
+        }
+    }
+    interp delete $reader
+    if {[llength $slews] != 1 || [llength [lindex $slews 0]] != 2} {
+        fail "$file has no single set_max_transition on the design: $slews"
+    }
+    if {[llength $loads] != 1 || [llength [lindex $loads 0]] != 2} {
+        fail "$file has no single set_load on all outputs: $loads"
+    }
+    set slew [lindex $slews 0 0]
+    set load [lindex $loads 0 0]
+    if {![string is double -strict $slew] || ![string is double -strict $load]} {
+        fail "$file has a port condition that is no number: $slew ns, $load pF"
+    }
+    list $slew $load
+}
+
+foreach mode $modes {
+    if {![info exists block_sdc($mode)]} {
+        fail "flow/$block/settings.tcl names no constraints for mode $mode"
+    }
+    lassign [port_conditions $block_sdc($mode)] slew_limit($mode) load_limit($mode)
+    if {[info exists ::env(CHECK_CONDITIONS)]} {
+        set constraint_slew($mode) $slew_limit($mode)
+        set constraint_load($mode) $load_limit($mode)
+        set file [file join $::env(CHECK_CONDITIONS) [file tail $block_sdc($mode)]]
+        lassign [port_conditions $file] slew_limit($mode) load_limit($mode)
+        puts "budget_check: port conditions of mode $mode read from $file"
+    }
+}
+
+# The slew of an input is the worst at the copy's own input cells, which
+# stand beside the pin; the load of an output is the total on its net, the
+# slice's short stub included.
+proc worst_slew {scene leaves} {
+    set worst ""
+    foreach leaf $leaves {
+        with_output_to_variable text [list report_slews -scenes $scene -digits 6 $leaf]
+        if {![regexp {\^ (\S+):(\S+) v (\S+):(\S+)} $text -> rise_low rise_high fall_low fall_high]} {
+            fail "unparsed slews of [get_full_name $leaf] in $scene: $text"
+        }
+        foreach value [list $rise_high $fall_high] {
+            if {![string is double -strict $value]} {
+                fail "no slew at [get_full_name $leaf] in $scene: $text"
+            }
+            if {$worst eq "" || $value > $worst} {
+                set worst $value
+            }
+        }
+    }
+    return $worst
+}
+
+proc net_load {scene net} {
+    with_output_to_variable text [list report_net -scene $scene -digits 6 $net]
+    if {![regexp {Total capacitance: [0-9.eE+-]+-([0-9.eE+-]+)} $text -> value]} {
+        fail "no total capacitance for $net in $scene"
+    }
+    return $value
+}
+
+note "Slice port conditions at the slow corner: worst input slew at the copy's input cells and worst output load, against the slice's constraints"
+foreach mode $modes {
+    note [format "  %-6s inputs at most %.3f ns, outputs at most %.4f pF" $mode $slew_limit($mode) $load_limit($mode)]
+}
+note [format "%-10s %-13s %-6s %9s %9s  %-24s %9s %9s  %s" copy group mode "slew ns" limit "worst input" "load pF" limit "worst output"]
 foreach copy $copies {
     foreach entry $groups {
         set group [lindex $entry 0]
-        set slew ""
-        set load ""
-        foreach port $group_ports($group) {
-            set direction [get_property [get_pins $copy/$port] direction]
-            if {$direction eq "input"} {
-                foreach leaf [copy_pin_leaves $copy $port input] {
-                    set value [get_property $leaf slew_max]
+        foreach mode $modes {
+            set scene ${mode}_slow
+            set slew ""
+            set slew_port -
+            set load ""
+            set load_port -
+            foreach port $group_ports($group) {
+                if {[get_property [get_pins $copy/$port] direction] eq "input"} {
+                    set leaves [copy_pin_leaves $copy $port input]
+                    if {![llength $leaves]} {
+                        fail "no load of $copy/$port inside the copy"
+                    }
+                    set value [worst_slew $scene $leaves]
                     if {$slew eq "" || $value > $slew} {
                         set slew $value
+                        set slew_port $port
+                    }
+                } else {
+                    set value [net_load $scene $copy/$port]
+                    if {$load eq "" || $value > $load} {
+                        set load $value
+                        set load_port $port
                     }
                 }
-            } else {
-                with_output_to_variable text [list report_net -scene func_slow -digits 6 $copy/$port]
-                if {![regexp {Total capacitance: [0-9.eE+-]+-([0-9.eE+-]+)} $text -> value]} {
-                    fail "no total capacitance for $copy/$port"
-                }
-                if {$load eq "" || $value > $load} {
-                    set load $value
-                }
             }
+            if {$slew ne "" && $slew > $slew_limit($mode)} {
+                set text [format "%s %s %s input slew %.3f ns over %.3f ns at %s" $copy $group $mode $slew $slew_limit($mode) $slew_port]
+                if {[info exists constraint_slew($mode)] && $slew <= $constraint_slew($mode)} {
+                    append text [format " (meets the %.3f ns of the slice constraints)" $constraint_slew($mode)]
+                }
+                lappend failures $text
+            }
+            if {$load ne "" && $load > $load_limit($mode)} {
+                set text [format "%s %s %s output load %.4f pF over %.4f pF at %s" $copy $group $mode $load $load_limit($mode) $load_port]
+                if {[info exists constraint_load($mode)] && $load <= $constraint_load($mode)} {
+                    append text [format " (meets the %.4f pF of the slice constraints)" $constraint_load($mode)]
+                }
+                lappend failures $text
+            }
+            set slew_text -
+            if {$slew ne ""} {
+                set slew_text [format %.3f $slew]
+            }
+            set load_text -
+            if {$load ne ""} {
+                set load_text [format %.4f $load]
+            }
+            note [format "%-10s %-13s %-6s %9s %9.3f  %-24s %9s %9.4f  %s" $copy $group $mode \
+                $slew_text $slew_limit($mode) $slew_port $load_text $load_limit($mode) $load_port]
         }
-        note [format "%-10s %-13s %10s %12s" $copy $group \
-            [expr {$slew eq "" ? "-" : [format %.3f $slew]}] [expr {$load eq "" ? "-" : [format %.4f $load]}]]
     }
 }
 note ""
@@ -611,7 +738,7 @@ foreach entry $traces {
 puts "budget_check: report in $report"
 
 if {[llength $failures]} {
-    puts "budget_check: [llength $failures] budget item(s) not met"
+    puts "budget_check: [llength $failures] budget or port condition item(s) not met"
     puts "budget_check: FAIL"
     exit 1
 }

@@ -96,6 +96,28 @@ check-budget-bad: cle_top-check-views cle_slice-check-views
 	grep -q '^  FAIL .*(meets the constraint budget' $(CHECK_DIR)/budget/bad.log || { echo "budget_check failed no item that meets its constraint budget, see $(CHECK_DIR)/budget/bad.log"; exit 1; }; \
 	echo "budget_check: a 1.0 ns budget fails $$(grep -c '^  FAIL' $(CHECK_DIR)/budget/bad.log) items, as it must"
 
+# The budget check must also fail when the slice's constraints ask for sharper
+# inputs (0.5 ns) and lighter outputs (0.05 pF) than the top gives, on items
+# that meet the slice's real conditions.
+.PHONY: check-conditions-bad
+checks: check-conditions-bad
+check-conditions-bad: cle_top-check-views cle_slice-check-views
+	@mkdir -p $(CHECK_DIR)/budget/tight
+	@for file in $(SDC_cle_slice); do \
+		tight=$(CHECK_DIR)/budget/tight/$$(basename $$file); \
+		sed -E -e 's/^(set_max_transition )[0-9.]+( \[current_design\])$$/\10.5\2/' \
+			-e 's/^(set_load )[0-9.]+( \[all_outputs\])$$/\10.05\2/' $$file > $$tight || exit 1; \
+		[ $$(diff $$file $$tight | grep -c '^>') -eq 2 ] || { echo "$$file: both port conditions must be replaced once, see $$tight"; exit 1; }; \
+	done
+	@if CHECK_CONDITIONS=$(CHECK_DIR)/budget/tight $(call check_layout,cle_top,scripts/budget_check.tcl,$(CHECK_DIR)/budget/bad_conditions.log); then \
+		echo "budget_check passed tighter port conditions, see $(CHECK_DIR)/budget/bad_conditions.log"; exit 1; \
+	fi; \
+	grep -q '^budget_check: FAIL$$' $(CHECK_DIR)/budget/bad_conditions.log || { echo "budget_check did not judge tighter port conditions, see $(CHECK_DIR)/budget/bad_conditions.log"; exit 1; }; \
+	for kind in 'input slew' 'output load'; do \
+		grep -q "^  FAIL .*$$kind .*(meets the .* of the slice constraints)" $(CHECK_DIR)/budget/bad_conditions.log || { echo "budget_check failed no $$kind that meets the slice constraints, see $(CHECK_DIR)/budget/bad_conditions.log"; exit 1; }; \
+	done; \
+	echo "budget_check: tighter port conditions fail $$(grep -c '^  FAIL' $(CHECK_DIR)/budget/bad_conditions.log) items, as they must"
+
 # Control outputs of the top stay known from reset on, in four-state
 # simulation of the RTL and of the routed netlists.
 .PHONY: check-xprop cle_top-check-xprop
