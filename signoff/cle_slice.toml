@@ -19,6 +19,9 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+[timing]
+max_slew_ns = 1.263
+
 [[mode]]
 name = "func"
 sdc = ["constraints/cle_slice.func.sdc"]
@@ -48,10 +51,13 @@ modes = ["func"]
 input_ns = [0.0, 5.1]
 output_ns = [0.0, 5.1]
 
+# The weakest buffer through 0.17 pF brings the data inputs' edges near the
+# top's transition limit, and each output carries the most load that the top
+# may put on it.
 [[timing.port]]
 name = "*"
-driver = "sg13g2_buf_2"
-load_ff = 20
+driver = "sg13g2_buf_1"
+load_ff = 300
 
 # SCAN
 [[inserted]]

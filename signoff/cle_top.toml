@@ -25,6 +25,9 @@ lef = "$build/cle_slice/abstract/cle_slice.lef"
 gds = "$build/cle_slice/final/final.gds"
 lib = { slow = "$build/cle_slice/abstract/cle_slice_slow_1p08V_125C.lib", typical = "$build/cle_slice/abstract/cle_slice_typ_1p20V_25C.lib", fast = "$build/cle_slice/abstract/cle_slice_fast_1p32V_m40C.lib" }
 
+[timing]
+max_slew_ns = 1.263
+
 [[mode]]
 name = "func"
 sdc = ["constraints/cle_top.func.sdc"]
