@@ -12,8 +12,9 @@ The tests are runs of the testbench ``cle_tb``, named by their plusarg.
 Findings M1 to M4 are weaknesses found by reasoning over the survivors of
 the top's mutant check, after the RTL freeze. No port shows any of them, so
 no test can fail on them, and the RTL stays as it is. Findings C1 to C5 came
-from the closure checks after the RTL freeze; the first three were fixed in
-the flow, and C4 and C5 stay open as weaknesses.
+from the closure checks after the RTL freeze and are fixed. Findings P1 to P5
+came with the power work of release 1.1. P1 is fixed, and P2 to P5 stay
+open as weaknesses.
 
 .. list-table::
    :header-rows: 1
@@ -228,14 +229,63 @@ the flow, and C4 and C5 stay open as weaknesses.
        20 fF on each output, but in place its inputs see slews up to
        1.77 ns and its outputs drive up to 0.24 pF, so its own side of a
        boundary path is slower than in its sign-off.
-     - weakness
-     - None yet. No check holds the top to those assumptions.
-     - flat timing covers the whole path (+0.488 ns setup); the budget
-       check lists the slews and loads
+     - serious
+     - The slice is timed with each input driven by ``sg13g2_buf_1``
+       through 0.17 pF and 0.30 pF on each output. The top holds the slice
+       inputs to its 1.263 ns transition limit and the slice outputs to
+       0.30 pF. The budget check reads both conditions from the slice's
+       constraints and judges every copy.
+     - ``make cle_top-check-budget``; ``make check-conditions-bad`` fails
+       it on tighter conditions
    * - C5
      - The run list in ``tb/bench.mk`` and the plusargs in ``design.json``
        are kept by hand. A run added to one alone is not run by the
        sign-off, or not by ``make bench``.
+     - minor
+     - ``make bench`` reads the runs from ``design.json``, and the slice's
+       design file holds a copy written by ``make bench-runs-write``.
+     - ``make check-bench-runs``; ``make check-bench-runs-bad`` fails it
+       on a copy without its last run
+   * - P1
+     - Neither level set a transition or load limit, so the repairs and
+       the sign-off judged every net against the library's 2.5 ns table
+       edge, and the routed top had data nets at 1.7 ns.
+     - minor
+     - Both levels set 1.263 ns on data and 0.20 ns on clock nets at the
+       slow corner, and the ECO stage repairs any limit that the routed
+       wires break.
+     - sign-off electrical and ``max_slew_ns`` at both levels
+   * - P2
+     - Arrays whose entries are now written from one gated block each
+       (the operation FIFO, the sequencer's queue and scoreboard, the
+       slice's load destination queue) become memories with several write
+       clocks, which the mutant check's prover cannot model. Its survivors
+       are no longer tried for equivalence, and the simulator warns of
+       several drivers on those arrays.
      - weakness
-     - None yet.
+     - None. The bench passes, and the netlists are proved equal to the
+       RTL.
+     - sign-off equivalence; the mutant check's notes
+   * - P3
+     - The top's mutant check caught 24 of 30 on the gated RTL. A new
+       survivor takes the reset off the permute unit's ``cap_perm``, which
+       only opens the gate of ``out_data``. Nothing reads ``out_data``
+       without ``out_valid``, which keeps its reset.
+     - weakness
+     - None in this release, since the bench is locked. An assertion on
+       ``out_data`` in the first cycle after reset would catch it.
      - reasoning only
+   * - P4
+     - No repair follows the ECO stage's last reroute, which can lengthen
+       a slice output net. One slice output ends at 0.283 pF against its
+       0.30 pF limit.
+     - weakness
+     - None. The budget check fails the build if the load passes 0.30 pF.
+     - ``make cle_top-check-budget``
+   * - P5
+     - The budget check judges the slice's data ports only. ``test_mode``
+       reaches the slices at 1.233 ns against the 1.263 ns limit, judged
+       by the top's own transition limit alone.
+     - weakness
+     - None.
+     - sign-off electrical at the top

@@ -455,8 +455,8 @@ covers the difference. No chain ends on a synchronizer's first stage.
 Clock gates are instantiated through ``cle_clock_gate`` on the vector
 registers, sample window, accumulators and hold registers, MAC, ALU and
 correlator pipelines, permute and reduction registers and the FIFO write
-side. ``test_mode`` forces every gate on and bypasses the reset
-synchronizers. The bank capture registers are not gated (the SRAM output
+side, and on the held registers listed under Power. ``test_mode`` forces
+every gate on and bypasses the reset synchronizers. The bank capture registers are not gated (the SRAM output
 leaves no time for it).
 
 Budgets
@@ -489,6 +489,103 @@ at 25 MHz.
 
 Static IR drop is held to 3% of the supply, split as 1.5% (18 mV at 1.2 V)
 in the slice and 1.5% in the top, since the two add.
+
+Transition and load limits
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Both levels set the same limits at the slow corner. The placement and tree
+repairs hold every pin to them, the ECO stage repairs any limit that the
+routed wires break, and the sign-off judges the data limit at both levels.
+
+=============== ========== ==================================================
+Nets            Limit      Reason
+=============== ========== ==================================================
+data            1.263 ns   the cells' last table point below their 2.51 ns
+                           edge, about 15% of the period
+clock network   0.20 ns    keeps register clock pins under the sign-off's
+                           150 ps at the typical corner (slow to typical
+                           ratio 1.58 in release 1.0)
+SRAM inputs     0.595 ns   the memories' own Liberty limit, the edge of their
+                           setup and hold tables
+slice outputs   0.30 pF    the load that the slice is timed with
+=============== ========== ==================================================
+
+OpenSTA takes a transition limit only for the design, its ports and its
+clocks, so the SRAM inputs keep their Liberty limit and no tighter one.
+
+Slice port conditions
+^^^^^^^^^^^^^^^^^^^^^
+
+The slice is timed under the worst conditions that it meets in place, and
+the top holds every slice pin to them. Holding the slice inputs to a
+buffer-driven edge instead would have meant a buffer at most slice inputs,
+since in release 1.0 828 of the 932 slice input pins were over 0.5 ns.
+
+* Each slice input is driven by ``sg13g2_buf_1`` through 0.17 pF, which
+  gives 1.1 to 1.2 ns at the input cells at the slow corner. The buffer's
+  own delay (about 0.85 ns) comes on top of the 5.1 ns budget.
+* Each slice output carries 0.30 pF, above the 0.283 pF that the routed top
+  put on any slice output in the limits build.
+* The top's design transition limit holds the slice input slews, and a
+  ``set_max_capacitance`` on the slice output pins holds their loads.
+
+The project's budget check reads both conditions from the slice's
+constraints and judges each of the four copies against them.
+
+Power
+-----
+
+The power target is at most 87.5 mW at the typical corner on the sustained
+workload, the bench's workload run of 195,204 ns, with each slice counted
+at the power of its own run.
+
+A register group that holds its value between loads is clocked through a
+``cle_clock_gate`` whose enable is the group's load condition, in place of
+a feedback multiplexer. Gates in front of registers with an asynchronous
+reset also open while the reset is asserted, so that those registers are
+cleared at a clock edge even where the synchronized reset is low from
+power-up. ``test_mode`` opens every gate, so that the scan chains shift
+through every register. The groups gated in release 1.1 are:
+
+=========== ========================================== ===== ======================================
+Unit        Registers                                  Gates Enable
+=========== ========================================== ===== ======================================
+u_seq       ``busy`` scoreboard counters, 4 each        8    write to that vector register, or busy
+u_seq       ``group_n``, ``groups_left``                1    filter or group start
+u_seq       ``retain``                                  1    window step, or the last release write
+u_seq       read and pending step fields (33)           1    group start
+u_seq       ``release_value``                           1    last tap of a read
+u_seq       ``step_h0``, ``step_words``                 1    step due
+u_seq       ``drained``                                 1    drain
+u_seq       ``queue_data``, ``queue_close``, 52 each    4    push to that entry
+u_cfg       channel settings, 14 each                   20   write to that channel
+u_cfg       pattern words, 16 each                      8    write to that word
+u_cfg       ``red_shift``, ``scr_init[15:0]``           2    write to that register
+u_cfg       ``cfg_out_data``                            1    request header or slice data
+u_cfg       ``core_rdata``, ``core_err``                1    answer load
+u_op_port   operation entries, 63 each                  4    push at that entry
+u_writer    sample buffer half-words, 16 each           16   accepted word into that half-word
+u_writer    ``fill_row``                                1    last word of a row
+u_ctrl      load destination queue entries, 12 each     8    push to that entry
+u_ctrl      ``red_out_data``                            1    reduction send or hold
+u_ctrl      bank request fields (45)                    1    load, store or filter read
+u_ctrl      ``perm_out_data``                           1    permute send or drain
+u_ctrl      ``shift``, 4 a channel                      5    configuration store to that channel
+u_ctrl      ``cfg_out_data``, ``cfg_data_phase``        1    ``cfg_valid``
+u_ctrl      ``latency_max``, ``banks_seen``             1    latency clear or a return
+u_ctrl      ``cfg_mine``, ``cfg_write``, ``cfg_reg``    1    header word
+u_ctrl      ``perm_data``, ``red_data``, ``cfg_word``   3    their input valids
+u_corr      ``fresh``                                   1    ``despread_valid``
+=========== ========================================== ===== ======================================
+
+``perm_data``, ``red_data`` and ``cfg_word`` loaded in every cycle before
+release 1.1. Each is read only in the cycle after its input valid, so each
+now loads only then. The crossbar and the bank capture registers load in
+every cycle and stay ungated.
+
+The clock trees are built from cells of sizes 2 to 8 (buffers at the top,
+buffers and inverters in the slice), with an ``sg13g2_buf_2`` driving every
+cluster of sinks.
 
 Floorplan
 ---------
