@@ -18,6 +18,9 @@ Make target               Script                           Result
 ``LEVEL-check-timing``    ``scripts/flat_timing.tcl``      ``flat_timing/LEVEL.rpt``
 ``cle_top-check-budget``  ``scripts/budget_check.tcl``     ``budget/cle_top.rpt``
 ``check-budget-bad``      ``scripts/budget_check.tcl``     ``budget/bad.log``
+``check-conditions-bad``  ``scripts/budget_check.tcl``     ``budget/bad_conditions.log``
+``check-bench-runs``      ``scripts/bench_runs.py``        printed
+``check-bench-runs-bad``  ``scripts/bench_runs.py``        printed
 ``LEVEL-check-scan``      ``scripts/scan_chains.py``       ``scan/LEVEL.log`` and ``scan/LEVEL.sim.log``
 ``check-xprop``           ``scripts/xprop_tb.sv``          ``xprop/rtl.log``
 ``cle_top-check-xprop``   ``scripts/xprop_tb.sv``          ``xprop/netlist.log``
@@ -25,7 +28,8 @@ Make target               Script                           Result
 ``LEVEL-check-floorplan`` ``scripts/floorplan_check.tcl``  ``floorplan/LEVEL.log``
 ``check-floorplan-bad``   ``scripts/floorplan_bad.tcl``    ``floorplan/bad.log``
 ``check-ci``              the slice's floorplan, the bad   as above
-                          settings and the RTL reset check
+                          settings, the RTL reset check
+                          and the bench run lists
 ========================= ================================ =============================================
 
 ``LEVEL`` is ``cle_slice`` or ``cle_top``. A target of the top runs the
@@ -95,19 +99,34 @@ uncertainty, less the required time that the top's capturing registers set
 at the pin (early: plus the hold uncertainty alone). Late figures come from
 the slow corner and early ones from the fast corner. The report lists the
 worst pin of each copy and group (bank request, bank return, permute,
-reduction, issue, configuration ring, scan, reset), untimed pins, and the
-slews and loads that the slice sees in place, which are not judged. The
-check fails where any copy exceeds a budget, on a group with no timed pin,
-and on parasitics whose slow and fast files do not differ by 1.12/0.88. In
-shift mode a slice's reset comes from the port around the synchronizer and
-is listed as static.
+reduction, issue, configuration ring, scan, reset) and untimed pins. It
+also judges the conditions that the slice is timed under: the worst slew at
+each copy's input cells against the slice constraints' design transition
+limit, and the worst load on its outputs against their ``set_load``, both
+at the slow corner and read from the slice's constraints of each mode. The
+check fails where any copy exceeds a budget or a condition, on a group with
+no timed pin, and on parasitics whose slow and fast files do not differ by
+1.12/0.88. In shift mode a slice's reset comes from the port around the
+synchronizer and is listed as static.
 
 Seen to fail: on the RTL freeze layouts it failed 18 items (the issue inputs
 of ``u_slice0`` and ``u_slice2`` at 5.34 and 5.38 ns, and the scan inputs
 behind lockup latches), which the flow then fixed. ``check-budget-bad`` runs
 it with every late budget at 1.0 ns (``CHECK_BUDGET_NS``) and passes only if
-it fails on items that meet their real budget; on the release build it
-failed 52 items.
+it fails on items that meet their real budget; on the release 1.0 build it
+failed 52 items. ``check-conditions-bad`` runs it on copies of the slice
+constraints that ask for 0.5 ns and 0.05 pF, and passes only if it fails
+input slews and output loads that meet the real conditions. The release 1.0
+views also fail the extended check, with slice inputs up to 1.77 ns.
+
+Bench run lists
+---------------
+
+``design.json`` holds the only list of bench runs, which the sign-off runs
+and ``make bench`` reads. The slice's design file holds a copy, written by
+``make bench-runs-write``. ``check-bench-runs`` fails when the copy differs
+from the list, and ``check-bench-runs-bad`` passes only if the check fails
+on a copy without its last run.
 
 Scan shift
 ----------

@@ -13,7 +13,7 @@ Findings M1 to M4 are weaknesses found by reasoning over the survivors of
 the top's mutant check, after the RTL freeze. No port shows any of them, so
 no test can fail on them, and the RTL stays as it is. Findings C1 to C5 came
 from the closure checks after the RTL freeze and are fixed. Findings P1 to P5
-came with the power work of release 1.1. P1 is fixed, and P2 to P5 stay
+came with the power work of release 1.1. P1 is fixed, and P2 to P6 stay
 open as weaknesses.
 
 .. list-table::
@@ -289,3 +289,12 @@ open as weaknesses.
      - weakness
      - None.
      - sign-off electrical at the top
+   * - P6
+     - Hold at the top fell to +0.016 ns (``u_bank1`` request address to
+       its SRAM). The ECO stage inserted 744 hold buffers on the new
+       trees and rerouted 1,532 nets; its own timing after the reroute read
+       +0.100 ns, the sign-off's extraction +0.016 ns.
+     - weakness
+     - None in release 1.1. A second extraction and hold repair after the
+       ECO's reroute would close the gap.
+     - sign-off slack at the fast corner, flat timing (run 12)

@@ -15,9 +15,12 @@ process and temperature monitor takes the northeast corner.
 The floorplan script (``flow/cle_top/floorplan.tcl``) reads every macro size
 and pin edge from the abstracts and computes the outline from them. The
 settings it takes are in ``flow/cle_top/settings.tcl``. The figures below
-are those of the release build (``make signoff`` of the release commit),
-with the slice's abstract 1008.48 um wide, and were read from its final
-database.
+are those of the release 1.0 build, with the slice's abstract 1008.48 um
+wide, and were read from its final database. In release 1.1 the gated RTL
+synthesized smaller, so the same rules gave a slice of 1004.16 x 638.82 um
+and a top of 2882.88 x 2060.10 um (5.94 mm2) with the keep-out at
+x = 2582.88 to 2882.88 um and y = 1760.10 to 2060.10 um. The pictures show
+the release 1.1 layouts.
 
 .. image:: img/cle_top_placed.png
    :alt: cle_top after placement, with the slices, banks and symbol FIFO

@@ -3,7 +3,8 @@ Tinian-CLE integration notes
 
 Tinian-CLE is handed to chip integration as one hard block, ``cle_top``,
 which contains four placed copies of the hardened slice ``cle_slice``. The
-block is a 1.4:1 rectangle, 2892.48 x 2067.66 um, with a keep-out at its
+block is a 1.4:1 rectangle, 2882.88 x 2060.10 um in release 1.1, with a
+keep-out at its
 northeast corner. Its ports and their behaviour are in the interface
 specification, and its outline, pin placement and grid in the floorplan
 note. These notes list what the block needs from the chip and what the
@@ -31,33 +32,34 @@ an enable, because the port budgets are timed against the clock at the pin.
 ``clk_core`` enters at the middle of the west edge, where its trunk starts.
 
 Insertion delay from each clock pin to the registers of the routed top with
-its slices, without derates (``make cle_top-check-clocks``, release build):
+its slices, without derates (``make cle_top-check-clocks``, release 1.1
+build):
 
 ============ ============================= =============================
 Clock        slow corner, mean (skew) ns   fast corner, mean (skew) ns
 ============ ============================= =============================
-``clk_core`` 1.961 (0.225)                 0.845 (0.063)
-``clk_sym``  0.860 (0.025)                 0.371 (0.006)
-``clk_ring`` 0.589 (0.011)                 0.254 (0.005)
+``clk_core`` 2.453 (0.232)                 0.988 (0.094)
+``clk_sym``  0.797 (0.043)                 0.327 (0.015)
+``clk_ring`` 0.619 (0.022)                 0.258 (0.009)
 ============ ============================= =============================
 
 The ``clk_core`` figures count the top's 4,602 registers. Each slice's
 2,321 registers hang below its ``clk_core`` pin on the slice's own tree,
-which adds 0.976 ns at the slow corner and 0.420 ns at the fast corner
+which adds 1.388 ns at the slow corner and 0.547 ns at the fast corner
 (``make cle_slice-check-clocks``). The top's tree drives the slice pins that
 much earlier:
 
 ================= ============== ============== ===========================
 Slice pin         slow (ns)      fast (ns)      slice registers, slow mean
 ================= ============== ============== ===========================
-``u_slice0``      1.134          0.484          2.046
-``u_slice1``      1.052          0.470          1.961
-``u_slice2``      1.097          0.473          2.006
-``u_slice3``      1.053          0.470          1.961
+``u_slice0``      1.062          0.419          2.477
+``u_slice1``      1.127          0.455          2.538
+``u_slice2``      1.057          0.420          2.465
+``u_slice3``      1.064          0.433          2.465
 ================= ============== ============== ===========================
 
-The SRAMs' clock pins are reached at 1.72 to 1.99 ns (``clk_core``) and
-0.80 to 0.82 ns (``clk_sym``) at the slow corner.
+The SRAMs' clock pins are reached at 2.31 to 2.43 ns (``clk_core``) and
+0.74 to 0.77 ns (``clk_sym``) at the slow corner.
 
 Resets
 ------
@@ -72,8 +74,8 @@ path delay of one period of its clock, and no hold check.
 Keep-out
 --------
 
-The 300 x 300 um square at the block's northeast corner (x = 2592.48 to
-2892.48 um, y = 1767.66 to 2067.66 um) holds the die's process and
+The 300 x 300 um square at the block's northeast corner (x = 2582.88 to
+2882.88 um, y = 1760.10 to 2060.10 um in release 1.1) holds the die's process and
 temperature monitor. The block puts no cell, signal wire or grid strap there
 on any layer. The chip places the monitor and brings its wires and supply in
 from the north or east edge of the block.
@@ -113,14 +115,14 @@ the top and 1.5% for the slice, since the two drops add. The chip's own drop
 up to the block pins comes on top of this and is the chip's to budget.
 
 ============================== ================================================
-Figure                         Value (release build, sign-off)
+Figure                         Value (release 1.1 build, sign-off)
 ============================== ================================================
-power, top with its slices     97.3 mW (typical corner, bench workload; each
-                               slice counted at the 15.0 mW of its own run)
-power, slice                   15.0 mW (typical corner, slice bench)
-worst static IR drop, top      0.065 % (ideal supplies on the 27 TopMetal2
+power, top with its slices     78.7 mW (typical corner, bench workload; each
+                               slice counted at the 12.5 mW of its own run)
+power, slice                   12.5 mW (typical corner, slice bench)
+worst static IR drop, top      0.044 % (ideal supplies on the 27 TopMetal2
                                pin shapes of each net)
-worst static IR drop, slice    0.030 %
+worst static IR drop, slice    0.027 %
 ============================== ================================================
 
 Port budgets
@@ -164,22 +166,24 @@ the time from the pin to the top's capturing register, setup included, less
 the same mean. Late figures are at the slow corner with maximum RC, early
 ones at the fast corner with minimum RC. The check fails where any copy
 exceeds a budget; with every budget set to 1.0 ns
-(``make check-budget-bad``) it fails 52 items, as it must.
+(``make check-budget-bad``) it fails 52 items on the release 1.0 build, as
+it must.
 
-Worst top-side delay in the functional mode, release build (ns, late / early):
+Worst top-side delay in the functional mode, release 1.1 build (ns, late /
+early):
 
 ============== ============= ============= ============= ============= ========
 Group          ``u_slice0``  ``u_slice1``  ``u_slice2``  ``u_slice3``  Budget
                (MX)          (R180)        (R0)          (MY)
 ============== ============= ============= ============= ============= ========
-bank request   0.672 / 0.140 0.545 / 0.119 0.630 / 0.125 0.570 / 0.114 5.1 / 0
-bank return    1.738 / 0.127 1.246 / 0.118 2.046 / 0.095 2.121 / 0.161 5.1 / 0
-permute        2.433 / 0.117 2.297 / 0.118 2.917 / 0.113 2.093 / 0.107 5.1 / 0
-reduction      3.796 / 0.409 3.884 / 0.114 3.870 / 0.400 3.918 / 0.115 5.1 / 0
-issue          3.791 / 0.143 4.388 / 0.146 3.781 / 0.161 4.323 / 0.094 5.1 / 0
-config ring    3.560 / 0.537 3.762 / 0.562 2.971 / 0.591 3.160 / 0.178 5.1 / 0
-scan           2.953 / 0.218 3.314 / 0.146 3.458 / 0.224 3.207 / 0.120 5.1 / 0
-reset          3.159 / 0.921 3.640 / 1.062 3.196 / 0.931 3.812 / 1.149 5.1 / 0
+bank request   0.767 / 0.142 0.789 / 0.142 0.825 / 0.142 0.749 / 0.143 5.1 / 0
+bank return    1.848 / 0.185 1.233 / 0.152 1.783 / 0.144 1.229 / 0.170 5.1 / 0
+permute        2.572 / 0.102 1.898 / 0.095 2.510 / 0.095 1.188 / 0.092 5.1 / 0
+reduction      3.413 / 0.236 3.345 / 0.107 3.434 / 0.220 3.932 / 0.121 5.1 / 0
+issue          4.042 / 0.152 3.886 / 0.114 4.280 / 0.168 3.821 / 0.100 5.1 / 0
+config ring    3.465 / 0.379 2.629 / 0.473 2.718 / 0.337 2.848 / 0.173 5.1 / 0
+scan           3.612 / 0.205 3.098 / 0.122 3.202 / 0.224 2.651 / 0.039 5.1 / 0
+reset          3.717 / 1.130 3.898 / 1.229 3.749 / 1.145 3.263 / 1.020 5.1 / 0
 ============== ============= ============= ============= ============= ========
 
 The shift mode gives the same figures against 10 ns for scan and 5.1 ns for
@@ -191,12 +195,13 @@ latches, half a period more than their budget. The flow now limits the top's
 side of every slice input during its repairs, and the chains enter the
 slices from a top flop.
 
-The slice was timed with an ``sg13g2_buf_2`` at each input and 20 fF on each
-output. In place its inputs see slews up to 1.77 ns and its outputs drive up
-to 0.24 pF, so a slice's own side of a boundary path is slower in the top
-than in its own sign-off. Flat timing covers the whole path (+0.488 ns
-setup, +0.133 ns hold, release build), but no check holds the top to the
-slice's drive and load assumptions.
+The slice is timed under the conditions that it meets in place: each input
+driven by ``sg13g2_buf_1`` through 0.17 pF (1.1 to 1.2 ns at its input
+cells at the slow corner) and 0.30 pF on each output. The top holds every
+slice input to its 1.263 ns transition limit and every slice output to
+0.30 pF, and the budget check judges both at each copy. In the release 1.1 build
+the slice input slews are 0.279 to 1.096 ns and the slice output loads
+0.046 to 0.294 pF at the slow corner.
 
 Scan
 ----
@@ -269,13 +274,13 @@ Open items
 ----------
 
 - The top is not signed off. Its sign-off run is open on the mutant bar
-  alone (25 of 30 caught against 26); three attempts at better tests are in
-  run 09, and each survivor's cause is in the design review (M1 to M4). The
-  slice is signed off.
-- No check holds the top to the slice's input drive and output load
-  assumptions (design review C4). Flat timing covers the paths.
-- The kit's extra DRC rules on the top are recorded in run 11; the slice
-  ran them clean in its sign-off.
+  alone (24 of 30 caught on the gated RTL of release 1.1, against 26); the
+  three attempts at better tests of release 1.0 are in run 09, and each
+  survivor's cause is in ``tb/pending`` and the design review (M1 to M4,
+  P3). The slice is signed off.
+- The kit's extra DRC rules ran clean on the release 1.0 top (run 11) but
+  were not run on the release 1.1 top, whose sign-off runs the main rules;
+  the slice ran them clean in its own sign-off.
 - A strict antenna deck on the merged top GDS was not run; the sign-off's
   antenna check passes.
 - The top's own LEF and Liberty are not read by any check.

@@ -615,11 +615,11 @@ without fill.
 ====================== ============ ============================= ==================
 Level                  Estimate     Synthesis                     Placed and routed
 ====================== ============ ============================= ==================
-cle_slice, M = 2       16,000       18,380                        22,581
+cle_slice, M = 2       16,000       18,146                        22,011
 cle_slice, M = 3       not made     21,668 (trial)                not built
-cle_top, own cells     13,000       27,264                        39,578
-unique                 29,000       45,644                        62,159
-placed                 77,000                                     129,902
+cle_top, own cells     13,000       24,710                        39,659
+unique                 29,000       42,856                        61,670
+placed                 77,000                                     127,703
 ====================== ============ ============================= ==================
 
 The top's own logic is twice the plan's estimate. The largest parts are the
@@ -627,8 +627,10 @@ crossbar with its per-slice tag pipelines (about 4,600 cells), the symbol
 FIFO's 24-word merge buffer with five inputs (about 4,700), the reduction and
 permute networks (about 3,000 each) and the sequencer (about 3,400). The
 placed top adds about 1,600 antenna diodes at the slice pins and the hold
-delay cells on the SRAM inputs. The figures come from the release build,
-whose sign-off runs are recorded in runs/signoff.csv. At the RTL freeze the
+delay cells on the SRAM inputs. The figures come from the release 1.1 build,
+whose sign-off runs are recorded in runs/signoff.csv. Release 1.0 had 18,380
+and 27,264 synthesized cells; the clock gates of release 1.1 took out the
+hold multiplexers. At the RTL freeze the
 top synthesized to 27,857 cells; its synthesis changed with the slice's
 timing views once the slice had its ECO stage.
 
@@ -640,8 +642,8 @@ Figure                            Target                        Result
 ================================= ============================= ===========================
 cycles per chip (workload)        at most 16 (10.67 at M = 3)   15.99 (10.65 at M = 3)
 load latency, largest of 32 pairs at most 7 cycles              7, every pair
-farthest bank, slack, slow corner 0 or more                     +0.696 ns setup (bank 7)
-farthest bank, slack, fast corner 0 or more                     +0.154 ns hold (bank 7)
+farthest bank, slack, slow corner 0 or more                     +0.982 ns setup (bank 3)
+farthest bank, slack, fast corner 0 or more                     +0.129 ns hold (bank 3)
 ================================= ============================= ===========================
 
 The workload prints ``FIGURE cycles_per_chip``: the core cycles from the
@@ -652,10 +654,11 @@ operations. The load-latency run prints ``FIGURE load_latency_cycles`` from
 the slices' ``LOAD_LAT`` registers and asserts the latency of every pair, so
 the gate-level runs of the sign-off check it on both netlists too. The
 farthest bank is the one whose load path has the least setup slack at the
-slow corner: bank 7, on its crossbar input register to bank request register
-leg from slice 0, with maximum RC. Its least hold slack at the fast corner,
-with minimum RC, is on the return select and request to SRAM legs. The
-figures come from the flat timing check of the release build (``make
+slow corner: bank 3 in the release 1.1 build, on its SRAM to capture
+register leg, with maximum RC (bank 7 in release 1.0, on its crossbar input
+to bank request leg). Its least hold slack at the fast corner, with minimum
+RC, is on the request register to SRAM leg. The figures come from the flat
+timing check of the release 1.1 build (``make
 cle_top-check-timing``) and the bench of the sign-off runs recorded in
 runs/signoff.csv. The flat timing report lists every leg of all 32
 bank-slice pairs at both corners.
@@ -663,15 +666,19 @@ bank-slice pairs at both corners.
 Logic that no port shows
 ------------------------
 
-The mutant check of the top leaves five survivors (mutant numbers of its
-fixed draw) that change no port in any run. The reason of each follows from
-the RTL, and the run record of the top mutants gives the tests tried.
+The mutant check of the top leaves six survivors on the release 1.1 RTL
+(mutant numbers of its draw) that change no port in any run. The reason of
+each follows from the RTL, and the run record of the top mutants gives the
+tests tried on release 1.0, whose draw numbered the crossbar's mutant 11.
 
 ====== ========================================= ==================================================
 Mutant Change                                    Why no port shows it
 ====== ========================================= ==================================================
-11     bank 7 grants slice 2 as well when        two slices never ask one bank in one cycle (Bank
+10     bank 7 grants slice 2 as well when        two slices never ask one bank in one cycle (Bank
        slice 0 or 1 asks for it                  conflicts)
+14     the permute unit's ``cap_perm`` is not    it only opens the gate of ``out_data``, which is
+       reset                                     read only with ``out_valid``, and that follows
+                                                 the reset ``cap_valid``
 16     one accumulator of slice 0 is not reset   every group's first step overwrites it
 20     v5 of slice 0 written on the falling      the scoreboard releases a reader one cycle after
        clock edge                                the write lands, and a later write comes after
