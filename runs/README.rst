@@ -23,9 +23,12 @@ Run                     Stage        WNS (ns)  TNS     Hold     Overflow DRC   A
 ``10_hold_eco``         slice ECO    +1.416    0.000   +0.139   0        0     386,149
 ``10_hold_eco``         top ECO      +0.485    0.000   +0.139   0        0     4,035,818
 ``11_top_full_drc``     GDS, DRC     n/a       n/a     n/a      n/a      0     n/a
+``12_power``            slice ECO    +0.385    0.000   +0.140   0        0     378,096
+``12_power``            top ECO      +0.652    0.000   +0.100   0        0     4,007,886
 ======================= ============ ========= ======= ======== ======== ===== ============
 
-The run 10 layouts are those of the release. The sign-off's own figures for
+The run 12 layouts are those of release 1.1, and the run 10 layouts those
+of release 1.0. The sign-off's own figures for
 them are in ``signoff.csv`` and ``signoff/``, from ``make signoff`` in a
 clean clone (README). ``freeze.rst`` gives the outline, areas and cell
 counts of the RTL freeze layouts (run 08).
