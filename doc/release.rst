@@ -1,12 +1,114 @@
-Tinian-CLE release 1.0
-======================
+Tinian-CLE releases
+===================
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with less power. The block draws 78.7 mW at the
+typical corner on the sustained workload, against 97.3 mW in release 1.0
+and a target of at most 87.5 mW. Clock gates take the place of the hold
+multiplexers of the registers that hold their value, the clock trees drive
+their sinks with smaller buffers, and both levels have transition and load
+limits. The slice is now timed under the conditions that it meets in place.
+Run record 12 gives each change with its gain.
+
+Verdicts
+^^^^^^^^
+
+====================================== ===================== =====================
+Run                                    ``cle_slice``         ``cle_top``
+====================================== ===================== =====================
+``signoff run`` (``make signoff``)     SIGNOFF PASS,         SIGNOFF OPEN, 30
+                                       30 checks             checks pass, mutants
+                                                             open
+====================================== ===================== =====================
+
+The slice is signed off. The top is not: its mutant check caught 24 of 30
+mutants on the gated RTL against 26, and its pending row keeps the run
+open. The power goal of the top passes. The release bars (``--release``)
+were not run for 1.1; with a pending row the top fails them, as in 1.0.
+
+Changes since release 1.0
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+- RTL. 71 clock gates at the top (sequencer, configuration registers,
+  operation FIFO, sample writer) and 23 in each slice (slice control and
+  correlator) take the place of hold multiplexers, each opened by its
+  register group's load condition, in reset where the group has one, and
+  under ``test_mode``. Three input words of the slice control load only on
+  their valids. No port changed its behaviour, and the locked testbench
+  passes as it stands. The specification's power section lists every group.
+- Clock trees. An ``sg13g2_buf_2`` drives each cluster of sinks, and the
+  trees use cells of sizes 2 to 8.
+- Limits. Both levels hold data nets to 1.263 ns and clock nets to 0.20 ns
+  at the slow corner, and the ECO stage repairs any limit that the routed
+  wires break. The slice is timed with its inputs driven by ``sg13g2_buf_1``
+  through 0.17 pF and 0.30 pF on its outputs, and the top holds every slice
+  pin to those conditions. The budget check judges them at each copy
+  (design review C4, P1).
+- The bench's run list is kept once, in ``design.json`` (design review C5).
+
+Figures
+^^^^^^^
+
+From the sign-off of each level in the release 1.1 build and the project's
+checks on the same build (run record 12 compares them with release 1.0):
+
+===================================== ======================= =======================
+Figure                                ``cle_slice``           ``cle_top``
+===================================== ======================= =======================
+power, typical corner, workload       12.5 mW                 78.7 mW (slices in)
+setup slack, slow corner              +0.387 ns               +0.674 ns
+hold slack, fast corner               +0.140 ns               +0.016 ns
+flat timing, top with its slices      n/a                     +0.385 ns setup,
+                                                              +0.016 ns hold
+slice budget, worst top side          n/a                     4.280 ns late (5.1),
+                                                              0.039 ns early (0)
+slice port conditions                 n/a                     1.096 ns (1.263),
+                                                              0.294 pF (0.30)
+cycles per chip, load latency         15.99, 7                15.99, 7
+static IR drop                        0.027 %                 0.044 %
+outline                               1004.16 x 638.82 um     2882.88 x 2060.10 um
+cells, synthesized                    18,146                  24,710
+coverage, lines and branches          99.4 %, 98.2 %          99.4 %, 98.0 %
+mutants, all and control              93.3 %, 85 %            80.0 %, 75 %
+DRC and LVS                           clean, extra rules in   clean, main rules
+===================================== ======================= =======================
+
+Open items
+^^^^^^^^^^
+
+- The top is not signed off: its mutant bar is missed (24 of 30 against
+  26). The survivors' causes are in ``tb/pending`` and in the design
+  review (M1 to M4, P3). The locked bench took no new test.
+- Hold at the top is +0.016 ns, from +0.131 ns in release 1.0 (design
+  review P6, run record 12).
+- The mutant check can no longer try survivors for equivalence (P2), one
+  slice output is within 6 fF of its load limit after the ECO's reroute
+  (P4), and ``test_mode`` and ``scan_en`` at the slice pins are held by the
+  top's own transition limit alone (P5).
+- Not run on the release 1.1 layouts: the kit's extra DRC rules on the top,
+  a strict antenna deck, metal density, and a layout at three MACs per
+  slice.
+
+Rebuilding release 1.0
+^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.0 is commit 9e1b847 (tag ``v1.0`` where the repository keeps
+tags), and its records of the release build are in commit 16a99d5. It is
+rebuilt from a clean clone of that commit by ``git checkout 9e1b847`` and
+``make signoff``, which rebuilds both levels from its sources and gives the
+1.0 verdicts and figures. The run took 48 to 59 minutes on this machine.
+
+Release 1.0
+-----------
 
 Release 1.0 hands the Tinian-CLE block to chip integration: the top level
 ``cle_top`` with its four placed copies of the lane slice ``cle_slice``, as
 GDS, LEF, Liberty, routed netlist, SPEF and SDC of both levels, with the
 slice's port budgets. The RTL is the one frozen at commit 508f1d7.
 
-The release commit is the one tagged ``v1.0``. Its layouts, figures and
+The release commit is 9e1b847, tagged ``v1.0``. Its layouts, figures and
 hand-off views come from ``make signoff`` run once in a clean clone of
 commit be853c7, which rebuilt both levels to GDS, ran the sign-off of each,
 every project check and the hand-off in 59 minutes. The commits after
@@ -14,7 +116,7 @@ be853c7 add the records of that run, the release-bar runs and documents
 alone; no input of the build changed.
 
 Verdicts
---------
+^^^^^^^^
 
 ====================================== ===================== =====================
 Run                                    ``cle_slice``         ``cle_top``
@@ -37,7 +139,7 @@ row, so there it fails. The report lines
 are in ``runs/signoff/``.
 
 Contents
---------
+^^^^^^^^
 
 ``make signoff`` of the release commit ends with ``make handoff``, which
 writes ``build/handoff/cle_slice/`` and ``build/handoff/cle_top/``:
@@ -61,7 +163,7 @@ What each view is made by and checked with, and what the chip must provide
 the integration notes.
 
 Figures
--------
+^^^^^^^
 
 From the sign-off of each level in the release build, and the project's
 checks on the same build:
@@ -87,7 +189,7 @@ DRC and LVS                           clean, extra rules in   clean; extra rules
 ===================================== ======================= =======================
 
 Changes since the RTL freeze sign-off
--------------------------------------
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 - The flow has an ECO stage after routing. It extracts the routed wires with
   OpenROAD as the sign-off does and repairs setup to 0.3 ns and hold to
@@ -106,7 +208,7 @@ Changes since the RTL freeze sign-off
   (run 09); the RTL did not change.
 
 Open items
-----------
+^^^^^^^^^^
 
 - The top is not signed off. Its sign-off is open on the mutant bar alone:
   25 of 30 mutants caught against 26. Three attempts at better tests are in
@@ -120,7 +222,7 @@ Open items
   a layout at three MACs per slice.
 
 Rebuilding
-----------
+^^^^^^^^^^
 
 From a clean clone, with the tools that ``tools/README.rst`` lists and the
 kit in ``$PDK_ROOT``::
