@@ -13,8 +13,19 @@ set rows {}
 proc get_ports {args} { return [list ports [lindex $args end]] }
 proc get_clocks {args} { return [list clocks [lindex $args end]] }
 proc all_clocks {} { return {clocks *} }
-proc all_inputs {} { return {ports {all inputs}} }
+proc all_inputs {args} {
+    if {$args eq "-no_clocks"} {
+        return {ports {all inputs but clocks}}
+    }
+    if {[llength $args]} {
+        error "all_inputs $args"
+    }
+    return {ports {all inputs}}
+}
 proc all_outputs {} { return {ports {all outputs}} }
+proc current_design {} { return {design *} }
+proc get_cells {args} { return [list cells [lindex $args end]] }
+proc get_pins {args} { return [list pins [lindex $args end]] }
 proc at_mean_arrival {clock} { return [list -clock $clock -mean] }
 proc create_clock {args} {}
 proc set_clock_uncertainty {args} {}
@@ -23,6 +34,10 @@ proc set_timing_derate {args} {}
 proc set_case_analysis {args} {}
 proc set_false_path {args} {}
 proc set_max_delay {args} {}
+
+# Transition and load limits are not port budgets.
+proc set_max_transition {args} {}
+proc set_max_capacitance {args} {}
 
 proc port_names {objects} {
     lassign $objects kind names
