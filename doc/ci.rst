@@ -41,5 +41,6 @@ Test                   Command                                          Fails on
 ``early-cle_top``      ``make cle_top-synth``, then the early sign-off  the top's constraints
                        of ``build/cle_top/synth/synth.v``
 ``project-checks``     ``make check-ci``                                the slice's floorplan and scan check, its bad
-                                                                        settings, the RTL reset check, or a missing target
+                                                                        settings, the RTL reset check, the bench run
+                                                                        list and its copy, or a missing target
 ====================== ================================================ ===================================================

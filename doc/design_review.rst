@@ -295,6 +295,7 @@ open as weaknesses.
        trees and rerouted 1,532 nets; its own timing after the reroute read
        +0.100 ns, the sign-off's extraction +0.016 ns.
      - weakness
-     - None in release 1.1. A second extraction and hold repair after the
-       ECO's reroute would close the gap.
+     - None in release 1.1. A margin of 0.15 ns took 2,769 hold buffers
+       for +0.050 ns (run 12). A second extraction and hold repair after
+       the ECO's reroute would close the gap at its cause.
      - sign-off slack at the fast corner, flat timing (run 12)
