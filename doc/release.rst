@@ -12,6 +12,14 @@ their sinks with smaller buffers, and both levels have transition and load
 limits. The slice is now timed under the conditions that it meets in place.
 Run record 12 gives each change with its gain.
 
+The release commit is eb96b4e, tagged ``v1.1``. ``make signoff`` in a clean
+clone of it, with an empty build folder, took 46 minutes and gave the
+verdicts and figures below, the same GDS byte for byte as the build whose
+figures are in ``runs/signoff.csv`` (``runs/signoff/v1.1.txt``). A first
+clean-clone run, of commit 94cfca7, passed both sign-offs and every
+project check but stopped at the hand-off, whose port budget table did not
+yet read the new limit commands; commit babb532 fixed the table.
+
 Verdicts
 ^^^^^^^^
 
