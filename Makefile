@@ -27,6 +27,21 @@ block_gds = $(foreach block,$(BLOCKS_$(1)),build/$(block)/final/final.gds)
 # routed DEF, nominal and for each timing corner
 extract_command = mkdir -p $(dir $(3)) && FLOW_LEVEL=$(1) EXTRACT_DEF=$(2) EXTRACT_OUT=$(3) openroad -no_splash -exit -threads $(LAYOUT_THREADS) flow/extract.tcl > $(4) 2>&1 || { tail -20 $(4); false; }
 
+# $(call eco_command,LEVEL): repair rounds until one meets the margins on
+# its own extraction (the last round only times), then the final timing
+ECO_ROUNDS := 4
+eco_command = rm -f build/$(1)/eco/done build/$(1)/eco/timing_*.txt build/$(1)/eco/round* && \
+	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+		if [ $$round = 1 ]; then def=build/$(1)/route/$(1).def; else def=build/$(1)/eco/$(1).def; fi; \
+		$(call extract_command,$(1),$$def,build/$(1)/eco/round$$round,build/$(1)/eco/extract$$round.log) || exit 1; \
+		FLOW_ECO_ROUND=$$round FLOW_ECO_ROUNDS=$(ECO_ROUNDS) $(call layout_log_command,$(1),eco,flow/eco.tcl,eco$$round) || exit 1; \
+		if [ -f build/$(1)/eco/done ]; then break; fi; \
+	done && test -f build/$(1)/eco/done && \
+	for mode in func shift; do for corner in slow fast; do \
+		FLOW_MODE=$$mode FLOW_CORNERS=$$corner FLOW_SPEF=build/$(1)/eco/round$${round}_$$corner.spef \
+			$(call layout_log_command,$(1),eco,flow/timing_report.tcl,timing_$${mode}_$$corner) || exit 1; \
+	done; done && cat build/$(1)/eco/rounds.txt build/$(1)/eco/timing_*.txt
+
 # STAGE STAMPS
 # A stage runs again only when the content of its inputs changed. The build
 # folder outlives the checkout, whose files are all new each session, so
@@ -62,10 +77,11 @@ $(1)-cts: $(1)-place
 $(1)-route: $(1)-cts
 	$$(call stage,$(1),route,build/$(1)/cts/$(1).odb $(FLOW_COMMON) flow/route.tcl $$(wildcard flow/$(1)/route.tcl),$$(call layout_command,$(1),route,flow/route.tcl))
 
-# Hold repair on the routed wires, extracted by OpenROAD as the sign-off
-# extracts them.
+# Repair rounds on the routed wires, each extracted by OpenROAD as the
+# sign-off extracts them, then the level's last timing, one corner and mode
+# a session.
 $(1)-eco: $(1)-route
-	$$(call stage,$(1),eco,build/$(1)/route/$(1).odb build/$(1)/route/$(1).def $(FLOW_COMMON) flow/extract.tcl flow/eco.tcl $$(wildcard flow/$(1)/eco.tcl),$$(call extract_command,$(1),build/$(1)/route/$(1).def,build/$(1)/eco/$(1),build/$(1)/eco/extract.log) && $$(call layout_command,$(1),eco,flow/eco.tcl))
+	$$(call stage,$(1),eco,build/$(1)/route/$(1).odb build/$(1)/route/$(1).def $(FLOW_COMMON) flow/extract.tcl flow/eco.tcl flow/timing_report.tcl $$(wildcard flow/$(1)/eco.tcl),$$(call eco_command,$(1)))
 
 $(1)-finish: $(1)-eco
 	$$(call stage,$(1),final,build/$(1)/eco/$(1).odb $(FLOW_COMMON) flow/finish.tcl flow/merge_gds.py $$(wildcard flow/$(1)/finish.tcl) $$(call block_gds,$(1)),$$(call layout_command,$(1),final,flow/finish.tcl) && klayout -zz -rd tech=$(KIT_TECH) -rd def_file=build/$(1)/final/final.def -rd lefs="$(KIT_LEFS) $$(call macro_files,$(1),lef) $$(foreach block,$$(BLOCKS_$(1)),build/$$(block)/abstract/$$(block).lef)" -rd gds="$(KIT_GDS) $$(call macro_files,$(1),gds) $$(call block_gds,$(1))" -rd out=build/$(1)/final/final.gds -r flow/merge_gds.py > build/$(1)/final/gds.log 2>&1)

@@ -44,6 +44,9 @@ set port_buffer sg13g2_buf_2
 set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set antenna_cell sg13g2_antennanp
 
+# Options of every hold repair; the layout tool's settings may add to them.
+set hold_repair_options {}
+
 # LEVEL
 set level $::env(FLOW_LEVEL)
 set build_dir build/$level
@@ -127,7 +130,7 @@ proc repair_shift_hold {margin} {
     }
     set test_ports [get_ports {scan_en test_mode}]
     unset_case_analysis $test_ports
-    repair_timing -hold -hold_margin $margin
+    repair_timing -hold -hold_margin $margin {*}$::hold_repair_options
     set_case_analysis 0 $test_ports
 }
 

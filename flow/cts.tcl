@@ -44,7 +44,7 @@ apply_block_budgets
 
 # TIMING REPAIR
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 repair_shift_hold $shift_hold_margin
 detailed_placement
 check_placement

@@ -1,6 +1,8 @@
 source flow/config.tcl
 set ::clock_tree_built 1
-open_stage route
+set round $::env(FLOW_ECO_ROUND)
+set last_round [expr {$::env(FLOW_ECO_ROUND) == $::env(FLOW_ECO_ROUNDS)}]
+open_stage [expr {$round == 1 ? "route" : "eco"}]
 
 set setup_margin 0.3
 set hold_margin 0.1
@@ -8,27 +10,66 @@ set shift_hold_margin 0.05
 set antenna_margin 10
 source_hook eco
 
+# A round repairs only where the extracted wires fall this far below the
+# margins, so that the stage ends on a layout whose own extraction meets them.
+set setup_floor [expr {$setup_margin - 0.02}]
+set hold_floor [expr {$hold_margin - 0.02}]
+set shift_hold_floor [expr {$shift_hold_margin - 0.02}]
+
 # PARASITICS
-# Timing was repaired on global routes, which read hold into the SRAM inputs
-# up to 0.11 ns optimistic at the fast corner, and long detours slower than
-# estimated. The routed wires, extracted as the sign-off extracts them,
-# replace those estimates.
+# Each round times the layout on its own routed wires, extracted as the
+# sign-off extracts them: the route stage's for the first round, the last
+# round's reroute for the others.
 foreach corner $corners {
-    read_spef -corner $corner $build_dir/eco/${level}_$corner.spef
+    read_spef -corner $corner $build_dir/eco/round${round}_$corner.spef
 }
+
+# The port budgets take their reference clock pin from the arrivals when the
+# constraints are read, so they are read again on the extracted wires.
+read_sdc $sdc(func)
 apply_block_budgets
-report_stage route
+
+# TIMING OF THE ROUND
+set test_ports [get_ports {scan_en test_mode}]
+set setup [worst_slack -max -corner slow]
+set hold [worst_slack -min -corner fast]
+unset_case_analysis $test_ports
+set shift_hold [worst_slack -min -corner fast]
+set_case_analysis 0 $test_ports
+set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+set summary [format "round %d: setup %.3f ns, hold %.3f ns, hold without case analysis %.3f ns, %d limit violations" \
+    $round $setup $hold $shift_hold $limits]
+puts "eco: $summary"
+set log [open $build_dir/eco/rounds.txt [expr {$round == 1 ? "w" : "a"}]]
+puts $log $summary
+close $log
+
+set met [expr {$setup >= $setup_floor && $hold >= $hold_floor && $shift_hold >= $shift_hold_floor && $limits == 0}]
+if {$met || $last_round} {
+    if {!$met} {
+        puts "eco: round $round is the last and misses a floor; the layout goes on as it is"
+    }
+    set done [open $build_dir/eco/done w]
+    puts $done $summary
+    close $done
+    if {$round == 1} {
+        save_stage eco
+    }
+    exit
+}
 
 # TIMING REPAIR
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
     set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+set hold_cells_before [llength [get_cells -quiet hold*]]
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 repair_shift_hold $shift_hold_margin
 detailed_placement
+puts "eco: round $round added [expr {[llength [get_cells -quiet hold*]] - $hold_cells_before}] hold cells"
 
 # Every net that touches a new, resized or moved cell is routed again.
 set touched {}
@@ -62,5 +103,4 @@ if {[check_antennas]} {
     check_antennas
 }
 
-report_stage eco
 save_stage eco

@@ -21,7 +21,7 @@ estimate_parasitics -global_routing
 apply_block_budgets
 global_route -start_incremental
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 repair_shift_hold $shift_hold_margin
 detailed_placement
 global_route -end_incremental
