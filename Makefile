@@ -69,7 +69,7 @@ $(1)-floorplan: $(1)-synth
 	$$(call stage,$(1),floorplan,build/$(1)/synth/synth.v $$(SDC_$(1)) $(FLOW_COMMON) flow/floorplan.tcl flow/scan_swap.tcl $$(wildcard flow/$(1)/settings.tcl flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl),$$(call layout_command,$(1),floorplan,flow/floorplan.tcl))
 
 $(1)-place: $(1)-floorplan
-	$$(call stage,$(1),place,build/$(1)/floorplan/$(1).odb $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl $$(wildcard flow/$(1)/place.tcl) $$(foreach block,$$(BLOCKS_$(1)),build/$$(block)/place/scan_chains.txt),$$(call layout_command,$(1),place,flow/place.tcl))
+	$$(call stage,$(1),place,build/$(1)/floorplan/$(1).odb $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl $$(wildcard flow/$(1)/place.tcl) $$(foreach block,$$(BLOCKS_$(1)),build/$$(block)/place/scan_chains.txt),$$(call layout_command,$(1),place,flow/place.tcl))
 
 $(1)-cts: $(1)-place
 	$$(call stage,$(1),cts,build/$(1)/place/$(1).odb $(FLOW_COMMON) flow/cts.tcl $$(wildcard flow/$(1)/cts.tcl),$$(call layout_command,$(1),cts,flow/cts.tcl))
@@ -123,7 +123,8 @@ checks: cle_slice-check-floorplan cle_top-check-floorplan check-floorplan-bad \
 	cle_slice-check-scan cle_top-check-scan cle_top-check-timing \
 	cle_top-check-budget check-budget-bad \
 	cle_slice-check-clocks cle_top-check-clocks check-xprop cle_top-check-xprop \
-	check-bench-runs check-bench-runs-bad
+	check-bench-runs check-bench-runs-bad \
+	cle_slice-check-spares cle_top-check-spares check-spares-bad
 
 # FULL DRC OF THE TOP
 # The kit's main and extra rules on the top's GDS. The extra rules run on one
@@ -145,7 +146,7 @@ cle_top-drc-full: cle_top-finish
 HANDOFF_DIR := build/handoff
 
 .PHONY: handoff
-handoff: cle_slice-abstract cle_top-abstract cle_slice-check-views cle_top-check-views
+handoff: cle_slice-abstract cle_top-abstract cle_slice-check-views cle_top-check-views cle_slice-check-spares cle_top-check-spares
 	rm -rf $(HANDOFF_DIR)
 	for level in $(LEVELS); do \
 		mkdir -p $(HANDOFF_DIR)/$$level && \
@@ -156,6 +157,7 @@ handoff: cle_slice-abstract cle_top-abstract cle_slice-check-views cle_top-check
 		cp build/checks/views/$$level/$${level}_fast.spef $(HANDOFF_DIR)/$$level/$${level}_fast_1p32V_m40C.spef && \
 		cp build/$$level/abstract/$$level.lef build/$$level/abstract/$${level}_*.lib $(HANDOFF_DIR)/$$level/ && \
 		cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF_DIR)/$$level/ && \
+		cp $(CHECK_DIR)/spares/$$level.spares.csv $(HANDOFF_DIR)/$$level/ && \
 		tclsh scripts/budget_table.tcl $$level > $(HANDOFF_DIR)/$$level/$$level.budgets.csv || exit 1; \
 	done
 	ls -l $(HANDOFF_DIR)/*

@@ -44,6 +44,9 @@ set port_buffer sg13g2_buf_2
 set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set antenna_cell sg13g2_antennanp
 
+# Largest distance from a register to a complete group of spare cells
+set spare_distance 150.0
+
 # Options of every hold repair; the layout tool's settings may add to them.
 set hold_repair_options {}
 

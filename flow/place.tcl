@@ -20,6 +20,7 @@ source flow/scan_stitch.tcl
 
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -density $place_density
+source flow/spares.tcl
 estimate_parasitics -placement
 
 # PORT BUFFERS AND DESIGN RULES

@@ -65,6 +65,11 @@ $(1)-check-scan: $(foreach level,$(1) $(BLOCKS_$(1)),$(level)-check-views) $(CHE
 	$$(call check_run,$$(call check_sim,scan_tb,$(CHECK_CELLS) $(CHECK_SRAMS) $(foreach level,$(1) $(BLOCKS_$(1)),$(CHECK_DIR)/views/$(level)/$(level).v) \
 		$(CHECK_DIR)/scan/$(1)/scan_tb.sv,$(CHECK_DIR)/scan/$(1).sim.log),$(CHECK_DIR)/scan/$(1).sim.log)
 	@grep -q '^scan_chains: PASS$$$$' $(CHECK_DIR)/scan/$(1).log || { echo "FAIL, see $(CHECK_DIR)/scan/$(1).log"; exit 1; }
+
+# Spare-cell list of the routed level, with its groups' ties and distances.
+.PHONY: $(1)-check-spares
+$(1)-check-spares: build/$(1)/final/final.def
+	$$(call check_run,$(CHECK_PYTHON) scripts/spare_list.py $(1) build/$(1)/final/final.def $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(CHECK_DIR)/spares/$(1).spares.csv > $(CHECK_DIR)/spares/$(1).log 2>&1,$(CHECK_DIR)/spares/$(1).log)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
@@ -78,6 +83,22 @@ check-floorplan-bad:
 	fi; \
 	grep -q '^floorplan_check: FAIL$$' $(CHECK_DIR)/floorplan/bad.log || { echo "floorplan_check did not judge bad settings, see $(CHECK_DIR)/floorplan/bad.log"; exit 1; }; \
 	echo "floorplan_check: bad settings fail $$(grep -c '^  FAIL' $(CHECK_DIR)/floorplan/bad.log) items, as they must"
+
+# The spare check must fail on a slice whose first group lost its XOR and
+# whose first spare inverter drives a net.
+.PHONY: check-spares-bad
+check-spares-bad: build/cle_slice/final/final.def
+	@mkdir -p $(CHECK_DIR)/spares
+	@sed -E -e '/^ *- spare_g000_xor0 .*;$$/d' build/cle_slice/final/final.def > $(CHECK_DIR)/spares/bad_group.def
+	@[ $$(grep -c 'spare_g000_xor0 ' $(CHECK_DIR)/spares/bad_group.def) -lt $$(grep -c 'spare_g000_xor0 ' build/cle_slice/final/final.def) ] || { echo "no spare removed from the bad DEF"; exit 1; }
+	@if $(CHECK_PYTHON) scripts/spare_list.py cle_slice $(CHECK_DIR)/spares/bad_group.def $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(CHECK_DIR)/spares/bad.csv > $(CHECK_DIR)/spares/bad_group.log 2>&1; then \
+		echo "spare_list passed a group without its XOR, see $(CHECK_DIR)/spares/bad_group.log"; exit 1; \
+	fi; grep -q 'FAIL: group 0 lacks xor2' $(CHECK_DIR)/spares/bad_group.log || { echo "spare_list did not judge the incomplete group, see $(CHECK_DIR)/spares/bad_group.log"; exit 1; }
+	@sed -E -e '0,/\( spare_g000_inv0 A \)/s//( spare_g000_inv0 A ) ( spare_g000_inv0 Y ) ( spare_g000_nand0 Y )/' build/cle_slice/final/final.def > $(CHECK_DIR)/spares/bad_output.def
+	@if $(CHECK_PYTHON) scripts/spare_list.py cle_slice $(CHECK_DIR)/spares/bad_output.def $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(CHECK_DIR)/spares/bad.csv > $(CHECK_DIR)/spares/bad_output.log 2>&1; then \
+		echo "spare_list passed a connected spare output, see $(CHECK_DIR)/spares/bad_output.log"; exit 1; \
+	fi; grep -q 'FAIL: spare_g000_.* drives net' $(CHECK_DIR)/spares/bad_output.log || { echo "spare_list did not judge the connected output, see $(CHECK_DIR)/spares/bad_output.log"; exit 1; }
+	@echo "spare_list: an incomplete group and a connected spare output fail, as they must"
 
 # Top-side share of the slice port budgets at each slice copy, from the
 # views of both levels with per-corner parasitics.
