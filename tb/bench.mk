@@ -44,7 +44,7 @@ define bench_run
 	exit $$failed
 endef
 
-.PHONY: bench bench-macs3 bench-runs-write check-bench-runs check-bench-runs-bad
+.PHONY: bench bench-macs3 bench-probe bench-probe-bad bench-runs-write check-bench-runs check-bench-runs-bad
 
 $(BENCH_DIR)/macs2/Vcle_tb: $(BENCH_RTL) $(BENCH_SOURCES) rtl/cle_defs.vh
 	@mkdir -p $(BENCH_DIR)
@@ -61,6 +61,59 @@ bench: $(BENCH_DIR)/macs2/Vcle_tb
 
 bench-macs3: $(BENCH_DIR)/macs3/Vcle_tb
 	$(call bench_run,$(BENCH_DIR)/macs3)
+
+# PROBE
+# The probe wraps the bench and checks what the ports cannot show. The
+# sign-off's bench may not reach inside the design, so it runs here alone,
+# from all ones and from a random start. PROBE_RTL_DIR takes another copy of
+# the RTL, such as one with a fault put in by hand.
+PROBE_DIR ?= $(BENCH_DIR)/probe
+PROBE_RTL_DIR ?= rtl
+PROBE_RTL = $(wildcard $(PROBE_RTL_DIR)/common/*.v) $(wildcard $(PROBE_RTL_DIR)/slice/*.v) $(wildcard $(PROBE_RTL_DIR)/top/*.v)
+PROBE_STARTS := ones:+verilator+rand+reset+1 random:+verilator+rand+reset+2,+verilator+seed+7
+
+$(PROBE_DIR)/Vcle_probe_tb: $(PROBE_RTL) $(BENCH_SOURCES) tb/cle_probe.sv rtl/cle_defs.vh
+	@mkdir -p $(PROBE_DIR)
+	verilator $(filter-out --top-module cle_tb,$(BENCH_FLAGS)) --top-module cle_probe_tb --Mdir $(PROBE_DIR) $(BENCH_MODELS) \
+		$(PROBE_RTL) $(BENCH_SOURCES) tb/cle_probe.sv > $(PROBE_DIR).build.log 2>&1 \
+		|| { tail -n 30 $(PROBE_DIR).build.log; exit 1; }
+
+bench-probe: $(PROBE_DIR)/Vcle_probe_tb
+	@failed=0; \
+	for start in $(PROBE_STARTS); do \
+		for run in $(BENCH_RUNS); do \
+			name=$$(echo $$run | tr -d '+' | tr ' ' ',').$${start%%:*}; \
+			$(PROBE_DIR)/Vcle_probe_tb $$run $$(echo $${start#*:} | tr ',' ' ') +period_ns=$(BENCH_PERIOD) > $(PROBE_DIR)/$$name.log 2>&1; \
+			if grep -v '^- ' $(PROBE_DIR)/$$name.log | grep -v '^probe ' | tail -n 1 | grep -qx 'BENCH PASS' \
+				&& ! grep -q 'BENCH FAIL' $(PROBE_DIR)/$$name.log; then \
+				echo "PASS $$name"; \
+			else \
+				echo "FAIL $$name, see $(PROBE_DIR)/$$name.log"; \
+				grep -m 4 'BENCH FAIL' $(PROBE_DIR)/$$name.log; \
+				failed=1; \
+			fi; \
+		done; \
+	done; \
+	exit $$failed
+
+# Seen to fail: each fault of scripts/probe_faults.py in a copy of the RTL
+# must fail some run through a probe check. A build error is no such failure.
+PROBE_FAULTS := cap_perm acc_q v5_clock rd_req_sync fifo_clock
+
+bench-probe-bad: $(foreach fault,$(PROBE_FAULTS),bench-probe-bad-$(fault))
+	@echo "bench-probe-bad: PASS, the probe failed on every fault"
+
+bench-probe-bad-%:
+	@python3 scripts/probe_faults.py $* $(PROBE_DIR)-bad/$*/rtl > /dev/null
+	@if $(MAKE) --no-print-directory bench-probe PROBE_DIR=$(PROBE_DIR)-bad/$*/build PROBE_RTL_DIR=$(PROBE_DIR)-bad/$*/rtl \
+		> $(PROBE_DIR)-bad/$*.log 2>&1; then \
+		echo "bench-probe-bad: FAIL, the probe passed with the fault $*"; exit 1; \
+	elif ! grep -q '^BENCH FAIL \[.*\] probe ' $(PROBE_DIR)-bad/$*.log; then \
+		echo "bench-probe-bad: FAIL, no probe check failed with the fault $*, see $(PROBE_DIR)-bad/$*.log"; exit 1; \
+	else \
+		echo "bench-probe-bad: $* failed $$(grep -c '^FAIL ' $(PROBE_DIR)-bad/$*.log) runs, first by"; \
+		grep -m 1 '^BENCH FAIL \[.*\] probe ' $(PROBE_DIR)-bad/$*.log; \
+	fi
 
 # RUN LIST COPIES
 bench-runs-write:

@@ -1,0 +1,82 @@
+"""Copies of the RTL with one fault each, for showing that the probe fails.
+
+Usage: python3 scripts/probe_faults.py FAULT OUTPUT_DIR
+
+Each fault is one edit of one file. The copy holds every RTL folder, so the
+bench build can take it in place of rtl/.
+"""
+
+import shutil
+import sys
+from pathlib import Path
+
+FAULTS = {
+    # the permute unit's cap_perm without its reset
+    "cap_perm": ("top/cle_permute.v", [
+        ("            cap_perm <= 1'b0;\n", ""),
+        ("            cap_perm <= in_perm & (|in_valid);\n", ""),
+        ("    genvar lane;\n",
+         "    always @(posedge clk) begin\n"
+         "        cap_perm <= in_perm & (|in_valid);\n"
+         "    end\n\n"
+         "    genvar lane;\n"),
+    ]),
+    # the Q accumulators of every slice without their reset
+    "acc_q": ("slice/slice_acc.v", [
+        ("                    acc_q <= 40'd0;\n", ""),
+        ("                    acc_q <= next_q;\n", ""),
+        ("            always @(posedge hold_clk) begin\n",
+         "            always @(posedge acc_clk) begin\n"
+         "                acc_q <= next_q;\n"
+         "            end\n\n"
+         "            always @(posedge hold_clk) begin\n"),
+    ]),
+    # v5 of every slice clocked through a gate on the inverted clock
+    "v5_clock": ("slice/slice_vrf.v", [
+        ("                .clk       (clk),\n", "                .clk       (r == 5 ? ~clk : clk),\n"),
+    ]),
+    # the write side's synchronizer of the read side's clear request without its reset
+    "rd_req_sync": ("top/cle_sym_fifo.v", [
+        ("    cle_sync #(.STAGES(2)) u_rd_req_sync (\n", "    cle_sync_free u_rd_req_sync (\n"),
+        ("endmodule\n",
+         "endmodule\n\n"
+         "module cle_sync_free (\n"
+         "    input  wire clk,\n"
+         "    input  wire rst_n,\n"
+         "    input  wire d,\n"
+         "    output wire q\n"
+         ");\n\n"
+         "    reg [1:0] stage;\n\n"
+         "    always @(posedge clk) begin\n"
+         "        stage <= {stage[0], d};\n"
+         "    end\n\n"
+         "    assign q = stage[1];\n\n"
+         "endmodule\n"),
+    ]),
+    # the first FIFO SRAM written on the falling clock edge
+    "fifo_clock": ("top/cle_sym_fifo.v", [
+        ("                .wr_clk    (clk_core),\n", "                .wr_clk    (ram == 0 ? ~clk_core : clk_core),\n"),
+    ]),
+}
+
+
+def main():
+    if len(sys.argv) != 3 or sys.argv[1] not in FAULTS:
+        sys.exit(f"usage: probe_faults.py {{{','.join(FAULTS)}}} OUTPUT_DIR")
+    fault, output = sys.argv[1], Path(sys.argv[2])
+    if output.exists():
+        shutil.rmtree(output)
+    shutil.copytree("rtl", output)
+    name, edits = FAULTS[fault]
+    path = output / name
+    text = path.read_text()
+    for old, new in edits:
+        if text.count(old) != 1:
+            sys.exit(f"probe_faults.py: {name} holds {text.count(old)} copies of {old.strip()!r}, expected one")
+        text = text.replace(old, new)
+    path.write_text(text)
+    print(f"{fault}: {name} changed in {output}")
+
+
+if __name__ == "__main__":
+    main()
