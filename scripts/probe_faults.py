@@ -10,6 +10,25 @@ import shutil
 import sys
 from pathlib import Path
 
+SYNC_FREE = """
+module cle_sync_free (
+    input  wire clk,
+    input  wire rst_n,
+    input  wire d,
+    output wire q
+);
+
+    reg [1:0] stage;
+
+    always @(posedge clk) begin
+        stage <= {stage[0], d};
+    end
+
+    assign q = stage[1];
+
+endmodule
+"""
+
 FAULTS = {
     # the permute unit's cap_perm without its reset
     "cap_perm": ("top/cle_permute.v", [
@@ -38,24 +57,28 @@ FAULTS = {
     # the write side's synchronizer of the read side's clear request without its reset
     "rd_req_sync": ("top/cle_sym_fifo.v", [
         ("    cle_sync #(.STAGES(2)) u_rd_req_sync (\n", "    cle_sync_free u_rd_req_sync (\n"),
-        ("endmodule\n",
-         "endmodule\n\n"
-         "module cle_sync_free (\n"
-         "    input  wire clk,\n"
-         "    input  wire rst_n,\n"
-         "    input  wire d,\n"
-         "    output wire q\n"
-         ");\n\n"
-         "    reg [1:0] stage;\n\n"
-         "    always @(posedge clk) begin\n"
-         "        stage <= {stage[0], d};\n"
-         "    end\n\n"
-         "    assign q = stage[1];\n\n"
-         "endmodule\n"),
+        ("endmodule\n", "endmodule\n" + SYNC_FREE),
+    ]),
+    # the read side's synchronizer of the write side's clear request without its reset
+    "wr_req_sync": ("top/cle_sym_fifo.v", [
+        ("    cle_sync #(.STAGES(2)) u_wr_req_sync (\n", "    cle_sync_free u_wr_req_sync (\n"),
+        ("endmodule\n", "endmodule\n" + SYNC_FREE),
     ]),
     # the first FIFO SRAM written on the falling clock edge
     "fifo_clock": ("top/cle_sym_fifo.v", [
         ("                .wr_clk    (clk_core),\n", "                .wr_clk    (ram == 0 ? ~clk_core : clk_core),\n"),
+    ]),
+    # every bank SRAM clocked on the falling edge
+    "bank_clock": ("top/cle_bank.v", [
+        ("        .A_CLK       (clk),\n", "        .A_CLK       (~clk),\n"),
+    ]),
+    # the reduction unit's output gate always open
+    "reduce_gate": ("top/cle_reduce.v", [
+        ("        .enable    (sum_valid),\n", "        .enable    (1'b1),\n"),
+    ]),
+    # vector registers that keep their value through reset
+    "vector_reset": ("slice/slice_vrf.v", [
+        ("                    value <= 32'd0;\n", "                    value <= value;\n"),
     ]),
 }
 

@@ -98,7 +98,7 @@ bench-probe: $(PROBE_DIR)/Vcle_probe_tb
 
 # Seen to fail: each fault of scripts/probe_faults.py in a copy of the RTL
 # must fail some run through a probe check. A build error is no such failure.
-PROBE_FAULTS := cap_perm acc_q v5_clock rd_req_sync fifo_clock
+PROBE_FAULTS := cap_perm acc_q v5_clock rd_req_sync fifo_clock wr_req_sync bank_clock reduce_gate vector_reset
 
 bench-probe-bad: $(foreach fault,$(PROBE_FAULTS),bench-probe-bad-$(fault))
 	@echo "bench-probe-bad: PASS, the probe failed on every fault"
