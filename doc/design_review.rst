@@ -11,10 +11,12 @@ The tests are runs of the testbench ``cle_tb``, named by their plusarg.
 
 Findings M1 to M4 are weaknesses found by reasoning over the survivors of
 the top's mutant check, after the RTL freeze. No port shows any of them, so
-no test can fail on them, and the RTL stays as it is. Findings C1 to C5 came
-from the closure checks after the RTL freeze and are fixed. Findings P1 to P5
-came with the power work of release 1.1. P1 is fixed, and P2 to P6 stay
-open as weaknesses.
+no bench run can fail on them, and the RTL stays as it is. Since release 1.2
+the probe checks M2 to M4 inside the design. Findings C1 to C5 came
+from the closure checks after the RTL freeze and are fixed. Findings P1 to P6
+came with the power work of release 1.1. P1 is fixed, and P3 has its test
+since release 1.2. P2 and P4 to P6 stay open as weaknesses, and so does P7,
+found with the tests of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -174,7 +176,7 @@ open as weaknesses.
        every group's first step overwrites it.
      - weakness
      - None needed. The reset value is never read.
-     - reasoning only
+     - ``reset_accumulator`` of ``make bench-probe`` (release 1.2)
    * - M3
      - The write side's synchronizer of the read side's clear request can
        lose its reset. It then acknowledges two core cycles earlier, which
@@ -182,7 +184,8 @@ open as weaknesses.
      - weakness
      - None needed. The interface leaves the reopening cycle free.
      - ``+test=reset_sym`` overlaps the two resets in both orders, with
-       equal port traces
+       equal port traces; ``reset_fifo_write`` of ``make bench-probe``
+       (release 1.2)
    * - M4
      - A clock inverted at v5's clock gate in slice 0 or at the first FIFO
        SRAM's write port writes half a cycle early. The bench can't see
@@ -191,8 +194,9 @@ open as weaknesses.
      - None in the frozen RTL. Netlist checks compare every register's
        clock edge with the RTL, so only an error in the RTL itself stays
        unseen.
-     - reasoning only; ``+test=hazard`` and ``+test=fifo_full`` release
-       readers and writers at the scoreboard's and the FIFO's limits
+     - ``+test=hazard`` and ``+test=fifo_full`` release readers and writers
+       at the scoreboard's and the FIFO's limits; ``edge_vector`` and
+       ``edge_fifo_ram`` of ``make bench-probe`` (release 1.2)
    * - C1
      - The top's side of the issue inputs of ``u_slice0`` and ``u_slice2``
        took 5.34 and 5.38 ns at the slow corner against the slice's 5.1 ns
@@ -272,9 +276,14 @@ open as weaknesses.
        only opens the gate of ``out_data``. Nothing reads ``out_data``
        without ``out_valid``, which keeps its reset.
      - weakness
-     - None in this release, since the bench is locked. An assertion on
-       ``out_data`` in the first cycle after reset would catch it.
-     - reasoning only
+     - Release 1.2: the probe checks that ``out_data`` changes only at an
+       edge that passes a permute result on, so it holds through reset, and
+       ``+test=reset_core`` lands core resets in a run of permutes at eight
+       offsets. From the all-ones start of the mutant check the early load
+       writes ones over ones, so only a reset with a result in the unit
+       shows the fault.
+     - ``permute_output`` of ``make bench-probe``; ``make bench-probe-bad``
+       fails it with ``cap_perm`` unreset
    * - P4
      - No repair follows the ECO stage's last reroute, which can lengthen
        a slice output net. One slice output ends at 0.283 pF against its
@@ -299,3 +308,14 @@ open as weaknesses.
        for +0.050 ns (run 12). A second extraction and hold repair after
        the ECO's reroute would close the gap at its cause.
      - sign-off slack at the fast corner, flat timing (run 12)
+   * - P7
+     - The probe tests the rules behind five of the six survivors of the
+       top's mutant check, yet the check's figure stays at 24 of 30 against
+       26. Its bench may not reach inside the design, an extra bench does
+       not count at a release, and it simulates a flattened copy of the
+       RTL in which the probe's hierarchical names do not exist.
+     - weakness
+     - None. The check drops RTL assertions, so only a port or register
+       that shows these states would let it count them, which needs an RTL
+       change.
+     - ``make bench-probe`` and ``make bench-probe-bad``
