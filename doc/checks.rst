@@ -21,6 +21,8 @@ Make target               Script                           Result
 ``check-conditions-bad``  ``scripts/budget_check.tcl``     ``budget/bad_conditions.log``
 ``check-bench-runs``      ``scripts/bench_runs.py``        printed
 ``check-bench-runs-bad``  ``scripts/bench_runs.py``        printed
+``bench-probe``           ``tb/cle_probe.sv``              ``bench/probe/`` under the bench folder
+``bench-probe-bad``       ``scripts/probe_faults.py``      ``bench/probe-bad/`` under the bench folder
 ``LEVEL-check-scan``      ``scripts/scan_chains.py``       ``scan/LEVEL.log`` and ``scan/LEVEL.sim.log``
 ``check-xprop``           ``scripts/xprop_tb.sv``          ``xprop/rtl.log``
 ``cle_top-check-xprop``   ``scripts/xprop_tb.sv``          ``xprop/netlist.log``
@@ -127,6 +129,56 @@ and ``make bench`` reads. The slice's design file holds a copy, written by
 ``make bench-runs-write``. ``check-bench-runs`` fails when the copy differs
 from the list, and ``check-bench-runs-bad`` passes only if the check fails
 on a copy without its last run.
+
+Checks inside the design
+------------------------
+
+The sign-off's bench may not reach inside ``cle_top``, so six faults that
+change no port stay unseen by it (Specification, Logic that no port shows).
+``tb/cle_probe.sv`` wraps the unchanged bench in ``cle_probe_tb`` and checks
+the behaviour behind five of them where it happens. ``make bench-probe``
+builds it in Verilator as ``make bench`` builds the bench and runs every run
+of ``design.json`` twice, from all ones and from a random start (seed 7).
+A run passes as a bench run does, and each probe check prints its misses as
+``BENCH FAIL`` lines.
+
+=================== ===================================================== ===================
+Check               Rule                                                  Source
+=================== ===================================================== ===================
+permute_output,     ``out_data`` of ``u_permute`` and ``u_reduce``        Specification,
+reduce_output       changes only at an edge that also passes a result     Power
+                    on (``out_valid``), so it holds through reset
+reset_vector,       every vector register and accumulator of the four     interface
+reset_accumulator   slices reads zero while ``rst_core_n`` is low         specification,
+                                                                          Resets and
+                                                                          crossings
+reset_fifo_write,   every stage of the FIFO's synchronizers on a side     Specification,
+reset_fifo_read     reads zero while that side's reset is low             Clocks, resets and
+                                                                          crossings
+edge_vector,        vector registers, and the words that the eight bank   Specification,
+edge_bank,          SRAMs and the two FIFO SRAMs address, keep between a  Clocks, resets and
+edge_fifo_ram       quarter and three quarters of a core period after     crossings
+                    each rising edge of ``clk_core``
+=================== ===================================================== ===================
+
+The ``reset_core`` run lands a core reset in a run of twelve permutes at
+eight offsets one cycle apart, so that a result is in the permute unit when
+the reset falls. The probe names the accumulators of two MACs a slice and
+stops at three.
+
+Seen to fail: ``make bench-probe-bad`` copies the RTL once for each fault of
+``scripts/probe_faults.py``, builds the probe on the copy and passes only if
+some run fails on a probe check. The faults are the permute unit's
+``cap_perm`` without its reset, the Q accumulators without their reset, v5
+clocked through a gate on the inverted clock, each FIFO side's synchronizer
+of the other side's clear request without its reset, the first FIFO SRAM
+and every bank SRAM clocked on the falling edge, the reduction unit's output
+gate always open, and vector registers that keep their value in reset. Each
+fault failed its own check (run 13).
+
+Not checked: the crossbar's priority chain, which no operation sequence
+reaches, and the tap SRAMs. The sign-off's mutant check does not run the
+probe, so its figure does not count these checks.
 
 Scan shift
 ----------

@@ -376,8 +376,10 @@ clk_sym     61.44 MHz  16.276 ns  FIFO read side, symbol port
 clk_ring    30.72 MHz  32.552 ns  ring node
 =========== ========== ========== ==================================================
 
-The three clocks are asynchronous to each other. The slices have
-``clk_core`` only, and every crossing sits in the top:
+The three clocks are asynchronous to each other. Every register and every
+SRAM port is clocked on the rising edge of its domain's clock, through a
+clock gate where it has one. The slices have ``clk_core`` only, and every
+crossing sits in the top:
 
 ================================ ================================================
 Crossing                         Method
@@ -395,8 +397,8 @@ Every domain is reset alone and no register takes another domain's reset.
 The two sides of the symbol FIFO exchange a clear request and a clear
 acknowledge each way, every level through a two-stage ``cle_sync``:
 
-#. A side that is reset closes, clears its pointer and raises its clear
-   request.
+#. A side that is reset closes, clears its pointer and its synchronizers
+   and raises its clear request.
 #. The other side, seeing the request, closes, clears its own pointer and
    raises its clear acknowledge. It holds the acknowledge while it sees the
    request.
@@ -690,6 +692,16 @@ Mutant Change                                    Why no port shows it
        falling clock edge                        its write, and rewritten three core cycles after
                                                  its read, through the pointer synchronizers
 ====== ========================================= ==================================================
+
+Since release 1.2 the probe of the project checks (Checks inside the design)
+tests the rules behind mutants 14 to 24 inside the design: the permute
+output holds in reset, the accumulators and each side's synchronizers read
+zero in their reset, and vector registers and SRAM words change only on the
+rising edge. Each of its checks failed on a copy of the RTL with the
+mutant's fault put in by hand. The sign-off's bench may not reach inside the
+design and its mutant check does not run the probe, so the check's figure
+does not count these tests. Nothing tests mutant 10, whose case no operation
+sequence reaches.
 
 RTL freeze
 ----------
