@@ -174,7 +174,7 @@ clocked through a gate on the inverted clock, each FIFO side's synchronizer
 of the other side's clear request without its reset, the first FIFO SRAM
 and every bank SRAM clocked on the falling edge, the reduction unit's output
 gate always open, and vector registers that keep their value in reset. Each
-fault failed its own check (run 13).
+fault failed its own check (run 14).
 
 Not checked: the crossbar's priority chain, which no operation sequence
 reaches, and the tap SRAMs. The sign-off's mutant check does not run the

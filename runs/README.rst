@@ -25,7 +25,7 @@ Run                     Stage        WNS (ns)  TNS     Hold     Overflow DRC   A
 ``11_top_full_drc``     GDS, DRC     n/a       n/a     n/a      n/a      0     n/a
 ``12_power``            slice ECO    +0.385    0.000   +0.140   0        0     378,096
 ``12_power``            top ECO      +0.652    0.000   +0.100   0        0     4,007,886
-``13_top_tests``        bench        n/a       n/a     n/a      n/a      n/a   n/a
+``14_top_tests``        bench        n/a       n/a     n/a      n/a      n/a   n/a
 ======================= ============ ========= ======= ======== ======== ===== ============
 
 The run 12 layouts are those of release 1.1, and the run 10 layouts those

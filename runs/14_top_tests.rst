@@ -1,4 +1,4 @@
-13: tests for the top's mutant survivors
+14: tests for the top's mutant survivors
 ========================================
 
 The top's sign-off misses its mutant bar with 24 of 30 caught against 26.
