@@ -30,7 +30,7 @@ extract_command = mkdir -p $(dir $(3)) && FLOW_LEVEL=$(1) EXTRACT_DEF=$(2) EXTRA
 # $(call eco_command,LEVEL): repair rounds until one meets the margins on
 # its own extraction (the last round only times), then the final timing
 ECO_ROUNDS := 4
-eco_command = rm -f build/$(1)/eco/done build/$(1)/eco/timing_*.txt build/$(1)/eco/round* && \
+eco_command = rm -f build/$(1)/eco/done build/$(1)/eco/timing_* build/$(1)/eco/round* build/$(1)/eco/eco[0-9]*.log build/$(1)/eco/extract[0-9]*.log && \
 	for round in $$(seq 1 $(ECO_ROUNDS)); do \
 		if [ $$round = 1 ]; then def=build/$(1)/route/$(1).def; else def=build/$(1)/eco/$(1).def; fi; \
 		$(call extract_command,$(1),$$def,build/$(1)/eco/round$$round,build/$(1)/eco/extract$$round.log) || exit 1; \

@@ -35,6 +35,7 @@ set block_budget_margin 0.2
 # trunk are not needed.
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set cts_leaf_buffer sg13g2_buf_2
+set early_clock_pins {u_bank*.u_sram A_CLK u_fifo.*.u_sram A_CLK u_fifo.*.u_sram B_CLK}
 
 # ROUTING
 set signal_layers Metal1-TopMetal1
