@@ -124,7 +124,7 @@ checks: cle_slice-check-floorplan cle_top-check-floorplan check-floorplan-bad \
 	cle_top-check-budget check-budget-bad \
 	cle_slice-check-clocks cle_top-check-clocks check-xprop cle_top-check-xprop \
 	check-bench-runs check-bench-runs-bad \
-	cle_slice-check-spares cle_top-check-spares check-spares-bad
+	cle_slice-check-spares cle_top-check-spares check-spares-bad bench-probe
 
 # FULL DRC OF THE TOP
 # The kit's main and extra rules on the top's GDS. The extra rules run on one

@@ -520,13 +520,21 @@ foreach item [lsort -integer -index 0 $scan_inputs] {
 }
 check {$chain_count == [dict get $goal chains]} "$chain_count scan inputs, target [dict get $goal chains]"
 
+# Spare registers stay off the chains (specification, Spare cells); their
+# inputs are tied, which the spare check judges.
 set flops 0
+set spares 0
 foreach inst [$block getInsts] {
-    if {[scan_flop $inst]} {
+    if {![scan_flop $inst]} {
+        continue
+    }
+    if {[string match spare_* [$inst getName]]} {
+        incr spares
+    } else {
         incr flops
     }
 }
-check {$stitched == $flops} "$stitched of $flops scan flops on a chain"
+check {$stitched == $flops} "$stitched of $flops scan flops on a chain, $spares spare registers off the chains"
 
 if {$failures} {
     puts "floorplan_check: $failures failed"
