@@ -29,6 +29,10 @@ Make target               Script                           Result
 ``LEVEL-check-clocks``    ``scripts/clock_report.tcl``     ``clocks/LEVEL.rpt``
 ``LEVEL-check-floorplan`` ``scripts/floorplan_check.tcl``  ``floorplan/LEVEL.log``
 ``check-floorplan-bad``   ``scripts/floorplan_bad.tcl``    ``floorplan/bad.log``
+``LEVEL-check-spares``    ``scripts/spare_list.py``        ``spares/LEVEL.spares.csv``,
+                                                           ``spares/LEVEL.log``
+``check-spares-bad``      ``scripts/spare_list.py``        ``spares/bad_group.log``,
+                                                           ``spares/bad_output.log``
 ``check-ci``              the slice's floorplan, the bad   as above
                           settings, the RTL reset check
                           and the bench run lists
@@ -296,15 +300,39 @@ beside them.
 Not checked: pin order within an edge, the clock tree, and routing (the
 placed database has none).
 
+Spare cells
+-----------
+
+``scripts/spare_list.py`` reads the level's routed DEF and the cell LEF. It
+writes the spare-cell list (instance, cell, x and y of the origin in um,
+group) and fails unless every group holds each kind of cell of the
+specification's mix (inverter, NAND2, NOR2, AOI, OAI, XOR2, XNOR2, MUX2, a
+buffer of drive 4 or more, the reset scan register and the clock gate),
+every spare input is driven by a tie cell of its own group and by nothing
+else, no spare output drives a net, and every register of the level has a
+complete group's centre within ``spare_distance`` (150 um, Manhattan). The
+distance is measured from the centre of each register cell to the mean of
+the centres of the group's cells. ``check-spares-bad`` runs it on two copies
+of the slice's DEF, one without the first group's XOR and one with two spare
+outputs wired to a tie net, and fails unless both fail with those faults.
+
+Not checked: that a spare's cell is the one in the mix by drive strength
+beyond the buffer, and the spare cells' own power pins, which the sign-off's
+LVS covers.
+
 Status
 ------
 
-Run by ``make signoff`` in a clean clone of commit be853c7 (the release
-build): every check above passes. Flat timing gives +0.488 ns setup (slow,
-functional) and +0.133 ns hold (fast); the farthest bank is bank 7, with
-+0.696 ns of setup on its crossbar to bank request leg. The budget check's
-worst top-side delay is 4.388 ns late (``u_slice1`` issue) and 0.094 ns
-early. Twenty chains of at most 772 flops shift 2,600 bits through the
-slices, the slice's four chains 259 bits. Seven control outputs are never
-unknown after reset on RTL and netlist. The lines are in
-``runs/signoff/checks.txt``.
+Run by ``make signoff`` in a clean clone of the release 1.2 commit (the
+release build): every check above passes. Flat timing gives +0.482 ns setup
+(slow, functional) and +0.103 ns hold (fast); the farthest bank is bank 4,
+with +1.312 ns of setup on its SRAM to capture register leg and +0.160 ns
+of hold on its slice request to crossbar input leg. The budget check's
+worst top-side delay is 4.199 ns late (``u_slice3`` issue) and 0.020 ns
+early (``u_slice3`` permute). Twenty chains of at most 772 flops shift
+2,600 bits through the slices, the slice's four chains 259 bits. Seven
+control outputs are never unknown after reset on RTL and netlist. The spare
+lists hold 33 groups in the slice and 74 at the top, largest distances
+129.8 and 137.9 um. The probe passes 22 of 22 runs. The lines are in
+``runs/signoff/checks.txt``; those of release 1.0 in
+``runs/signoff/v1.0_checks.txt``.

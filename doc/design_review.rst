@@ -14,9 +14,11 @@ the top's mutant check, after the RTL freeze. No port shows any of them, so
 no bench run can fail on them, and the RTL stays as it is. Since release 1.2
 the probe checks M2 to M4 inside the design. Findings C1 to C5 came
 from the closure checks after the RTL freeze and are fixed. Findings P1 to P6
-came with the power work of release 1.1. P1 is fixed, and P3 has its test
-since release 1.2. P2 and P4 to P6 stay open as weaknesses, and so does P7,
-found with the tests of release 1.2.
+came with the power work of release 1.1. P1 is fixed, P3 has its test since
+release 1.2, and P4 and P6 are fixed in release 1.2. P2 and P5 stay open as
+weaknesses, and so does P7, found with the tests of release 1.2. Findings P8
+to P12 came with the spare cells and the hold work of release 1.2 and are
+fixed.
 
 .. list-table::
    :header-rows: 1
@@ -285,12 +287,16 @@ found with the tests of release 1.2.
      - ``permute_output`` of ``make bench-probe``; ``make bench-probe-bad``
        fails it with ``cap_perm`` unreset
    * - P4
-     - No repair follows the ECO stage's last reroute, which can lengthen
-       a slice output net. One slice output ends at 0.283 pF against its
-       0.30 pF limit.
+     - No repair followed the ECO stage's last reroute, which can lengthen
+       a slice output net. One slice output ended at 0.294 pF against its
+       0.30 pF limit in the release 1.1 build.
      - weakness
-     - None. The budget check fails the build if the load passes 0.30 pF.
-     - ``make cle_top-check-budget``
+     - Release 1.2: every ECO round times the extraction of the layout
+       that the round before it left and repairs any transition or load
+       limit it breaks, so the stage ends on a layout whose own extraction
+       meets them. The budget check still fails the build if a load
+       passes 0.30 pF.
+     - ``make cle_top-check-budget``; the ECO stage's ``rounds.txt``
    * - P5
      - The budget check judges the slice's data ports only. ``test_mode``
        reaches the slices at 1.233 ns against the 1.263 ns limit, judged
@@ -304,10 +310,15 @@ found with the tests of release 1.2.
        trees and rerouted 1,532 nets; its own timing after the reroute read
        +0.100 ns, the sign-off's extraction +0.016 ns.
      - weakness
-     - None in release 1.1. A margin of 0.15 ns took 2,769 hold buffers
-       for +0.050 ns (run 12). A second extraction and hold repair after
-       the ECO's reroute would close the gap at its cause.
-     - sign-off slack at the fast corner, flat timing (run 12)
+     - Release 1.2: the ECO stage repairs in rounds, each on the
+       extraction of the layout that the round before it left, until one
+       round meets its floors, and the flow's final timing reads those
+       wires before the constraints, one corner and mode a session. The
+       flow's last figures then equal the sign-off's to within 2 ps at
+       both levels (run 13). The growth of the repair had two causes, P9
+       and P10.
+     - sign-off slack at both corners and modes against the ECO stage's
+       ``timing_*.txt`` (run 13)
    * - P7
      - The probe tests the rules behind five of the six survivors of the
        top's mutant check, yet the check's figure stays at 24 of 30 against
@@ -319,3 +330,53 @@ found with the tests of release 1.2.
        that shows these states would let it count them, which needs an RTL
        change.
      - ``make bench-probe`` and ``make bench-probe-bad``
+   * - P8
+     - Neither level held a spare cell, so a fix found after the masks are
+       made would need new base layers.
+     - serious
+     - Release 1.2: groups of 13 spare cells (gates, a buffer, two reset
+       registers and a clock gate), tied low and open, within 150 um of
+       every register: 33 groups in the slice and 74 at the top
+       (specification, Spare cells).
+     - ``make LEVEL-check-spares``; ``make check-spares-bad`` fails it on
+       an incomplete group and on a connected spare output
+   * - P9
+     - The layout tool's hold repair pads ends that already meet the
+       margin. At the ECO stage of release 1.1 it added 744 cells where 47
+       ends missed, most of them at register inputs behind the new clock
+       gates (1,025 hold cells at register data pins in the 1.1 top
+       against 23 in 1.0).
+     - minor
+     - Release 1.2: every hold repair runs with ``-hold_missed_only``
+       (``tools/layout.tcl``); on the same database it added 31 cells for
+       the same worst slack.
+     - hold cell counts by endpoint kind (run 13)
+   * - P10
+     - The tree builder gave each SRAM clock pin a leaf buffer of its own
+       and clocked the SRAMs 40 to 92 ps after the registers that launch
+       into them, so every SRAM input needed that much more hold delay.
+     - minor
+     - Release 1.2: the top's SRAM leaf buffers are fed one level further
+       up the tree (``early_clock_pins``). The SRAMs are now clocked 11 to
+       76 ps before their launching registers, and the top holds 592 delay
+       cells on SRAM inputs instead of about 850.
+     - sign-off slack at the fast corner and clock transition at the slow
+       corner
+   * - P11
+     - The spare groups' tie nets first bore their tie cells' names. The
+       sign-off's extraction then named their nodes like pins of those
+       cells, so it read 156 nets as unannotated, and its netlist reader
+       refused a cell named like a net: parasitics, netlist, equivalence,
+       power and IR checks failed on the trial slice.
+     - minor
+     - The tie nets are named ``spare_gNNN_lowK``; every check passes with
+       the spares in.
+     - sign-off of both levels
+   * - P12
+     - The sign-off records of release 1.0 kept the generic names that
+       the next release's records need, and two records printed build
+       folders of the machine.
+     - minor
+     - Release 1.2: the release 1.0 lines are ``runs/signoff/v1.0_*.txt``,
+       and every record gives paths relative to the repository.
+     - ``runs/signoff/``

@@ -257,6 +257,8 @@ SPEF, slow, typical, fast   ``LEVEL_CORNER.spef``                   ``LEVEL-chec
                                                                     1.0 and 0.88 of nominal)
 SDC, functional and shift   ``LEVEL.func.sdc``, ``LEVEL.shift.sdc`` sources in ``constraints/``     sign-off timing of the level
 port budgets                ``LEVEL.budgets.csv``                   ``scripts/budget_table.tcl``    no check (read from the same SDC)
+spare cells                 ``LEVEL.spares.csv``                    ``LEVEL-check-spares``          the check that writes it (groups
+                                                                    (``scripts/spare_list.py``)     complete, tied, open, within 150 um)
 =========================== ======================================= =============================== ======================================
 
 What no check reads:
@@ -269,6 +271,10 @@ What no check reads:
   level lies above the top. They are estimates of the same kind.
 - The typical-corner SPEF is written for the chip and read by no check.
 - The budget table is generated from the SDC files and read by no check.
+- The spare-cell list gives each spare's origin and group. A metal-only fix
+  takes the spare's inputs off its group's tie net and wires its output;
+  the list and ``scripts/spare_list.py`` then no longer describe that cell,
+  which the ECO release must account for.
 
 Open items
 ----------

@@ -1,6 +1,130 @@
 Tinian-CLE releases
 ===================
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 made ready for a metal-only fix. Both levels
+carry groups of spare cells in their base layers, and the flow's final
+timing is the sign-off's. The RTL is that of release 1.1. The bench takes
+core resets in a run of permutes, and a probe bench checks five of the top's
+six mutant survivors inside the design. Run record 13 gives the spare plan
+as built and the hold work, run record 14 the tests.
+
+The release commit is the one tagged ``v1.2``; ``runs/signoff/v1.2.txt``
+names it and records ``make signoff`` in a clean clone of it, with an empty
+build folder, whose per-check lines are ``runs/signoff/cle_slice.txt``,
+``cle_top.txt`` and ``checks.txt``. The figures below come from the
+sign-off runs of a build of the same sources, recorded in
+``runs/signoff.csv``. The routed layouts are the base layers of the next
+release's ECO:
+
+==================================== ================================================================
+File of the release build            SHA-256
+==================================== ================================================================
+``build/cle_slice/final/final.def``  d5806fe482b146c78b5c42763a21657a71421c33945edb82d8d8b33d96a0e7df
+``build/cle_slice/final/final.gds``  935f1e57d0b114b56a006591268bff30814e5319d6ecfaf6e77976e5643c8b1b
+``build/cle_top/final/final.def``    f6f281c7fa154b276d2013cf8afab138b4cbc85bd4408de0f9b4a8ba616772bd
+``build/cle_top/final/final.gds``    eb7b159bcdb1aa4426b7e9c4d6d75aeb7af7c98b4c386eee490c0ccc31fee9de
+==================================== ================================================================
+
+They rebuild byte for byte from the release commit at eight layout threads
+(``LAYOUT_THREADS``, the default), as the clean-clone run showed.
+
+Verdicts
+^^^^^^^^
+
+====================================== ===================== =====================
+Run                                    ``cle_slice``         ``cle_top``
+====================================== ===================== =====================
+``signoff run`` (``make signoff``)     SIGNOFF PASS,         SIGNOFF OPEN, 30
+                                       30 checks             checks pass, mutants
+                                                             open
+====================================== ===================== =====================
+
+The slice is signed off. The top is not: its mutant check caught 24 of 30
+against 26, and its pending row keeps the run open; the release bars fail
+on that row. The power goal of the top passes at 78.9 mW.
+
+Changes since release 1.1
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+- Spare cells. Groups of 13 cells (two inverters, NAND2, NOR2, AOI21,
+  OAI21, XOR2, XNOR2, MUX2, a x4 buffer, two reset scan registers and the
+  wrapper's clock gate), tied low and with open outputs, within 150 um of
+  every register: 33 groups in the slice and 74 at the top. Each level's
+  list is delivered with it (specification, Spare cells; design review
+  P8).
+- Hold. The layout tool's hold repair no longer pads ends that meet the
+  margin, and the top's SRAM leaf buffers are fed one level further up the
+  tree. The top holds 1,520 delay cells (2,449 in 1.1) for +0.155 ns of
+  hold (+0.016 ns), the slice 29 (104) (P9, P10).
+- Correlation. The ECO stage repairs in rounds, each on an extraction of
+  the layout that the round before it left, and the flow's final timing
+  reads the wires before the constraints, one corner and mode a session.
+  Its figures equal the sign-off's to within 7 ps, but for the slice's
+  shift-mode output paths, 77 ps apart with 26 ns of slack (P6, run 13).
+- Tests. ``+test=reset_core`` lands core resets in a run of permutes, and
+  ``make bench-probe`` checks the rules behind mutants 14 to 24 inside the
+  design (run 14, P3, P7).
+- Records. The release 1.0 sign-off lines are kept as
+  ``runs/signoff/v1.0_*.txt``, and no record prints a machine path (P12).
+
+Figures
+^^^^^^^
+
+From the sign-off of each level in the release 1.2 build and the project's
+checks on the same build (run record 13 compares them with release 1.1):
+
+===================================== ======================= =======================
+Figure                                ``cle_slice``           ``cle_top``
+===================================== ======================= =======================
+power, typical corner, workload       12.6 mW                 78.9 mW (slices in)
+setup slack, slow corner              +0.483 ns               +0.802 ns
+hold slack, fast corner               +0.103 ns               +0.155 ns
+hold delay cells                      29                      1,520
+spare groups, cells, ties             33, 429, 165            74, 962, 370
+largest register to group distance    129.8 um                137.9 um
+flat timing, top with its slices      n/a                     +0.482 ns setup,
+                                                              +0.103 ns hold
+slice budget, worst top side          n/a                     4.199 ns late (5.1),
+                                                              0.020 ns early (0)
+slice port conditions                 n/a                     1.027 ns (1.263),
+                                                              0.248 pF (0.30)
+cycles per chip, load latency         15.99, 7                15.99, 7
+static IR drop                        0.028 %                 0.040 %
+outline                               1004.16 x 638.82 um     2882.88 x 2060.10 um
+cells, synthesized                    18,146                  24,773
+coverage, lines and branches          99.4 %, 98.2 %          99.4 %, 98.0 %
+mutants, all and control              93.3 %, 85 %            80.0 %, 75 %
+DRC and LVS                           clean, extra rules in   clean, main rules
+===================================== ======================= =======================
+
+Open items
+^^^^^^^^^^
+
+- The top is not signed off: its mutant bar is missed (24 of 30 against
+  26). The probe's tests cannot count in the mutant check (P7).
+- The mutant check can no longer try survivors for equivalence (P2), and
+  ``test_mode`` and ``scan_en`` at the slice pins are held by the top's
+  own transition limit alone (P5).
+- The least early margin of a slice input at the top is 0.020 ns, against
+  0.039 ns in release 1.1.
+- Not run on the release 1.2 layouts: a strict antenna deck, metal
+  density, a layout at three MACs per slice, and a trial of a metal-only
+  fix with the spares.
+
+Rebuilding releases 1.1 and 1.0
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.1 is commit eb96b4e (tag ``v1.1`` where the repository keeps
+tags), with the record of its clean-clone run in commit 442ddb8; release
+1.0 is commit 9e1b847, with its records in commit 16a99d5. Either is
+rebuilt from a clean clone by ``git checkout`` of its commit and ``make
+signoff``, which rebuilds both levels from that commit's sources and gives
+its verdicts and figures. The runs took 46 minutes (1.1) and 48 to 59
+minutes (1.0) on this machine.
+
 Release 1.1
 -----------
 
@@ -164,6 +288,8 @@ File                        View
 ``LEVEL.func.sdc``,         constraints of the functional and shift modes
 ``LEVEL.shift.sdc``
 ``LEVEL.budgets.csv``       port budgets, read from those constraints
+``LEVEL.spares.csv``        spare cells: instance, cell, x and y of the
+                            origin in um, group (release 1.2 on)
 =========================== ================================================
 
 What each view is made by and checked with, and what the chip must provide

@@ -617,24 +617,100 @@ without fill.
 ====================== ============ ============================= ==================
 Level                  Estimate     Synthesis                     Placed and routed
 ====================== ============ ============================= ==================
-cle_slice, M = 2       16,000       18,146                        22,011
+cle_slice, M = 2       16,000       18,146                        22,518
 cle_slice, M = 3       not made     21,668 (trial)                not built
-cle_top, own cells     13,000       24,710                        39,659
-unique                 29,000       42,856                        61,670
-placed                 77,000                                     127,703
+cle_top, own cells     13,000       24,773                        40,089
+unique                 29,000       42,919                        62,607
+placed                 77,000                                     130,161
 ====================== ============ ============================= ==================
 
 The top's own logic is twice the plan's estimate. The largest parts are the
 crossbar with its per-slice tag pipelines (about 4,600 cells), the symbol
 FIFO's 24-word merge buffer with five inputs (about 4,700), the reduction and
 permute networks (about 3,000 each) and the sequencer (about 3,400). The
-placed top adds about 1,600 antenna diodes at the slice pins and the hold
-delay cells on the SRAM inputs. The figures come from the release 1.1 build,
-whose sign-off runs are recorded in runs/signoff.csv. Release 1.0 had 18,380
+placed top adds about 1,600 antenna diodes at the slice pins and 1,520 hold
+delay cells, and both levels carry their spare cells and ties (594 in the
+slice, 1,332 at the top). The figures come from the release 1.2 build (release 1.1
+synthesized the top to 24,710 cells against the slice views of its own
+layout), whose sign-off runs are recorded in runs/signoff.csv. Release
+1.1 placed 22,011 and 39,659 cells. Release 1.0 had 18,380
 and 27,264 synthesized cells; the clock gates of release 1.1 took out the
 hold multiplexers. At the RTL freeze the
 top synthesized to 27,857 cells; its synthesis changed with the slice's
 timing views once the slice had its ECO stage.
+
+Spare cells
+-----------
+
+Both levels carry groups of spare cells in their base layers, so that a fix
+found after the masks are made needs new metal and via masks only. A
+metal-only fix in this design is one of three kinds: a changed decode or
+enable (a few gates), a new status or control bit (a register and a few
+gates, possibly behind a clock gate), or a timing or drive fix (a buffer).
+Each group holds the cells for one fix of any of these kinds:
+
+====================== ====== ======================================================
+Cell                   Count  Use
+====================== ====== ======================================================
+``sg13g2_inv_1``       2      inversion, polarity of an enable
+``sg13g2_nand2_1``     1      decode
+``sg13g2_nor2_1``      1      decode
+``sg13g2_a21oi_1``     1      enable with an override (and-or-invert)
+``sg13g2_o21ai_1``     1      enable with a mask (or-and-invert)
+``sg13g2_xor2_1``      1      parity, compare, conditional inversion
+``sg13g2_xnor2_1``     1      compare
+``sg13g2_mux2_1``      1      select between an old and a new source
+``sg13g2_buf_4``       1      drive of a long or heavy net
+``sg13g2_sdfrbpq_1``   2      new state bit, the design's own register with reset
+``sg13g2_slgcp_1``     1      clock gate of a new register group, the wrapper's cell
+====================== ====== ======================================================
+
+Every input of a spare cell is tied low through tie cells of its own group
+(``sg13g2_tielo``, at most eight pins each), and every output is left open.
+A spare register therefore sits in reset with its clock and data low, and
+the spare clock gate stays shut. The spares are created in the placement
+stage, after global placement and before legalisation, with the prefix
+``spare_gNNN_`` (group number, then the cell's name in the group). They are
+placed only in rows, so never in the top's keep-out, in a channel or in a
+macro halo, which have no rows, and never under a placement blockage (the
+slice's channel over its tap memory). Spare gates and tie cells are marked
+``dont_touch``, so no repair or sizing changes them. Spare registers are
+not marked, because the tree builder stops on a ``dont_touch`` register, but
+with their clock pins tied they belong to no clock tree and lie on no timed
+path, so neither the tree nor any repair reaches them. They are created after
+the scan chains are stitched and take no part in them.
+
+Spacing follows from the delay of the wire that a fix adds. A fix usually
+runs one wire from the design to the spare and one back. At the slow corner
+an ``x1`` driver adds 4.35 ps per fF and the signal wire estimate is
+0.173 fF per um, so each micron of a leg costs about 0.75 ps. With every
+register within 150 um of a complete group's centre, two legs add at most
+about 0.23 ns, under 3% of the 8.51 ns period; the spare buffer cuts its leg
+to about 0.22 ps per um. The groups are laid on a lattice turned by 45 degrees
+whose diamonds of 130 um tile the core, one group at each point whose
+diamond holds a register, moved to the nearest free row point. Each group
+spans two rows and about 40 um, which leaves 20 um of the 150 um for
+legalisation.
+
+The count follows from the spacing and falls at about 2% of each level's
+logic cells:
+
+============ ======= =========== ========= ========== ========== ================
+Level        Groups  Spare cells Tie cells Area (um2) Share of   Largest
+                                                      logic      distance (um)
+============ ======= =========== ========= ========== ========== ================
+cle_slice    33      429         165       9,879      2.0 %      129.8
+cle_top      74      962         370       22,154     2.5 %      137.9
+============ ======= =========== ========= ========== ========== ================
+
+The share is of the level's placed cells other than fill, macros, spares and
+their ties. The figures come from the spare-cell lists of the release 1.2
+build, which
+``make handoff`` delivers with each level as ``LEVEL.spares.csv``
+(instance, cell, x and y of the cell's origin in um, group).
+``make LEVEL-check-spares`` writes the list from the routed DEF and fails
+unless every group is complete, every spare input is tied by its own group,
+no spare output is connected and every register lies within the distance.
 
 Sign-off figures
 ----------------
@@ -644,8 +720,8 @@ Figure                            Target                        Result
 ================================= ============================= ===========================
 cycles per chip (workload)        at most 16 (10.67 at M = 3)   15.99 (10.65 at M = 3)
 load latency, largest of 32 pairs at most 7 cycles              7, every pair
-farthest bank, slack, slow corner 0 or more                     +0.982 ns setup (bank 3)
-farthest bank, slack, fast corner 0 or more                     +0.129 ns hold (bank 3)
+farthest bank, slack, slow corner 0 or more                     +1.312 ns setup (bank 4)
+farthest bank, slack, fast corner 0 or more                     +0.160 ns hold (bank 4)
 ================================= ============================= ===========================
 
 The workload prints ``FIGURE cycles_per_chip``: the core cycles from the
@@ -656,11 +732,14 @@ operations. The load-latency run prints ``FIGURE load_latency_cycles`` from
 the slices' ``LOAD_LAT`` registers and asserts the latency of every pair, so
 the gate-level runs of the sign-off check it on both netlists too. The
 farthest bank is the one whose load path has the least setup slack at the
-slow corner: bank 3 in the release 1.1 build, on its SRAM to capture
-register leg, with maximum RC (bank 7 in release 1.0, on its crossbar input
-to bank request leg). Its least hold slack at the fast corner, with minimum
-RC, is on the request register to SRAM leg. The figures come from the flat
-timing check of the release 1.1 build (``make
+slow corner: bank 4 in the release 1.2 build, on its SRAM to capture
+register leg, with maximum RC (bank 3 in release 1.1 with +0.982 ns, bank 7
+in release 1.0, on its crossbar input to bank request leg). The SRAMs of
+release 1.2 are clocked earlier, which gives their read legs more time. Its least hold slack at the fast corner, with minimum
+RC, is on the slice request register to crossbar input leg in release 1.2
+(on the request register to SRAM leg before the SRAMs were clocked
+earlier). The figures come from the flat
+timing check of the release 1.2 build (``make
 cle_top-check-timing``) and the bench of the sign-off runs recorded in
 runs/signoff.csv. The flat timing report lists every leg of all 32
 bank-slice pairs at both corners.

@@ -25,11 +25,15 @@ Run                     Stage        WNS (ns)  TNS     Hold     Overflow DRC   A
 ``11_top_full_drc``     GDS, DRC     n/a       n/a     n/a      n/a      0     n/a
 ``12_power``            slice ECO    +0.385    0.000   +0.140   0        0     378,096
 ``12_power``            top ECO      +0.652    0.000   +0.100   0        0     4,007,886
+``13_spares``           slice ECO    +0.482    0.000   +0.103   0        0     387,388
+``13_spares``           top ECO      +0.801    0.000   +0.155   0        0     4,021,517
 ``14_top_tests``        bench        n/a       n/a     n/a      n/a      n/a   n/a
 ======================= ============ ========= ======= ======== ======== ===== ============
 
-The run 12 layouts are those of release 1.1, and the run 10 layouts those
-of release 1.0. The sign-off's own figures for
+The run 13 layouts are those of release 1.2, the run 12 layouts those of
+release 1.1, and the run 10 layouts those of release 1.0. From run 13 on,
+the flow's figures are those of its final timing, one corner a session on
+its last extraction, which the sign-off repeats (run 13). The sign-off's own figures for
 them are in ``signoff.csv`` and ``signoff/``, from ``make signoff`` in a
 clean clone (README). ``freeze.rst`` gives the outline, areas and cell
 counts of the RTL freeze layouts (run 08).

@@ -1,30 +1,30 @@
 name,figure,value
 cle_slice,bench_cycles_per_chip,15.99
 cle_slice,bench_load_latency_cycles,7
-cle_slice,cell_area_um2,328608
+cle_slice,cell_area_um2,337899
 cle_slice,core_area_um2,606282
 cle_slice,die_area_um2,641477
 cle_slice,excepted_endpoints,0
 cle_slice,exceptions,4
-cle_slice,hold_slack_ns,0.139677
+cle_slice,hold_slack_ns,0.103214
 cle_slice,period_ns,8.5106
-cle_slice,power_mw,12.5396
-cle_slice,setup_slack_ns,0.386565
+cle_slice,power_mw,12.6141
+cle_slice,setup_slack_ns,0.483346
 cle_slice,synth_cells,18146
 cle_slice,timed_endpoints,11628
-cle_slice,wire_length_um,1.0409e+06
+cle_slice,wire_length_um,1.03663e+06
 cle_top,bench_cycles_per_chip,15.99
 cle_top,bench_load_latency_cycles,7
-cle_top,cell_area_um2,611683
+cle_top,cell_area_um2,625315
 cle_top,core_area_um2,4.54485e+06
 cle_top,die_area_um2,5.93902e+06
 cle_top,excepted_endpoints,4370
 cle_top,exceptions,28
-cle_top,hold_slack_ns,0.01624
+cle_top,hold_slack_ns,0.155354
 cle_top,max_delays_ns,67.3386
 cle_top,period_ns,8.5106
-cle_top,power_mw,78.7376
-cle_top,setup_slack_ns,0.67392
-cle_top,synth_cells,24710
+cle_top,power_mw,78.9347
+cle_top,setup_slack_ns,0.801586
+cle_top,synth_cells,24773
 cle_top,timed_endpoints,24489
-cle_top,wire_length_um,4.13696e+06
+cle_top,wire_length_um,4.06733e+06
