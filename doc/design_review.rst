@@ -370,7 +370,9 @@ fixed.
        power and IR checks failed on the trial slice.
      - minor
      - The tie nets are named ``spare_gNNN_lowK``; every check passes with
-       the spares in.
+       the spares in. The project's floorplan check also read the 66 spare
+       registers of the slice as scan flops missing from the chains; it now
+       counts them apart, since they stay off the chains by design.
      - sign-off of both levels
    * - P12
      - The sign-off records of release 1.0 kept the generic names that

@@ -11,13 +11,13 @@ core resets in a run of permutes, and a probe bench checks five of the top's
 six mutant survivors inside the design. Run record 13 gives the spare plan
 as built and the hold work, run record 14 the tests.
 
-The release commit is the one tagged ``v1.2``; ``runs/signoff/v1.2.txt``
-names it and records ``make signoff`` in a clean clone of it, with an empty
-build folder, whose per-check lines are ``runs/signoff/cle_slice.txt``,
-``cle_top.txt`` and ``checks.txt``. The figures below come from the
-sign-off runs of a build of the same sources, recorded in
-``runs/signoff.csv``. The routed layouts are the base layers of the next
-release's ECO:
+The release commit is 3c0aac3, tagged ``v1.2`` where the repository keeps
+tags. ``make signoff`` in a clean clone of it, with an empty build folder,
+took 69 minutes and gave the verdicts and figures below
+(``runs/signoff/v1.2.txt``; per-check lines in ``runs/signoff/cle_slice.txt``,
+``cle_top.txt`` and ``checks.txt``, and the release bars of the same build
+in ``release.txt``). Its sign-off figures are those in ``runs/signoff.csv``.
+The routed layouts are the base layers of the next release's ECO:
 
 ==================================== ================================================================
 File of the release build            SHA-256
@@ -29,7 +29,8 @@ File of the release build            SHA-256
 ==================================== ================================================================
 
 They rebuild byte for byte from the release commit at eight layout threads
-(``LAYOUT_THREADS``, the default), as the clean-clone run showed.
+(``LAYOUT_THREADS``, the default): the clean-clone run gave these four
+checksums.
 
 Verdicts
 ^^^^^^^^
@@ -40,11 +41,15 @@ Run                                    ``cle_slice``         ``cle_top``
 ``signoff run`` (``make signoff``)     SIGNOFF PASS,         SIGNOFF OPEN, 30
                                        30 checks             checks pass, mutants
                                                              open
+``signoff run --release``              SIGNOFF PASS,         SIGNOFF FAIL, 30
+                                       30 checks             checks pass, mutants
+                                                             failed
 ====================================== ===================== =====================
 
 The slice is signed off. The top is not: its mutant check caught 24 of 30
-against 26, and its pending row keeps the run open; the release bars fail
-on that row. The power goal of the top passes at 78.9 mW.
+against 26, and its pending row keeps the run open; the release bars, which
+admit no pending row, fail on it. The power goal of the top passes at
+78.9 mW.
 
 Changes since release 1.1
 ^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -73,8 +78,9 @@ Changes since release 1.1
 Figures
 ^^^^^^^
 
-From the sign-off of each level in the release 1.2 build and the project's
-checks on the same build (run record 13 compares them with release 1.1):
+From the sign-off of each level and the project's checks in the
+clean-clone run of the release commit, which repeated the release build's
+figures (run record 13 compares them with release 1.1):
 
 ===================================== ======================= =======================
 Figure                                ``cle_slice``           ``cle_top``

@@ -156,9 +156,9 @@ mode the worst setup check is the recovery of ``u_seq.groups_left`` from
 ``rst_core_n``, 6.8 ps apart, which is within the aim. In the slice in
 shift mode the worst is the output path to ``scan_out[1]``, 76.5 ps apart:
 the port budgets' reference clock pin differs between the flow's session
-and the sign-off's in that mode (an arrival of 0.031 ns in the flow, against about 0.108 ns at the
+and the sign-off's in that mode (a clock arrival of 1.231 ns in the flow, against about 1.308 ns at the
 sign-off's ``u_ctrl.queue[1][4]`` clock pin, worked back from its required
-time). Both
+time with the 1.2 ns shift uncertainty). Both
 sessions read the same constraints; why the reference differs in shift mode
 alone was not found. The path keeps 26 ns of slack at a 40 ns shift period,
 and the functional mode, where the port budgets bind, agrees to 1.4 ps.

@@ -34,6 +34,11 @@ The run 13 layouts are those of release 1.2, the run 12 layouts those of
 release 1.1, and the run 10 layouts those of release 1.0. From run 13 on,
 the flow's figures are those of its final timing, one corner a session on
 its last extraction, which the sign-off repeats (run 13). The sign-off's own figures for
-them are in ``signoff.csv`` and ``signoff/``, from ``make signoff`` in a
-clean clone (README). ``freeze.rst`` gives the outline, areas and cell
+them are in ``signoff.csv`` (written by ``scripts/record_figures.py``) and
+``signoff/``, from ``make signoff`` in a clean clone of the release commit
+(README). In ``signoff/``, ``cle_slice.txt``, ``cle_top.txt``,
+``checks.txt`` and ``release.txt`` are excerpts of the release 1.2 runs'
+logs, cut by ``scripts/record_excerpt.py`` with build paths made relative;
+``v1.2.txt`` sums up that run, and ``v1.0_*.txt`` and ``v1.1.txt`` keep the
+earlier releases' records. ``freeze.rst`` gives the outline, areas and cell
 counts of the RTL freeze layouts (run 08).
