@@ -18,7 +18,7 @@ came with the power work of release 1.1. P1 is fixed, P3 has its test since
 release 1.2, and P4 and P6 are fixed in release 1.2. P2 and P5 stay open as
 weaknesses, and so does P7, found with the tests of release 1.2. Findings P8
 to P12 came with the spare cells and the hold work of release 1.2 and are
-fixed.
+fixed. P13, found in the records of release 1.2, stays open as a weakness.
 
 .. list-table::
    :header-rows: 1
@@ -314,9 +314,10 @@ fixed.
        extraction of the layout that the round before it left, until one
        round meets its floors, and the flow's final timing reads those
        wires before the constraints, one corner and mode a session. The
-       flow's last figures then equal the sign-off's to within 2 ps at
-       both levels (run 13). The growth of the repair had two causes, P9
-       and P10.
+       flow's worst figure of each corner and mode then equals the
+       sign-off's to within 7 ps at both levels, but for the slice's
+       output checks in shift mode, 77 ps on the safe side (P13, run 13).
+       The growth of the repair had two causes, P9 and P10.
      - sign-off slack at both corners and modes against the ECO stage's
        ``timing_*.txt`` (run 13)
    * - P7
@@ -382,3 +383,17 @@ fixed.
      - Release 1.2: the release 1.0 lines are ``runs/signoff/v1.0_*.txt``,
        and every record gives paths relative to the repository.
      - ``runs/signoff/``
+   * - P13
+     - The flow's final timing and the sign-off take an output budget's
+       reference clock pin differently on the capture side: the layout
+       tool uses the pin's early-derated arrival with a reconvergence
+       credit, the sign-off's timer the pin's late arrival. Every output
+       check of the slice reads 77 to 90 ps worse in the flow, so the
+       flow repairs outputs against a tighter budget than the sign-off
+       judges; the slice's worst shift-mode figure differs by 76.5 ps.
+     - minor
+     - Open weakness, on the safe side. Found by reporting
+       ``scan_out[1]`` in a session of the flow's final timing and by
+       OpenROAD's timer on the sign-off's layout and extraction; the
+       constraints and the flow are unchanged.
+     - run 13, correlation

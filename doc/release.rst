@@ -68,7 +68,10 @@ Changes since release 1.1
   the layout that the round before it left, and the flow's final timing
   reads the wires before the constraints, one corner and mode a session.
   Its figures equal the sign-off's to within 7 ps, but for the slice's
-  shift-mode output paths, 77 ps apart with 26 ns of slack (P6, run 13).
+  shift-mode output paths, 77 ps apart with 26 ns of slack: the layout
+  tool takes an output budget's reference clock early-derated with a
+  reconvergence credit, the sign-off's timer at its late arrival (P6,
+  P13, run 13).
 - Tests. ``+test=reset_core`` lands core resets in a run of permutes, and
   ``make bench-probe`` checks the rules behind mutants 14 to 24 inside the
   design (run 14, P3, P7).
@@ -116,6 +119,8 @@ Open items
   own transition limit alone (P5).
 - The least early margin of a slice input at the top is 0.020 ns, against
   0.039 ns in release 1.1.
+- The flow times the slice's outputs 77 to 90 ps tighter than the
+  sign-off does (P13), on the safe side.
 - Not run on the release 1.2 layouts: a strict antenna deck, metal
   density, a layout at three MACs per slice, and a trial of a metal-only
   fix with the spares.

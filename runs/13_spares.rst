@@ -154,14 +154,40 @@ sign-off's is the least of its setup, output and recovery items (or hold,
 output hold and removal). Two differences remain. At the top in shift
 mode the worst setup check is the recovery of ``u_seq.groups_left`` from
 ``rst_core_n``, 6.8 ps apart, which is within the aim. In the slice in
-shift mode the worst is the output path to ``scan_out[1]``, 76.5 ps apart:
-the port budgets' reference clock pin differs between the flow's session
-and the sign-off's in that mode (a clock arrival of 1.231 ns in the flow, against about 1.308 ns at the
-sign-off's ``u_ctrl.queue[1][4]`` clock pin, worked back from its required
-time with the 1.2 ns shift uncertainty). Both
-sessions read the same constraints; why the reference differs in shift mode
-alone was not found. The path keeps 26 ns of slack at a 40 ns shift period,
-and the functional mode, where the port budgets bind, agrees to 1.4 ps.
+shift mode the worst is the output path to ``scan_out[1]``, 76.5 ps apart,
+with the flow on the pessimistic side.
+
+The cause was found on the clean-clone build of the release commit, by
+reporting that path in a session of the flow's final timing and reading the
+sign-off's setup report of the same corner and mode. An output's budget is
+timed against a reference register clock pin near the mean clock arrival.
+The two timers take that pin's arrival differently on the capture side of
+an output check:
+
+========================= ======================= =======================
+Capture at the reference  Flow's final timing     Sign-off
+========================= ======================= =======================
+reference pin             ``u_smp_win.g_slot[5].  ``u_ctrl.queue[1][4]``
+                          value[27]``
+late arrival of the pin   1.3084 ns               1.3088 ns
+arrival used at capture   1.1838 ns (early        1.3088 ns (late
+                          derate, 0.95 / 1.05)    arrival as it is)
+reconvergence credit      +0.0474 ns              none
+required time             30.0313 ns              30.1088 ns
+========================= ======================= =======================
+
+The two pins differ by 0.4 ps; the rest is the early derate, less the
+reconvergence credit, 77.5 ps on the capture side. Input budgets launch
+from the pin's late arrival in both, and agree. The same rule holds for
+the slice's outputs in the functional mode: the flow reads ``scan_out[1]``
+at +0.729 ns and ``red_out_data[49]`` at +2.063 ns at the slow corner,
+where OpenROAD's timer, given the sign-off's layout, extraction and the
+same constraints, picks ``u_ctrl.queue[1][4]`` too and reads +0.806 and
++2.153 ns (77 and 90 ps; the reconvergence credit differs by path). The
+level's worst check in that mode is a register path, where the two agree
+to 1.4 ps. The flow thus repairs outputs against a budget 77 to 90 ps
+tighter than the sign-off's, on the safe side; it is listed as design
+review P13. The cause of the 6.8 ps at the top was not looked into.
 
 Results
 -------
