@@ -18,7 +18,8 @@ came with the power work of release 1.1. P1 is fixed, P3 has its test since
 release 1.2, and P4 and P6 are fixed in release 1.2. P2 and P5 stay open as
 weaknesses, and so does P7, found with the tests of release 1.2. Findings P8
 to P12 came with the spare cells and the hold work of release 1.2 and are
-fixed. P13, found in the records of release 1.2, stays open as a weakness.
+fixed. P13 and P14, found in the records and the full DRC of release 1.2,
+stay open as weaknesses.
 
 .. list-table::
    :header-rows: 1
@@ -397,3 +398,16 @@ fixed. P13, found in the records of release 1.2, stays open as a weakness.
        OpenROAD's timer on the sign-off's layout and extraction; the
        constraints and the flow are unchanged.
      - run 13, correlation
+   * - P14
+     - The kit's single-port SRAM layouts draw 128 Metal1 pin shapes off
+       the 5 nm grid (cell ``RM_IHPSG13_1P_BLDRV``; rule 3.1
+       ``metal1_pin_Offgrid``). A DRC that flattens them, as the top's
+       full DRC did with the slices taken as plain layout, marks them:
+       2048 markers on the 512 shapes of the four tap RAMs.
+     - minor
+     - Open; the kit's layout is not the project's to change. Every
+       marker was placed on those shapes by ``scripts/offgrid_shapes.py``,
+       and the deck marked nothing else, on any layer or rule. The
+       chip's DRC has to read the kit's SRAMs as the sign-off does, as
+       black boxes, or waive the rule inside them.
+     - run 13, full DRC of the top

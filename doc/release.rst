@@ -44,6 +44,8 @@ Run                                    ``cle_slice``         ``cle_top``
 ``signoff run --release``              SIGNOFF PASS,         SIGNOFF FAIL, 30
                                        30 checks             checks pass, mutants
                                                              failed
+``make cle_top-drc-full``              n/a                   drc PASS, main and
+                                                             extra rules
 ====================================== ===================== =====================
 
 The slice is signed off. The top is not: its mutant check caught 24 of 30
@@ -106,7 +108,9 @@ outline                               1004.16 x 638.82 um     2882.88 x 2060.10 
 cells, synthesized                    18,146                  24,773
 coverage, lines and branches          99.4 %, 98.2 %          99.4 %, 98.0 %
 mutants, all and control              93.3 %, 85 %            80.0 %, 75 %
-DRC and LVS                           clean, extra rules in   clean, main rules
+DRC and LVS                           clean, extra rules in   clean, main rules;
+                                                              extra rules in a run
+                                                              of their own
 ===================================== ======================= =======================
 
 Open items
@@ -121,6 +125,8 @@ Open items
   0.039 ns in release 1.1.
 - The flow times the slice's outputs 77 to 90 ps tighter than the
   sign-off does (P13), on the safe side.
+- The kit's single-port SRAM layouts draw 128 Metal1 pin shapes off the
+  5 nm grid; a chip DRC that flattens them marks them (P14, run 13).
 - Not run on the release 1.2 layouts: a strict antenna deck, metal
   density, a layout at three MACs per slice, and a trial of a metal-only
   fix with the spares.

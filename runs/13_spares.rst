@@ -223,6 +223,59 @@ permute inputs, fell from 0.039 to 0.020 ns; it still meets its budget of
 pF against 0.30 pF, since the ECO rounds repair any load limit that their
 extraction breaks (design review P4).
 
+Full DRC of the top
+-------------------
+
+``make cle_top-drc-full`` runs the sign-off's DRC alone on the top's GDS
+with the kit's extra rules in, on the clean-clone build of the release
+commit, whose GDS is the release build's byte for byte. It ran twice.
+
+The first run started while the slice's sign-off in ``make signoff`` was
+still writing its report, which the target needs (``Makefile``, full DRC
+of the top). Without that report the check did not take the slices as
+checked blocks, and ran 862 rules over the slices as well, in 140 minutes::
+
+    FAIL  drc          3 of 4 items passed, 8399 s
+        fail rule/metal1_pin_Offgrid: 2048 of '3.1 metal1_pin_Offgrid: metal1_pin
+        layer is Offgrid (All features are on a drawing grid of 5 nm)' at
+        (1803.06, 1952.24) in cle_top, ... and 2045 more
+        note: black boxes, not checked inside: RM_IHPSG13_1P_512x32_c2_bm_bist,
+        RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+
+Every other rule gave no marker. ``scripts/offgrid_shapes.py`` counts the
+Metal1 pin shapes (layer 8/2) with a vertex off the 5 nm grid and places
+the markers on them::
+
+    cle_top GDS:  1536 of 1216654 shapes off the grid, all drawn in the kit's
+                  RM_IHPSG13_1P_BLDRV: 1024 under RM_IHPSG13_1P_512x32_c2_bm_bist,
+                  512 under cle_slice; 2048 of 2048 markers lie on those shapes
+    cle_slice GDS: 128 of 183747, all in RM_IHPSG13_1P_BLDRV under the tap RAM
+    the kit's RM_IHPSG13_1P_256x32_c2_bm_bist GDS: 128 of 6434, in RM_IHPSG13_1P_BLDRV
+    the kit's RM_IHPSG13_1P_512x32_c2_bm_bist GDS: 128 of 8305, in RM_IHPSG13_1P_BLDRV
+    the kit's RM_IHPSG13_2P_256x32_c2_bm_bist GDS: 0 of 12376
+
+So every marker lies on pin shapes that the kit's single-port SRAM layout
+draws off the grid, inside the four slices' tap RAMs; the top's own bank
+SRAMs hold the same shapes but are checked as the kit's black boxes. The
+deck's off-grid rules marked nothing else on any layer. The sign-off reads a kit
+SRAM as a black box at each level, and a slice as a checked block at the
+top, so the normal runs do not meet these shapes. They are listed as
+design review P14: a chip-level DRC that flattens the kit's SRAMs meets
+them, and the kit's SRAM layout is not the project's to change.
+
+The second run started once ``make signoff`` had ended, on the same GDS,
+and took 53 minutes on 15 cores::
+
+    PASS  drc          3 of 3 items passed, 3164 s
+        note: black boxes, not checked inside: cle_slice (passed in build/signoff/cle_slice/report.json)
+        note: black boxes, not checked inside: RM_IHPSG13_1P_512x32_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+        note: density was not checked
+
+It ran the same 862 rules and counted no violation; the GDS holds every
+shape and cell of the database. The slices were checked inside by their
+own sign-off, with the extra rules, on the same slice GDS. Density was not
+checked, as the note says.
+
 Not done
 --------
 

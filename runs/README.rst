@@ -27,6 +27,7 @@ Run                     Stage        WNS (ns)  TNS     Hold     Overflow DRC   A
 ``12_power``            top ECO      +0.652    0.000   +0.100   0        0     4,007,886
 ``13_spares``           slice ECO    +0.482    0.000   +0.103   0        0     387,388
 ``13_spares``           top ECO      +0.801    0.000   +0.155   0        0     4,021,517
+``13_spares``           top DRC      n/a       n/a     n/a      n/a      0     n/a
 ``14_top_tests``        bench        n/a       n/a     n/a      n/a      n/a   n/a
 ======================= ============ ========= ======= ======== ======== ===== ============
 
@@ -37,7 +38,7 @@ its last extraction, which the sign-off repeats (run 13). The sign-off's own fig
 them are in ``signoff.csv`` (written by ``scripts/record_figures.py``) and
 ``signoff/``, from ``make signoff`` in a clean clone of the release commit
 (README). In ``signoff/``, ``cle_slice.txt``, ``cle_top.txt``,
-``checks.txt`` and ``release.txt`` are excerpts of the release 1.2 runs'
+``checks.txt``, ``release.txt`` and ``drc_full.txt`` are excerpts of the release 1.2 runs'
 logs, cut by ``scripts/record_excerpt.py`` with build paths made relative;
 ``v1.2.txt`` sums up that run, and ``v1.0_*.txt`` and ``v1.1.txt`` keep the
 earlier releases' records. ``freeze.rst`` gives the outline, areas and cell
