@@ -2,6 +2,7 @@ LEVELS := cle_slice cle_top
 
 include tools/flow.mk
 -include tb/bench.mk
+include eco/eco.mk
 
 # LEVEL INPUTS
 RTL_cle_slice := rtl/cle_defs.vh $(wildcard rtl/common/*.v) $(wildcard rtl/slice/*.v)
@@ -41,6 +42,10 @@ eco_command = rm -f build/$(1)/eco/done build/$(1)/eco/timing_* build/$(1)/eco/r
 		FLOW_MODE=$$mode FLOW_CORNERS=$$corner FLOW_SPEF=build/$(1)/eco/round$${round}_$$corner.spef \
 			$(call layout_log_command,$(1),eco,flow/timing_report.tcl,timing_$${mode}_$$corner) || exit 1; \
 	done; done && cat build/$(1)/eco/rounds.txt build/$(1)/eco/timing_*.txt
+
+# $(call merge_gds_command,LEVEL,FOLDER): FOLDER/final.gds from the cells'
+# and macros' GDS and FOLDER/final.def
+merge_gds_command = klayout -zz -rd tech=$(KIT_TECH) -rd def_file=$(2)/final.def -rd lefs="$(KIT_LEFS) $(call macro_files,$(1),lef) $(foreach block,$(BLOCKS_$(1)),build/$(block)/abstract/$(block).lef)" -rd gds="$(KIT_GDS) $(call macro_files,$(1),gds) $(call block_gds,$(1))" -rd out=$(2)/final.gds -r flow/merge_gds.py > $(2)/gds.log 2>&1
 
 # STAGE STAMPS
 # A stage runs again only when the content of its inputs changed. The build
@@ -84,7 +89,7 @@ $(1)-eco: $(1)-route
 	$$(call stage,$(1),eco,build/$(1)/route/$(1).odb build/$(1)/route/$(1).def $(FLOW_COMMON) flow/extract.tcl flow/eco.tcl flow/timing_report.tcl $$(wildcard flow/$(1)/eco.tcl),$$(call eco_command,$(1)))
 
 $(1)-finish: $(1)-eco
-	$$(call stage,$(1),final,build/$(1)/eco/$(1).odb $(FLOW_COMMON) flow/finish.tcl flow/merge_gds.py $$(wildcard flow/$(1)/finish.tcl) $$(call block_gds,$(1)),$$(call layout_command,$(1),final,flow/finish.tcl) && klayout -zz -rd tech=$(KIT_TECH) -rd def_file=build/$(1)/final/final.def -rd lefs="$(KIT_LEFS) $$(call macro_files,$(1),lef) $$(foreach block,$$(BLOCKS_$(1)),build/$$(block)/abstract/$$(block).lef)" -rd gds="$(KIT_GDS) $$(call macro_files,$(1),gds) $$(call block_gds,$(1))" -rd out=build/$(1)/final/final.gds -r flow/merge_gds.py > build/$(1)/final/gds.log 2>&1)
+	$$(call stage,$(1),final,build/$(1)/eco/$(1).odb $(FLOW_COMMON) flow/finish.tcl flow/merge_gds.py $$(wildcard flow/$(1)/finish.tcl) $$(call block_gds,$(1)),$$(call layout_command,$(1),final,flow/finish.tcl) && $$(call merge_gds_command,$(1),build/$(1)/final))
 
 # Views for the level above: the SDC loses its set_driving_cell lines, which
 # would count the slow library's driver into every arc of each corner.
@@ -103,6 +108,61 @@ $(1)-routed-picture: $(1)-finish
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# RELEASE 1.3: METAL-ONLY ECO OF THE TOP
+# The ECO starts from release 1.2's routed top, built above from the frozen
+# sources, and stops unless the routed DEF and GDS of both levels carry the
+# checksums of release 1.2's record.
+ECO_DIR := build/cle_top_eco
+ECO_BASE_RECORD := runs/signoff/v1.2.txt
+ECO_ATTEMPTS := 4
+
+.PHONY: cle_top_eco-base check-eco-base-bad cle_top_eco-synth cle_top_eco-route cle_top_eco-finish eco-signoff
+
+cle_top_eco-base: cle_slice-abstract cle_top-finish
+	@[ $$(grep -c -E '^[0-9a-f]{64}  build/' $(ECO_BASE_RECORD)) -eq 4 ] || { echo "$(ECO_BASE_RECORD) lacks the four checksums"; exit 1; }
+	grep -E '^[0-9a-f]{64}  build/' $(ECO_BASE_RECORD) | sha256sum --check --strict -
+
+# Seen to fail: the record with one digit of each GDS checksum changed.
+check-eco-base-bad: cle_top_eco-base
+	@mkdir -p $(ECO_DIR)
+	@grep -E '^[0-9a-f]{64}  build/' $(ECO_BASE_RECORD) | sed -E '/final.gds$$/s/^(.)/\1\1/; /final.gds$$/s/^(.{64})./\1/' > $(ECO_DIR)/bad_base.sha256
+	@if sha256sum --check --strict $(ECO_DIR)/bad_base.sha256 > $(ECO_DIR)/bad_base.log 2>&1; then \
+		echo "check-eco-base-bad: FAIL, a changed checksum passed"; exit 1; \
+	else \
+		echo "check-eco-base-bad: PASS, a changed checksum stops the ECO: $$(grep -c FAILED $(ECO_DIR)/bad_base.log) file(s)"; \
+	fi
+
+# Synthesis of the patched copy, which the ECO's equivalence check reads.
+cle_top_eco-synth: eco-sources cle_slice-abstract
+	$(call stage,cle_top_eco,synth,$(ECO_FROZEN_SOURCES) $(ECO_PATCHES) $(SDC_cle_top) $(call block_views,cle_top) tools/synth.tcl $(FLOW_COMMON) flow/cle_top/settings.tcl flow/cle_top_eco/settings.tcl,$(call synth_command,cle_top_eco))
+
+# The patch on spare cells and its routing, in attempts: one whose route
+# leaves violations at a spare's pins passes that spare over in the next.
+# The changed nets' wiring then goes into the edited DEF, which is checked,
+# extracted and timed at each corner and mode; a miss stops the stage.
+eco_route_command = rm -f $(ECO_DIR)/eco/passed_over.txt $(ECO_DIR)/eco/retry $(ECO_DIR)/eco/attempt*.log $(ECO_DIR)/eco/timing_* && \
+	for attempt in $$(seq 1 $(ECO_ATTEMPTS)); do \
+		rm -f $(ECO_DIR)/eco/retry; \
+		$(call layout_log_command,cle_top_eco,eco,eco/metal_eco.tcl,attempt$$attempt) || exit 1; \
+		[ -f $(ECO_DIR)/eco/retry ] || break; \
+	done && [ ! -f $(ECO_DIR)/eco/retry ] && \
+	python3 eco/splice_nets.py $(ECO_DIR)/eco/edits.def $(ECO_DIR)/eco/scratch.def $(ECO_DIR)/eco/changed_nets.txt $(ECO_DIR)/eco/spliced.def && \
+	$(call layout_log_command,cle_top_eco,eco,eco/metal_eco_save.tcl,save) && \
+	$(call extract_command,cle_top_eco,$(ECO_DIR)/eco/cle_top_eco.def,$(ECO_DIR)/eco/extract,$(ECO_DIR)/eco/extract.log) && \
+	for mode in func shift; do for corner in slow fast; do \
+		ECO_STRICT=1 ECO_DB=$(ECO_DIR)/eco/cle_top_eco.odb FLOW_SPEF=$(ECO_DIR)/eco/extract_$$corner.spef FLOW_MODE=$$mode FLOW_CORNERS=$$corner \
+			ECO_TIMING_OUT=$(ECO_DIR)/eco/timing_$${mode}_$$corner.txt $(call layout_log_command,cle_top_eco,eco,eco/eco_timing.tcl,timing_$${mode}_$$corner) || exit 1; \
+	done; done && head -qn 1 $(ECO_DIR)/eco/timing_*.txt
+
+cle_top_eco-route: cle_top_eco-base
+	$(call stage,cle_top_eco,eco,build/cle_top/final/cle_top.odb build/cle_top/final/final.def $(FLOW_COMMON) flow/cle_top/settings.tcl flow/cle_top_eco/settings.tcl eco/metal_eco.tcl eco/splice_nets.py eco/metal_eco_save.tcl eco/eco_timing.tcl flow/extract.tcl,$(eco_route_command))
+
+cle_top_eco-finish: cle_top_eco-route
+	$(call stage,cle_top_eco,final,$(ECO_DIR)/eco/cle_top_eco.odb $(ECO_DIR)/eco/cle_top_eco.def flow/merge_gds.py $(call block_gds,cle_top),cp $(ECO_DIR)/eco/cle_top_eco.def $(ECO_DIR)/final/final.def && cp $(ECO_DIR)/eco/cle_top_eco.odb $(ECO_DIR)/final/cle_top_eco.odb && $(call merge_gds_command,cle_top,$(ECO_DIR)/final))
+
+eco-signoff: cle_top_eco-synth cle_top_eco-finish
+	signoff run signoff/cle_top_eco.toml
 
 # CHECKS
 .PHONY: ci-flow signoff clean
