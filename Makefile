@@ -161,6 +161,15 @@ cle_top_eco-route: cle_top_eco-base
 cle_top_eco-finish: cle_top_eco-route
 	$(call stage,cle_top_eco,final,$(ECO_DIR)/eco/cle_top_eco.odb $(ECO_DIR)/eco/cle_top_eco.def flow/merge_gds.py $(call block_gds,cle_top),cp $(ECO_DIR)/eco/cle_top_eco.def $(ECO_DIR)/final/final.def && cp $(ECO_DIR)/eco/cle_top_eco.odb $(ECO_DIR)/final/cle_top_eco.odb && $(call merge_gds_command,cle_top,$(ECO_DIR)/final))
 
+# The same paths on the base, with the base's own extraction, for the run
+# record's before-and-after table.
+.PHONY: eco-paths-before
+eco-paths-before: cle_top_eco-route cle_top-check-views
+	for mode in func shift; do for corner in slow fast; do \
+		ECO_DB=build/cle_top/final/cle_top.odb FLOW_SPEF=build/checks/views/cle_top/cle_top_$$corner.spef FLOW_MODE=$$mode FLOW_CORNERS=$$corner \
+			ECO_TIMING_OUT=$(ECO_DIR)/eco/before_$${mode}_$$corner.txt $(call layout_log_command,cle_top_eco,eco,eco/eco_timing.tcl,before_$${mode}_$$corner) || exit 1; \
+	done; done && head -qn 1 $(ECO_DIR)/eco/before_*.txt
+
 eco-signoff: cle_top_eco-synth cle_top_eco-finish
 	signoff run signoff/cle_top_eco.toml
 
@@ -202,11 +211,36 @@ cle_top-drc-full: cle_top-finish
 # HAND-OFF
 # GDS, routed netlist, constraints of both modes, and the LEF, Liberty and
 # SPEF of each corner of both levels, with the port budgets as a table, in
-# build/handoff/LEVEL/.
+# build/handoff/LEVEL/. The ECO'd top of release 1.3 goes beside them in
+# build/handoff/cle_top_eco/, without Liberty or budgets, and README.txt
+# tells the two tops apart.
 HANDOFF_DIR := build/handoff
 
+# LEF of the ECO'd top, from its final database as the levels' LEF is.
+.PHONY: cle_top_eco-lef
+cle_top_eco-lef: eco-sources cle_top_eco-finish
+	$(call stage,cle_top_eco,abstract,$(ECO_DIR)/final/cle_top_eco.odb $(SDC_cle_top) $(FLOW_COMMON) flow/abstract.tcl flow/cle_top/settings.tcl flow/cle_top_eco/settings.tcl,grep -v '^set_driving_cell' constraints/cle_top.func.sdc > $(ECO_DIR)/abstract/abstract.sdc && $(call view_command,cle_top_eco,lef))
+
+define HANDOFF_README
+Tinian-CLE hand-off
+
+Two routed tops are handed off, each in a folder of its own. Both are the
+design cle_top (Verilog module and LEF macro), with four copies of the
+slice in cle_slice/.
+
+cle_top/       Release 1.2, the base layers as built.
+cle_top_eco/   Release 1.3, the same base layers with STATUS bit 5 (symbol
+               word discarded) made from spare cells and wired in Metal1 to
+               Metal4 and their vias. Its ports and constraints are those
+               of release 1.2. Its spare list marks each spare as used or
+               free and gives the nets of the used ones.
+cle_slice/     The hardened slice, the same under both tops.
+endef
+export HANDOFF_README
+
 .PHONY: handoff
-handoff: cle_slice-abstract cle_top-abstract cle_slice-check-views cle_top-check-views cle_slice-check-spares cle_top-check-spares
+handoff: cle_slice-abstract cle_top-abstract cle_slice-check-views cle_top-check-views cle_slice-check-spares cle_top-check-spares \
+	cle_top_eco-lef cle_top_eco-check-views cle_top_eco-check-spares
 	rm -rf $(HANDOFF_DIR)
 	for level in $(LEVELS); do \
 		mkdir -p $(HANDOFF_DIR)/$$level && \
@@ -220,6 +254,15 @@ handoff: cle_slice-abstract cle_top-abstract cle_slice-check-views cle_top-check
 		cp $(CHECK_DIR)/spares/$$level.spares.csv $(HANDOFF_DIR)/$$level/ && \
 		tclsh scripts/budget_table.tcl $$level > $(HANDOFF_DIR)/$$level/$$level.budgets.csv || exit 1; \
 	done
+	mkdir -p $(HANDOFF_DIR)/cle_top_eco
+	cp $(ECO_DIR)/final/final.gds $(HANDOFF_DIR)/cle_top_eco/cle_top_eco.gds
+	cp $(ECO_DIR)/abstract/cle_top_eco.lef $(CHECK_DIR)/views/cle_top_eco/cle_top_eco.v $(CHECK_DIR)/spares/cle_top_eco.spares.csv $(HANDOFF_DIR)/cle_top_eco/
+	cp $(CHECK_DIR)/views/cle_top_eco/cle_top_eco.spef $(HANDOFF_DIR)/cle_top_eco/cle_top_eco_typ_1p20V_25C.spef
+	cp $(CHECK_DIR)/views/cle_top_eco/cle_top_eco_slow.spef $(HANDOFF_DIR)/cle_top_eco/cle_top_eco_slow_1p08V_125C.spef
+	cp $(CHECK_DIR)/views/cle_top_eco/cle_top_eco_fast.spef $(HANDOFF_DIR)/cle_top_eco/cle_top_eco_fast_1p32V_m40C.spef
+	cp constraints/cle_top.func.sdc $(HANDOFF_DIR)/cle_top_eco/cle_top_eco.func.sdc
+	cp constraints/cle_top.shift.sdc $(HANDOFF_DIR)/cle_top_eco/cle_top_eco.shift.sdc
+	printf '%s\n' "$$HANDOFF_README" > $(HANDOFF_DIR)/README.txt
 	ls -l $(HANDOFF_DIR)/*
 
 clean:

@@ -13,11 +13,16 @@ def = "$build/cle_top_eco/final/final.def"
 gds = "$build/cle_top_eco/final/final.gds"
 
 # METAL-ONLY CHANGE
+# The base layers, ports, pins, outline and clock tree are release 1.2's,
+# and so is every layer above Metal4. The ten spare gates in use change only
+# their pins' nets, which no kept item counts; the spare register is the one
+# new sink of the clock tree.
 [frozen]
 start = "$build/cle_top/final/final.def"
-keep = ["base_layers", "ports", "pins", "outline"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4"]
-reason = "release 1.3 adds STATUS bit 5 in metal and vias on release 1.2's base layers"
+keep = ["base_layers", "ports", "pins", "outline", "clock_tree"]
+layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+except = ["spare_g066_reg1"]
+reason = "release 1.3 makes STATUS bit 5 from spare cells of release 1.2 in Metal1 to Metal4 and their vias; its register, the spare scan register spare_g066_reg1, becomes a sink of the clk_core leaf clknet_leaf_293_clk_core"
 
 [[goal]]
 figure = "cells_added"
