@@ -179,11 +179,13 @@ ci-flow: cle_slice-place
 
 # Every level from its sources to GDS, each judged by the sign-off in turn,
 # the slice first since the top's run reads the slice's verdict, then the
-# project's own checks. Each run's main figures are held to the recorded
-# ones in runs/signoff.csv.
-signoff: cle_slice-abstract cle_top-finish
+# release 1.3 ECO on the top's routed database and its own sign-off, then
+# the project's own checks. Each run's main figures are held to the
+# recorded ones in runs/signoff.csv.
+signoff: cle_slice-abstract cle_top-finish cle_top_eco-synth cle_top_eco-finish
 	signoff run signoff/cle_slice.toml
 	signoff run signoff/cle_top.toml
+	signoff run signoff/cle_top_eco.toml
 	$(MAKE) --no-print-directory checks
 	$(MAKE) --no-print-directory handoff
 
