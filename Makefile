@@ -155,7 +155,7 @@ eco_route_command = rm -f $(ECO_DIR)/eco/passed_over.txt $(ECO_DIR)/eco/retry $(
 			ECO_TIMING_OUT=$(ECO_DIR)/eco/timing_$${mode}_$$corner.txt $(call layout_log_command,cle_top_eco,eco,eco/eco_timing.tcl,timing_$${mode}_$$corner) || exit 1; \
 	done; done && head -qn 1 $(ECO_DIR)/eco/timing_*.txt
 
-cle_top_eco-route: cle_top_eco-base
+cle_top_eco-route: cle_top_eco-base eco-sources
 	$(call stage,cle_top_eco,eco,build/cle_top/final/cle_top.odb build/cle_top/final/final.def $(FLOW_COMMON) flow/cle_top/settings.tcl flow/cle_top_eco/settings.tcl eco/metal_eco.tcl eco/splice_nets.py eco/metal_eco_save.tcl eco/eco_timing.tcl flow/extract.tcl,$(eco_route_command))
 
 cle_top_eco-finish: cle_top_eco-route
@@ -169,6 +169,21 @@ eco-paths-before: cle_top_eco-route cle_top-check-views
 		ECO_DB=build/cle_top/final/cle_top.odb FLOW_SPEF=build/checks/views/cle_top/cle_top_$$corner.spef FLOW_MODE=$$mode FLOW_CORNERS=$$corner \
 			ECO_TIMING_OUT=$(ECO_DIR)/eco/before_$${mode}_$$corner.txt $(call layout_log_command,cle_top_eco,eco,eco/eco_timing.tcl,before_$${mode}_$$corner) || exit 1; \
 	done; done && head -qn 1 $(ECO_DIR)/eco/before_*.txt
+
+# Seen to fail: the stage's checks on a spliced DEF in which one new net
+# lost its wiring, and its timing check with a floor of 1 ns.
+.PHONY: check-eco-stage-bad
+check-eco-stage-bad: cle_top_eco-route
+	python3 -c "import re, sys; text = open(sys.argv[1]).read(); bad = re.sub(r'(\\n *- eco_status_discard [^\\n]*)\\n *\\+ ROUTED[^;]*;', r'\\1 ;', text, count=1); assert bad != text; open(sys.argv[2], 'w').write(bad)" \
+		$(ECO_DIR)/eco/spliced.def $(ECO_DIR)/eco/bad_spliced.def
+	@if ECO_SPLICED=$(ECO_DIR)/eco/bad_spliced.def $(call layout_log_command,cle_top_eco,eco,eco/metal_eco_save.tcl,bad_save) > /dev/null 2>&1; then \
+		echo "check-eco-stage-bad: FAIL, a net without wiring passed the layout check"; exit 1; fi
+	@grep '^eco:' $(ECO_DIR)/eco/bad_save.log
+	@if ECO_STRICT=1 ECO_FLOOR=1.0 ECO_DB=$(ECO_DIR)/eco/cle_top_eco.odb FLOW_SPEF=$(ECO_DIR)/eco/extract_slow.spef FLOW_MODE=func FLOW_CORNERS=slow \
+		ECO_TIMING_OUT=$(ECO_DIR)/eco/bad_timing.txt $(call layout_log_command,cle_top_eco,eco,eco/eco_timing.tcl,bad_timing) > /dev/null 2>&1; then \
+		echo "check-eco-stage-bad: FAIL, the timing check passed a 1 ns floor"; exit 1; fi
+	@grep 'misses' $(ECO_DIR)/eco/bad_timing.log
+	@echo "check-eco-stage-bad: PASS, both checks of the stage fail on bad input"
 
 eco-signoff: cle_top_eco-synth cle_top_eco-finish
 	signoff run signoff/cle_top_eco.toml

@@ -40,6 +40,8 @@ foreach name [split [string trim [read [open build/cle_top_eco/eco/changed_nets.
 }
 close $out
 
-if {[info exists ::env(ECO_STRICT)] && ($setup < 0 || $hold < 0 || $limits > 0)} {
+# A floor above zero is for the stage's own bad-input test.
+set floor [expr {[info exists ::env(ECO_FLOOR)] ? $::env(ECO_FLOOR) : 0.0}]
+if {[info exists ::env(ECO_STRICT)] && ($setup < $floor || $hold < $floor || $limits > 0)} {
     error "eco_timing: $summary misses"
 }

@@ -2,8 +2,9 @@
 source flow/config.tcl
 set ::clock_tree_built 1
 set out_dir $build_dir/eco
+set spliced [expr {[info exists ::env(ECO_SPLICED)] ? $::env(ECO_SPLICED) : "$out_dir/spliced.def"}]
 read_views
-read_def $out_dir/spliced.def
+read_def $spliced
 read_constraints
 
 # CHECKS
