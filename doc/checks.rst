@@ -33,12 +33,18 @@ Make target               Script                           Result
                                                            ``spares/LEVEL.log``
 ``check-spares-bad``      ``scripts/spare_list.py``        ``spares/bad_group.log``,
                                                            ``spares/bad_output.log``
+``cle_top_eco-check-*``   as for ``cle_top``               as for ``cle_top``, under ``cle_top_eco``
+``check-spares-eco-bad``  ``scripts/spare_list.py``        ``spares/bad_used.log``,
+                                                           ``spares/bad_input.log``
+``eco-checks``            every check of the ECO'd top     as above
 ``check-ci``              the slice's floorplan, the bad   as above
                           settings, the RTL reset check
                           and the bench run lists
 ========================= ================================ =============================================
 
-``LEVEL`` is ``cle_slice`` or ``cle_top``. A target of the top runs the
+``LEVEL`` is ``cle_slice`` or ``cle_top``, and for the views, flat timing,
+scan, clock, budget, reset and spare checks also ``cle_top_eco``, the top
+after the metal-only ECO of release 1.3. A target of the top runs the
 slice's views or checks first where it needs them.
 
 Routed views
@@ -319,6 +325,86 @@ outputs wired to a tie net, and fails unless both fail with those faults.
 Not checked: that a spare's cell is the one in the mix by drive strength
 beyond the buffer, and the spare cells' own power pins, which the sign-off's
 LVS covers.
+
+The ECO'd top
+-------------
+
+Release 1.3 rewires release 1.2's routed top in Metal1 to Metal4 alone, so
+``make eco-checks`` (part of ``make checks``) runs the top's checks on the
+ECO's final database and DEF as the level ``cle_top_eco``, with the release
+1.2 slice below it. The design is still ``cle_top``, and the scan check
+takes the module's name from the level's settings. Flat timing, the budget
+check, the clock report and the reset check run as for ``cle_top``.
+
+The scan check also traces the chains in release 1.2's netlists. Every chain
+must keep the base's order, and the only flops added are the spare registers
+whose scan data pin the ECO's list gives, each on exactly one chain. The
+lengths come from the trace of the ECO's netlist, so the chain that takes
+the new register is shifted one bit longer in simulation.
+
+Seen to fail: the same trace with a used list that names
+``spare_g066_reg0`` in place of ``spare_g066_reg1`` gave "chain 2 differs
+from the base by more than the ECO's registers" and FAIL.
+
+The spare check reads the ECO's list of spares in use
+(``eco/spares_used.csv``: instance, cell, group, pin, net) and its list of
+tie cells left without loads:
+
+- A spare in the list must have each listed pin on the listed net, every
+  other input on a tie of its own group and every other output open. The
+  cell and group must match the DEF.
+- Every other spare is held to the rules above. A group with no cell in use
+  must still hold the whole mix.
+- Tie cells without loads are listed, and must be those of the ECO's list.
+- A group counts as complete while it holds a free cell of every kind. The
+  distance from each register to the nearest complete group goes to
+  ``spares/cle_top_eco.reach.csv``, farthest first, and the log gives the
+  largest and the registers beyond 150 um as notes. The check does not hold
+  the 150 um, which binds the base layers that a metal ECO cannot change.
+
+The list that the hand-off carries adds two columns to the base list: the
+use (``used`` or ``free``) and, for a used spare, its pins and nets as
+``PIN=NET``.
+
+Seen to fail: ``check-spares-eco-bad`` runs the check on a copy of the used
+list whose first line names the net of a later line, and on a copy of the
+DEF in which the first free inverter's input is moved from its tie onto a
+net of the used list. It passes only if both fail on that pin:
+
+.. code-block:: text
+
+   spare_list: FAIL: spare_g037_aoi0/A1 is on net eco_status_discard, the used list gives _19111_
+   spare_list: FAIL: spare_g000_inv0/A of a free spare is on net eco_status_discard, not on a tie of group 0, and the used list does not give it
+
+Not checked here: the function of the spares in use, and the timing of the
+ECO's nets beyond what flat timing reports for the whole top.
+
+On the ECO build in ``build/cle_top_eco/`` every check of ``make
+eco-checks`` passes (73 s at four threads). The scan, spare and floorplan
+checks of both release 1.2 levels and ``check-spares-bad`` pass as before
+with the changed scripts, and the rest of ``make checks`` was not run again:
+
+=============================== ==================== ==========================
+Figure                          release 1.2 top      ECO'd top
+=============================== ==================== ==========================
+flat timing, setup / hold       +0.482 / +0.103 ns   +0.482 / +0.103 ns
+slice budget, late / early      4.199 / 0.020 ns     4.199 / 0.020 ns
+chain 2                         771 flops            772 flops
+bits shifted, 20 chains         2,600                2,599
+``clk_core`` registers clocked  4,602                4,603
+spare cells in use              none                 11, in 4 groups
+complete groups                 74                   70
+largest register distance       137.9 um             214.8 um
+registers beyond 150 um         none                 167
+=============================== ==================== ==========================
+
+The new register ``spare_g066_reg1`` follows ``u_chan.chip_pos[8]`` on
+chain 2. The bench shifts one bit fewer in total because every chain runs
+for the longest chain's length plus 64 cycles and chain 2 now waits one
+cycle more before its first bit. The clock report's utilization of the ECO'd
+top (88.5%) is not that of the base (68.9%) with the same cell area, because
+the ECO's database is read from DEF and takes its core from the rows, whose
+bounding box is 4,544,854 um2 against the floorplan's 5,832,563 um2.
 
 Status
 ------

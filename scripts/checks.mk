@@ -6,6 +6,13 @@ include tools/checks.mk
 CHECK_DIR := build/checks
 CHECK_PYTHON ?= /usr/bin/python3
 
+# The ECO'd top of release 1.3 is checked as a level of its own, with the
+# slice below it and release 1.2's top as its base.
+BLOCKS_cle_top_eco := $(BLOCKS_cle_top)
+CHECK_BASE_cle_top_eco := cle_top
+ECO_USED := $(ECO_DIR)/eco/spares_used.csv
+ECO_TIES := $(ECO_DIR)/eco/ties_unloaded.txt
+
 # Cell models for netlist simulation come from the typical Liberty, with a
 # model of the clock gate, which Liberty leaves without a function. SRAMs
 # take the kit's models.
@@ -32,7 +39,7 @@ $(CHECK_DIR)/sim/cells.v: $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 	yosys -q -p "read_liberty -ignore_miss_func $<; write_verilog -noattr $@" > $(CHECK_DIR)/sim/cells.log 2>&1 || { cat $(CHECK_DIR)/sim/cells.log; false; }
 
 define check_rules
-.PHONY: $(1)-check-views $(1)-check-timing $(1)-check-floorplan $(1)-check-scan $(1)-check-clocks
+.PHONY: $(1)-check-views $(1)-check-timing $(1)-check-scan $(1)-check-clocks
 
 # Routed netlist from the final database, and parasitics of the final DEF,
 # nominal and for each timing corner, extracted as for the ECO stage.
@@ -45,9 +52,6 @@ $(1)-check-views: $(CHECK_DIR)/views/$(1)/$(1).spef
 $(1)-check-timing: $(foreach level,$(1) $(BLOCKS_$(1)),$(level)-check-views)
 	$$(call check_run,$$(call check_layout,$(1),scripts/flat_timing.tcl,$(CHECK_DIR)/flat_timing/$(1).log),$(CHECK_DIR)/flat_timing/$(1).log)
 
-$(1)-check-floorplan: $(foreach block,$(BLOCKS_$(1)),$(block)-check-floorplan)
-	$$(call check_run,$$(call check_layout,$(1),scripts/floorplan_check.tcl,$(CHECK_DIR)/floorplan/$(1).log),$(CHECK_DIR)/floorplan/$(1).log)
-
 # One run a corner, since a pin's arrival is read with one corner loaded.
 $(1)-check-clocks: $(1)-check-views
 	$$(call check_run,FLOW_CORNERS=slow $$(call check_layout,$(1),scripts/clock_report.tcl,$(CHECK_DIR)/clocks/$(1)_slow.log),$(CHECK_DIR)/clocks/$(1)_slow.log)
@@ -56,23 +60,33 @@ $(1)-check-clocks: $(1)-check-views
 
 # Chains traced in the routed netlist, then shifted in simulation. A chain
 # over the limit fails the check, after its shift has been simulated too.
-$(1)-check-scan: $(foreach level,$(1) $(BLOCKS_$(1)),$(level)-check-views) $(CHECK_DIR)/sim/cells.v
+# A level with a base is also held to the base's chains, which only the
+# ECO's own registers may lengthen.
+$(1)-check-scan: $(foreach level,$(1) $(BLOCKS_$(1)) $(CHECK_BASE_$(1)),$(level)-check-views) $(CHECK_DIR)/sim/cells.v $(if $(CHECK_BASE_$(1)),$(ECO_USED))
 	@mkdir -p $(CHECK_DIR)/scan/$(1)
 	@rm -f $(CHECK_DIR)/scan/$(1)/scan_tb.sv
 	@$(CHECK_PYTHON) scripts/scan_chains.py $(1) $(CHECK_DIR)/scan/$(1) \
 		--models $(CHECK_CELLS) $(CHECK_SRAMS) --netlists $(foreach level,$(1) $(BLOCKS_$(1)),$(CHECK_DIR)/views/$(level)/$(level).v) \
+		$(if $(CHECK_BASE_$(1)),--base-netlists $(foreach level,$(CHECK_BASE_$(1)) $(BLOCKS_$(1)),$(CHECK_DIR)/views/$(level)/$(level).v) --used $(ECO_USED)) \
 		> $(CHECK_DIR)/scan/$(1).log 2>&1; cat $(CHECK_DIR)/scan/$(1).log; test -f $(CHECK_DIR)/scan/$(1)/scan_tb.sv
 	$$(call check_run,$$(call check_sim,scan_tb,$(CHECK_CELLS) $(CHECK_SRAMS) $(foreach level,$(1) $(BLOCKS_$(1)),$(CHECK_DIR)/views/$(level)/$(level).v) \
 		$(CHECK_DIR)/scan/$(1)/scan_tb.sv,$(CHECK_DIR)/scan/$(1).sim.log),$(CHECK_DIR)/scan/$(1).sim.log)
 	@grep -q '^scan_chains: PASS$$$$' $(CHECK_DIR)/scan/$(1).log || { echo "FAIL, see $(CHECK_DIR)/scan/$(1).log"; exit 1; }
+endef
+
+# Checks of a level that the flow's own stages build.
+define flow_check_rules
+.PHONY: $(1)-check-floorplan $(1)-check-spares
+$(1)-check-floorplan: $(foreach block,$(BLOCKS_$(1)),$(block)-check-floorplan)
+	$$(call check_run,$$(call check_layout,$(1),scripts/floorplan_check.tcl,$(CHECK_DIR)/floorplan/$(1).log),$(CHECK_DIR)/floorplan/$(1).log)
 
 # Spare-cell list of the routed level, with its groups' ties and distances.
-.PHONY: $(1)-check-spares
 $(1)-check-spares: build/$(1)/final/final.def
 	$$(call check_run,$(CHECK_PYTHON) scripts/spare_list.py $(1) build/$(1)/final/final.def $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(CHECK_DIR)/spares/$(1).spares.csv > $(CHECK_DIR)/spares/$(1).log 2>&1,$(CHECK_DIR)/spares/$(1).log)
 endef
 
-$(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
+$(foreach level,$(LEVELS) cle_top_eco,$(eval $(call check_rules,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call flow_check_rules,$(level))))
 
 # The floorplan check must fail on settings that break its targets.
 .PHONY: check-floorplan-bad
@@ -151,3 +165,47 @@ cle_top-check-xprop: cle_top-check-views cle_slice-check-views $(CHECK_DIR)/sim/
 # The checks that need only the placed slice and the RTL.
 .PHONY: check-ci
 check-ci: cle_slice-check-floorplan check-floorplan-bad check-xprop
+
+# RELEASE 1.3
+# The checks of release 1.2's top, on the ECO'd top. Its spare check takes
+# the ECO's own lists.
+.PHONY: eco-checks cle_top_eco-check-budget cle_top_eco-check-xprop cle_top_eco-check-spares check-spares-eco-bad
+checks: eco-checks
+eco-checks: cle_top_eco-check-views cle_top_eco-check-scan cle_top_eco-check-timing cle_top_eco-check-budget \
+	cle_top_eco-check-clocks cle_top_eco-check-xprop cle_top_eco-check-spares check-spares-eco-bad
+
+cle_top_eco-check-budget: cle_top_eco-check-views cle_slice-check-views
+	$(call check_run,$(call check_layout,cle_top_eco,scripts/budget_check.tcl,$(CHECK_DIR)/budget/cle_top_eco.log),$(CHECK_DIR)/budget/cle_top_eco.log)
+
+cle_top_eco-check-xprop: cle_top_eco-check-views cle_slice-check-views $(CHECK_DIR)/sim/cells.v
+	$(call check_run,$(call check_sim,xprop_tb,$(CHECK_CELLS) $(CHECK_SRAMS) $(CHECK_DIR)/views/cle_top_eco/cle_top_eco.v $(CHECK_DIR)/views/cle_slice/cle_slice.v scripts/xprop_tb.sv,$(CHECK_DIR)/xprop/cle_top_eco.log),$(CHECK_DIR)/xprop/cle_top_eco.log)
+
+# Spares in use are held to the nets of the ECO's list, the free ones to the
+# rules of the base, and the reach left to complete groups is reported.
+cle_top_eco-check-spares: $(ECO_DIR)/final/final.def $(ECO_USED) $(ECO_TIES)
+	$(call check_run,$(CHECK_PYTHON) scripts/spare_list.py cle_top_eco $(ECO_DIR)/final/final.def $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(CHECK_DIR)/spares/cle_top_eco.spares.csv \
+		--used $(ECO_USED) --ties-unloaded $(ECO_TIES) --reach $(CHECK_DIR)/spares/cle_top_eco.reach.csv > $(CHECK_DIR)/spares/cle_top_eco.log 2>&1,$(CHECK_DIR)/spares/cle_top_eco.log)
+
+# The ECO's spare check must fail on a used list whose first pin is given
+# the net of a later line, and on a DEF in which the first free inverter's
+# input is taken off its tie onto a plain net of the used list.
+check-spares-eco-bad: cle_top_eco-check-spares
+	@awk -F, -v OFS=, 'NR == FNR { if (FNR == 2) first = $$5; else if (FNR > 2 && other == "" && $$5 != first) other = $$5; next } FNR == 2 { $$5 = other } 1' \
+		$(ECO_USED) $(ECO_USED) > $(CHECK_DIR)/spares/bad_used.csv
+	@[ $$(diff $(ECO_USED) $(CHECK_DIR)/spares/bad_used.csv | grep -c '^>') -eq 1 ] || { echo "no net changed in $(CHECK_DIR)/spares/bad_used.csv"; exit 1; }
+	@pin=$$(awk -F, 'NR == 2 { print $$1 "/" $$4 }' $(ECO_USED)); \
+	if $(CHECK_PYTHON) scripts/spare_list.py cle_top_eco $(ECO_DIR)/final/final.def $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(CHECK_DIR)/spares/bad.csv \
+		--used $(CHECK_DIR)/spares/bad_used.csv > $(CHECK_DIR)/spares/bad_used.log 2>&1; then \
+		echo "spare_list passed a used list with a wrong net, see $(CHECK_DIR)/spares/bad_used.log"; exit 1; \
+	fi; grep -q "FAIL: $$pin is on net .*, the used list gives " $(CHECK_DIR)/spares/bad_used.log || { echo "spare_list did not judge the wrong net of $$pin, see $(CHECK_DIR)/spares/bad_used.log"; exit 1; }
+	@free=$$(awk -F, '$$2 ~ /^sg13g2_inv_/ && $$6 == "free" { print $$1; exit }' $(CHECK_DIR)/spares/cle_top_eco.spares.csv); \
+	net=$$(awk -F, 'NR > 1 && $$5 ~ /^[A-Za-z0-9_]+$$/ { print $$5; exit }' $(ECO_USED)); \
+	[ -n "$$free" ] && [ -n "$$net" ] || { echo "no free inverter or plain net for the bad DEF"; exit 1; }; \
+	sed -E -e "s/ \( $$free A \)//" -e "s/^( *- $$net )/\1( $$free A ) /" $(ECO_DIR)/final/final.def > $(CHECK_DIR)/spares/bad_input.def; \
+	[ $$(grep -c "( $$free A )" $(CHECK_DIR)/spares/bad_input.def) -eq 1 ] && grep -q "^ *- $$net ( $$free A ) " $(CHECK_DIR)/spares/bad_input.def || { echo "$$free/A not moved onto $$net in the bad DEF"; exit 1; }; \
+	if $(CHECK_PYTHON) scripts/spare_list.py cle_top_eco $(CHECK_DIR)/spares/bad_input.def $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(CHECK_DIR)/spares/bad.csv \
+		--used $(ECO_USED) > $(CHECK_DIR)/spares/bad_input.log 2>&1; then \
+		echo "spare_list passed a free spare on a functional net, see $(CHECK_DIR)/spares/bad_input.log"; exit 1; \
+	fi; grep -q "FAIL: $$free/A of a free spare is on net $$net, not on a tie" $(CHECK_DIR)/spares/bad_input.log || { echo "spare_list did not judge $$free/A on $$net, see $(CHECK_DIR)/spares/bad_input.log"; exit 1; }
+	@grep -h 'FAIL' $(CHECK_DIR)/spares/bad_used.log $(CHECK_DIR)/spares/bad_input.log
+	@echo "spare_list: a wrong net in the used list and a free spare's input on a functional net fail, as they must"

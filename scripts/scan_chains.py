@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Trace the scan chains of a routed netlist and write a shift testbench for them."""
 import argparse
+import csv
 import re
 import subprocess
 import sys
@@ -212,14 +213,52 @@ class Tracer:
 
 
 def settings(level):
-    """Chain count, limit and shift clocks from the flow's settings."""
+    """Design name, chain count, limit and shift clocks from the flow's settings."""
     script = (f"source flow/{level}/settings.tcl\n"
-              "puts \"[llength $scan_chains] $scan_chain_limit [lsort -unique [lmap chain $scan_chains {dict get $chain clock}]]\"")
+              "puts \"$top [llength $scan_chains] $scan_chain_limit [lsort -unique [lmap chain $scan_chains {dict get $chain clock}]]\"")
     result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True)
     if result.returncode != 0:
         fail(f"settings of {level} not read: {result.stderr.strip()}")
-    count, limit, *clocks = result.stdout.split()
-    return int(count), int(limit), set(clocks)
+    top, count, limit, *clocks = result.stdout.split()
+    return top, int(count), int(limit), set(clocks)
+
+
+def eco_registers(path):
+    """Spare registers that a metal ECO took into use with their scan data pin."""
+    with open(path, newline="") as handle:
+        reader = csv.DictReader(handle)
+        if reader.fieldnames is None or not {"instance", "pin"} <= set(reader.fieldnames):
+            fail(f"{path} has no instance and pin columns")
+        return sorted({row["instance"] for row in reader if row["pin"] == "SCD"})
+
+
+def compare_with_base(orders, base_orders, added):
+    """Chains that differ from the base only by the ECO's registers, each on one chain."""
+    failed = False
+    placed = {}
+    for chain, (order, base_order) in enumerate(zip(orders, base_orders)):
+        kept = [name for name in order if name not in added]
+        if kept != base_order:
+            print(f"scan_chains: chain {chain} differs from the base by more than the ECO's registers")
+            failed = True
+            continue
+        for position, name in enumerate(order):
+            if name in added:
+                placed.setdefault(name, []).append((chain, order[position - 1] if position else "scan_in"))
+        grown = len(order) - len(base_order)
+        if grown:
+            inserted = ", ".join(f"{name} after {after}" for name, spots in placed.items()
+                                 for where, after in spots if where == chain)
+            print(f"scan_chains: chain {chain} is {grown} longer than in the base: {inserted}")
+    for name in added:
+        chains = placed.get(name, [])
+        if len(chains) != 1:
+            print(f"scan_chains: {name} is on {len(chains)} chains, expected one")
+            failed = True
+    unchanged = sum(1 for order, base_order in zip(orders, base_orders) if order == base_order)
+    print(f"scan_chains: {unchanged} of {len(orders)} chains as in the base, "
+          f"{sum(len(placed.get(name, [])) == 1 for name in added)} of the ECO's {len(added)} register(s) on one chain")
+    return failed
 
 
 def write_bench(path, module, lengths, clocks):
@@ -305,26 +344,37 @@ def main():
     parser.add_argument("out_dir")
     parser.add_argument("--models", nargs="+", required=True)
     parser.add_argument("--netlists", nargs="+", required=True)
+    parser.add_argument("--base-netlists", nargs="+",
+                        help="the netlists before a metal ECO, whose chains the ECO may only lengthen by its own registers")
+    parser.add_argument("--used", help="the ECO's list of spares taken into use (instance,cell,group,pin,net)")
     arguments = parser.parse_args()
     level, out_dir = arguments.level, arguments.out_dir
-    modules = {}
-    for path in arguments.netlists:
-        modules.update(read_netlist(path))
+    if bool(arguments.base_netlists) != bool(arguments.used):
+        fail("--base-netlists and --used go together")
     cell_pins = {}
     for path in arguments.models:
         cell_pins.update(read_cell_pins(path))
-    if level not in modules:
-        fail(f"no module {level} in the netlists")
-    top = modules[level]
+    design, count, limit, clocks = settings(level)
+
+    def read_all(paths):
+        modules = {}
+        for path in paths:
+            modules.update(read_netlist(path))
+        if design not in modules:
+            fail(f"no module {design} in {' '.join(paths)}")
+        return modules
+
+    modules = read_all(arguments.netlists)
+    top = modules[design]
     tracer = Tracer(modules, cell_pins)
 
     width = next((width for direction, width, name in top.ports if name == "scan_in"), 0)
-    count, limit, clocks = settings(level)
     failed = False
     if width != count:
         print(f"scan_chains: {width} scan inputs, {count} chains in the settings")
         failed = True
     lengths = []
+    orders = []
     for chain in range(width):
         length, end, order = tracer.trace(top, f"scan_in[{chain}]")
         blocks = [name for name in order if "/" in name]
@@ -332,9 +382,26 @@ def main():
         failed |= status == "FAIL"
         print(f"  {status:5} chain {chain}: {length} flops to {end}{' through ' + ', '.join(blocks) if blocks else ''}")
         lengths.append(length)
+        orders.append(order)
     print(f"scan_chains: {width} chains, longest {max(lengths) if lengths else 0}, limit {min(limit, CHAIN_LIMIT)}")
     if not lengths:
         fail("no chains")
+
+    # BASE
+    # After a metal ECO every chain must keep the base's order, with the
+    # ECO's spare registers the only flops added.
+    if arguments.base_netlists:
+        base_modules = read_all(arguments.base_netlists)
+        base_top = base_modules[design]
+        base_tracer = Tracer(base_modules, cell_pins)
+        base_width = next((width for direction, width, name in base_top.ports if name == "scan_in"), 0)
+        if base_width != width:
+            fail(f"{width} scan inputs, {base_width} in the base")
+        base_orders = [base_tracer.trace(base_top, f"scan_in[{chain}]")[2] for chain in range(width)]
+        added = eco_registers(arguments.used)
+        if not added:
+            print(f"scan_chains: no spare register with a scan data pin in {arguments.used}")
+        failed |= compare_with_base(orders, base_orders, set(added))
 
     # The bench is written for chains over the limit too, so that their
     # shift is still simulated.

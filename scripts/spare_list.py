@@ -6,6 +6,10 @@ Reads the level's DEF and the cell LEF, writes one line a spare cell
 every spare input is tied by its own group's tie cells, no spare output is
 connected, and every register has a complete group's centre within the
 level's spare distance.
+
+After a metal ECO (--used), the spares in the ECO's list are held to the
+connections it gives and the rest to the rules above, and the distance to a
+group that is still complete is reported, not held.
 """
 
 import argparse
@@ -87,6 +91,37 @@ def read_def(path):
     return components, nets
 
 
+def plain(name):
+    """A DEF name without its escapes, as the ECO's list writes it."""
+    return name.replace("\\", "") if name else name
+
+
+def read_used(path, spares, cells):
+    """Signal pins of each spare in use and their nets, from the ECO's list."""
+    used = {}
+    with open(path, newline="") as handle:
+        reader = csv.DictReader(handle)
+        if reader.fieldnames != ["instance", "cell", "group", "pin", "net"]:
+            fail(f"{path}: columns {reader.fieldnames}, expected instance,cell,group,pin,net")
+        for row in reader:
+            name, pin = row["instance"], row["pin"]
+            if name not in spares:
+                fail(f"used list: {name} is no spare cell of the DEF")
+            master, _, _, group = spares[name]
+            if row["cell"] != master or not row["group"].isdigit() or int(row["group"]) != group:
+                fail(f"used list: {name} is {row['cell']} of group {row['group']}, the DEF has {master} of group {group}")
+            if pin not in cells[master]["pins"]:
+                fail(f"used list: {master} has no signal pin {pin} ({name})")
+            if pin in used.setdefault(name, {}):
+                fail(f"used list: {name}/{pin} is listed twice")
+            if not row["net"]:
+                fail(f"used list: {name}/{pin} has no net")
+            used[name][pin] = row["net"]
+    if not used:
+        fail(f"used list {path} names no spare")
+    return used
+
+
 def spare_distance(level):
     script = f"source flow/config.tcl\nputs $spare_distance"
     result = subprocess.run(["tclsh"], input=f"set ::env(FLOW_LEVEL) {level}\nset ::env(PDK_ROOT) .\n" + script,
@@ -102,7 +137,12 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("lef")
     parser.add_argument("out")
+    parser.add_argument("--used", help="the ECO's spares in use (instance,cell,group,pin,net), for a level after a metal ECO")
+    parser.add_argument("--ties-unloaded", help="the ECO's list of tie cells that it left without loads")
+    parser.add_argument("--reach", help="CSV of each register's distance to the nearest complete group")
     arguments = parser.parse_args()
+    if (arguments.ties_unloaded or arguments.reach) and not arguments.used:
+        fail("--ties-unloaded and --reach need --used")
 
     cells = read_lef(arguments.lef)
     components, nets = read_def(arguments.def_file)
@@ -119,77 +159,145 @@ def main():
             groups.setdefault(int(match.group(1)), []).append(name)
     if not groups:
         fail("no spare cells")
+    used = read_used(arguments.used, spares, cells) if arguments.used else {}
 
     # GROUPS
+    # A group in which a spare is used need not hold the whole mix, but only
+    # a group with a free cell of every kind counts as complete.
     complete = []
+    centres = []
+    touched = []
     for group, names in sorted(groups.items()):
         masters = [spares[name][0] for name in names]
         missing = [kind for kind, pattern in GROUP_KINDS.items() if not any(re.fullmatch(pattern, m) for m in masters)]
-        if missing:
+        in_use = [name for name in names if name in used]
+        if missing and not in_use:
             fail(f"group {group} lacks {', '.join(missing)}")
+        free = [spares[name][0] for name in names if name not in used]
+        spent = [kind for kind, pattern in GROUP_KINDS.items() if not any(re.fullmatch(pattern, m) for m in free)]
         points = []
         for name in names:
             master, x, y, _ = spares[name]
             width, height = cells[master]["size"]
             points.append((x + width / 2, y + height / 2))
-        complete.append((group, sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points)))
+        centre = (group, sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+        centres.append(centre)
+        if not spent:
+            complete.append(centre)
+        if in_use:
+            touched.append((group, len(in_use), spent))
+    if not complete:
+        fail("no complete group")
 
     # CONNECTIONS
     pin_net = {}
     for net, pins in nets.items():
         for instance, pin in pins:
             pin_net[(instance, pin)] = net
-    for name, (master, _, _, group) in spares.items():
+    unloaded = []
+    for name, (master, _, _, group) in sorted(spares.items()):
+        listed = used.get(name, {})
         for pin, direction in cells[master]["pins"].items():
             net = pin_net.get((name, pin))
-            if direction == "OUTPUT" and master == TIE_CELL:
+            if pin in listed:
+                if plain(net) != listed[pin]:
+                    fail(f"{name}/{pin} is on net {plain(net) or 'none'}, the used list gives {listed[pin]}")
+            elif direction == "OUTPUT" and master == TIE_CELL:
+                others = [instance for instance, _ in nets[net] if instance != name] if net is not None else []
+                if not others and used:
+                    unloaded.append(name)
+                    continue
                 if net is None:
                     fail(f"{name}: tie output open")
-                others = [instance for instance, _ in nets[net] if instance != name]
                 strangers = [instance for instance in others if spares.get(instance, (None, 0, 0, -1))[3] != group]
                 if strangers:
                     fail(f"{name}: ties {strangers[0]} outside its group")
             elif direction == "OUTPUT":
                 if net is not None and len(nets[net]) > 1:
-                    fail(f"{name}/{pin} drives net {net}")
+                    fail(f"{name}/{pin} drives net {net}{', which the used list does not give' if used else ''}")
             elif direction == "INPUT":
                 if net is None:
                     fail(f"{name}/{pin} is open")
                 drivers = [instance for instance, _ in nets[net]
                            if instance in spares and spares[instance][0] == TIE_CELL and spares[instance][3] == group]
+                if not drivers and used:
+                    state = "a spare in use" if listed else "a free spare"
+                    fail(f"{name}/{pin} of {state} is on net {plain(net)}, not on a tie of group {group}, "
+                         f"and the used list does not give it")
                 if not drivers:
                     fail(f"{name}/{pin} is not tied by its group")
 
     # DISTANCES
     worst = (0.0, None)
-    registers = 0
+    worst_all = 0.0
+    reach = []
     for name, (master, x, y) in components.items():
         if name in spares or not REGISTER.fullmatch(master):
             continue
-        registers += 1
         width, height = cells[master]["size"]
         cx, cy = x + width / 2, y + height / 2
-        nearest = min(abs(cx - gx) + abs(cy - gy) for _, gx, gy in complete)
+        nearest, group = min((abs(cx - gx) + abs(cy - gy), group) for group, gx, gy in complete)
+        reach.append((name, group, nearest))
         if nearest > worst[0]:
             worst = (nearest, name)
+        if used:
+            worst_all = max(worst_all, min(abs(cx - gx) + abs(cy - gy) for _, gx, gy in centres))
+    registers = len(reach)
     if not registers:
         fail("no registers")
 
+    if arguments.ties_unloaded:
+        recorded = {line.strip() for line in open(arguments.ties_unloaded) if line.strip()}
+        if recorded != set(unloaded):
+            fail(f"tie cells without loads {sorted(unloaded) or 'none'}, the ECO's list gives {sorted(recorded) or 'none'}")
+
     with open(arguments.out, "w", newline="") as handle:
         writer = csv.writer(handle)
-        writer.writerow(["instance", "cell", "x_um", "y_um", "group"])
+        writer.writerow(["instance", "cell", "x_um", "y_um", "group"] + (["use", "nets"] if used else []))
         for name in sorted(spares):
             master, x, y, group = spares[name]
-            writer.writerow([name, master, f"{x:.3f}", f"{y:.3f}", group])
+            row = [name, master, f"{x:.3f}", f"{y:.3f}", group]
+            if used:
+                row += ["used" if name in used else "free", " ".join(f"{pin}={net}" for pin, net in used.get(name, {}).items())]
+            writer.writerow(row)
+    if arguments.reach:
+        with open(arguments.reach, "w", newline="") as handle:
+            writer = csv.writer(handle)
+            writer.writerow(["register", "nearest_group", "distance_um"])
+            for name, group, distance in sorted(reach, key=lambda entry: (-entry[2], entry[0])):
+                writer.writerow([plain(name), group, f"{distance:.1f}"])
 
     logic = [name for name in spares if spares[name][0] != TIE_CELL]
     area = sum(cells[spares[name][0]]["size"][0] * cells[spares[name][0]]["size"][1] for name in spares)
     print(f"spare_list: {arguments.level}: {len(groups)} groups, {len(logic)} spare cells and "
           f"{len(spares) - len(logic)} tie cells, {area:.1f} um2")
-    print(f"spare_list: {registers} registers, largest distance to a group centre {worst[0]:.1f} um "
-          f"({worst[1]}), limit {limit:.1f} um")
-    if worst[0] > limit:
-        fail(f"{worst[1]} is {worst[0]:.1f} um from the nearest group")
+    if not used:
+        print(f"spare_list: {registers} registers, largest distance to a group centre {worst[0]:.1f} um "
+              f"({worst[1]}), limit {limit:.1f} um")
+        if worst[0] > limit:
+            fail(f"{worst[1]} is {worst[0]:.1f} um from the nearest group")
+        print("spare_list: PASS")
+        return
+
+    # AFTER A METAL ECO
+    # The spare distance binds the base layers, which a metal ECO keeps, so
+    # the reach left after it is reported and not held.
+    pins = sum(len(listed) for listed in used.values())
+    print(f"spare_list: {len(used)} spare cells in use in {len(touched)} groups, {pins} pins on the nets of the used list")
+    for group, count, spent in touched:
+        print(f"spare_list: group {group}: {count} cell(s) in use, "
+              f"{'no free ' + ', '.join(spent) if spent else 'a free cell of every kind left'}")
+    for name in unloaded:
+        print(f"spare_list: note: tie cell {name} has no load")
+    print(f"spare_list: {len(unloaded)} tie cell(s) without loads")
+    print(f"spare_list: {len(complete)} of {len(groups)} groups complete")
+    print(f"spare_list: {registers} registers, largest distance to a complete group's centre {worst[0]:.1f} um "
+          f"({plain(worst[1])}), {worst_all:.1f} um with every group")
+    beyond = sorted(((distance, name, group) for name, group, distance in reach if distance > limit), reverse=True)
+    for distance, name, group in beyond[:10]:
+        print(f"spare_list: note: {plain(name)} is {distance:.1f} um from group {group}")
+    print(f"spare_list: note: {len(beyond)} register(s) beyond {limit:.1f} um of a complete group"
+          f"{' (all in ' + arguments.reach + ')' if beyond and arguments.reach else ''}, reported and not held")
     print("spare_list: PASS")
 
 
