@@ -225,6 +225,14 @@ cle_top-drc-full: cle_top-finish
 	grep -qx 'extra_rules = true' $(DRC_FULL_DIR)/cle_top.toml
 	signoff run $(DRC_FULL_DIR)/cle_top.toml --only drc --out $(DRC_FULL_DIR)/run
 
+# The same for the ECO'd top, whose metal differs from release 1.2's.
+.PHONY: cle_top_eco-drc-full
+cle_top_eco-drc-full: cle_top_eco-finish
+	mkdir -p $(DRC_FULL_DIR)
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/cle_top_eco.toml > $(DRC_FULL_DIR)/cle_top_eco.toml
+	grep -qx 'extra_rules = true' $(DRC_FULL_DIR)/cle_top_eco.toml
+	signoff run $(DRC_FULL_DIR)/cle_top_eco.toml --only drc --out $(DRC_FULL_DIR)/eco_run
+
 # HAND-OFF
 # GDS, routed netlist, constraints of both modes, and the LEF, Liberty and
 # SPEF of each corner of both levels, with the port budgets as a table, in

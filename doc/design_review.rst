@@ -21,6 +21,12 @@ to P12 came with the spare cells and the hold work of release 1.2 and are
 fixed. P13 and P14, found in the records and the full DRC of release 1.2,
 stay open as weaknesses.
 
+Findings E1 to E5 come from a review of the plan of release 1.3, the
+metal-only ECO of the top, by one reader who had the requirements, the plan
+and the design's files. E6 to E10 came with the ECO's build. All are fixed
+in release 1.3 but E9, which is accepted, and E10, a question that the
+checks answered.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 38 9 30 18
@@ -411,3 +417,125 @@ stay open as weaknesses.
        chip's DRC has to read the kit's SRAMs as the sign-off does, as
        black boxes, or waive the rule inside them.
      - run 13, full DRC of the top
+   * - E1
+     - Patching the frozen RTL or scripts for the ECO changes what the
+       flow rebuilds as release 1.2, so the ECO's base can no longer be
+       made again, and a flow run on the patched RTL places, sizes and
+       routes afresh, which changes the base layers.
+     - serious
+     - The frozen sources and scripts stay as they are. Each RTL, model,
+       bench or interface change is a patch applied to a copy
+       (``make eco-sources``), the ECO is a script on release 1.2's routed
+       database, and it has its own sign-off configuration with a
+       ``[frozen]`` table and goals of no cell added, removed, moved or
+       resized (specification, Changes after the base layers).
+     - ``make cle_top_eco-base`` checks the routed DEF and GDS of both
+       levels against release 1.2's checksums, and
+       ``make check-eco-base-bad`` fails it on a changed checksum;
+       ``base_layers`` of the ECO's frozen check
+   * - E2
+     - The plan left the new register's clock, scan and timing open. A
+       sink added to a full clock leaf breaks its fanout limit, a register
+       off the chains breaks full scan, a scan link to a far register needs
+       a hold buffer, and the repair rounds of release 1.2's ECO stage
+       create, move and resize cells.
+     - serious
+     - The register takes the nearest ``clk_core`` leaf whose sinks are
+       counted first and stay under the limit of 8 (5 before, 6 after). It
+       joins the chain next to a register of the same leaf, between
+       ``u_chan.chip_pos[8]`` and ``u_chan.chip_pos[0]``, and that link
+       meets shift-mode hold with its wire alone (+0.273 ns at the fast
+       corner). No repair round runs: the stage times the spliced layout
+       at each corner and mode and stops on a miss.
+     - the ECO stage's timing at each corner and mode (run 15), which
+       ``make check-eco-stage-bad`` fails at a 1 ns floor;
+       ``make cle_top_eco-check-scan`` holds every chain to the base's
+       with only the ECO's register added; ``clock_tree`` of the frozen
+       check
+   * - E3
+     - An event built from ``STATUS`` bit 4 (``fifo_closed``) misses the
+       cycle in which ``wr_open`` is still high but the read side's clear
+       request has arrived. The write side refuses the words of that cycle
+       and bit 5 stays 0.
+     - serious
+     - The event is ``any_word && !wr_live``, from the write side's own
+       test of whether it stores a word.
+     - the ECO bench's test of a clear request that arrives while
+       ``wr_open`` is high; the ECO configuration's ``[[fault]]``
+       ``eco/faults/discard_from_wr_open.patch``, which builds the event
+       from ``wr_open`` and must fail the bench
+   * - E4
+     - After the ECO the spare check of release 1.2 fails on every used
+       spare, whose inputs have left their ties and whose outputs drive
+       nets. A check relaxed for them would also pass a free spare wired
+       by mistake.
+     - minor
+     - The spare check takes the ECO's list of used spares. Those are held
+       to the nets that the list gives, the free ones to the base's rules,
+       tie cells left without loads to the ECO's own list, and the distance
+       to a complete group is reported and not held.
+     - ``make cle_top_eco-check-spares`` (the ECO mode of
+       ``scripts/spare_list.py``); ``make check-spares-eco-bad`` fails it
+       on a used list with a wrong net and on a free inverter's input moved
+       onto a functional net
+   * - E5
+     - The core-reset test reads ``STATUS`` after a core reset and expects
+       bit 5 at 0. An operation issued before bit 4 falls can still offer
+       words to the closed write side and set bit 5, which the interface
+       allows.
+     - minor
+     - The test issues no operation between the core reset and its polls
+       of ``STATUS``.
+     - ``+test=reset_core`` of the ECO's bench (``make eco-bench``)
+   * - E6
+     - The router moves other nets' wires to make way for the changed
+       nets, with or without ``dont_touch``: three nets in a first trial,
+       thirteen with the routing held to Metal3. Each moved net changes
+       masks and timing outside the ECO.
+     - serious
+     - The routing runs in a scratch copy in which every other net with
+       wires within 60 um of the change's cells (12,308 nets, 249,291
+       shapes) is made special, its shapes special wires. Only the changed
+       nets' wiring is spliced into the edited DEF, where every other net
+       keeps its wiring byte for byte.
+     - ``nets_rerouted`` of the frozen check (33, the changed nets); the
+       router's rule check and the wiring check of the spliced layout
+       (run 15), which ``make check-eco-stage-bad`` fails on a new net
+       left without wiring
+   * - E7
+     - The base route ran Metal2 along the open ``Q`` pin of the nearest
+       spare register, ``spare_g066_reg0`` (net ``_11124_``). With that
+       wire held, the router cannot reach the pin and leaves a Metal2
+       short.
+     - minor
+     - The stage runs in attempts. A route violation at a spare's pins
+       passes that spare over in the next attempt, and any other violation
+       stops the stage. The second attempt took ``spare_g066_reg1`` and
+       routed with no violation.
+     - the ECO stage's attempts (run 15)
+   * - E8
+     - With the changed nets held to Metal3, Via3 and Metal4 still
+       changed: four existing nets (``_03811_``, ``_03837_``, ``_19111_``,
+       ``net7327``) lost a Via3 when the router laid their wiring again.
+     - minor
+     - The changed nets are routed in Metal1 to Metal4, and Via3 and
+       Metal4 stay among the masks to reissue.
+     - the frozen check's layer items from Via4 up
+   * - E9
+     - Tapping the lane 2 valid's complement ``_03811_`` (now 7 loads)
+       slows the symbol FIFO's merge path ``u_permute.cap_valid[2]`` to
+       ``u_fifo.g_merge[8].word[14]`` from +1.131 to +0.750 ns, and the
+       top's worst setup falls from +0.801 to +0.750 ns.
+     - weakness
+     - Accepted. The slack stays positive, and a repair would need cells.
+     - the ECO stage's timing at the slow corner (run 15)
+   * - E10
+     - The new register, ``spare_g066_reg1``, carries none of
+       ``u_cfg.status_discard``'s name. Does its name keep the checks from
+       matching it?
+     - minor
+     - No. The equivalence check against the patched RTL's synthesized
+       netlist and the check against the patched RTL both paired it,
+       since they match registers by function and are not held to names.
+       Both pass.
+     - sign-off ``equiv`` and ``rtl`` of the ECO's configuration

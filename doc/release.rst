@@ -1,6 +1,140 @@
 Tinian-CLE releases
 ===================
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 with one new status bit in the top, ``STATUS``
+bit 5 (symbol word discarded), made after the masks from the top's spare
+cells in metal and vias alone. The slice, the top's base layers and every
+layer from Via4 up are those of release 1.2, and only wiring in Metal1 to
+Metal4 and its vias changes. The specification (Changes after the base
+layers) gives the change and its method, run record 15 the build, the
+design review findings E1 to E10, and the integration notes the masks to
+reissue.
+
+The base is release 1.2, commit 3c0aac3. The RTL, bench, interface and
+scripts that build release 1.2 are frozen in this checkout, so the flow
+still builds release 1.2's database, which is the ECO's base. Every RTL,
+model, bench or interface change of release 1.3 is a patch in ``eco/``,
+which the build applies to a copy of the sources in
+``build/cle_top_eco/src/``. The interface specification of release 1.3 is
+that patched copy.
+
+Building
+^^^^^^^^
+
+::
+
+    make cle_top_eco-finish     # release 1.2's levels, their checksums, the ECO, GDS
+    make eco-signoff            # synthesis of the patched copy, sign-off of the ECO'd top
+
+``make cle_top_eco-finish`` builds both levels of release 1.2 first and
+stops unless their routed DEF and GDS carry the checksums of release 1.2's
+record (``runs/signoff/v1.2.txt``). It then runs the ECO stage on the
+routed top and merges the GDS. ``make eco-signoff`` synthesizes the
+patched copy, whose netlist the equivalence check reads, and runs the
+sign-off with ``signoff/cle_top_eco.toml``. That configuration takes the
+top's limits, the patched RTL and bench, a frozen check of the base
+layers, ports, pins, outline, clock tree and every layer from Via4 up
+against release 1.2's routed top, and goals of no cell added, removed,
+moved or resized. ``make signoff`` runs both after the two sign-offs of
+release 1.2, then the project's checks, those of the ECO'd top included,
+and the hand-off.
+
+Contents
+^^^^^^^^
+
+``make handoff`` writes both tops beside the slice:
+
+================================ ==================================================
+Folder                           Contents
+================================ ==================================================
+``build/handoff/cle_top/``       release 1.2's top as built, every view of release
+                                 1.2
+``build/handoff/cle_top_eco/``   release 1.3's top: GDS, LEF, routed netlist, SPEF
+                                 of the three corners, SDC of both modes and the
+                                 spare list, which marks each spare used or free
+``build/handoff/cle_slice/``     the slice, the same under both tops
+================================ ==================================================
+
+Both tops are the design ``cle_top``. The ECO'd top has no Liberty view or
+budget table of its own, since its ports and constraints are release
+1.2's.
+
+Changes since release 1.2
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+- Function. ``STATUS`` bit 5 is set in every core cycle in which the
+  symbol FIFO's write side refuses an offered word, is cleared by writing
+  1, and is reset by the core reset alone. It is set from the write side's
+  live state, not from bit 4, which misses the cycle in which a clear
+  request from the read side arrives (design review E3).
+- Layout. 11 spare cells of groups 37, 47, 66 and 69 carry the change, and
+  33 nets change, 11 of them new. No cell was added, removed, moved or
+  resized, and no other net's wiring changed (E6). The new register takes
+  a ``clk_core`` leaf with room for a sink and a place in scan chain 2
+  (E2).
+- Flow. The ECO stage checks its base's checksums, finds the base signals
+  by query, routes the changed nets in attempts with every other net near
+  them held, splices their wiring into the edited layout, and checks and
+  times the result at each corner and mode (E1, E6 to E8).
+- Checks. The spare check holds used spares to the ECO's list and free ones
+  to the base's rules, and reports the distance to a complete group
+  instead of holding it (E4). The scan check holds every chain to release
+  1.2's with only the new register added (project checks, The ECO'd top).
+- Hand-off. Both tops, each in a folder of its own (integration notes,
+  Release 1.3 metal ECO).
+
+Figures
+^^^^^^^
+
+From the flow's extraction and timing of the base and of the ECO'd top,
+the frozen check and the project's checks on the build of run record 15:
+
+===================================== ======================= =======================
+Figure                                release 1.2 top         release 1.3 top
+===================================== ======================= =======================
+setup slack, slow corner              +0.801 ns               +0.750 ns
+hold slack, fast corner               +0.155 ns               +0.155 ns
+setup slack, shift mode, slow corner  +2.921 ns               +2.921 ns
+flat timing, top with its slices      +0.482 ns setup,        +0.482 ns setup,
+                                      +0.103 ns hold          +0.103 ns hold
+cells added, removed, moved, resized  n/a                     0
+nets changed                          n/a                     33 (11 new)
+masks changed                         n/a                     Metal1 to Metal4,
+                                                              Via1 to Via3
+spare cells in use                    none                    11, in 4 groups
+complete spare groups                 74                      70
+scan chain 2                          771 flops               772 flops
+===================================== ======================= =======================
+
+Open items
+^^^^^^^^^^
+
+- Release 1.2's open items stand, since release 1.3 keeps its base layers
+  and, outside the patch, its RTL. In release 1.2 the top's mutant bar was
+  missed (24 of 30 against 26), and P2, P5, P13 and P14 stay open
+  weaknesses.
+- The setup loss on the symbol FIFO's merge path through the tapped lane 2
+  net, +0.801 to +0.750 ns, is accepted (E9).
+- After the ECO the distance from a register to a complete spare group is
+  reported and no longer held to 150 um. Run record 15 gives the reach
+  that remains.
+- Not run on the ECO'd top for run record 15: the kit's extra DRC rules, a
+  strict antenna deck and metal density.
+
+Rebuilding release 1.2
+^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.2 needs no checkout of its own. ``make signoff`` in this
+checkout builds its two levels unchanged as the base of the ECO, runs
+their sign-offs first and writes their views to ``build/handoff/cle_top/``
+and ``build/handoff/cle_slice/``, and ``make cle_top_eco-base`` stops unless
+their routed DEF and GDS carry release 1.2's four checksums. Release 1.2
+alone is rebuilt from a clean clone by ``git checkout 3c0aac3`` and ``make
+signoff``, as its clean-clone record shows.
+
 Release 1.2
 -----------
 

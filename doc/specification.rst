@@ -790,3 +790,109 @@ been through layout and sign-off and the gate-level runs from random starts
 had passed. From then on an RTL change needs a reason from a report, a
 review finding or a failing test, given in its commit. The outline, areas,
 utilization and cell counts at freeze are in the freeze record of the runs.
+
+Changes after the base layers
+-----------------------------
+
+Release 1.3 adds one status bit to the top on the base layers of release
+1.2 (commit 3c0aac3), with new metal and vias only. ``STATUS`` bit 5,
+symbol word discarded, is set in every core cycle in which the symbol
+FIFO's write side refuses a word that is offered to it, whatever the cause.
+It is sticky and is cleared by writing 1 to it, as bits 1 to 3 are, and
+otherwise only by the core reset. The interface specification gives the
+field and its reset (Registers, and Resets and crossings). The change is one
+register and ten gates in the top, and the slice does not change.
+
+The write side stores a word only while it is live:
+
+- ``wr_live = wr_state == OPEN && !rd_clear_req_seen``
+- ``discard_evt = any_word && !wr_live``
+
+Here ``any_word`` is any of the lane valids ``mb_valid[3:0]`` or the chip
+word's ``mb_chip_valid``. In the core cycle in which the write side first
+sees the read side's clear request, its state is still open, so
+``wr_open`` is high and bit 4 reads 0, yet a word offered in that cycle is
+refused. An event built from bit 4 alone misses that cycle, which is why
+the bit is set from ``wr_live``.
+
+Gates
+^^^^^
+
+The patch is made from spare cells of release 1.2. Its inputs are nets of
+the base, found by their function through buffers and inverter pairs: the
+complements of the four lane valids and of the chip word's valid at the
+FIFO's offer gates, ``wr_live``, the decode of a write to ``STATUS`` (the
+clearing term of bit 1), the ``STATUS`` address decode, ``ring_wdata[5]``
+and the read term of bit 5 at the last gate before the answer register.
+
+============== ====================== ===================================================
+Signal         Cell                   Function
+============== ====================== ===================================================
+lanes 0 and 1  ``sg13g2_nand2_1``     a word of lane 0 or 1 is offered
+lanes 2 and 3  ``sg13g2_nand2_1``     a word of lane 2 or 3 is offered
+lanes idle     ``sg13g2_nor2_1``      no lane word is offered
+event          ``sg13g2_a21oi_1``     ``!((lanes idle & no chip word) | wr_live)``,
+                                      which is ``any_word & !wr_live``
+clear          ``sg13g2_inv_1``       a write to ``STATUS``
+keep           ``sg13g2_nand2_1``     ``!(clear & ring_wdata[5])``
+next state     ``sg13g2_a21oi_1`` and ``(bit & keep) | event``
+               ``sg13g2_inv_1``
+bit            ``sg13g2_sdfrbpq_1``   the register, on ``clk_core`` with the core reset
+read value     ``sg13g2_inv_1``       the answer's old bit 5 term in true polarity
+read term      ``sg13g2_a21oi_1``     ``!((bit & STATUS address) | read value)``, in
+                                      place of the old term at the answer's last gate
+============== ====================== ===================================================
+
+The register is clocked from the ``clk_core`` leaf
+``clknet_leaf_293_clk_core``, which drove 5 sinks and now drives 6 against
+the fanout limit of 8. Its reset comes from a buffered copy of the core
+reset and its scan enable from a copy of ``scan_en`` with room for a load.
+It is placed in scan chain 2 between ``u_chan.chip_pos[8]`` and
+``u_chan.chip_pos[0]``, which hang on the same leaf, so every flop stays on
+a chain and that chain is one flop longer. The link from the new register
+to ``u_chan.chip_pos[0]`` meets hold in shift mode with its wire alone.
+
+Method
+^^^^^^
+
+- The frozen RTL, bench, interface and scripts stay as in release 1.2, so
+  the flow still builds release 1.2's database. Every RTL, model, bench or
+  interface change of release 1.3 is a patch applied to a copy of the
+  sources, which the ECO's synthesis, bench and sign-off read.
+- The ECO starts only if the routed DEF and GDS of both levels carry
+  release 1.2's checksums.
+- A script edits release 1.2's routed top. It finds the base signals by
+  query, takes the nearest free spare of each kind from the groups that
+  were complete before the change, and connects the patch.
+- Only the changed nets are routed, in Metal1 to Metal4, with antennas
+  cured in metal. The router moves other nets' wires to make way, so the
+  routing runs in a scratch copy where every other net near the change is
+  held as fixed wiring, and only the changed nets' wiring is spliced back
+  into the edited layout. A spare whose pin the base route has covered is
+  passed over in a further attempt.
+- The spliced layout is checked for rule violations and wiring faults,
+  extracted and timed at each corner and mode, and a miss stops the stage.
+  The repair rounds of the release 1.2 ECO stage do not run, since they
+  create, move and resize cells.
+- The ECO has its own sign-off configuration with the limits of the top.
+  Its frozen check holds the base layers, ports, pins, outline, clock tree
+  and every layer from Via4 up to release 1.2's routed top, and its goals
+  allow no cell to be added, removed, moved or resized.
+
+What it leaves
+^^^^^^^^^^^^^^
+
+The ECO uses 11 spare cells in groups 37, 47, 66 and 69 and changes the
+masks of Metal1, Via1, Metal2, Via2, Metal3, Via3 and Metal4. Metal4 and
+Via3 change even with the routing held to Metal3, because the router lays
+the tapped nets' wiring again. The front-end layers, the cells, the power
+grid and every layer from Via4 up stay those of release 1.2. Of the top's
+74 groups, 70 are still complete, and each used group has no free cell of
+at least one kind left (group 66 has no inverter).
+
+The 150 um distance of the spare cells binds the base layers, and the
+spare check holds every register to it. After a metal ECO the base layers
+are fixed and the distance to a complete group can only grow, so it is
+reported and not held. The spare check of the ECO'd top writes each
+register's distance to the nearest complete group, and run record 15 gives
+the reach that remains around the used groups.

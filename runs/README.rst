@@ -29,10 +29,13 @@ Run                     Stage        WNS (ns)  TNS     Hold     Overflow DRC   A
 ``13_spares``           top ECO      +0.801    0.000   +0.155   0        0     4,021,517
 ``13_spares``           top DRC      n/a       n/a     n/a      n/a      0     n/a
 ``14_top_tests``        bench        n/a       n/a     n/a      n/a      n/a   n/a
+``15_metal_eco``        metal ECO    +0.750    0.000   +0.155   n/a      0     4,021,517
 ======================= ============ ========= ======= ======== ======== ===== ============
 
-The run 13 layouts are those of release 1.2, the run 12 layouts those of
-release 1.1, and the run 10 layouts those of release 1.0. From run 13 on,
+The run 15 layout is the top of release 1.3, release 1.2's top after a
+metal-only ECO, on the same cells and area. The run 13 layouts are those of
+release 1.2, the run 12 layouts those of release 1.1, and the run 10 layouts
+those of release 1.0. From run 13 on,
 the flow's figures are those of its final timing, one corner a session on
 its last extraction, which the sign-off repeats (run 13). The sign-off's own figures for
 them are in ``signoff.csv`` (written by ``scripts/record_figures.py``) and
