@@ -40,6 +40,16 @@ max = 0
 figure = "cells_moved"
 max = 0
 
+# RELEASE 1.2'S BEHAVIOUR
+# Planted in the patched copy, each must fail the bench.
+[[fault]]
+patch = "eco/faults/discard_from_wr_open.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/discard_never_set.patch"
+fails = "bench"
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
