@@ -242,15 +242,39 @@ the router laid their wiring again, as the check's Metal4 item gave::
 The limit saved no mask, so the stage routes in Metal1 to Metal4 (design
 review E8).
 
+Sign-off of the ECO'd top
+-------------------------
+
+``signoff run signoff/cle_top_eco.toml --record`` on this build, the
+ECO's bench and faults included, wrote the configuration's figures to
+``runs/signoff.csv``::
+
+    PASS  frozen       12 of 12 items passed, 372 s
+    PASS  equiv        6 of 6 items passed, 222 s
+    PASS  rtl          7 of 7 items passed, 790 s
+    PASS  drc          3 of 3 items passed, 1023 s
+    PASS  lvs          12 of 12 items passed, 985 s
+    PASS  faults       2 of 2 items passed, 126 s
+    FAIL  mutants      1 of 2 items passed, 289 s
+            fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
+    figures: ... power_mw=78.944 period_ns=8.5106 setup_slack_ns=0.75175 hold_slack_ns=0.15535 ...
+    SIGNOFF FAIL cle_top_eco (not signed off): 31 passed; failed: mutants; not applicable: rebuilt, record
+
+The mutant draw and its six survivors are those of release 1.2's top, and
+the row ``cle_top_eco:mutants:all`` of ``tb/pending`` now lists the miss.
+The sign-off's setup slack, +0.752 ns, is within 2 ps of the flow's
++0.750 ns. The kit's extra DRC rules pass on the ECO'd GDS as well
+(``make cle_top_eco-drc-full``, 50 minutes, drc PASS).
+
+The ECO'd top's spare check (``make cle_top_eco-check-spares``) finds 70 of
+74 groups complete. With groups 37, 47, 66 and 69 no longer complete, the
+largest distance from a register to a complete group grows from 137.9 to
+214.8 um, and 167 registers lie beyond 150 um; the check reports them as
+notes.
+
 Not run or open
 ---------------
 
-- The sign-off figures of the ECO's configuration come from the release
-  run, and are added with its verdicts. This record gives the frozen check
-  and the two equivalence checks run alone on this build.
-- The reach left to complete groups around the used ones comes from the
-  ECO's spare check in the release run.
-- The ECO's bench and its faults (``eco/faults/``) were not run for this
-  record.
-- The kit's extra DRC rules, a strict antenna deck and metal density were
-  not run on the ECO'd top.
+- The verdicts of the clean-clone run of the release commit are in
+  ``runs/signoff/v1.3.txt``.
+- A strict antenna deck and metal density were not run on the ECO'd top.

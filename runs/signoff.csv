@@ -28,3 +28,18 @@ cle_top,setup_slack_ns,0.801586
 cle_top,synth_cells,24773
 cle_top,timed_endpoints,24489
 cle_top,wire_length_um,4.06733e+06
+cle_top_eco,bench_cycles_per_chip,15.99
+cle_top_eco,bench_load_latency_cycles,7
+cle_top_eco,cell_area_um2,625315
+cle_top_eco,core_area_um2,4.54485e+06
+cle_top_eco,die_area_um2,5.93902e+06
+cle_top_eco,excepted_endpoints,4376
+cle_top_eco,exceptions,28
+cle_top_eco,hold_slack_ns,0.155354
+cle_top_eco,max_delays_ns,67.3386
+cle_top_eco,period_ns,8.5106
+cle_top_eco,power_mw,78.9438
+cle_top_eco,setup_slack_ns,0.751753
+cle_top_eco,synth_cells,24762
+cle_top_eco,timed_endpoints,24495
+cle_top_eco,wire_length_um,4.06951e+06
