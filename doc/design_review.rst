@@ -23,9 +23,10 @@ stay open as weaknesses.
 
 Findings E1 to E5 come from a review of the plan of release 1.3, the
 metal-only ECO of the top, by one reader who had the requirements, the plan
-and the design's files. E6 to E10 came with the ECO's build. All are fixed
-in release 1.3 but E9, which is accepted, and E10, a question that the
-checks answered.
+and the design's files. E6 to E10 came with the ECO's build, and E11 and
+E12 with its bench. All are fixed in release 1.3 but E9, which is
+accepted, E10, a question that the checks answered, and the weaknesses E11
+and E12.
 
 .. list-table::
    :header-rows: 1
@@ -539,3 +540,25 @@ checks answered.
        since they match registers by function and are not held to names.
        Both pass.
      - sign-off ``equiv`` and ``rtl`` of the ECO's configuration
+   * - E11
+     - The bench's test of a clear request that arrives while ``wr_open``
+       is high times its ``STATUS`` accesses to a chosen phase of the ring
+       clock, so that the request lands in the one core cycle between the
+       request's arrival and bit 4. It has 2.6 ns of margin on the ring
+       node's present latency. A change of that latency could move the
+       trial by a cycle, most likely into a false failure, but possibly
+       past the window.
+     - weakness
+     - None in release 1.3. The trial checks both the cycle of the window
+       and the cycle before it, so a shifted trial shows in one of them.
+     - ``+test=reset_sym`` of the ECO's bench
+   * - E12
+     - After a symbol reset in running traffic, and after a core release
+       with operations issued before bit 4 falls, the model cannot tell
+       which offered words were refused, so bit 5 is checked there for
+       consistency only: once seen set it must stay set, and a refusal
+       that the bench knows of must show. The exact checks are in the
+       timed trials.
+     - weakness
+     - None; the interface allows both outcomes there.
+     - ``+test=reset_sym``, ``+test=reset_core`` of the ECO's bench
