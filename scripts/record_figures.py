@@ -1,11 +1,11 @@
 #!/usr/bin/env python3
-"""Writes runs/signoff.csv from the sign-off reports of both levels."""
+"""Writes runs/signoff.csv from the sign-off reports of both levels and the ECO'd top."""
 import csv
 import json
 import sys
 from pathlib import Path
 
-LEVELS = ["cle_slice", "cle_top"]
+LEVELS = ["cle_slice", "cle_top", "cle_top_eco"]
 FIGURES = [
     "bench_cycles_per_chip", "bench_load_latency_cycles", "cell_area_um2", "core_area_um2",
     "die_area_um2", "excepted_endpoints", "exceptions", "hold_slack_ns", "max_delays_ns",
