@@ -185,6 +185,13 @@ check-eco-stage-bad: cle_top_eco-route
 	@grep 'misses' $(ECO_DIR)/eco/bad_timing.log
 	@echo "check-eco-stage-bad: PASS, both checks of the stage fail on bad input"
 
+# Picture of the region that the change touched, its nets selected, for run
+# record 15.
+.PHONY: cle_top_eco-picture
+cle_top_eco-picture: cle_top_eco-finish
+	mkdir -p doc/img
+	FLOW_LEVEL=cle_top_eco FLOW_IMAGE=doc/img/cle_top_eco_change.png QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash eco/picture.tcl > $(ECO_DIR)/final/picture.log 2>&1
+
 eco-signoff: cle_top_eco-synth cle_top_eco-finish
 	signoff run signoff/cle_top_eco.toml
 

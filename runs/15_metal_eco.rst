@@ -12,6 +12,14 @@ whose routed DEF and GDS of both levels matched the checksums of release
 1.2's record (``make cle_top_eco-base``). The base figures come from
 ``make eco-paths-before`` on the same build.
 
+.. figure:: ../doc/img/cle_top_eco_change.png
+   :width: 600
+
+   The 33 changed nets (selected) over the cells of the region that the
+   change touched: the symbol FIFO's offer logic at the right, the
+   register and the ``STATUS`` logic at the left.
+   Drawn by ``make cle_top_eco-picture``.
+
 The patch as gates
 ------------------
 
