@@ -10,11 +10,14 @@ fails when any test fails. A test passes when its command exits 0, which for
 the sign-off includes the partial verdict of ``--only`` and ``--early``. The
 placed-database checks are in ``flow/check_place.tcl``, and the equivalence
 run keeps its job and logs in ``build/cle_slice/equiv/``. Mutants and
-coverage run in the two function checks, as ``CI_MUTANTS`` and
+coverage run in the three function checks, as ``CI_MUTANTS`` and
 ``CI_COVERAGE`` set by default, since the benches pass. From a fresh clone
 at the RTL freeze, with six cores a step, ``.ci/run`` took about 14 minutes
 and ended ``7 passed, 0 failed``; the top's function check with its mutants
-was 8 of them.
+was 8 of them. Release 1.3 adds the ECO'd top's function check on the
+patched copy of the sources: from a fresh clone of its release commit,
+with an empty ``HOME``, ``.ci/run`` ended ``9 passed, 0 failed``, the new
+check taking 109 seconds.
 
 Each level's constraints meet the sign-off's early run in CI: the slice on
 its placed DEF, the top on its synthesized netlist, since CI does not place
@@ -22,25 +25,27 @@ the top. The slice's early run was seen to fail once on a bad input: given
 its placed DEF cut short after 2 MB, it ended ``SIGNOFF FAIL`` with exit 1,
 which fails the test.
 
-====================== ================================================ ===================================================
-Test                   Command                                          Fails on
-====================== ================================================ ===================================================
-``lock``               ``signoff lock``                                 a locked file that differs from its shared copy
-``function-cle_top``   ``signoff run signoff/cle_top.toml --only        the design description or a testbench run
-                       lock,design,bench``
-``function-cle_slice`` the same for ``signoff/cle_slice.toml``          the same, with the slice as the bench's instance
-``flow-cle_slice``     ``make ci-flow``                                 a flow stage through placement, an SDC warning
-                                                                        (such as a pattern that matches nothing), an
-                                                                        unconstrained endpoint, illegal placement, a
-                                                                        macro that is not fixed on the grid inside the
-                                                                        core, or an unconnected supply pin or grid
-``equiv-cle_slice``    ``make cle_slice-equiv``                         a placed netlist that differs from the RTL with
-                                                                        ``scan_en`` at 0 and the scan outputs left out
-``early-cle_slice``    ``make cle_slice-place``, then the early         the slice's constraints, port budgets and taps on
-                       sign-off of the placed DEF                       the placed DEF
-``early-cle_top``      ``make cle_top-synth``, then the early sign-off  the top's constraints
-                       of ``build/cle_top/synth/synth.v``
-``project-checks``     ``make check-ci``                                the slice's floorplan and scan check, its bad
-                                                                        settings, the RTL reset check, the bench run
-                                                                        list and its copy, or a missing target
-====================== ================================================ ===================================================
+======================== ================================================ ===================================================
+Test                     Command                                          Fails on
+======================== ================================================ ===================================================
+``lock``                 ``signoff lock``                                 a locked file that differs from its shared copy
+``function-cle_top``     ``signoff run signoff/cle_top.toml --only        the design description or a testbench run
+                         lock,design,bench``
+``function-cle_top_eco`` ``make eco-sources``, then the same for          the same on release 1.3's patched copy of the RTL
+                         ``signoff/cle_top_eco.toml``                     and bench
+``function-cle_slice``   the same for ``signoff/cle_slice.toml``          the same, with the slice as the bench's instance
+``flow-cle_slice``       ``make ci-flow``                                 a flow stage through placement, an SDC warning
+                                                                          (such as a pattern that matches nothing), an
+                                                                          unconstrained endpoint, illegal placement, a
+                                                                          macro that is not fixed on the grid inside the
+                                                                          core, or an unconnected supply pin or grid
+``equiv-cle_slice``      ``make cle_slice-equiv``                         a placed netlist that differs from the RTL with
+                                                                          ``scan_en`` at 0 and the scan outputs left out
+``early-cle_slice``      ``make cle_slice-place``, then the early         the slice's constraints, port budgets and taps on
+                         sign-off of the placed DEF                       the placed DEF
+``early-cle_top``        ``make cle_top-synth``, then the early sign-off  the top's constraints
+                         of ``build/cle_top/synth/synth.v``
+``project-checks``       ``make check-ci``                                the slice's floorplan and scan check, its bad
+                                                                          settings, the RTL reset check, the bench run
+                                                                          list and its copy, or a missing target
+======================== ================================================ ===================================================
