@@ -225,20 +225,20 @@ checks: cle_slice-check-floorplan cle_top-check-floorplan check-floorplan-bad \
 # signoff and CI. It needs the slice's sign-off run of the same slice GDS.
 DRC_FULL_DIR := build/drc_full
 
-.PHONY: cle_top-drc-full
+# $(call drc_full_command,CONFIGURATION,OUTPUT): a copy of the configuration
+# with the extra rules on, its DRC alone
+drc_full_command = mkdir -p $(DRC_FULL_DIR) && \
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$(1).toml > $(DRC_FULL_DIR)/$(1).toml && \
+	grep -qx 'extra_rules = true' $(DRC_FULL_DIR)/$(1).toml && \
+	signoff run $(DRC_FULL_DIR)/$(1).toml --only drc --out $(DRC_FULL_DIR)/$(2)
+
+.PHONY: cle_top-drc-full cle_top_eco-drc-full
 cle_top-drc-full: cle_top-finish
-	mkdir -p $(DRC_FULL_DIR)
-	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/cle_top.toml > $(DRC_FULL_DIR)/cle_top.toml
-	grep -qx 'extra_rules = true' $(DRC_FULL_DIR)/cle_top.toml
-	signoff run $(DRC_FULL_DIR)/cle_top.toml --only drc --out $(DRC_FULL_DIR)/run
+	$(call drc_full_command,cle_top,run)
 
 # The same for the ECO'd top, whose metal differs from release 1.2's.
-.PHONY: cle_top_eco-drc-full
 cle_top_eco-drc-full: cle_top_eco-finish
-	mkdir -p $(DRC_FULL_DIR)
-	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/cle_top_eco.toml > $(DRC_FULL_DIR)/cle_top_eco.toml
-	grep -qx 'extra_rules = true' $(DRC_FULL_DIR)/cle_top_eco.toml
-	signoff run $(DRC_FULL_DIR)/cle_top_eco.toml --only drc --out $(DRC_FULL_DIR)/eco_run
+	$(call drc_full_command,cle_top_eco,eco_run)
 
 # HAND-OFF
 # GDS, routed netlist, constraints of both modes, and the LEF, Liberty and

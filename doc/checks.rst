@@ -420,5 +420,6 @@ early (``u_slice3`` permute). Twenty chains of at most 772 flops shift
 control outputs are never unknown after reset on RTL and netlist. The spare
 lists hold 33 groups in the slice and 74 at the top, largest distances
 129.8 and 137.9 um. The probe passes 22 of 22 runs. The lines are in
-``runs/signoff/checks.txt``; those of release 1.0 in
+``runs/signoff/checks.txt`` with those of the ECO'd top; those of release
+1.2 in ``runs/signoff/v1.2_checks.txt`` and of release 1.0 in
 ``runs/signoff/v1.0_checks.txt``.

@@ -41,8 +41,9 @@ its last extraction, which the sign-off repeats (run 13). The sign-off's own fig
 them are in ``signoff.csv`` (written by ``scripts/record_figures.py``) and
 ``signoff/``, from ``make signoff`` in a clean clone of the release commit
 (README). In ``signoff/``, ``cle_slice.txt``, ``cle_top.txt``,
-``checks.txt``, ``release.txt`` and ``drc_full.txt`` are excerpts of the release 1.2 runs'
-logs, cut by ``scripts/record_excerpt.py`` with build paths made relative;
-``v1.2.txt`` sums up that run, and ``v1.0_*.txt`` and ``v1.1.txt`` keep the
-earlier releases' records. ``freeze.rst`` gives the outline, areas and cell
+``cle_top_eco.txt``, ``checks.txt`` and ``drc_full_eco.txt`` are excerpts
+of the release 1.3 runs' logs, cut by ``scripts/record_excerpt.py`` with
+build paths made relative; ``v1.3.txt`` sums up that run. ``v1.2.txt`` and
+``v1.2_*.txt`` keep release 1.2's records (its checksums are the ECO's
+base), and ``v1.0_*.txt`` and ``v1.1.txt`` the earlier releases'. ``freeze.rst`` gives the outline, areas and cell
 counts of the RTL freeze layouts (run 08).
