@@ -148,9 +148,10 @@ as built and the hold work, run record 14 the tests.
 The release commit is 3c0aac3, tagged ``v1.2`` where the repository keeps
 tags. ``make signoff`` in a clean clone of it, with an empty build folder,
 took 69 minutes and gave the verdicts and figures below
-(``runs/signoff/v1.2.txt``; per-check lines in ``runs/signoff/cle_slice.txt``,
-``cle_top.txt`` and ``checks.txt``, and the release bars of the same build
-in ``release.txt``). Its sign-off figures are those in ``runs/signoff.csv``.
+(``runs/signoff/v1.2.txt``; per-check lines in
+``runs/signoff/v1.2_cle_slice.txt``, ``v1.2_cle_top.txt`` and
+``v1.2_checks.txt``, and the release bars of the same build in
+``v1.2_release.txt``). Its sign-off figures are those in ``runs/signoff.csv``.
 The routed layouts are the base layers of the next release's ECO:
 
 ==================================== ================================================================
