@@ -95,7 +95,8 @@ the frozen check and the project's checks on the build of run record 15:
 ===================================== ======================= =======================
 Figure                                release 1.2 top         release 1.3 top
 ===================================== ======================= =======================
-setup slack, slow corner              +0.801 ns               +0.750 ns
+setup slack, slow corner              +0.801 ns               +0.750 ns (sign-off
+                                                              +0.752 ns)
 hold slack, fast corner               +0.155 ns               +0.155 ns
 setup slack, shift mode, slow corner  +2.921 ns               +2.921 ns
 flat timing, top with its slices      +0.482 ns setup,        +0.482 ns setup,
@@ -121,8 +122,34 @@ Open items
 - After the ECO the distance from a register to a complete spare group is
   reported and no longer held to 150 um. Run record 15 gives the reach
   that remains.
-- Not run on the ECO'd top for run record 15: the kit's extra DRC rules, a
-  strict antenna deck and metal density.
+- Not run on the ECO'd top: a strict antenna deck and metal density. The
+  kit's extra DRC rules pass on its GDS (``make cle_top_eco-drc-full``,
+  ``runs/signoff/drc_full_eco.txt``).
+
+Verdicts
+^^^^^^^^
+
+The release commit is 9723d45, tagged ``v1.3`` where the repository keeps
+tags. ``make signoff`` in a clean clone of it, with an empty build folder,
+took 83 minutes (``runs/signoff/v1.3.txt``; per-check lines in
+``runs/signoff/cle_slice.txt``, ``cle_top.txt``, ``cle_top_eco.txt`` and
+``checks.txt``, and the release bars of the same build in
+``release.txt``). The base's routed DEF and GDS of both levels equal
+release 1.2's byte for byte, and the ECO'd top's equal the ECO build's of
+run record 15. Its sign-off figures are those in ``runs/signoff.csv``.
+
+=============== ====================================== ===========================
+Level           ``signoff run``                        ``--release``
+=============== ====================================== ===========================
+``cle_slice``   SIGNOFF PASS, 30 checks                SIGNOFF PASS
+``cle_top``     SIGNOFF OPEN, 30 pass, open on mutants not run again (release 1.2:
+                                                       SIGNOFF FAIL on mutants)
+``cle_top_eco`` SIGNOFF OPEN, 32 pass, open on mutants SIGNOFF FAIL on mutants,
+                                                       32 pass
+=============== ====================================== ===========================
+
+Every project check passed in the same run, those of the ECO'd top
+included, and each bad-input check failed as it must.
 
 Rebuilding release 1.2
 ^^^^^^^^^^^^^^^^^^^^^^

@@ -284,5 +284,11 @@ Not run or open
 ---------------
 
 - The verdicts of the clean-clone run of the release commit are in
-  ``runs/signoff/v1.3.txt``.
+  ``runs/signoff/v1.3.txt``: the ECO'd top ends SIGNOFF OPEN on the mutant
+  row alone, with the same figures as above, and its DEF and GDS equal
+  this build's byte for byte.
+- The stage's own bad-input targets (``make check-eco-base-bad``,
+  ``make check-eco-stage-bad``), ``make eco-bench-old`` (four runs fail on
+  release 1.2's RTL, on bit 5) and ``make eco-probe`` (22 of 22 runs
+  pass) ran on this build; ``make signoff`` does not run them.
 - A strict antenna deck and metal density were not run on the ECO'd top.
