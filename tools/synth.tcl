@@ -31,6 +31,9 @@ set_design_rules -same_polarity -keep_macros
 foreach dir $include_dirs {
     read_rtl -include $dir
 }
+foreach define $rtl_defines {
+    read_rtl -define $define
+}
 read_rtl -top $top $rtl_files
 link_design $top
 read_sdc -read_dir /opt/signoff $sdc(func)
