@@ -63,38 +63,42 @@ define stage
 	fi
 endef
 
+# $(call level_files,LEVEL,NAMES): the level's settings and hooks that
+# exist, those of the level whose hooks it borrows (HOOKS_LEVEL) first
+level_files = $(wildcard $(foreach name,$(2),$(if $(HOOKS_$(1)),flow/$(HOOKS_$(1))/$(name).tcl) flow/$(1)/$(name).tcl))
+
 # STAGES
 define level_rules
 .PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-eco $(1)-finish $(1)-abstract $(1)-picture $(1)-routed-picture
 
 $(1)-synth: $(foreach block,$(BLOCKS_$(1)),$(block)-abstract)
-	$$(call stage,$(1),synth,$$(RTL_$(1)) $$(SDC_$(1)) $$(call block_views,$(1)) tools/synth.tcl $(FLOW_COMMON) flow/$(1)/settings.tcl,$$(call synth_command,$(1)))
+	$$(call stage,$(1),synth,$$(RTL_$(1)) $$(SDC_$(1)) $$(call block_views,$(1)) tools/synth.tcl $(FLOW_COMMON) $$(call level_files,$(1),settings),$$(call synth_command,$(1)))
 
 $(1)-floorplan: $(1)-synth
-	$$(call stage,$(1),floorplan,build/$(1)/synth/synth.v $$(SDC_$(1)) $(FLOW_COMMON) flow/floorplan.tcl flow/scan_swap.tcl $$(wildcard flow/$(1)/settings.tcl flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl),$$(call layout_command,$(1),floorplan,flow/floorplan.tcl))
+	$$(call stage,$(1),floorplan,build/$(1)/synth/synth.v $$(SDC_$(1)) $(FLOW_COMMON) flow/floorplan.tcl flow/scan_swap.tcl $$(call level_files,$(1),settings floorplan pdn),$$(call layout_command,$(1),floorplan,flow/floorplan.tcl))
 
 $(1)-place: $(1)-floorplan
-	$$(call stage,$(1),place,build/$(1)/floorplan/$(1).odb $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl $$(wildcard flow/$(1)/place.tcl) $$(foreach block,$$(BLOCKS_$(1)),build/$$(block)/place/scan_chains.txt),$$(call layout_command,$(1),place,flow/place.tcl))
+	$$(call stage,$(1),place,build/$(1)/floorplan/$(1).odb $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl $$(call level_files,$(1),settings place) $$(foreach block,$$(BLOCKS_$(1)),build/$$(block)/place/scan_chains.txt),$$(call layout_command,$(1),place,flow/place.tcl))
 
 $(1)-cts: $(1)-place
-	$$(call stage,$(1),cts,build/$(1)/place/$(1).odb $(FLOW_COMMON) flow/cts.tcl $$(wildcard flow/$(1)/cts.tcl),$$(call layout_command,$(1),cts,flow/cts.tcl))
+	$$(call stage,$(1),cts,build/$(1)/place/$(1).odb $(FLOW_COMMON) flow/cts.tcl $$(call level_files,$(1),settings cts),$$(call layout_command,$(1),cts,flow/cts.tcl))
 
 $(1)-route: $(1)-cts
-	$$(call stage,$(1),route,build/$(1)/cts/$(1).odb $(FLOW_COMMON) flow/route.tcl $$(wildcard flow/$(1)/route.tcl),$$(call layout_command,$(1),route,flow/route.tcl))
+	$$(call stage,$(1),route,build/$(1)/cts/$(1).odb $(FLOW_COMMON) flow/route.tcl $$(call level_files,$(1),settings route),$$(call layout_command,$(1),route,flow/route.tcl))
 
 # Repair rounds on the routed wires, each extracted by OpenROAD as the
 # sign-off extracts them, then the level's last timing, one corner and mode
 # a session.
 $(1)-eco: $(1)-route
-	$$(call stage,$(1),eco,build/$(1)/route/$(1).odb build/$(1)/route/$(1).def $(FLOW_COMMON) flow/extract.tcl flow/eco.tcl flow/timing_report.tcl $$(wildcard flow/$(1)/eco.tcl),$$(call eco_command,$(1)))
+	$$(call stage,$(1),eco,build/$(1)/route/$(1).odb build/$(1)/route/$(1).def $(FLOW_COMMON) flow/extract.tcl flow/eco.tcl flow/timing_report.tcl $$(call level_files,$(1),settings eco),$$(call eco_command,$(1)))
 
 $(1)-finish: $(1)-eco
-	$$(call stage,$(1),final,build/$(1)/eco/$(1).odb $(FLOW_COMMON) flow/finish.tcl flow/merge_gds.py $$(wildcard flow/$(1)/finish.tcl) $$(call block_gds,$(1)),$$(call layout_command,$(1),final,flow/finish.tcl) && $$(call merge_gds_command,$(1),build/$(1)/final))
+	$$(call stage,$(1),final,build/$(1)/eco/$(1).odb $(FLOW_COMMON) flow/finish.tcl flow/merge_gds.py $$(call level_files,$(1),settings finish) $$(call block_gds,$(1)),$$(call layout_command,$(1),final,flow/finish.tcl) && $$(call merge_gds_command,$(1),build/$(1)/final))
 
 # Views for the level above: the SDC loses its set_driving_cell lines, which
 # would count the slow library's driver into every arc of each corner.
 $(1)-abstract: $(1)-finish
-	$$(call stage,$(1),abstract,build/$(1)/final/$(1).odb $$(SDC_$(1)) $(FLOW_COMMON) flow/abstract.tcl,grep -v '^set_driving_cell' constraints/$(1).func.sdc > build/$(1)/abstract/abstract.sdc && $$(call view_command,$(1),lef) && $$(call view_command,$(1),slow) && $$(call view_command,$(1),typ) && $$(call view_command,$(1),fast))
+	$$(call stage,$(1),abstract,build/$(1)/final/$(1).odb $$(SDC_$(1)) $(FLOW_COMMON) flow/abstract.tcl,grep -v '^set_driving_cell' $$(filter %.func.sdc,$$(SDC_$(1))) > build/$(1)/abstract/abstract.sdc && $$(call view_command,$(1),lef) && $$(call view_command,$(1),slow) && $$(call view_command,$(1),typ) && $$(call view_command,$(1),fast))
 
 # Picture of the placed level for the documents, with the macros named.
 $(1)-picture: $(1)-place
@@ -131,6 +135,24 @@ check-eco-base-bad: cle_top_eco-base
 		echo "check-eco-base-bad: FAIL, a changed checksum passed"; exit 1; \
 	else \
 		echo "check-eco-base-bad: PASS, a changed checksum stops the ECO: $$(grep -c FAILED $(ECO_DIR)/bad_base.log) file(s)"; \
+	fi
+
+# Release 1.3's ECO'd top, rebuilt from the same sources, must carry the
+# checksums of its own record too.
+ECO_RELEASE_RECORD := runs/signoff/v1.3.txt
+
+.PHONY: cle_top_eco-release-check check-eco-release-bad
+cle_top_eco-release-check: cle_top_eco-finish
+	@[ $$(grep -c -E '^[0-9a-f]{64}  $(ECO_DIR)/final/' $(ECO_RELEASE_RECORD)) -eq 2 ] || { echo "$(ECO_RELEASE_RECORD) lacks the ECO'd top's two checksums"; exit 1; }
+	grep -E '^[0-9a-f]{64}  $(ECO_DIR)/final/' $(ECO_RELEASE_RECORD) | sha256sum --check --strict -
+
+# Seen to fail: the record with one digit of the ECO'd DEF's checksum changed.
+check-eco-release-bad: cle_top_eco-finish
+	@grep -E '^[0-9a-f]{64}  $(ECO_DIR)/final/' $(ECO_RELEASE_RECORD) | sed -E '/final.def$$/s/^(.)/\1\1/; /final.def$$/s/^(.{64})./\1/' > $(ECO_DIR)/bad_release.sha256
+	@if sha256sum --check --strict $(ECO_DIR)/bad_release.sha256 > $(ECO_DIR)/bad_release.log 2>&1; then \
+		echo "check-eco-release-bad: FAIL, a changed checksum passed"; exit 1; \
+	else \
+		echo "check-eco-release-bad: PASS, a changed checksum fails the check: $$(grep -c FAILED $(ECO_DIR)/bad_release.log) file(s)"; \
 	fi
 
 # Synthesis of the patched copy, which the ECO's equivalence check reads.
@@ -195,6 +217,25 @@ cle_top_eco-picture: cle_top_eco-finish
 eco-signoff: cle_top_eco-synth cle_top_eco-finish
 	signoff run signoff/cle_top_eco.toml
 
+# RELEASE 1.4: THREE-MAC DERIVATIVE
+# The same modules built with three MACs a slice from release 1.3's patched
+# copy, each level in a build folder of its own, with the two-MAC levels'
+# constraints and hooks and settings of their own.
+M3_LEVELS := cle_slice_m3 cle_top_m3
+RTL_cle_slice_m3 := $(RTL_cle_slice) eco/rtl.patch
+RTL_cle_top_m3 := $(RTL_cle_top) eco/rtl.patch
+SDC_cle_slice_m3 := $(SDC_cle_slice)
+SDC_cle_top_m3 := $(SDC_cle_top)
+MACROS_cle_slice_m3 := $(MACROS_cle_slice)
+MACROS_cle_top_m3 := $(MACROS_cle_top)
+HOOKS_cle_slice_m3 := cle_slice
+HOOKS_cle_top_m3 := cle_top
+BLOCKS_cle_top_m3 := cle_slice_m3
+
+$(foreach level,$(M3_LEVELS),$(eval $(call level_rules,$(level))))
+
+cle_slice_m3-synth cle_top_m3-synth: eco-sources
+
 # CHECKS
 .PHONY: ci-flow signoff clean
 ci-flow: cle_slice-place
@@ -204,7 +245,7 @@ ci-flow: cle_slice-place
 # release 1.3 ECO on the top's routed database and its own sign-off, then
 # the project's own checks. Each run's main figures are held to the
 # recorded ones in runs/signoff.csv.
-signoff: cle_slice-abstract cle_top-finish cle_top_eco-synth cle_top_eco-finish
+signoff: cle_slice-abstract cle_top-finish cle_top_eco-synth cle_top_eco-finish cle_top_eco-release-check
 	signoff run signoff/cle_slice.toml
 	signoff run signoff/cle_top.toml
 	signoff run signoff/cle_top_eco.toml
@@ -217,7 +258,17 @@ checks: cle_slice-check-floorplan cle_top-check-floorplan check-floorplan-bad \
 	cle_top-check-budget check-budget-bad \
 	cle_slice-check-clocks cle_top-check-clocks check-xprop cle_top-check-xprop \
 	check-bench-runs check-bench-runs-bad \
-	cle_slice-check-spares cle_top-check-spares check-spares-bad bench-probe
+	cle_slice-check-spares cle_top-check-spares check-spares-bad bench-probe \
+	check-eco-base-bad check-eco-release-bad
+
+# The three-MAC derivative beside it: both levels to GDS, each judged by the
+# sign-off, the slice first, then the project's checks and its hand-off.
+.PHONY: signoff-m3
+signoff-m3: cle_slice_m3-abstract cle_top_m3-finish
+	signoff run signoff/cle_slice_m3.toml
+	signoff run signoff/cle_top_m3.toml
+	$(MAKE) --no-print-directory m3-checks
+	$(MAKE) --no-print-directory handoff-m3
 
 # FULL DRC OF THE TOP
 # The kit's main and extra rules on the top's GDS. The extra rules run on one

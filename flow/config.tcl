@@ -55,7 +55,13 @@ set level $::env(FLOW_LEVEL)
 set build_dir build/$level
 set macros {}
 set blocks {}
+set rtl_defines {}
 source flow/$level/settings.tcl
+
+# A derived level may take its hooks from another level's folder.
+if {![info exists hook_level]} {
+    set hook_level $level
+}
 
 set macro_lefs {}
 set macro_gds {}
@@ -71,13 +77,19 @@ foreach macro $macros {
 }
 
 # Hardened blocks enter by their abstract views, one Liberty file a corner.
+# A block is built by the level of its own name unless block_level names
+# another (a derivative's build of the same module).
 set block_lefs {}
 set block_gds {}
 foreach name $blocks {
-    lappend block_lefs build/$name/abstract/$name.lef
-    lappend block_gds build/$name/final/final.gds
+    if {![info exists block_level($name)]} {
+        set block_level($name) $name
+    }
+    set view_dir build/$block_level($name)
+    lappend block_lefs $view_dir/abstract/$block_level($name).lef
+    lappend block_gds $view_dir/final/final.gds
     foreach corner {slow typ fast} {
-        lappend macro_libs($corner) build/$name/abstract/${name}_$corner_name($corner).lib
+        lappend macro_libs($corner) $view_dir/abstract/$block_level($name)_$corner_name($corner).lib
     }
 }
 
@@ -152,8 +164,8 @@ proc save_stage {stage} {
 }
 
 proc source_hook {name} {
-    global level
-    set hook flow/$level/$name.tcl
+    global hook_level
+    set hook flow/$hook_level/$name.tcl
     if {[file exists $hook]} {
         puts "hook: $hook"
         uplevel #0 [list source $hook]

@@ -74,8 +74,14 @@ if {[info exists early_clock_pins]} {
             error "cts: the leaf buffer of $name is not driven by a tree buffer"
         }
         set upper_net [[$upper findITerm A] getNet]
-        if {[clock_loads $upper_net] >= $cts_cluster_size} {
-            error "cts: [$upper_net getName] has no room for the leaf buffer of $name"
+
+        # A full net sends the leaf buffer one more level up.
+        while {[clock_loads $upper_net] >= $cts_cluster_size} {
+            set upper [clock_driver $upper_net]
+            if {$upper eq "" || ![string match sg13g2_buf_* [[$upper getMaster] getName]]} {
+                error "cts: [$upper_net getName] has no room for the leaf buffer of $name"
+            }
+            set upper_net [[$upper findITerm A] getNet]
         }
         $leaf_input disconnect
         $leaf_input connect $upper_net

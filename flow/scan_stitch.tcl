@@ -199,7 +199,7 @@ proc check_chain_end {segments where} {
 proc block_chain_length {instance index} {
     global block
     set master [[[$block findInst $instance] getMaster] getName]
-    set file build/$master/place/scan_chains.txt
+    set file build/$::block_level($master)/place/scan_chains.txt
     if {![file exists $file]} {
         error "scan_stitch: no chain lengths of $master in $file"
     }
