@@ -10,42 +10,54 @@ ends with a ``NAME: PASS`` or ``NAME: FAIL`` line and a non-zero exit on
 failure. Results land in ``build/checks/``. The tools behind each target are
 named in ``tools/checks.mk``.
 
-========================= ================================ =============================================
-Make target               Script                           Result
-========================= ================================ =============================================
-``LEVEL-check-views``     ``scripts/final_views.tcl``,     ``views/LEVEL/LEVEL.v``, ``LEVEL.spef``,
-                          ``flow/extract.tcl``             ``LEVEL_slow.spef``, ``LEVEL_fast.spef``
-``LEVEL-check-timing``    ``scripts/flat_timing.tcl``      ``flat_timing/LEVEL.rpt``
-``cle_top-check-budget``  ``scripts/budget_check.tcl``     ``budget/cle_top.rpt``
-``check-budget-bad``      ``scripts/budget_check.tcl``     ``budget/bad.log``
-``check-conditions-bad``  ``scripts/budget_check.tcl``     ``budget/bad_conditions.log``
-``check-bench-runs``      ``scripts/bench_runs.py``        printed
-``check-bench-runs-bad``  ``scripts/bench_runs.py``        printed
-``bench-probe``           ``tb/cle_probe.sv``              ``bench/probe/`` under the bench folder
-``bench-probe-bad``       ``scripts/probe_faults.py``      ``bench/probe-bad/`` under the bench folder
-``LEVEL-check-scan``      ``scripts/scan_chains.py``       ``scan/LEVEL.log`` and ``scan/LEVEL.sim.log``
-``check-xprop``           ``scripts/xprop_tb.sv``          ``xprop/rtl.log``
-``cle_top-check-xprop``   ``scripts/xprop_tb.sv``          ``xprop/netlist.log``
-``LEVEL-check-clocks``    ``scripts/clock_report.tcl``     ``clocks/LEVEL.rpt``
-``LEVEL-check-floorplan`` ``scripts/floorplan_check.tcl``  ``floorplan/LEVEL.log``
-``check-floorplan-bad``   ``scripts/floorplan_bad.tcl``    ``floorplan/bad.log``
-``LEVEL-check-spares``    ``scripts/spare_list.py``        ``spares/LEVEL.spares.csv``,
-                                                           ``spares/LEVEL.log``
-``check-spares-bad``      ``scripts/spare_list.py``        ``spares/bad_group.log``,
-                                                           ``spares/bad_output.log``
-``cle_top_eco-check-*``   as for ``cle_top``               as for ``cle_top``, under ``cle_top_eco``
-``check-spares-eco-bad``  ``scripts/spare_list.py``        ``spares/bad_used.log``,
-                                                           ``spares/bad_input.log``
-``eco-checks``            every check of the ECO'd top     as above
-``check-ci``              the slice's floorplan, the bad   as above
-                          settings, the RTL reset check
-                          and the bench run lists
-========================= ================================ =============================================
+============================ ================================ =============================================
+Make target                  Script                           Result
+============================ ================================ =============================================
+``LEVEL-check-views``        ``scripts/final_views.tcl``,     ``views/LEVEL/LEVEL.v``, ``LEVEL.spef``,
+                             ``flow/extract.tcl``             ``LEVEL_slow.spef``, ``LEVEL_fast.spef``
+``LEVEL-check-timing``       ``scripts/flat_timing.tcl``      ``flat_timing/LEVEL.rpt``
+``TOP-check-load``           ``scripts/load_latency.tcl``     ``load/TOP.rpt``
+``check-load-bad``           ``scripts/load_latency.tcl``     ``load/bad.log``
+``cle_top-check-budget``     ``scripts/budget_check.tcl``     ``budget/cle_top.rpt``
+``check-budget-bad``         ``scripts/budget_check.tcl``     ``budget/bad.log``
+``check-conditions-bad``     ``scripts/budget_check.tcl``     ``budget/bad_conditions.log``
+``check-bench-runs``         ``scripts/bench_runs.py``        printed
+``check-bench-runs-bad``     ``scripts/bench_runs.py``        printed
+``bench-probe``              ``tb/cle_probe.sv``              ``bench/probe/`` under the bench folder
+``bench-probe-bad``          ``scripts/probe_faults.py``      ``bench/probe-bad/`` under the bench folder
+``LEVEL-check-scan``         ``scripts/scan_chains.py``       ``scan/LEVEL.log`` and ``scan/LEVEL.sim.log``
+``check-scan-balance-bad``   ``scripts/scan_chains.py``       ``scan/balance_bad.log``
+``check-xprop``              ``scripts/xprop_tb.sv``          ``xprop/rtl.log``
+``cle_top-check-xprop``      ``scripts/xprop_tb.sv``          ``xprop/netlist.log``
+``LEVEL-check-clocks``       ``scripts/clock_report.tcl``     ``clocks/LEVEL.rpt``
+``LEVEL-check-floorplan``    ``scripts/floorplan_check.tcl``  ``floorplan/LEVEL.log``
+``check-floorplan-bad``      ``scripts/floorplan_bad.tcl``    ``floorplan/bad.log``
+``check-floorplan-m3-bad``   ``scripts/floorplan_moved.tcl``  ``floorplan/LEVEL_bad.log``
+``LEVEL-check-spares``       ``scripts/spare_list.py``        ``spares/LEVEL.spares.csv``,
+                                                              ``spares/LEVEL.log``
+``check-spares-bad``         ``scripts/spare_list.py``        ``spares/bad_group.log``,
+                                                              ``spares/bad_output.log``
+``check-spares-share-bad``   ``scripts/spare_list.py``        ``spares/bad_share.log``
+``cle_top_eco-check-*``      as for ``cle_top``               as for ``cle_top``, under ``cle_top_eco``
+``check-spares-eco-bad``     ``scripts/spare_list.py``        ``spares/bad_used.log``,
+                                                              ``spares/bad_input.log``
+``eco-checks``               every check of the ECO'd top     as above
+``cle_top_m3-check-*``,      as for ``cle_top`` and           as for those levels, under ``cle_top_m3``
+``cle_slice_m3-check-*``     ``cle_slice``                    and ``cle_slice_m3``
+``check-xprop-m3``           ``scripts/xprop_tb.sv``          ``xprop/rtl_m3.log``
+``m3-checks``                every check of the three-MAC     as above
+                             levels
+``check-ci``                 the slice's floorplan, the bad   as above
+                             settings, the RTL reset check
+                             and the bench run lists
+============================ ================================ =============================================
 
 ``LEVEL`` is ``cle_slice`` or ``cle_top``, and for the views, flat timing,
 scan, clock, budget, reset and spare checks also ``cle_top_eco``, the top
-after the metal-only ECO of release 1.3. A target of the top runs the
-slice's views or checks first where it needs them.
+after the metal-only ECO of release 1.3. ``TOP`` is any of the three tops.
+The three-MAC levels ``cle_slice_m3`` and ``cle_top_m3`` take every check
+of the two-MAC levels (see The three-MAC derivative). A target of the top
+runs the slice's views or checks first where it needs them.
 
 Routed views
 ------------
@@ -96,6 +108,28 @@ Not checked: crosstalk, and the load path in shift mode.
 Seen to fail: the slice's SPEF with its capacitance unit raised twentyfold
 (``*C_UNIT 20 PF``, given by ``CHECK_VIEWS``) gave -66.8 ns setup at the slow
 corner and -0.43 ns hold, and FAIL.
+
+Load return path
+----------------
+
+``load_latency.tcl`` reads the views of flat timing in the functional mode
+at the slow and fast corners and times the second half of a load, from a
+bank's SRAM read data (edge 3) to a slice's return register (edge 7), legs
+3-4 to 6-7 of the table above. Each leg ends at the data pins of its
+registers, so that a path along the scan chain between two of its register
+groups does not stand in for it. For each of the 32 bank-slice pairs the
+report gives the worst setup and hold slack at each corner with the leg that
+set it, and the slack of the crossbar leg (4-5) apart, since it is the one
+leg that depends on both the bank and the slice. The farthest bank is the one
+with the least setup slack at the slow corner. Its worst setup and hold path
+to each slice and its crossbar leg to each slice are listed in full. The
+check fails on a negative slack and on a leg with no path.
+
+The bench's load latency of 7 cycles is the seven legs of the load path, one
+cycle each. The request half (legs 0-1 to 2-3) is in the flat timing report.
+
+Not checked: paths into the banks' write port, and the load path in shift
+mode.
 
 Slice budgets by copy
 ---------------------
@@ -197,7 +231,11 @@ Scan shift
 ``scan_in[i]`` to ``scan_out[i]``, through scan data pins, hold buffers and
 any lockup latches, and through each slice by the slice's own netlist. It counts
 the flops, compares the number of chains and the limit with the flow's
-settings (and with 800), and writes a testbench. The bench holds ``scan_en``,
+settings (and with 800, or 900 for the three-MAC levels), and writes a
+testbench. The chains of one shift clock must be balanced: the longest may
+exceed the shortest by at most 1% of its own length. The log gives the
+shift time of one pattern, the longest chain's length in cycles of the
+shift constraints' clock period (40 ns). The bench holds ``scan_en``,
 ``test_mode`` and the resets high, runs every clock at 25 MHz, sends a random
 bit into each chain on each cycle, and checks in four-state simulation that
 every bit comes out after exactly its chain's length. Cell models are read
@@ -211,7 +249,9 @@ Not checked: capture, the timing of the scan enable tree (flat timing covers
 shift mode), and unknown sources that shift masks.
 
 Seen to fail: the slice's bench with chain 2 given 582 flops in place of 581
-gave 33 wrong bits of 258, and FAIL.
+gave 33 wrong bits of 258, and FAIL. ``check-scan-balance-bad`` traces the
+three-MAC top with the two-MAC slice's netlist, whose chains are 81 flops
+shorter, and passes only if the balance fails.
 
 Reset and unknown states
 ------------------------
@@ -280,10 +320,29 @@ short edges              none                                each slice's short-
                                                              face no other slice of its row
                                                              and lie in the half of the edge
                                                              nearer the centre line
+long edges               the port edge is a long edge, and   none
+                         the tap SRAM lies along the south
+                         core edge, within a row of it
+side channels            none                                each slice's short-edge channel,
+                                                             to the next macro or the core
+                                                             edge, holds its wires at 60% of
+                                                             the upright tracks
+slice rows               none                                slices of a row at most 30 um
+                                                             apart
+banks                    none                                every bank between the slice
+                                                             rows, two under each slice
+east column              none                                FIFO SRAMs and every ``u_ring``
+                                                             cell east of the slices
 chains                   4, at most 800 flops                20, at most 800 flops with the
                                                              slice's chain
 routing layers           Metal1-Metal5                       Metal1-TopMetal1
 ======================== =================================== =================================
+
+The three-MAC levels are held to the same targets, with chains of up to 900
+flops. A bank lies under a slice when it lies within the slice's width on
+the slice's side of the centre line. A side channel needs the count of the
+slice's short-edge pins over the upright tracks per um of the routing
+layers, over 0.6 (Tinian-CLE top floorplan, Slice pins and channels).
 
 Utilization at floorplan is the synthesized netlist's cell and macro area
 over the core, as the floorplan sizes it, since scan flops, ties and buffers
@@ -301,7 +360,13 @@ before a run. ``check-floorplan-bad`` runs the slice's check with
 limit of 500) and passes only if the check fails, as it did on six items.
 The short-edge rule failed on ``u_slice1`` and ``u_slice3`` of the top placed
 with every slice's short edge to the west, whose pins then faced the slice
-beside them.
+beside them. ``CHECK_DB=FILE`` reads another placed database.
+``check-floorplan-m3-bad`` writes copies of both three-MAC levels with
+macros moved by ``scripts/floorplan_moved.tcl`` (the tap SRAM to the north
+edge; the east slices 30 um east, bank 1 under slice 1, and the first FIFO
+SRAM and one ring node cell west of the slices), and passes only if the
+check fails the long-edge, slice-row, side-channel, bank and east-column
+items on them.
 
 Not checked: pin order within an edge, the clock tree, and routing (the
 placed database has none).
@@ -315,12 +380,16 @@ group) and fails unless every group holds each kind of cell of the
 specification's mix (inverter, NAND2, NOR2, AOI, OAI, XOR2, XNOR2, MUX2, a
 buffer of drive 4 or more, the reset scan register and the clock gate),
 every spare input is driven by a tie cell of its own group and by nothing
-else, no spare output drives a net, and every register of the level has a
+else, no spare output drives a net, the spare cells (ties aside) are 1 to
+3% of the level's logic cells (the placed cells other than fill, macros,
+spares and their ties), and every register of the level has a
 complete group's centre within ``spare_distance`` (150 um, Manhattan). The
 distance is measured from the centre of each register cell to the mean of
 the centres of the group's cells. ``check-spares-bad`` runs it on two copies
 of the slice's DEF, one without the first group's XOR and one with two spare
 outputs wired to a tie net, and fails unless both fail with those faults.
+``check-spares-share-bad`` runs it on the three-MAC slice's DEF without the
+spares of groups 0 to 19 and passes only if the share fails.
 
 Not checked: that a spare's cell is the one in the mix by drive strength
 beyond the buffer, and the spare cells' own power pins, which the sign-off's
@@ -405,6 +474,62 @@ cycle more before its first bit. The clock report's utilization of the ECO'd
 top (88.5%) is not that of the base (68.9%) with the same cell area, because
 the ECO's database is read from DEF and takes its core from the rows, whose
 bounding box is 4,544,854 um2 against the floorplan's 5,832,563 um2.
+
+The three-MAC derivative
+------------------------
+
+Release 1.4 builds the same modules with ``CLE_MACS_PER_SLICE=3`` as the
+levels ``cle_slice_m3`` and ``cle_top_m3``. The design and macro names stay
+``cle_slice`` and ``cle_top``. The scripts read a slice's views and chain
+lengths from the folders of the level that built it (``block_level`` in
+the top's settings), and the budget table reads the constraints that the
+level's settings name. ``make m3-checks`` runs every check above on both
+levels, with chains of up to 900 flops, and the bad-input targets on the
+derivative: ``cle_top_m3-check-budget-bad``, ``cle_top_m3-check-conditions-bad``,
+``check-load-bad``, ``check-floorplan-m3-bad``, ``check-scan-balance-bad``
+and ``check-spares-share-bad``. The RTL reset check runs on release 1.3's
+patched copy with the define (``check-xprop-m3``). It takes about four
+minutes at four threads.
+
+``make handoff-m3`` delivers both levels in ``build/handoff_m3/`` as ``make
+handoff`` delivers the two-MAC levels, with ``floorplan.txt`` beside the
+top, written by ``scripts/floorplan_note.py`` from the floorplan log, the
+floorplan check and the load return path report. The folder is kept apart
+from ``build/handoff/``, which ``make handoff`` clears.
+
+On the derivative's build every check of ``make m3-checks`` passes, and
+each bad-input target fails as it must:
+
+=============================== ==================== ====================
+Figure                          cle_top              cle_top_m3
+=============================== ==================== ====================
+die                             2882.88 x 2060.10 um 3035.04 x 2169.72 um
+slice                           1004.16 x 638.82 um  1071.84 x 680.40 um
+flat timing, setup / hold       +0.482 / +0.103 ns   +0.354 / +0.099 ns
+load return path, setup / hold  +1.312 / +0.163 ns   +1.242 / +0.161 ns
+farthest bank (return path)     bank 4               bank 2
+slice budget, late / early      4.199 / 0.020 ns     3.789 / 0.035 ns
+longest chain                   772 flops            844 flops
+shift of one pattern            30.88 us             33.76 us
+``clk_core`` skew, slow         0.265 ns             0.257 ns
+spare cells, share of logic     962, 2.48%           871, 2.20%
+largest register distance       137.9 um             148.3 um
+=============================== ==================== ====================
+
+The slice's chains hold 661 flops each (580 and 581 at two MACs), and its
+442 spare cells are 1.72% of its logic, with every register within 131.2
+um of a group. The top's flat timing is set by the slice's own worst path
+(``g_mac[0].u_mac.product_iq[22]``, +0.354 ns as in the slice alone). Over
+the whole load path the least setup slack is +1.022 ns, on the request leg
+1-2 of bank 3, so the farthest bank differs between the two halves.
+
+Seen to fail on the derivative: the twentyfold capacitance failed 72 load
+path items, the moved macros 10 floorplan items, the two-MAC slice gave core
+chains of 762 to 844 flops, the slice without 20 spare groups 0.71% of
+logic, the 1.0 ns budget 52 items and the tighter port conditions 82 items.
+
+Not checked: that the two builds are never read into one design, since
+their names are the same.
 
 Status
 ------

@@ -72,6 +72,9 @@ if {[lsearch -exact $blocks $block] < 0} {
     fail "$level holds no $block"
 }
 foreach name [concat $blocks [list $level]] {
+    if {$name ne $level} {
+        set name $block_level($name)
+    }
     set files [list $views/$name/$name.v]
     foreach corner $scene_corners {
         lappend files $views/$name/${name}_$corner.spef
@@ -87,7 +90,7 @@ foreach name [concat $blocks [list $level]] {
 set all_macros $macros
 foreach name $blocks {
     set settings [interp create]
-    $settings eval [list source flow/$name/settings.tcl]
+    $settings eval [list source flow/$block_level($name)/settings.tcl]
     lappend all_macros {*}[$settings eval {set macros}]
     if {$name eq $block} {
         array set block_sdc [$settings eval {array get sdc}]
@@ -112,7 +115,7 @@ foreach corner $scene_corners {
 
 # NETLISTS
 foreach name $blocks {
-    read_verilog $views/$name/$name.v
+    read_verilog $views/$block_level($name)/$block_level($name).v
 }
 read_verilog $views/$level/$level.v
 link_design -hier $top
@@ -138,13 +141,14 @@ foreach mode $modes {
     foreach corner $scene_corners {
         read_spef -corner ${mode}_$corner $views/$level/${level}_$corner.spef
         foreach copy $copies {
-            read_spef -corner ${mode}_$corner -path $copy $views/$block/${block}_$corner.spef
+            read_spef -corner ${mode}_$corner -path $copy $views/$block_level($block)/$block_level($block)_$corner.spef
         }
     }
 }
 
 set report_file [open $report w]
-note "Slice port budgets of $level at [llength $copies] copies of $block, views from $views"
+set built [expr {$block_level($block) ne $block ? " built as $block_level($block)" : ""}]
+note "Slice port budgets of $level at [llength $copies] copies of $block$built, views from $views"
 note ""
 note "The top-side delay of a slice input is the late (early) data arrival at the slice pin less the mean clock arrival at the registers of that copy, both from the same scene."
 note "The top-side delay of a slice output is that copy's mean clock arrival, plus one period less the setup uncertainty (early, plus the hold uncertainty alone), less the late (early) required time that the top's capturing registers set at the slice pin."
@@ -585,7 +589,7 @@ proc port_conditions {file} {
 
 foreach mode $modes {
     if {![info exists block_sdc($mode)]} {
-        fail "flow/$block/settings.tcl names no constraints for mode $mode"
+        fail "flow/$block_level($block)/settings.tcl names no constraints for mode $mode"
     }
     lassign [port_conditions $block_sdc($mode)] slew_limit($mode) load_limit($mode)
     if {[info exists ::env(CHECK_CONDITIONS)]} {

@@ -93,9 +93,21 @@ proc source {file} {
 }
 
 # CONSTRAINTS
+# A derived level names the constraints of the level it derives from.
+set settings [interp create]
+if {[catch {$settings eval [list source flow/$level/settings.tcl]} message]} {
+    puts stderr "budget_table: settings of $level not read: $message"
+    exit 1
+}
+array set sdc [$settings eval {array get sdc}]
+interp delete $settings
 set ::clock_tree_built 1
 foreach mode $modes {
-    set file constraints/$level.$mode.sdc
+    if {![info exists sdc($mode)]} {
+        puts stderr "budget_table: flow/$level/settings.tcl names no constraints for mode $mode"
+        exit 1
+    }
+    set file $sdc($mode)
     if {![file exists $file]} {
         puts stderr "budget_table: missing $file"
         exit 1

@@ -121,37 +121,42 @@ cle_top-check-budget: cle_top-check-views cle_slice-check-views
 	$(call check_run,$(call check_layout,cle_top,scripts/budget_check.tcl,$(CHECK_DIR)/budget/cle_top.log),$(CHECK_DIR)/budget/cle_top.log)
 
 # The budget check must fail when the budget is cut below what the top takes,
-# on items that meet the budgets of the slice constraints.
-check-budget-bad: cle_top-check-views cle_slice-check-views
+# on items that meet the budgets of the slice constraints. BUDGET_TOP and
+# BUDGET_SLICE name the levels, BUDGET_LOGS a prefix for the logs.
+BUDGET_TOP ?= cle_top
+BUDGET_SLICE ?= cle_slice
+BUDGET_LOGS ?=
+BUDGET_BAD := $(CHECK_DIR)/budget/$(BUDGET_LOGS)bad
+check-budget-bad: $(BUDGET_TOP)-check-views $(BUDGET_SLICE)-check-views
 	@mkdir -p $(CHECK_DIR)/budget
-	@if CHECK_BUDGET_NS=1.0 $(call check_layout,cle_top,scripts/budget_check.tcl,$(CHECK_DIR)/budget/bad.log); then \
-		echo "budget_check passed a 1.0 ns budget, see $(CHECK_DIR)/budget/bad.log"; exit 1; \
+	@if CHECK_BUDGET_NS=1.0 $(call check_layout,$(BUDGET_TOP),scripts/budget_check.tcl,$(BUDGET_BAD).log); then \
+		echo "budget_check passed a 1.0 ns budget, see $(BUDGET_BAD).log"; exit 1; \
 	fi; \
-	grep -q '^budget_check: FAIL$$' $(CHECK_DIR)/budget/bad.log || { echo "budget_check did not judge a 1.0 ns budget, see $(CHECK_DIR)/budget/bad.log"; exit 1; }; \
-	grep -q '^  FAIL .*(meets the constraint budget' $(CHECK_DIR)/budget/bad.log || { echo "budget_check failed no item that meets its constraint budget, see $(CHECK_DIR)/budget/bad.log"; exit 1; }; \
-	echo "budget_check: a 1.0 ns budget fails $$(grep -c '^  FAIL' $(CHECK_DIR)/budget/bad.log) items, as it must"
+	grep -q '^budget_check: FAIL$$' $(BUDGET_BAD).log || { echo "budget_check did not judge a 1.0 ns budget, see $(BUDGET_BAD).log"; exit 1; }; \
+	grep -q '^  FAIL .*(meets the constraint budget' $(BUDGET_BAD).log || { echo "budget_check failed no item that meets its constraint budget, see $(BUDGET_BAD).log"; exit 1; }; \
+	echo "budget_check: a 1.0 ns budget fails $$(grep -c '^  FAIL' $(BUDGET_BAD).log) items, as it must"
 
 # The budget check must also fail when the slice's constraints ask for sharper
 # inputs (0.5 ns) and lighter outputs (0.05 pF) than the top gives, on items
 # that meet the slice's real conditions.
 .PHONY: check-conditions-bad
 checks: check-conditions-bad
-check-conditions-bad: cle_top-check-views cle_slice-check-views
-	@mkdir -p $(CHECK_DIR)/budget/tight
-	@for file in $(SDC_cle_slice); do \
-		tight=$(CHECK_DIR)/budget/tight/$$(basename $$file); \
+check-conditions-bad: $(BUDGET_TOP)-check-views $(BUDGET_SLICE)-check-views
+	@mkdir -p $(CHECK_DIR)/budget/$(BUDGET_LOGS)tight
+	@for file in $(SDC_$(BUDGET_SLICE)); do \
+		tight=$(CHECK_DIR)/budget/$(BUDGET_LOGS)tight/$$(basename $$file); \
 		sed -E -e 's/^(set_max_transition )[0-9.]+( \[current_design\])$$/\10.5\2/' \
 			-e 's/^(set_load )[0-9.]+( \[all_outputs\])$$/\10.05\2/' $$file > $$tight || exit 1; \
 		[ $$(diff $$file $$tight | grep -c '^>') -eq 2 ] || { echo "$$file: both port conditions must be replaced once, see $$tight"; exit 1; }; \
 	done
-	@if CHECK_CONDITIONS=$(CHECK_DIR)/budget/tight $(call check_layout,cle_top,scripts/budget_check.tcl,$(CHECK_DIR)/budget/bad_conditions.log); then \
-		echo "budget_check passed tighter port conditions, see $(CHECK_DIR)/budget/bad_conditions.log"; exit 1; \
+	@if CHECK_CONDITIONS=$(CHECK_DIR)/budget/$(BUDGET_LOGS)tight $(call check_layout,$(BUDGET_TOP),scripts/budget_check.tcl,$(BUDGET_BAD)_conditions.log); then \
+		echo "budget_check passed tighter port conditions, see $(BUDGET_BAD)_conditions.log"; exit 1; \
 	fi; \
-	grep -q '^budget_check: FAIL$$' $(CHECK_DIR)/budget/bad_conditions.log || { echo "budget_check did not judge tighter port conditions, see $(CHECK_DIR)/budget/bad_conditions.log"; exit 1; }; \
+	grep -q '^budget_check: FAIL$$' $(BUDGET_BAD)_conditions.log || { echo "budget_check did not judge tighter port conditions, see $(BUDGET_BAD)_conditions.log"; exit 1; }; \
 	for kind in 'input slew' 'output load'; do \
-		grep -q "^  FAIL .*$$kind .*(meets the .* of the slice constraints)" $(CHECK_DIR)/budget/bad_conditions.log || { echo "budget_check failed no $$kind that meets the slice constraints, see $(CHECK_DIR)/budget/bad_conditions.log"; exit 1; }; \
+		grep -q "^  FAIL .*$$kind .*(meets the .* of the slice constraints)" $(BUDGET_BAD)_conditions.log || { echo "budget_check failed no $$kind that meets the slice constraints, see $(BUDGET_BAD)_conditions.log"; exit 1; }; \
 	done; \
-	echo "budget_check: tighter port conditions fail $$(grep -c '^  FAIL' $(CHECK_DIR)/budget/bad_conditions.log) items, as they must"
+	echo "budget_check: tighter port conditions fail $$(grep -c '^  FAIL' $(BUDGET_BAD)_conditions.log) items, as they must"
 
 # Control outputs of the top stay known from reset on, in four-state
 # simulation of the RTL and of the routed netlists.
@@ -209,3 +214,143 @@ check-spares-eco-bad: cle_top_eco-check-spares
 	fi; grep -q "FAIL: $$free/A of a free spare is on net $$net, not on a tie" $(CHECK_DIR)/spares/bad_input.log || { echo "spare_list did not judge $$free/A on $$net, see $(CHECK_DIR)/spares/bad_input.log"; exit 1; }
 	@grep -h 'FAIL' $(CHECK_DIR)/spares/bad_used.log $(CHECK_DIR)/spares/bad_input.log
 	@echo "spare_list: a wrong net in the used list and a free spare's input on a functional net fail, as they must"
+
+# RELEASE 1.4
+# The checks of the two-MAC levels on the three-MAC derivative, each level
+# with its own build and views, the top with cle_slice_m3 below it. Make
+# signoff does not build these levels, so their checks stay out of make
+# checks.
+.PHONY: m3-checks cle_top_m3-check-budget cle_top_m3-check-budget-bad cle_top_m3-check-conditions-bad \
+	check-xprop-m3 cle_top_m3-check-xprop check-floorplan-m3-bad check-scan-balance-bad check-spares-share-bad \
+	check-load-bad handoff-m3
+m3-checks: cle_slice_m3-check-floorplan cle_top_m3-check-floorplan check-floorplan-m3-bad \
+	cle_slice_m3-check-scan cle_top_m3-check-scan check-scan-balance-bad \
+	cle_slice_m3-check-timing cle_top_m3-check-timing cle_top_m3-check-load check-load-bad \
+	cle_top_m3-check-budget cle_top_m3-check-budget-bad cle_top_m3-check-conditions-bad \
+	cle_slice_m3-check-clocks cle_top_m3-check-clocks check-xprop-m3 cle_top_m3-check-xprop \
+	cle_slice_m3-check-spares cle_top_m3-check-spares check-spares-share-bad
+
+$(foreach level,$(M3_LEVELS),$(eval $(call check_rules,$(level))))
+$(foreach level,$(M3_LEVELS),$(eval $(call flow_check_rules,$(level))))
+
+cle_top_m3-check-budget: cle_top_m3-check-views cle_slice_m3-check-views
+	$(call check_run,$(call check_layout,cle_top_m3,scripts/budget_check.tcl,$(CHECK_DIR)/budget/cle_top_m3.log),$(CHECK_DIR)/budget/cle_top_m3.log)
+
+cle_top_m3-check-budget-bad cle_top_m3-check-conditions-bad: cle_top_m3-%: cle_top_m3-check-views cle_slice_m3-check-views
+	@$(MAKE) --no-print-directory $* BUDGET_TOP=cle_top_m3 BUDGET_SLICE=cle_slice_m3 BUDGET_LOGS=cle_top_m3_
+
+# The reset check on the patched RTL at three MACs and on the routed
+# netlists of both derivative levels.
+check-xprop-m3: eco-sources
+	$(call check_run,$(call check_sim,xprop_tb,$(subst +incdir+rtl,+incdir+$(ECO_SRC)/rtl +define+CLE_MACS_PER_SLICE=3,$(CHECK_RTL_MODELS)) \
+		$(call eco_rtl,$(ECO_SRC)/rtl) scripts/xprop_tb.sv,$(CHECK_DIR)/xprop/rtl_m3.log),$(CHECK_DIR)/xprop/rtl_m3.log)
+
+cle_top_m3-check-xprop: cle_top_m3-check-views cle_slice_m3-check-views $(CHECK_DIR)/sim/cells.v
+	$(call check_run,$(call check_sim,xprop_tb,$(CHECK_CELLS) $(CHECK_SRAMS) $(CHECK_DIR)/views/cle_top_m3/cle_top_m3.v $(CHECK_DIR)/views/cle_slice_m3/cle_slice_m3.v scripts/xprop_tb.sv,$(CHECK_DIR)/xprop/cle_top_m3.log),$(CHECK_DIR)/xprop/cle_top_m3.log)
+
+# Seen to fail: placed databases of both levels with the macros moved off
+# their rules by scripts/floorplan_moved.tcl. The slice's tap SRAM goes to
+# the north edge; at the top the east slices move 30 um east, bank 1 moves
+# under slice 1, the first FIFO SRAM and one ring node cell move west of
+# the slices.
+check-floorplan-m3-bad: cle_top_m3-check-floorplan
+	@for level in $(M3_LEVELS); do \
+		$(call check_layout,$$level,scripts/floorplan_moved.tcl,$(CHECK_DIR)/floorplan/$${level}_moved.log) || { tail -5 $(CHECK_DIR)/floorplan/$${level}_moved.log; exit 1; }; \
+		if CHECK_DB=$(CHECK_DIR)/floorplan/$${level}_moved.odb $(call check_layout,$$level,scripts/floorplan_check.tcl,$(CHECK_DIR)/floorplan/$${level}_bad.log); then \
+			echo "floorplan_check passed the moved $$level, see $(CHECK_DIR)/floorplan/$${level}_bad.log"; exit 1; \
+		fi; \
+		grep -q '^floorplan_check: FAIL$$' $(CHECK_DIR)/floorplan/$${level}_bad.log || { echo "floorplan_check did not judge the moved $$level, see $(CHECK_DIR)/floorplan/$${level}_bad.log"; exit 1; }; \
+	done
+	@for item in 'lies along the south core edge' 'apart, at most' 'side channel' 'banks under it' 'east of the slices' 'cells from x'; do \
+		grep -q "^  FAIL .*$$item" $(CHECK_DIR)/floorplan/cle_slice_m3_bad.log $(CHECK_DIR)/floorplan/cle_top_m3_bad.log || { echo "floorplan_check failed no '$$item' item on the moved levels"; exit 1; }; \
+	done
+	@grep -h '^  FAIL' $(CHECK_DIR)/floorplan/cle_slice_m3_bad.log $(CHECK_DIR)/floorplan/cle_top_m3_bad.log
+	@echo "floorplan_check: the moved macros fail $$(cat $(CHECK_DIR)/floorplan/cle_slice_m3_bad.log $(CHECK_DIR)/floorplan/cle_top_m3_bad.log | grep -c '^  FAIL') items, as they must"
+
+# Seen to fail: the derivative's top traced with the two-MAC slice, whose
+# chains are 81 flops shorter than the top's own core chains.
+check-scan-balance-bad: cle_top_m3-check-views cle_slice-check-views $(CHECK_DIR)/sim/cells.v
+	@mkdir -p $(CHECK_DIR)/scan/balance_bad
+	@if $(CHECK_PYTHON) scripts/scan_chains.py cle_top_m3 $(CHECK_DIR)/scan/balance_bad --models $(CHECK_CELLS) $(CHECK_SRAMS) \
+		--netlists $(CHECK_DIR)/views/cle_top_m3/cle_top_m3.v $(CHECK_DIR)/views/cle_slice/cle_slice.v > $(CHECK_DIR)/scan/balance_bad.log 2>&1; then \
+		echo "scan_chains passed unbalanced chains, see $(CHECK_DIR)/scan/balance_bad.log"; exit 1; \
+	fi; grep -q '^  FAIL  clk_core: ' $(CHECK_DIR)/scan/balance_bad.log || { echo "scan_chains did not judge the balance, see $(CHECK_DIR)/scan/balance_bad.log"; exit 1; }
+	@grep '^  FAIL' $(CHECK_DIR)/scan/balance_bad.log
+	@echo "scan_chains: unbalanced chains fail, as they must"
+
+# Seen to fail: the slice's DEF without the spares of groups 0 to 19.
+check-spares-share-bad: build/cle_slice_m3/final/final.def
+	@mkdir -p $(CHECK_DIR)/spares
+	@sed -E -e '/^ *- spare_g0[01][0-9]_[a-z]+[0-9]+ sg13g2_\S+ \+ PLACED .*;$$/d' build/cle_slice_m3/final/final.def > $(CHECK_DIR)/spares/bad_share.def
+	@[ $$(grep -c '^ *- spare_g0[01][0-9]_[a-z]*[0-9]* sg13g2_' $(CHECK_DIR)/spares/bad_share.def) -eq 0 ] || { echo "spares left in the bad DEF"; exit 1; }
+	@if $(CHECK_PYTHON) scripts/spare_list.py cle_slice_m3 $(CHECK_DIR)/spares/bad_share.def $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(CHECK_DIR)/spares/bad.csv > $(CHECK_DIR)/spares/bad_share.log 2>&1; then \
+		echo "spare_list passed too few spares, see $(CHECK_DIR)/spares/bad_share.log"; exit 1; \
+	fi; grep -q 'FAIL: .* spare cells are .*% of .* logic cells, not 1 to 3%' $(CHECK_DIR)/spares/bad_share.log || { echo "spare_list did not judge the share, see $(CHECK_DIR)/spares/bad_share.log"; exit 1; }
+	@cat $(CHECK_DIR)/spares/bad_share.log
+	@echo "spare_list: too few spares fail, as they must"
+
+# LOAD RETURN PATH
+# Worst slack from each bank's SRAM read data to each slice, at both corners.
+define load_rules
+.PHONY: $(1)-check-load
+$(1)-check-load: $(foreach level,$(1) $(BLOCKS_$(1)),$(level)-check-views)
+	$$(call check_run,$$(call check_layout,$(1),scripts/load_latency.tcl,$(CHECK_DIR)/load/$(1).log),$(CHECK_DIR)/load/$(1).log)
+endef
+$(foreach level,cle_top cle_top_eco cle_top_m3,$(eval $(call load_rules,$(level))))
+
+# Seen to fail: the derivative's top with its wire capacitance 20 times the
+# extracted value at both corners.
+LOAD_BAD_VIEWS := $(CHECK_DIR)/load/bad_views
+check-load-bad: cle_top_m3-check-views cle_slice_m3-check-views
+	@rm -rf $(LOAD_BAD_VIEWS) && mkdir -p $(LOAD_BAD_VIEWS)/cle_top_m3
+	@ln -s $(abspath $(CHECK_DIR)/views/cle_slice_m3) $(LOAD_BAD_VIEWS)/cle_slice_m3
+	@ln -s $(abspath $(CHECK_DIR)/views/cle_top_m3/cle_top_m3.v) $(LOAD_BAD_VIEWS)/cle_top_m3/
+	@for corner in slow fast; do \
+		awk '/^\*C_UNIT / && !done { $$2 = $$2 * 20; done = 1 } 1' $(CHECK_DIR)/views/cle_top_m3/cle_top_m3_$$corner.spef > $(LOAD_BAD_VIEWS)/cle_top_m3/cle_top_m3_$$corner.spef; \
+		[ "$$(grep -m 1 '^\*C_UNIT' $(LOAD_BAD_VIEWS)/cle_top_m3/cle_top_m3_$$corner.spef)" != "$$(grep -m 1 '^\*C_UNIT' $(CHECK_DIR)/views/cle_top_m3/cle_top_m3_$$corner.spef)" ] || { echo "no capacitance unit changed"; exit 1; }; \
+	done
+	@if CHECK_VIEWS=$(LOAD_BAD_VIEWS) $(call check_layout,cle_top_m3,scripts/load_latency.tcl,$(CHECK_DIR)/load/bad.log); then \
+		echo "load_latency passed twentyfold wire capacitance, see $(CHECK_DIR)/load/bad.log"; exit 1; \
+	fi; grep -q '^  FAIL bank ' $(CHECK_DIR)/load/bad.log || { echo "load_latency failed no bank-slice pair, see $(CHECK_DIR)/load/bad.log"; exit 1; }
+	@grep -m 3 '^  FAIL bank ' $(CHECK_DIR)/load/bad.log
+	@echo "load_latency: twentyfold wire capacitance fails $$(grep -c '^  FAIL bank ' $(CHECK_DIR)/load/bad.log) items, as it must"
+	@rm -f $(LOAD_BAD_VIEWS)/cle_top_m3/*.spef
+
+# HAND-OFF OF THE DERIVATIVE
+# Both levels as the two-MAC hand-off gives them, in build/handoff_m3/,
+# with a floorplan note on the top and the slack of each bank's load path.
+HANDOFF_M3_DIR := build/handoff_m3
+
+define HANDOFF_M3_README
+Tinian-CLE hand-off, three-MAC derivative
+
+The derivative is the design cle_top (Verilog module and LEF macro) with
+four copies of cle_slice, both built with CLE_MACS_PER_SLICE=3 from the
+release 1.3 sources. The module and macro names are those of the two-MAC
+engine, so the two builds must not be read into one design.
+
+cle_top_m3/    The routed top, with floorplan.txt on its floorplan and load
+               path slack.
+cle_slice_m3/  The hardened three-MAC slice used under cle_top_m3.
+endef
+export HANDOFF_M3_README
+
+handoff-m3: cle_slice_m3-check-views cle_top_m3-check-views cle_slice_m3-check-spares cle_top_m3-check-spares cle_top_m3-check-floorplan cle_top_m3-check-load \
+	$(foreach level,$(M3_LEVELS),build/$(level)/final/final.gds build/$(level)/abstract/$(level).lef $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,build/$(level)/abstract/$(level)_$(corner).lib))
+	rm -rf $(HANDOFF_M3_DIR)
+	for level in $(M3_LEVELS); do \
+		mkdir -p $(HANDOFF_M3_DIR)/$$level && \
+		cp build/$$level/final/final.gds $(HANDOFF_M3_DIR)/$$level/$$level.gds && \
+		cp $(CHECK_DIR)/views/$$level/$$level.v $(HANDOFF_M3_DIR)/$$level/ && \
+		cp $(CHECK_DIR)/views/$$level/$$level.spef $(HANDOFF_M3_DIR)/$$level/$${level}_typ_1p20V_25C.spef && \
+		cp $(CHECK_DIR)/views/$$level/$${level}_slow.spef $(HANDOFF_M3_DIR)/$$level/$${level}_slow_1p08V_125C.spef && \
+		cp $(CHECK_DIR)/views/$$level/$${level}_fast.spef $(HANDOFF_M3_DIR)/$$level/$${level}_fast_1p32V_m40C.spef && \
+		cp build/$$level/abstract/$$level.lef build/$$level/abstract/$${level}_*.lib $(HANDOFF_M3_DIR)/$$level/ && \
+		cp $(CHECK_DIR)/spares/$$level.spares.csv $(HANDOFF_M3_DIR)/$$level/ && \
+		tclsh scripts/budget_table.tcl $$level > $(HANDOFF_M3_DIR)/$$level/$$level.budgets.csv || exit 1; \
+	done
+	for file in $(SDC_cle_slice_m3); do cp $$file $(HANDOFF_M3_DIR)/cle_slice_m3/cle_slice_m3.$$(basename $$file | cut -d. -f2).sdc || exit 1; done
+	for file in $(SDC_cle_top_m3); do cp $$file $(HANDOFF_M3_DIR)/cle_top_m3/cle_top_m3.$$(basename $$file | cut -d. -f2).sdc || exit 1; done
+	$(CHECK_PYTHON) scripts/floorplan_note.py cle_top_m3 > $(HANDOFF_M3_DIR)/cle_top_m3/floorplan.txt
+	printf '%s\n' "$$HANDOFF_M3_README" > $(HANDOFF_M3_DIR)/README.txt
+	ls -l $(HANDOFF_M3_DIR)/*

@@ -1,11 +1,6 @@
 # Flat timing of a level and its hardened blocks from routed netlists and extracted parasitics.
 source flow/config.tcl
 
-# Netlists and parasitics of the levels, from final_views.tcl unless named.
-set views build/checks/views
-if {[info exists ::env(CHECK_VIEWS)]} {
-    set views $::env(CHECK_VIEWS)
-}
 set report_dir build/checks/flat_timing
 file mkdir $report_dir
 set report $report_dir/$level.rpt
@@ -24,78 +19,7 @@ proc note {text} {
     puts $text
 }
 
-# INPUTS
-foreach name [concat $blocks [list $level]] {
-    foreach file [concat $views/$name/$name.v [lmap corner $scene_corners { set _ $views/$name/${name}_$corner.spef }]] {
-        if {![file exists $file]} {
-            fail "missing $file"
-        }
-    }
-}
-
-# LIBRARIES
-# A hardened block enters by its own netlist, so its abstract Liberty is not
-# read, and its SRAMs, from its own settings, join those of the level.
-set all_macros $macros
-foreach name $blocks {
-    set settings [interp create]
-    $settings eval [list source flow/$name/settings.tcl]
-    lappend all_macros {*}[$settings eval {set macros}]
-    interp delete $settings
-}
-set all_macros [lsort -unique $all_macros]
-read_lef $tech_lef
-read_lef $cell_lef
-foreach macro $all_macros {
-    read_lef $sram_dir/lef/$macro.lef
-}
-foreach corner $scene_corners {
-    set libraries($corner) [list $cell_lib($corner)]
-    foreach macro $all_macros {
-        lappend libraries($corner) $sram_dir/lib/${macro}_$macro_corner($corner).lib
-    }
-    foreach library $libraries($corner) {
-        read_liberty $library
-    }
-}
-
-# NETLISTS
-foreach name $blocks {
-    read_verilog $views/$name/$name.v
-}
-read_verilog $views/$level/$level.v
-link_design -hier $top
-
-# MODES AND SCENES
-# Each mode reads its own constraints with propagated clocks; the derates and
-# uncertainty are those of the constraints. Every block copy gets its own
-# parasitics under its instance path, which needs the hierarchy kept. The
-# slow scenes take the maximum-RC files and the fast ones the minimum-RC
-# files, read unnamed for each scene once the scenes exist, so that the
-# level's file and the copies' files add up.
-set ::clock_tree_built 1
-foreach mode $modes {
-    read_sdc -mode $mode $sdc($mode)
-}
-foreach mode $modes {
-    foreach corner $scene_corners {
-        define_scene ${mode}_$corner -mode $mode -liberty $libraries($corner)
-    }
-}
-set copies 0
-foreach mode $modes {
-    foreach corner $scene_corners {
-        set scene ${mode}_$corner
-        read_spef -corner $scene $views/$level/${level}_$corner.spef
-        set copies 0
-        foreach name $blocks {
-            foreach instance [lsort -dictionary [lmap cell [get_cells -quiet -filter "ref_name =~ ${name}*"] { get_full_name $cell }]] {
-                read_spef -corner $scene -path $instance $views/$name/${name}_$corner.spef
-                incr copies
-            }
-        }
-    }
-}
+source scripts/flat_design.tcl
 
 set report_file [open $report w]
 note "Flat timing of $level with [llength $blocks] hardened block type(s), $copies copies"
@@ -135,77 +59,7 @@ foreach mode $modes {
 note ""
 
 # LOAD PATH
-# Seven legs from the slice request register (edge 0) to the slice return
-# register (edge 7). A register group of one lane is picked by bit index,
-# since the names carry the index and a suffix of the synthesis.
-proc lane_cells {prefix name lane width} {
-    set cells {}
-    foreach cell [get_cells ${prefix}${name}*] {
-        set full [get_full_name $cell]
-        if {![regexp "^[string map {. \\.} $prefix$name]\\\[(\\d+)\\\]" $full -> index]} {
-            continue
-        }
-        if {$index >= $lane * $width && $index < ($lane + 1) * $width} {
-            lappend cells $cell
-        }
-    }
-    return $cells
-}
-
-proc request_cells {slice} {
-    get_cells u_slice$slice/u_ctrl.bank_req_*
-}
-
-proc return_cells {slice} {
-    get_cells u_slice$slice/u_ctrl.rsp_*
-}
-
-proc xbar_in_cells {slice} {
-    concat [lane_cells u_xbar. in_valid $slice 1] [lane_cells u_xbar. in_write $slice 1] \
-        [lane_cells u_xbar. in_bank $slice 3] [lane_cells u_xbar. in_addr $slice 9] \
-        [lane_cells u_xbar. in_wdata $slice 32]
-}
-
-proc select_cells {slice} {
-    concat [lane_cells u_xbar. select_valid $slice 1] [lane_cells u_xbar. select_data $slice 32]
-}
-
-proc repeater_cells {slice} {
-    concat [lane_cells u_xbar. srsp_valid $slice 1] [lane_cells u_xbar. srsp_rdata $slice 32]
-}
-
-proc bank_request_cells {bank} {
-    get_cells u_bank$bank.request_*
-}
-
-proc sram_cells {bank} {
-    get_cells u_bank$bank.u_sram
-}
-
-proc capture_cells {bank} {
-    get_cells u_bank$bank.capture_*
-}
-
-proc leg_slack {scene delay from to} {
-    if {![llength $from] || ![llength $to]} {
-        return ""
-    }
-    set paths [find_timing_paths -from $from -to $to -scenes $scene -path_delay $delay -group_path_count 1 -sort_by_slack]
-    if {![llength $paths]} {
-        return ""
-    }
-    get_property [lindex $paths 0] slack
-}
-
-set legs {
-    {0-1 request_cells slice xbar_in_cells slice}
-    {1-2 xbar_in_cells slice bank_request_cells bank}
-    {2-3 bank_request_cells bank sram_cells bank}
-    {3-4 sram_cells bank capture_cells bank}
-    {4-5 capture_cells bank select_cells slice}
-    {5-6 select_cells slice repeater_cells slice}
-    {6-7 repeater_cells slice return_cells slice}
-}
+source scripts/load_path.tcl
 
 set bank_count [llength [get_cells -quiet u_bank*.u_sram]]
 if {$bank_count == 0 || $copies == 0} {

@@ -27,31 +27,46 @@ proc stop {text} {
 }
 
 # TARGETS
-# Slice: 52% at floorplan in a 1.6:1 core, four chains. Top: a 1.4:1 die with
-# the 300 um keep-out at its northeast corner, 20 chains, and the slices'
-# short-edge pins turned away from the slice beside them.
+# Slice: 52% at floorplan in a 1.6:1 core, four chains, the port edge on a
+# long side and the tap SRAM along the other. Top: a 1.4:1 die with the
+# 300 um keep-out at its northeast corner, 20 chains, the slices'
+# short-edge pins turned away from the slice beside them into side channels
+# wide enough for their wires, the banks in a strip between the slice rows,
+# two under each slice, and the FIFO SRAMs and the ring node east of the
+# slices. The three-MAC derivative keeps these targets, with chains of up
+# to 900 flops.
 set target(cle_slice) {
-    utilization 0.52 aspect 1.6 aspect_of core chains 4 layers Metal1-Metal5 keepout 0 short_edges 0
+    utilization 0.52 aspect 1.6 aspect_of core chains 4 chain_limit 800 layers Metal1-Metal5 keepout 0 short_edges 0
+    port_edge north macro_edge south macro_rows 0
     edges {
         north {clk_core bank_req_* bank_rsp_* perm_* red_*}
         west_north {issue_* cfg_* scan_* rst_core_n test_mode}
     }
 }
 set target(cle_top) {
-    utilization {} aspect 1.4 aspect_of die chains 20 layers Metal1-TopMetal1 keepout 300.0 short_edges 1
+    utilization {} aspect 1.4 aspect_of die chains 20 chain_limit 800 layers Metal1-TopMetal1 keepout 300.0 short_edges 1
+    port_edge {} macro_edge {} macro_rows 1
+    banks {RM_IHPSG13_1P_512x32_* 2} slice_gap 30.0 side_fill 0.6
+    east_column {masters RM_IHPSG13_2P_256x32_* cells u_ring.*}
     edges {
         west {clk_core rst_core_n op_* smp_*}
         east {clk_sym rst_sym_n sym_*}
         south {clk_ring rst_ring_n ring_* scan_* test_mode}
     }
 }
-set chain_limit 800
+set target(cle_slice_m3) [dict replace $target(cle_slice) chain_limit 900]
+set target(cle_top_m3) [dict replace $target(cle_top) chain_limit 900]
 if {![info exists target($level)]} {
     stop "no targets for $level"
 }
 set goal $target($level)
+set chain_limit [dict get $goal chain_limit]
 
 set db_file $build_dir/place/$level.odb
+if {[info exists ::env(CHECK_DB)]} {
+    puts "floorplan_check: database override $::env(CHECK_DB)"
+    set db_file $::env(CHECK_DB)
+}
 if {![file exists $db_file]} {
     stop "missing $db_file"
 }
@@ -268,6 +283,31 @@ foreach inst [$block getInsts] {
 }
 check {$macro_count > 0} "$macro_count macros"
 
+# LONG EDGES
+# The port edge is a long side of the block, and its macros lie along the
+# opposite long side, within a row of the core edge.
+if {[dict get $goal port_edge] ne ""} {
+    puts "long edges of $level"
+    set port_edge [dict get $goal port_edge]
+    set long [expr {$port_edge in {north south} ? $die_width >= $die_height : $die_height >= $die_width}]
+    check {$long} [format "port edge %s is a long edge of the %.2f x %.2f um die" $port_edge $die_width $die_height]
+    set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
+    set macro_edge [dict get $goal macro_edge]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set gap [um [dict get [dict create \
+            south [expr {[$box yMin] - [$core yMin]}] north [expr {[$core yMax] - [$box yMax]}] \
+            west [expr {[$box xMin] - [$core xMin]}] east [expr {[$core xMax] - [$box xMax]}]] $macro_edge]]
+        set along [expr {$macro_edge in {north south} ? [$box dx] > [$box dy] : [$box dy] > [$box dx]}]
+        check {$along && $gap >= 0 && $gap <= $row_height} \
+            [format "%s lies along the %s core edge, %.2f um from it (at most %.2f), long side along it: %s" \
+                [$inst getName] $macro_edge $gap $row_height [expr {$along ? "yes" : "no"}]]
+    }
+}
+
 # SHORT EDGES
 # A block's pins on its short edges (nearest a short side of the placed block)
 # must face away from every other block of its row, since the channel
@@ -275,6 +315,23 @@ check {$macro_count > 0} "$macro_count macros"
 # nearer the die's horizontal centre line, which the spine follows.
 if {[dict get $goal short_edges]} {
     puts "short edges of $level"
+    lassign [split [dict get $goal layers] -] bottom_layer top_layer
+    set upright_tracks 0.0
+    set in_range 0
+    foreach layer [[ord::get_db_tech] getLayers] {
+        if {[$layer getType] ne "ROUTING"} {
+            continue
+        }
+        if {[$layer getName] eq $bottom_layer} {
+            set in_range 1
+        }
+        if {$in_range && [$layer getDirection] eq "VERTICAL"} {
+            set upright_tracks [expr {$upright_tracks + 1.0 / [um [$layer getPitch]]}]
+        }
+        if {[$layer getName] eq $top_layer} {
+            set in_range 0
+        }
+    }
     set blocks_placed {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] in $blocks} {
@@ -324,6 +381,128 @@ if {[dict get $goal short_edges]} {
         set inward [expr {abs($pins_y - $middle) < abs($centre - $middle)}]
         check {$inward} [format "%s short-edge pins at %.0f um, block centre at %.0f um, die centre line at %.0f um" \
             [$inst getName] [um $pins_y] [um $centre] [um $middle]]
+
+        # The channel that the pins face runs from the block to the next
+        # macro beside it (none if one overlaps the block) or to the core
+        # edge, and holds every short-edge wire at the share side_fill of the
+        # upright tracks.
+        if {$sides eq "west"} {
+            set channel_end [$core xMin]
+        } else {
+            set channel_end [$core xMax]
+        }
+        foreach other [$block getInsts] {
+            set other_box [$other getBBox]
+            if {$other eq $inst || ![[$other getMaster] isBlock] || [$other_box yMax] <= [$box yMin] || [$other_box yMin] >= [$box yMax]} {
+                continue
+            }
+            if {$sides eq "west" && [$other_box xMin] < [$box xMin]} {
+                set channel_end [expr {max($channel_end, min([$other_box xMax], [$box xMin]))}]
+            } elseif {$sides eq "east" && [$other_box xMax] > [$box xMax]} {
+                set channel_end [expr {min($channel_end, max([$other_box xMin], [$box xMax]))}]
+            }
+        }
+        set channel [um [expr {abs($channel_end - ($sides eq "west" ? [$box xMin] : [$box xMax]))}]]
+        set needed [expr {$pins / $upright_tracks / [dict get $goal side_fill]}]
+        check {$channel >= $needed} [format "%s side channel %.2f um to the %s, %d wires need %.2f um at %.0f%% of %.2f tracks per um" \
+            [$inst getName] $channel $sides $pins $needed [expr {100 * [dict get $goal side_fill]}] $upright_tracks]
+    }
+}
+
+# MACRO ROWS
+# The slices stand in a north and a south row, at most slice_gap apart
+# within a row. The banks fill the strip between the rows, and each slice
+# has its banks under it, those within its width on its side of the centre
+# line. The FIFO SRAMs and the ring node's cells lie east of the slices.
+if {[dict get $goal macro_rows]} {
+    puts "macro rows of $level"
+    lassign [dict get $goal banks] bank_pattern banks_per_slice
+    set slices_placed {}
+    set banks_placed {}
+    foreach inst [$block getInsts] {
+        set name [[$inst getMaster] getName]
+        if {[[$inst getMaster] isBlock] && $name in $blocks} {
+            lappend slices_placed $inst
+        } elseif {[string match $bank_pattern $name]} {
+            lappend banks_placed $inst
+        }
+    }
+    check {[llength $slices_placed] > 0 && [llength $banks_placed] == $banks_per_slice * [llength $slices_placed]} \
+        "[llength $slices_placed] slices, [llength $banks_placed] banks, $banks_per_slice banks a slice"
+    set north_low [$die yMax]
+    set south_high [$die yMin]
+    set slices_east [$core xMin]
+    foreach inst $slices_placed {
+        set box [$inst getBBox]
+        set half [expr {([$box yMin] + [$box yMax]) / 2.0 > $middle ? "north" : "south"}]
+        lappend row($half) [list [$box xMin] $inst]
+        if {$half eq "north"} {
+            set north_low [expr {min($north_low, [$box yMin])}]
+        } else {
+            set south_high [expr {max($south_high, [$box yMax])}]
+        }
+        set slices_east [expr {max($slices_east, [$box xMax])}]
+    }
+    foreach half {north south} {
+        if {![check {[info exists row($half)]} "slices in the $half row"]} {
+            continue
+        }
+        set previous ""
+        foreach item [lsort -integer -index 0 $row($half)] {
+            set inst [lindex $item 1]
+            if {$previous ne ""} {
+                set gap [um [expr {[[$inst getBBox] xMin] - [[$previous getBBox] xMax]}]]
+                check {$gap >= 0 && $gap <= [dict get $goal slice_gap]} \
+                    [format "%s to %s: %.2f um apart, at most %.2f" [$previous getName] [$inst getName] $gap [dict get $goal slice_gap]]
+            }
+            set previous $inst
+        }
+    }
+    set outside {}
+    foreach bank $banks_placed {
+        set box [$bank getBBox]
+        if {[$box yMin] < $south_high || [$box yMax] > $north_low} {
+            lappend outside [$bank getName]
+        }
+    }
+    check {![llength $outside]} [format "%d banks outside the strip between the slice rows (y %.2f to %.2f um) %s" \
+        [llength $outside] [um $south_high] [um $north_low] [lrange $outside 0 3]]
+    foreach inst $slices_placed {
+        set box [$inst getBBox]
+        set north [expr {([$box yMin] + [$box yMax]) / 2.0 > $middle}]
+        set under {}
+        foreach bank $banks_placed {
+            set bank_box [$bank getBBox]
+            set bank_north [expr {([$bank_box yMin] + [$bank_box yMax]) / 2.0 > $middle}]
+            if {$bank_north == $north && [$bank_box xMin] >= [$box xMin] && [$bank_box xMax] <= [$box xMax]} {
+                lappend under [$bank getName]
+            }
+        }
+        check {[llength $under] == $banks_per_slice} "[$inst getName] has [llength $under] banks under it, target $banks_per_slice: $under"
+    }
+    set column [dict get $goal east_column]
+    set memories 0
+    foreach inst [$block getInsts] {
+        if {[string match [dict get $column masters] [[$inst getMaster] getName]]} {
+            incr memories
+            check {[[$inst getBBox] xMin] >= $slices_east} \
+                [format "%s at x %.2f um, east of the slices (%.2f um)" [$inst getName] [um [[$inst getBBox] xMin]] [um $slices_east]]
+        }
+    }
+    check {$memories > 0} "$memories memories of the east column"
+    set members 0
+    set west_most ""
+    foreach inst [$block getInsts] {
+        if {[string match [dict get $column cells] [$inst getName]]} {
+            incr members
+            if {$west_most eq "" || [[$inst getBBox] xMin] < [[$west_most getBBox] xMin]} {
+                set west_most $inst
+            }
+        }
+    }
+    if {[check {$members > 0} "$members cells of [dict get $column cells]"]} {
+        check {[[$west_most getBBox] xMin] >= $slices_east} [format "%s cells from x %.2f um (%s), east of the slices (%.2f um)" \
+            [dict get $column cells] [um [[$west_most getBBox] xMin]] [$west_most getName] [um $slices_east]]
     }
 }
 
@@ -333,9 +512,9 @@ if {[dict get $goal short_edges]} {
 # A block's own chain length comes from the block's check.
 set block_chains {}
 foreach name $blocks {
-    set file $out_dir/$name.chains
+    set file $out_dir/$block_level($name).chains
     if {![file exists $file]} {
-        stop "missing $file, from the check of $name"
+        stop "missing $file, from the check of $block_level($name)"
     }
     set stream [open $file]
     dict set block_chains $name [read -nonewline $stream]

@@ -6,7 +6,12 @@ import re
 import subprocess
 import sys
 
+# Longest chain of the specification, 900 flops in the three-MAC derivative
+CHAIN_LIMITS = {"cle_slice_m3": 900, "cle_top_m3": 900}
 CHAIN_LIMIT = 800
+
+# Chains of one shift clock may differ by this share of the longest.
+BALANCE = 0.01
 
 
 def fail(message):
@@ -213,14 +218,41 @@ class Tracer:
 
 
 def settings(level):
-    """Design name, chain count, limit and shift clocks from the flow's settings."""
+    """Design name, limit, shift constraints and each chain's clock from the flow's settings."""
     script = (f"source flow/{level}/settings.tcl\n"
-              "puts \"$top [llength $scan_chains] $scan_chain_limit [lsort -unique [lmap chain $scan_chains {dict get $chain clock}]]\"")
+              "puts \"$top $scan_chain_limit $sdc(shift) [lmap chain $scan_chains {dict get $chain clock}]\"")
     result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True)
     if result.returncode != 0:
         fail(f"settings of {level} not read: {result.stderr.strip()}")
-    top, count, limit, *clocks = result.stdout.split()
-    return top, int(count), int(limit), set(clocks)
+    top, limit, shift_sdc, *chain_clocks = result.stdout.split()
+    return top, int(limit), shift_sdc, chain_clocks
+
+
+def shift_periods(path, clocks):
+    """Period of each shift clock, from the shift constraints."""
+    periods = {}
+    for line in open(path):
+        match = re.match(r"\s*create_clock\s+-name\s+(\S+)\s+-period\s+([0-9.]+)\s", line)
+        if match:
+            periods[match.group(1)] = float(match.group(2))
+    missing = sorted(clock for clock in clocks if clock not in periods)
+    if missing:
+        fail(f"no period of {', '.join(missing)} in {path}")
+    return periods
+
+
+def check_balance(lengths, chain_clocks):
+    """Chains of each shift clock within BALANCE of the longest of that clock."""
+    failed = False
+    for clock in sorted(set(chain_clocks)):
+        own = [length for length, chain_clock in zip(lengths, chain_clocks) if chain_clock == clock]
+        spread = max(own) - min(own)
+        allowed = int(BALANCE * max(own))
+        status = "ok" if spread <= allowed else "FAIL"
+        failed |= status == "FAIL"
+        print(f"  {status:5} {clock}: {len(own)} chain{'s' if len(own) > 1 else ''} of {min(own)} to {max(own)} flops, "
+              f"spread {spread}, at most {allowed}")
+    return failed
 
 
 def eco_registers(path):
@@ -354,7 +386,11 @@ def main():
     cell_pins = {}
     for path in arguments.models:
         cell_pins.update(read_cell_pins(path))
-    design, count, limit, clocks = settings(level)
+    design, limit, shift_sdc, chain_clocks = settings(level)
+    count = len(chain_clocks)
+    clocks = set(chain_clocks)
+    periods = shift_periods(shift_sdc, clocks)
+    limit = min(limit, CHAIN_LIMITS.get(level, CHAIN_LIMIT))
 
     def read_all(paths):
         modules = {}
@@ -378,14 +414,22 @@ def main():
     for chain in range(width):
         length, end, order = tracer.trace(top, f"scan_in[{chain}]")
         blocks = [name for name in order if "/" in name]
-        status = "ok" if end == f"scan_out[{chain}]" and length <= min(limit, CHAIN_LIMIT) else "FAIL"
+        status = "ok" if end == f"scan_out[{chain}]" and length <= limit else "FAIL"
         failed |= status == "FAIL"
         print(f"  {status:5} chain {chain}: {length} flops to {end}{' through ' + ', '.join(blocks) if blocks else ''}")
         lengths.append(length)
         orders.append(order)
-    print(f"scan_chains: {width} chains, longest {max(lengths) if lengths else 0}, limit {min(limit, CHAIN_LIMIT)}")
+    print(f"scan_chains: {width} chains, longest {max(lengths) if lengths else 0}, limit {limit}")
     if not lengths:
         fail("no chains")
+    if width == count:
+        failed |= check_balance(lengths, chain_clocks)
+
+    # A pattern shifts in for as many cycles as the longest chain, every
+    # clock at its shift period.
+    cycles = max(lengths)
+    period = max(periods[clock] for clock in clocks)
+    print(f"scan_chains: shift of one pattern {cycles} cycles at {period:g} ns, {cycles * period / 1000:.2f} us")
 
     # BASE
     # After a metal ECO every chain must keep the base's order, with the

@@ -4,8 +4,8 @@
 Reads the level's DEF and the cell LEF, writes one line a spare cell
 (instance, cell, x, y, group) and fails unless every group is complete,
 every spare input is tied by its own group's tie cells, no spare output is
-connected, and every register has a complete group's centre within the
-level's spare distance.
+connected, the spare cells make up 1 to 3% of the logic cells, and every
+register has a complete group's centre within the level's spare distance.
 
 After a metal ECO (--used), the spares in the ECO's list are held to the
 connections it gives and the rest to the rules above, and the distance to a
@@ -33,6 +33,9 @@ GROUP_KINDS = {
     "clock gate": r"sg13g2_slgcp_\d+",
 }
 TIE_CELL = "sg13g2_tielo"
+# Spare cells over the level's placed cells other than fill, macros, spares
+# and their ties (specification, Spare cells)
+SHARE_RANGE = (0.01, 0.03)
 REGISTER = re.compile(r"sg13g2_s?dfrbpq?_\d+")
 SPARE = re.compile(r"spare_g(\d+)_(\w+)$")
 
@@ -122,13 +125,15 @@ def read_used(path, spares, cells):
     return used
 
 
-def spare_distance(level):
-    script = f"source flow/config.tcl\nputs $spare_distance"
+def flow_values(level):
+    """Spare distance and filler cells of the level."""
+    script = f"source flow/config.tcl\nputs \"$spare_distance $filler_cells\""
     result = subprocess.run(["tclsh"], input=f"set ::env(FLOW_LEVEL) {level}\nset ::env(PDK_ROOT) .\n" + script,
                             capture_output=True, text=True)
     if result.returncode != 0 or not result.stdout.strip():
         fail(f"spare distance of {level} not read: {result.stderr.strip()}")
-    return float(result.stdout.split()[-1])
+    distance, *fillers = result.stdout.splitlines()[-1].split()
+    return float(distance), set(fillers)
 
 
 def main():
@@ -146,7 +151,7 @@ def main():
 
     cells = read_lef(arguments.lef)
     components, nets = read_def(arguments.def_file)
-    limit = spare_distance(arguments.level)
+    limit, fillers = flow_values(arguments.level)
 
     groups = {}
     spares = {}
@@ -159,6 +164,17 @@ def main():
             groups.setdefault(int(match.group(1)), []).append(name)
     if not groups:
         fail("no spare cells")
+
+    # SHARE OF LOGIC
+    logic_cells = sum(1 for name, (master, _, _) in components.items()
+                      if name not in spares and master in cells and master not in fillers)
+    spare_cells = sum(1 for master, _, _, _ in spares.values() if master != TIE_CELL)
+    if not logic_cells:
+        fail("no logic cells")
+    share = spare_cells / logic_cells
+    if not SHARE_RANGE[0] <= share <= SHARE_RANGE[1]:
+        fail(f"{spare_cells} spare cells are {100 * share:.2f}% of {logic_cells} logic cells, "
+             f"not {100 * SHARE_RANGE[0]:g} to {100 * SHARE_RANGE[1]:g}%")
     used = read_used(arguments.used, spares, cells) if arguments.used else {}
 
     # GROUPS
@@ -271,6 +287,8 @@ def main():
     area = sum(cells[spares[name][0]]["size"][0] * cells[spares[name][0]]["size"][1] for name in spares)
     print(f"spare_list: {arguments.level}: {len(groups)} groups, {len(logic)} spare cells and "
           f"{len(spares) - len(logic)} tie cells, {area:.1f} um2")
+    print(f"spare_list: spare cells {100 * share:.2f}% of {logic_cells} logic cells, "
+          f"{100 * SHARE_RANGE[0]:g} to {100 * SHARE_RANGE[1]:g}% allowed")
     if not used:
         print(f"spare_list: {registers} registers, largest distance to a group centre {worst[0]:.1f} um "
               f"({worst[1]}), limit {limit:.1f} um")
