@@ -264,7 +264,7 @@ checks: cle_slice-check-floorplan cle_top-check-floorplan check-floorplan-bad \
 # The three-MAC derivative beside it: both levels to GDS, each judged by the
 # sign-off, the slice first, then the project's checks and its hand-off.
 .PHONY: signoff-m3
-signoff-m3: cle_slice_m3-abstract cle_top_m3-finish
+signoff-m3: cle_slice_m3-abstract cle_top_m3-abstract
 	signoff run signoff/cle_slice_m3.toml
 	signoff run signoff/cle_top_m3.toml
 	$(MAKE) --no-print-directory m3-checks

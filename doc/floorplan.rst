@@ -366,3 +366,89 @@ the top, every slice's short edge faces away from the other slice of its row,
 and the twenty scan chains hold at most 772 flops (the floorplan and scan
 check). The kit's extra DRC rules on the top are recorded in run 11. A
 strict antenna deck on the merged GDS was not run.
+
+Three-MAC derivative
+--------------------
+
+The derivative (``cle_slice_m3`` in ``cle_top_m3``) is laid out by the same
+scripts and rules, so both outlines follow from the synthesized size alone.
+The figures are from the first full pass of the derivative (run 16).
+
+The slice's floorplan starts at 52% utilization from the synthesized cell and
+macro area, 359,673 um2 for 21,371 cells with the tap SRAM, on a 1.6:1 core.
+That asks for 691,679 um2, which the site and row grid round to 2,191 sites
+by 174 rows.
+
+================ ====================== ======================
+Figure           Two-MAC ``cle_slice``  ``cle_slice_m3``
+================ ====================== ======================
+core (um)        984.00 x 616.14        1051.68 x 657.72
+die (um)         1004.16 x 638.82       1071.84 x 680.40
+die area (mm2)   0.641                  0.729
+floorplan util.  59%                    59%
+routed util.     64%                    64%
+================ ====================== ======================
+
+The floorplan figure is read after the flops have become scan flops and
+the tie cells are in, so it lies above the 52% that sets the core. The port
+edge is the north long edge, the short-edge pins sit at its west end and
+the tap SRAM lies on the south core edge, as in the two-MAC slice. The plan
+estimated about 0.77 mm2 from the trial synthesis.
+
+The top grows around the wider slices. Every term of the outline is the
+script's own arithmetic on the slice abstract:
+
+========================= ========== ======================================
+Term                      um         Rule
+========================= ========== ======================================
+west side channel         56.16      155 short-edge pins at 4.61 tracks per
+                                     um and 60% fill, rounded up to a site
+slice pitch               1101.60    slice width and the 30 um gap, rounded
+                                     down to a site (gap 29.76)
+bank channel              134.16     half of the pitch less two banks
+bank offset               52.32      banks centred under their slice
+FIFO memory width         702.83
+core width                3014.88    6,281 sites
+die width                 3035.04    core and two 10.08 um margins
+core height               2147.04    568 rows, from the 1.4:1 die
+die height                2169.72
+========================= ========== ======================================
+
+The die is 6.585 mm2 against 5.939 mm2 for the two-MAC top (the plan
+estimated 6.8 mm2). The centre strip is 362.88 um tall (336.42 um in the
+two-MAC top), the bank rows start at y = 1266.30 um (north) and end at
+y = 903.42 um (south), and the FIFO memories and the ring node stay in the
+east column from x = 2321.76 um. The slices are placed at x = 66.24 and
+1167.84 um, on the north and south core edges, in the orientations of the
+two-MAC top. Between 219 and 220 of each slice's 259 port-edge pins lie
+over a bank (229 in the two-MAC top), because the wider pitch widens the
+bank channels. Rows cover 1.87 mm2. The 300 x 300 um keep-out takes the
+northeast corner as before.
+
+Utilization, by the flow's own report of cell and macro area over the core,
+is 66% at floorplan and 68% routed (67% and 69% in the two-MAC top).
+
+The bank strip is 6% longer, so the load path was timed again from flat
+timing (``make cle_top_m3-check-load``, both levels routed, functional
+mode). The least slack of each bank over its four slices is:
+
+==== ================ ================ ================ ================
+Bank Setup, slow (ns) Hold, slow (ns)  Setup, fast (ns) Hold, fast (ns)
+==== ================ ================ ================ ================
+0    1.334            0.454            5.715            0.161
+1    1.379            0.454            5.731            0.161
+2    1.242            0.454            5.663            0.161
+3    1.251            0.454            5.670            0.161
+4    1.343            0.454            5.714            0.161
+5    1.292            0.454            5.696            0.161
+6    1.562            0.454            5.785            0.161
+7    1.300            0.454            5.686            0.161
+==== ================ ================ ================ ================
+
+Every worst setup is on the leg from the SRAM to the bank's capture
+register, which the bank regions keep short, so the farthest bank by slack
+is bank 2 (1.242 ns to slice 0) and not the east end of a row. The
+crossbar leg to the slices keeps at least 4.188 ns at the slow corner.
+Over the whole load, the request half included, the least setup slack is
+1.022 ns on the request leg of bank 3. The bench measures the latency of 7
+cycles on all 32 pairs.
