@@ -25,27 +25,32 @@ the top. The slice's early run was seen to fail once on a bad input: given
 its placed DEF cut short after 2 MB, it ended ``SIGNOFF FAIL`` with exit 1,
 which fails the test.
 
-======================== ================================================ ===================================================
-Test                     Command                                          Fails on
-======================== ================================================ ===================================================
-``lock``                 ``signoff lock``                                 a locked file that differs from its shared copy
-``function-cle_top``     ``signoff run signoff/cle_top.toml --only        the design description or a testbench run
-                         lock,design,bench``
-``function-cle_top_eco`` ``make eco-sources``, then the same for          the same on release 1.3's patched copy of the RTL
-                         ``signoff/cle_top_eco.toml``                     and bench
-``function-cle_slice``   the same for ``signoff/cle_slice.toml``          the same, with the slice as the bench's instance
-``flow-cle_slice``       ``make ci-flow``                                 a flow stage through placement, an SDC warning
-                                                                          (such as a pattern that matches nothing), an
-                                                                          unconstrained endpoint, illegal placement, a
-                                                                          macro that is not fixed on the grid inside the
-                                                                          core, or an unconnected supply pin or grid
-``equiv-cle_slice``      ``make cle_slice-equiv``                         a placed netlist that differs from the RTL with
-                                                                          ``scan_en`` at 0 and the scan outputs left out
-``early-cle_slice``      ``make cle_slice-place``, then the early         the slice's constraints, port budgets and taps on
-                         sign-off of the placed DEF                       the placed DEF
-``early-cle_top``        ``make cle_top-synth``, then the early sign-off  the top's constraints
-                         of ``build/cle_top/synth/synth.v``
-``project-checks``       ``make check-ci``                                the slice's floorplan and scan check, its bad
-                                                                          settings, the RTL reset check, the bench run
-                                                                          list and its copy, or a missing target
-======================== ================================================ ===================================================
+========================= ================================================ ===================================================
+Test                      Command                                          Fails on
+========================= ================================================ ===================================================
+``lock``                  ``signoff lock``                                 a locked file that differs from its shared copy
+``function-cle_top``      ``signoff run signoff/cle_top.toml --only        the design description or a testbench run
+                          lock,design,bench``
+``function-cle_top_eco``  ``make eco-sources``, then the same for          the same on release 1.3's patched copy of the RTL
+                          ``signoff/cle_top_eco.toml``                     and bench
+``function-cle_slice``    the same for ``signoff/cle_slice.toml``          the same, with the slice as the bench's instance
+``bench-cle_top_m3``      ``make eco-sources``, then ``signoff run         the design description or a testbench run of the
+                          signoff/cle_top_m3.toml --only                   three-MAC top, on the patched copy with
+                          lock,design,bench``                              ``CLE_MACS_PER_SLICE`` at 3
+``function-cle_slice_m3`` the same as ``function-cle_top`` for             the same for the three-MAC slice, with mutants
+                          ``signoff/cle_slice_m3.toml``                    and coverage
+``flow-cle_slice``        ``make ci-flow``                                 a flow stage through placement, an SDC warning
+                                                                           (such as a pattern that matches nothing), an
+                                                                           unconstrained endpoint, illegal placement, a
+                                                                           macro that is not fixed on the grid inside the
+                                                                           core, or an unconnected supply pin or grid
+``equiv-cle_slice``       ``make cle_slice-equiv``                         a placed netlist that differs from the RTL with
+                                                                           ``scan_en`` at 0 and the scan outputs left out
+``early-cle_slice``       ``make cle_slice-place``, then the early         the slice's constraints, port budgets and taps on
+                          sign-off of the placed DEF                       the placed DEF
+``early-cle_top``         ``make cle_top-synth``, then the early sign-off  the top's constraints
+                          of ``build/cle_top/synth/synth.v``
+``project-checks``        ``make check-ci``                                the slice's floorplan and scan check, its bad
+                                                                           settings, the RTL reset check, the bench run
+                                                                           list and its copy, or a missing target
+========================= ================================================ ===================================================
