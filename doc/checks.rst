@@ -25,6 +25,8 @@ Make target                  Script                           Result
 ``check-bench-runs-bad``     ``scripts/bench_runs.py``        printed
 ``bench-probe``              ``tb/cle_probe.sv``              ``bench/probe/`` under the bench folder
 ``bench-probe-bad``          ``scripts/probe_faults.py``      ``bench/probe-bad/`` under the bench folder
+``bench-probe-m3``           ``tb/cle_probe.sv``              ``bench/probe-m3/`` under the bench folder
+``bench-probe-m3-bad``       ``scripts/probe_faults.py``      ``bench/probe-m3-bad/`` under the bench folder
 ``LEVEL-check-scan``         ``scripts/scan_chains.py``       ``scan/LEVEL.log`` and ``scan/LEVEL.sim.log``
 ``check-scan-balance-bad``   ``scripts/scan_chains.py``       ``scan/balance_bad.log``
 ``check-xprop``              ``scripts/xprop_tb.sv``          ``xprop/rtl.log``
@@ -207,8 +209,10 @@ edge_fifo_ram       quarter and three quarters of a core period after     crossi
 
 The ``reset_core`` run lands a core reset in a run of twelve permutes at
 eight offsets one cycle apart, so that a result is in the permute unit when
-the reset falls. The probe names the accumulators of two MACs a slice and
-stops at three.
+the reset falls. The probe reads every accumulator of every slice, as many
+as ``CLE_MACS_PER_SLICE`` gives. ``make bench-probe-m3`` builds it on
+release 1.3's patched copy with three MACs a slice and runs the run list of
+the three-MAC top's design file.
 
 Seen to fail: ``make bench-probe-bad`` copies the RTL once for each fault of
 ``scripts/probe_faults.py``, builds the probe on the copy and passes only if
@@ -218,7 +222,9 @@ clocked through a gate on the inverted clock, each FIFO side's synchronizer
 of the other side's clear request without its reset, the first FIFO SRAM
 and every bank SRAM clocked on the falling edge, the reduction unit's output
 gate always open, and vector registers that keep their value in reset. Each
-fault failed its own check (run 14).
+fault failed its own check (run 14). ``make bench-probe-m3-bad`` puts the
+same faults into the patched copy, and one more, the third accumulator of
+each slice without its reset, and runs the probe at three MACs (run 16).
 
 Not checked: the crossbar's priority chain, which no operation sequence
 reaches, and the tap SRAMs. The sign-off's mutant check does not run the
@@ -488,8 +494,9 @@ levels, with chains of up to 900 flops, and the bad-input targets on the
 derivative: ``cle_top_m3-check-budget-bad``, ``cle_top_m3-check-conditions-bad``,
 ``check-load-bad``, ``check-floorplan-m3-bad``, ``check-scan-balance-bad``
 and ``check-spares-share-bad``. The RTL reset check runs on release 1.3's
-patched copy with the define (``check-xprop-m3``). It takes about four
-minutes at four threads.
+patched copy with the define (``check-xprop-m3``), and so does the probe
+(``bench-probe-m3``). It takes about four minutes at four threads, and the
+probe about five more.
 
 ``make handoff-m3`` delivers both levels in ``build/handoff_m3/`` as ``make
 handoff`` delivers the two-MAC levels, with ``floorplan.txt`` beside the

@@ -228,7 +228,7 @@ m3-checks: cle_slice_m3-check-floorplan cle_top_m3-check-floorplan check-floorpl
 	cle_slice_m3-check-timing cle_top_m3-check-timing cle_top_m3-check-load check-load-bad \
 	cle_top_m3-check-budget cle_top_m3-check-budget-bad cle_top_m3-check-conditions-bad \
 	cle_slice_m3-check-clocks cle_top_m3-check-clocks check-xprop-m3 cle_top_m3-check-xprop \
-	cle_slice_m3-check-spares cle_top_m3-check-spares check-spares-share-bad
+	cle_slice_m3-check-spares cle_top_m3-check-spares check-spares-share-bad bench-probe-m3
 
 $(foreach level,$(M3_LEVELS),$(eval $(call check_rules,$(level))))
 $(foreach level,$(M3_LEVELS),$(eval $(call flow_check_rules,$(level))))

@@ -1,9 +1,10 @@
 """Copies of the RTL with one fault each, for showing that the probe fails.
 
-Usage: python3 scripts/probe_faults.py FAULT OUTPUT_DIR
+Usage: python3 scripts/probe_faults.py FAULT OUTPUT_DIR [RTL_DIR]
 
-Each fault is one edit of one file. The copy holds every RTL folder, so the
-bench build can take it in place of rtl/.
+Each fault is one edit of one file. The copy holds every RTL folder of
+RTL_DIR (rtl/ by default), so the bench build can take it in place of that
+folder.
 """
 
 import shutil
@@ -50,6 +51,12 @@ FAULTS = {
          "            end\n\n"
          "            always @(posedge hold_clk) begin\n"),
     ]),
+    # the third accumulator of every slice keeps its value through reset; with
+    # two MACs the edit changes nothing, so it is planted at three MACs only
+    "acc_third": ("slice/slice_acc.v", [
+        ("                    acc_i <= 40'd0;\n", "                    acc_i <= k == 2 ? acc_i : 40'd0;\n"),
+        ("                    acc_q <= 40'd0;\n", "                    acc_q <= k == 2 ? acc_q : 40'd0;\n"),
+    ]),
     # v5 of every slice clocked through a gate on the inverted clock
     "v5_clock": ("slice/slice_vrf.v", [
         ("                .clk       (clk),\n", "                .clk       (r == 5 ? ~clk : clk),\n"),
@@ -84,12 +91,13 @@ FAULTS = {
 
 
 def main():
-    if len(sys.argv) != 3 or sys.argv[1] not in FAULTS:
-        sys.exit(f"usage: probe_faults.py {{{','.join(FAULTS)}}} OUTPUT_DIR")
+    if len(sys.argv) not in (3, 4) or sys.argv[1] not in FAULTS:
+        sys.exit(f"usage: probe_faults.py {{{','.join(FAULTS)}}} OUTPUT_DIR [RTL_DIR]")
     fault, output = sys.argv[1], Path(sys.argv[2])
+    source = Path(sys.argv[3]) if len(sys.argv) == 4 else Path("rtl")
     if output.exists():
         shutil.rmtree(output)
-    shutil.copytree("rtl", output)
+    shutil.copytree(source, output)
     name, edits = FAULTS[fault]
     path = output / name
     text = path.read_text()

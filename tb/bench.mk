@@ -99,12 +99,13 @@ bench-probe: $(PROBE_DIR)/Vcle_probe_tb
 # Seen to fail: each fault of scripts/probe_faults.py in a copy of the RTL
 # must fail some run through a probe check. A build error is no such failure.
 PROBE_FAULTS := cap_perm acc_q v5_clock rd_req_sync fifo_clock wr_req_sync bank_clock reduce_gate vector_reset
+PROBE_SOURCE ?= rtl
 
 bench-probe-bad: $(foreach fault,$(PROBE_FAULTS),bench-probe-bad-$(fault))
 	@echo "bench-probe-bad: PASS, the probe failed on every fault"
 
 bench-probe-bad-%:
-	@python3 scripts/probe_faults.py $* $(PROBE_DIR)-bad/$*/rtl > /dev/null
+	@python3 scripts/probe_faults.py $* $(PROBE_DIR)-bad/$*/rtl $(PROBE_SOURCE) > /dev/null
 	@if $(MAKE) --no-print-directory bench-probe PROBE_DIR=$(PROBE_DIR)-bad/$*/build PROBE_RTL_DIR=$(PROBE_DIR)-bad/$*/rtl \
 		> $(PROBE_DIR)-bad/$*.log 2>&1; then \
 		echo "bench-probe-bad: FAIL, the probe passed with the fault $*"; exit 1; \
@@ -114,6 +115,25 @@ bench-probe-bad-%:
 		echo "bench-probe-bad: $* failed $$(grep -c '^FAIL ' $(PROBE_DIR)-bad/$*.log) runs, first by"; \
 		grep -m 1 '^BENCH FAIL \[.*\] probe ' $(PROBE_DIR)-bad/$*.log; \
 	fi
+
+# THREE-MAC PROBE
+# The probe and its faults on release 1.3's patched copy built with three
+# MACs a slice, as the derivative's sign-off builds it, over the run list of
+# its top's design file. The faults add one on the third accumulator.
+M3_PROBE_DIR := $(BENCH_DIR)/probe-m3
+M3_PROBE_FLAGS = $(ECO_BENCH_FLAGS) +define+CLE_MACS_PER_SLICE=3
+M3_PROBE_RUNS = $(shell python3 scripts/bench_runs.py make designs/cle_top_m3.json)
+
+.PHONY: bench-probe-m3 bench-probe-m3-bad
+
+bench-probe-m3: eco-sources
+	@$(MAKE) --no-print-directory bench-probe PROBE_DIR=$(M3_PROBE_DIR) PROBE_RTL_DIR=$(ECO_SRC)/rtl \
+		BENCH_FLAGS='$(M3_PROBE_FLAGS)' BENCH_SOURCES='$(ECO_BENCH_SOURCES)' BENCH_RUNS='$(M3_PROBE_RUNS)'
+
+bench-probe-m3-bad: eco-sources
+	@$(MAKE) --no-print-directory bench-probe-bad PROBE_DIR=$(M3_PROBE_DIR) PROBE_SOURCE=$(ECO_SRC)/rtl \
+		PROBE_FAULTS='$(PROBE_FAULTS) acc_third' BENCH_FLAGS='$(M3_PROBE_FLAGS)' \
+		BENCH_SOURCES='$(ECO_BENCH_SOURCES)' BENCH_RUNS='$(M3_PROBE_RUNS)'
 
 # RUN LIST COPIES
 bench-runs-write:

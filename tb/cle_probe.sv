@@ -67,17 +67,13 @@ module cle_probe_tb;
   // CORE RESET VALUES
   // Vector registers and accumulators read zero while the core is in reset.
   typedef logic [31:0] vectors_t [4][8];
-  typedef logic [79:0] accumulators_t [4][2];
+  typedef logic [79:0] accumulators_t [4][MACS];
 
   `define PROBE_VECTORS(s) \
     '{bench.dut.u_slice``s.u_vrf.g_reg[0].value, bench.dut.u_slice``s.u_vrf.g_reg[1].value, \
       bench.dut.u_slice``s.u_vrf.g_reg[2].value, bench.dut.u_slice``s.u_vrf.g_reg[3].value, \
       bench.dut.u_slice``s.u_vrf.g_reg[4].value, bench.dut.u_slice``s.u_vrf.g_reg[5].value, \
       bench.dut.u_slice``s.u_vrf.g_reg[6].value, bench.dut.u_slice``s.u_vrf.g_reg[7].value}
-
-  `define PROBE_ACCUMULATORS(s) \
-    '{{bench.dut.u_slice``s.u_acc.g_acc[0].acc_q, bench.dut.u_slice``s.u_acc.g_acc[0].acc_i}, \
-      {bench.dut.u_slice``s.u_acc.g_acc[1].acc_q, bench.dut.u_slice``s.u_acc.g_acc[1].acc_i}}
 
   function automatic vectors_t vector_values();
     vectors_t values;
@@ -88,34 +84,28 @@ module cle_probe_tb;
     return values;
   endfunction
 
-  function automatic accumulators_t accumulator_values();
-    accumulators_t values;
-    values[0] = `PROBE_ACCUMULATORS(0);
-    values[1] = `PROBE_ACCUMULATORS(1);
-    values[2] = `PROBE_ACCUMULATORS(2);
-    values[3] = `PROBE_ACCUMULATORS(3);
-    return values;
-  endfunction
+  // One accumulator for each MAC of each slice
+  accumulators_t accumulator_state;
 
-  // The accumulator paths name two MACs a slice.
-  initial begin
-    if (MACS != 2) $fatal(1, "the probe is written for two MACs per slice, not %0d", MACS);
+  for (genvar k = 0; k < MACS; k++) begin : g_accumulator
+    assign accumulator_state[0][k] = {bench.dut.u_slice0.u_acc.g_acc[k].acc_q, bench.dut.u_slice0.u_acc.g_acc[k].acc_i};
+    assign accumulator_state[1][k] = {bench.dut.u_slice1.u_acc.g_acc[k].acc_q, bench.dut.u_slice1.u_acc.g_acc[k].acc_i};
+    assign accumulator_state[2][k] = {bench.dut.u_slice2.u_acc.g_acc[k].acc_q, bench.dut.u_slice2.u_acc.g_acc[k].acc_i};
+    assign accumulator_state[3][k] = {bench.dut.u_slice3.u_acc.g_acc[k].acc_q, bench.dut.u_slice3.u_acc.g_acc[k].acc_i};
   end
 
   always @(posedge bench.clk_core) begin
     vectors_t vectors;
-    accumulators_t accumulators;
     #(bench.core_period / 4.0);
     if (!bench.rst_core_n) begin
       vectors = vector_values();
-      accumulators = accumulator_values();
       for (int s = 0; s < 4; s++) begin
         for (int r = 0; r < 8; r++) begin
           if (vectors[s][r] !== 32'd0) miss("reset_vector", $sformatf("slice %0d v%0d reads %08h in reset", s, r, vectors[s][r]));
         end
-        for (int k = 0; k < 2; k++) begin
-          if (accumulators[s][k] !== 80'd0) begin
-            miss("reset_accumulator", $sformatf("slice %0d accumulator %0d reads %020h in reset", s, k, accumulators[s][k]));
+        for (int k = 0; k < MACS; k++) begin
+          if (accumulator_state[s][k] !== 80'd0) begin
+            miss("reset_accumulator", $sformatf("slice %0d accumulator %0d reads %020h in reset", s, k, accumulator_state[s][k]));
           end
         end
       end
