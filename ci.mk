@@ -44,7 +44,7 @@ ci:
 	$(call ci_test,function-cle_top,signoff run signoff/cle_top.toml -j $(CI_CORES) --only $(ci_function_checks) --out $(CI_DIR)/cle_top)
 	$(call ci_test,function-cle_top_eco,$(MAKE) --no-print-directory eco-sources && signoff run signoff/cle_top_eco.toml -j $(CI_CORES) --only $(ci_function_checks) --out $(CI_DIR)/cle_top_eco)
 	$(call ci_test,function-cle_slice,signoff run signoff/cle_slice.toml -j $(CI_CORES) --only $(ci_function_checks) --out $(CI_DIR)/cle_slice)
-	$(call ci_test,bench-cle_top_m3,$(MAKE) --no-print-directory eco-sources && signoff run signoff/cle_top_m3.toml -j $(CI_CORES) --only lock,design,bench --out $(CI_DIR)/cle_top_m3)
+	$(call ci_test,bench-cle_top_m3,$(MAKE) --no-print-directory eco-sources && signoff run signoff/cle_top_m3.toml -j $(CI_CORES) --only lock$(ci_comma)design$(ci_comma)bench --out $(CI_DIR)/cle_top_m3)
 	$(call ci_test,function-cle_slice_m3,$(MAKE) --no-print-directory eco-sources && signoff run signoff/cle_slice_m3.toml -j $(CI_CORES) --only $(ci_function_checks) --out $(CI_DIR)/cle_slice_m3)
 	$(call ci_test,flow-cle_slice,$(MAKE) --no-print-directory ci-flow)
 	$(call ci_test,equiv-cle_slice,$(MAKE) --no-print-directory cle_slice-equiv)
