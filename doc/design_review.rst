@@ -28,6 +28,11 @@ E12 with its bench. All are fixed in release 1.3 but E9, which is
 accepted, E10, a question that the checks answered, and the weaknesses E11
 and E12.
 
+Findings D1 to D5 come from a review of the plan of release 1.4, the
+three-MAC derivative, by one reader who had the requirements, the plan and
+the design's files. All five are fixed in the derivative's first full pass
+(run 16).
+
 .. list-table::
    :header-rows: 1
    :widths: 5 38 9 30 18
@@ -562,3 +567,68 @@ and E12.
      - weakness
      - None; the interface allows both outcomes there.
      - ``+test=reset_sym``, ``+test=reset_core`` of the ECO's bench
+   * - D1
+     - A derivative configuration that includes the two-MAC limits
+       inherits a die of at most 0.65 mm2 (slice) and 6.0 mm2 (top) and
+       power of at most 87.5 mW. The derivative's outlines at 52% are
+       about 0.73 to 0.78 mm2 and 6.96 mm2, so both fail, and a bound
+       taken from the first layout without a rule would follow the result.
+     - serious
+     - Each derivative level has its own limits (same clocks, budgets,
+       layers and IR-drop shares, cells at most 32,000 and 26,000, at
+       most 11 cycles a chip and a latency of 7, no power bound). Its
+       die-area goal is the outline that the floorplan rules give at the
+       synthesized size: 729,280 um2 (slice) and 6,585,187 um2 (top) in
+       the first full pass, to be added to the limits after it.
+     - ``signoff validate`` on both limits files and both configurations,
+       and the lock item of both derivative sign-offs (run 16)
+   * - D2
+     - About 2,644 flops a slice and 4,598 core flops at the top make
+       about 15,174 core flops against 18 chains of 800, so the stitch
+       stops.
+     - serious
+     - The released port list stays. The derivative's chains may hold
+       900 flops and are balanced: 843 or 844 flops on each of the 18
+       core chains (105 on ``clk_sym``, 129 on ``clk_ring``). One pattern
+       shifts in 844 cycles of 40 ns, 33.76 us (30.88 us in the two-MAC
+       top).
+     - the stitch, ``make cle_top_m3-check-scan`` (chain lengths, balance
+       within 1%, shift simulation through all 20 chains) and
+       ``check-scan-balance-bad``
+   * - D3
+     - A low-phase lockup latch at a slice boundary passes the bit half a
+       period late. The released design measured a slice scan input at
+       5.2 ns against 5.1 ns (functional) and about 21 ns against 10 ns
+       (shift) with latches and removed them (C2). Every latch cell is on
+       the flow's don't-use list, which the two-MAC builds also read.
+     - serious
+     - No latch. Each chain enters a slice from a top flop, as released,
+       and shift-mode hold is repaired at every level.
+     - ``make cle_top_m3-check-budget`` at all four slice copies, the
+       shift simulation, and sign-off timing of both derivative levels in
+       shift mode
+
+   * - D4
+     - The probe stops at three MACs and reads only two accumulators, so
+       the reset of the third accumulator, the rule behind the mutant of a
+       slice accumulator without its reset, is tested nowhere.
+     - moderate
+     - The probe reads every accumulator that ``CLE_MACS_PER_SLICE``
+       gives. It is no input of any layout, so the two-MAC checksums hold,
+       and the two-MAC probe still passes its 22 runs. The bench and model
+       are unchanged.
+     - ``make bench-probe-m3`` (22 runs at three MACs) and ``make
+       bench-probe-m3-bad``, which adds the third accumulator without its
+       reset to the probe's faults (run 16)
+   * - D5
+     - CI takes about 16 minutes. The derivative's top function check with
+       mutants would add about 8, and an early sign-off of its top needs a
+       whole three-MAC slice layout.
+     - minor
+     - CI adds the three-MAC top's bench and the three-MAC slice's function
+       check with mutants and coverage. The derivative's layouts, its
+       top's mutants and its project checks run in ``make signoff-m3``.
+       From a fresh clone with an empty ``HOME``, ``.ci/run`` ended
+       ``11 passed, 0 failed`` in 785 s on 15 cores, the two new checks
+       taking 80 and 122 s.
+     - the timed ``.ci/run`` (run 16)

@@ -618,11 +618,21 @@ without fill.
 Level                  Estimate     Synthesis                     Placed and routed
 ====================== ============ ============================= ==================
 cle_slice, M = 2       16,000       18,146                        22,518
-cle_slice, M = 3       not made     21,668 (trial)                not built
+cle_slice, M = 3       not made     21,370 (trial 21,668)         26,359
 cle_top, own cells     13,000       24,773                        40,089
+cle_top at M = 3, own  not made     24,845                        40,775
 unique                 29,000       42,919                        62,607
+unique at M = 3                     46,215                        67,134
 placed                 77,000                                     130,161
+placed at M = 3                                                   146,211
 ====================== ============ ============================= ==================
+
+The rows at M = 3 are the three-MAC derivative (release 1.4), whose first
+full pass gave them (run 16, the sign-off runs of ``cle_slice_m3`` and
+``cle_top_m3``). Its slice synthesized 298 cells under the trial, with the
+ECO's RTL and the flow's own synthesis script, and its top's own logic is
+83 cells above release 1.3's 24,762. At the top the MAC count reaches only
+the code generator's issue terms and the sequencer's group of chips.
 
 The top's own logic is twice the plan's estimate. The largest parts are the
 crossbar with its per-slice tag pipelines (about 4,600 cells), the symbol
