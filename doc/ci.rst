@@ -17,7 +17,12 @@ and ended ``7 passed, 0 failed``; the top's function check with its mutants
 was 8 of them. Release 1.3 adds the ECO'd top's function check on the
 patched copy of the sources: from a fresh clone of its release commit,
 with an empty ``HOME``, ``.ci/run`` ended ``9 passed, 0 failed``, the new
-check taking 109 seconds.
+check taking 109 seconds. Release 1.4 adds the three-MAC top's bench and
+the three-MAC slice's function check with mutants and coverage. From a
+fresh clone of commit a762b47 with an empty ``HOME`` on 15 cores,
+``.ci/run`` ended ``11 passed, 0 failed`` in 785 seconds, the two new
+checks taking 80 and 122 seconds. The derivative's layouts, its top's
+mutants and its project checks stay in ``make signoff-m3``.
 
 Each level's constraints meet the sign-off's early run in CI: the slice on
 its placed DEF, the top on its synthesized netlist, since CI does not place
