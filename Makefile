@@ -291,6 +291,11 @@ cle_top-drc-full: cle_top-finish
 cle_top_eco-drc-full: cle_top_eco-finish
 	$(call drc_full_command,cle_top_eco,eco_run)
 
+# The same for the three-MAC top, after its slice's sign-off run.
+.PHONY: cle_top_m3-drc-full
+cle_top_m3-drc-full: cle_top_m3-finish
+	$(call drc_full_command,cle_top_m3,m3_run)
+
 # HAND-OFF
 # GDS, routed netlist, constraints of both modes, and the LEF, Liberty and
 # SPEF of each corner of both levels, with the port budgets as a table, in

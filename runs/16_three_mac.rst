@@ -244,7 +244,9 @@ Not done
 
 The die-area goals are not in the derivative's limits yet; they are the
 outlines above. A strict antenna deck and metal density were not run on
-the derivative. The top's antenna breach and mutant bar stay open for the
+the derivative. The kit's extra DRC rules did run: in the slice's own
+sign-off, and on the top's GDS outside the slices by ``make
+cle_top_m3-drc-full``, which passed in 3,322 s (``signoff/m3_drc_full.txt``). The top's antenna breach and mutant bar stay open for the
 closure pass. Weaknesses seen in this pass and not yet acted on:
 
 - The top's control draw passes at 75% (bar 70%), but its five survivors

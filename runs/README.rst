@@ -35,23 +35,24 @@ Run                     Stage        WNS (ns)  TNS     Hold     Overflow DRC   A
 ======================= ============ ========= ======= ======== ======== ===== ============
 
 The run 16 layouts are the three-MAC derivative's first full pass
-(``16_three_mac.rst``), levels ``cle_slice_m3`` and
-``cle_top_m3``, whose sign-off figures are the rows of those names in
-``signoff.csv``. The run 15 layout is the top of release 1.3, release 1.2's top after a
-metal-only ECO, on the same cells and area. The run 13 layouts are those of
-release 1.2, the run 12 layouts those of release 1.1, and the run 10 layouts
-those of release 1.0. From run 13 on,
-the flow's figures are those of its final timing, one corner a session on
-its last extraction, which the sign-off repeats (run 13). The sign-off's own figures for
-them are in ``signoff.csv`` (written by ``scripts/record_figures.py``) and
-``signoff/``, from ``make signoff`` in a clean clone of the release commit
-(README). In ``signoff/``, ``cle_slice.txt``, ``cle_top.txt``,
-``cle_top_eco.txt``, ``checks.txt`` and ``drc_full_eco.txt`` are excerpts
-of the release 1.3 runs' logs, cut by ``scripts/record_excerpt.py`` with
-build paths made relative; ``v1.3.txt`` sums up that run. ``v1.2.txt`` and
-``v1.2_*.txt`` keep release 1.2's records (its checksums are the ECO's
-base), and ``v1.0_*.txt`` and ``v1.1.txt`` the earlier releases'. ``m3_cle_slice.txt``,
-``m3_cle_top.txt`` and ``m3_checks.txt`` are excerpts of run 16's sign-off
-runs and project checks, and ``m3_checksums.txt`` holds its checks of the
-two-MAC builds and the checksums of its own layouts. ``freeze.rst`` gives the outline, areas and cell
-counts of the RTL freeze layouts (run 08).
+(``16_three_mac.rst``), levels ``cle_slice_m3`` and ``cle_top_m3``, whose
+sign-off figures are the rows of those names in ``signoff.csv``. The run 15
+layout is the top of release 1.3, release 1.2's top after a metal-only ECO,
+on the same cells and area. The run 13 layouts are those of release 1.2, the
+run 12 layouts those of release 1.1, and the run 10 layouts those of release
+1.0. From run 13 on, the flow's figures are those of its final timing, one
+corner a session on its last extraction, which the sign-off repeats (run
+13). The sign-off's own figures for them are in ``signoff.csv`` (written by
+``scripts/record_figures.py``) and ``signoff/``, from ``make signoff`` in a
+clean clone of the release commit (README). In ``signoff/``,
+``cle_slice.txt``, ``cle_top.txt``, ``cle_top_eco.txt``, ``checks.txt`` and
+``drc_full_eco.txt`` are excerpts of the release 1.3 runs' logs, cut by
+``scripts/record_excerpt.py`` with build paths made relative; ``v1.3.txt``
+sums up that run. ``v1.2.txt`` and ``v1.2_*.txt`` keep release 1.2's records
+(its checksums are the ECO's base), and ``v1.0_*.txt`` and ``v1.1.txt`` the
+earlier releases'. ``m3_cle_slice.txt``, ``m3_cle_top.txt``,
+``m3_checks.txt`` and ``m3_drc_full.txt`` are excerpts of run 16's sign-off
+runs, project checks and full DRC of the top, and ``m3_checksums.txt`` holds
+its checks of the two-MAC builds and the checksums of its own layouts.
+``freeze.rst`` gives the outline, areas and cell counts of the RTL freeze
+layouts (run 08).
