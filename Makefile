@@ -84,13 +84,13 @@ $(1)-cts: $(1)-place
 	$$(call stage,$(1),cts,build/$(1)/place/$(1).odb $(FLOW_COMMON) flow/cts.tcl $$(call level_files,$(1),settings cts),$$(call layout_command,$(1),cts,flow/cts.tcl))
 
 $(1)-route: $(1)-cts
-	$$(call stage,$(1),route,build/$(1)/cts/$(1).odb $(FLOW_COMMON) flow/route.tcl $$(call level_files,$(1),settings route),$$(call layout_command,$(1),route,flow/route.tcl))
+	$$(call stage,$(1),route,build/$(1)/cts/$(1).odb $(FLOW_COMMON) flow/route.tcl $$(call level_files,$(1),settings route antenna_view) $$(call block_views,$(1)),$$(call layout_command,$(1),route,flow/route.tcl))
 
 # Repair rounds on the routed wires, each extracted by OpenROAD as the
 # sign-off extracts them, then the level's last timing, one corner and mode
 # a session.
 $(1)-eco: $(1)-route
-	$$(call stage,$(1),eco,build/$(1)/route/$(1).odb build/$(1)/route/$(1).def $(FLOW_COMMON) flow/extract.tcl flow/eco.tcl flow/timing_report.tcl $$(call level_files,$(1),settings eco),$$(call eco_command,$(1)))
+	$$(call stage,$(1),eco,build/$(1)/route/$(1).odb build/$(1)/route/$(1).def $(FLOW_COMMON) flow/extract.tcl flow/eco.tcl flow/timing_report.tcl $$(call level_files,$(1),settings eco antenna_view) $$(call block_views,$(1)),$$(call eco_command,$(1)))
 
 $(1)-finish: $(1)-eco
 	$$(call stage,$(1),final,build/$(1)/eco/$(1).odb $(FLOW_COMMON) flow/finish.tcl flow/merge_gds.py $$(call level_files,$(1),settings finish) $$(call block_gds,$(1)),$$(call layout_command,$(1),final,flow/finish.tcl) && $$(call merge_gds_command,$(1),build/$(1)/final))

@@ -163,12 +163,19 @@ proc save_stage {stage} {
     write_def $build_dir/$stage/$level.def
 }
 
+# A derived level runs the borrowed hook first, then its own of that name.
 proc source_hook {name} {
-    global hook_level
-    set hook flow/$hook_level/$name.tcl
-    if {[file exists $hook]} {
-        puts "hook: $hook"
-        uplevel #0 [list source $hook]
+    global hook_level level
+    set folders [list $hook_level]
+    if {$level ne $hook_level} {
+        lappend folders $level
+    }
+    foreach folder $folders {
+        set hook flow/$folder/$name.tcl
+        if {[file exists $hook]} {
+            puts "hook: $hook"
+            uplevel #0 [list source $hook]
+        }
     }
 }
 

@@ -167,6 +167,38 @@ check-xprop:
 cle_top-check-xprop: cle_top-check-views cle_slice-check-views $(CHECK_DIR)/sim/cells.v
 	$(call check_run,$(call check_sim,xprop_tb,$(CHECK_CELLS) $(CHECK_SRAMS) $(CHECK_DIR)/views/cle_top/cle_top.v $(CHECK_DIR)/views/cle_slice/cle_slice.v scripts/xprop_tb.sv,$(CHECK_DIR)/xprop/netlist.log),$(CHECK_DIR)/xprop/netlist.log)
 
+# SLICE INPUT ANTENNAS
+# Every net into a slice input of a top, with the slice's gate areas read as
+# its abstract gives them and from the pin's own layer, which the sign-off
+# uses. Either reading over a limit fails.
+define antenna_rules
+.PHONY: $(1)-check-antennas
+$(1)-check-antennas: build/$(1)/final/final.def
+	$$(call check_run,rm -f $(CHECK_DIR)/antenna/$(1).log && $$(call check_layout,$(1),scripts/slice_antennas.tcl,$(CHECK_DIR)/antenna/$(1).tcl.log) && \
+		$(CHECK_PYTHON) scripts/slice_antennas.py $(1) $(CHECK_DIR)/antenna/$(1)_pins.txt $(CHECK_DIR)/antenna/$(1)_abstract.rpt \
+		$(CHECK_DIR)/antenna/$(1)_pin_layer.rpt $(CHECK_DIR)/antenna/$(1).csv > $(CHECK_DIR)/antenna/$(1).log 2>&1,$(CHECK_DIR)/antenna/$(1).log)
+endef
+
+$(foreach level,cle_top cle_top_eco cle_top_m3,$(eval $(call antenna_rules,$(level))))
+checks: cle_top-check-antennas cle_top_eco-check-antennas
+
+# Seen to fail: the three-MAC top against a copy of the technology LEF whose
+# cumulative area ratio limits are cut from 200 to 100.
+ANTENNA_BAD_DIR := $(CHECK_DIR)/antenna/bad
+.PHONY: check-antennas-bad
+check-antennas-bad: build/cle_top_m3/final/final.def
+	@mkdir -p $(ANTENNA_BAD_DIR)
+	@sed 's/ANTENNACUMAREARATIO 200 ;/ANTENNACUMAREARATIO 100 ;/' $(PLATFORM_DIR)/lef/sg13g2_tech.lef > $(ANTENNA_BAD_DIR)/tech.lef
+	@[ $$(diff $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(ANTENNA_BAD_DIR)/tech.lef | grep -c '^>') -ge 5 ] || { echo "no ratio limit cut in $(ANTENNA_BAD_DIR)/tech.lef"; exit 1; }
+	@rm -f $(ANTENNA_BAD_DIR)/cle_top_m3.log
+	@if CHECK_TECH_LEF=$(ANTENNA_BAD_DIR)/tech.lef CHECK_ANTENNA_DIR=$(ANTENNA_BAD_DIR) $(call check_layout,cle_top_m3,scripts/slice_antennas.tcl,$(ANTENNA_BAD_DIR)/cle_top_m3.tcl.log) && \
+		$(CHECK_PYTHON) scripts/slice_antennas.py cle_top_m3 $(ANTENNA_BAD_DIR)/cle_top_m3_pins.txt $(ANTENNA_BAD_DIR)/cle_top_m3_abstract.rpt \
+		$(ANTENNA_BAD_DIR)/cle_top_m3_pin_layer.rpt $(ANTENNA_BAD_DIR)/cle_top_m3.csv > $(ANTENNA_BAD_DIR)/cle_top_m3.log 2>&1; then \
+		echo "slice_antennas passed limits of 100, see $(ANTENNA_BAD_DIR)/cle_top_m3.log"; exit 1; \
+	fi; \
+	grep -q '^slice_antennas: FAIL$$' $(ANTENNA_BAD_DIR)/cle_top_m3.log && grep -q '^  FAIL u_slice' $(ANTENNA_BAD_DIR)/cle_top_m3.log || { echo "slice_antennas did not judge limits of 100, see $(ANTENNA_BAD_DIR)/cle_top_m3.log"; exit 1; }; \
+	echo "slice_antennas: limits of 100 fail $$(grep -c '^  FAIL' $(ANTENNA_BAD_DIR)/cle_top_m3.log) slice pins, as they must"
+
 # The checks that need only the placed slice and the RTL.
 .PHONY: check-ci
 check-ci: cle_slice-check-floorplan check-floorplan-bad check-xprop
@@ -224,6 +256,7 @@ check-spares-eco-bad: cle_top_eco-check-spares
 	check-xprop-m3 cle_top_m3-check-xprop check-floorplan-m3-bad check-scan-balance-bad check-spares-share-bad \
 	check-load-bad handoff-m3
 m3-checks: cle_slice_m3-check-floorplan cle_top_m3-check-floorplan check-floorplan-m3-bad \
+	cle_top_m3-check-antennas check-antennas-bad \
 	cle_slice_m3-check-scan cle_top_m3-check-scan check-scan-balance-bad \
 	cle_slice_m3-check-timing cle_top_m3-check-timing cle_top_m3-check-load check-load-bad \
 	cle_top_m3-check-budget cle_top_m3-check-budget-bad cle_top_m3-check-conditions-bad \
