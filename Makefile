@@ -262,13 +262,15 @@ checks: cle_slice-check-floorplan cle_top-check-floorplan check-floorplan-bad \
 	check-eco-base-bad check-eco-release-bad
 
 # The three-MAC derivative beside it: both levels to GDS, each judged by the
-# sign-off, the slice first, then the project's checks and its hand-off.
+# sign-off, the slice first, then the project's checks, its hand-off and the
+# check that the hand-off holds the derivative's views alone.
 .PHONY: signoff-m3
 signoff-m3: cle_slice_m3-abstract cle_top_m3-abstract
 	signoff run signoff/cle_slice_m3.toml
 	signoff run signoff/cle_top_m3.toml
 	$(MAKE) --no-print-directory m3-checks
 	$(MAKE) --no-print-directory handoff-m3
+	$(MAKE) --no-print-directory check-handoff-m3 check-handoff-m3-bad
 
 # FULL DRC OF THE TOP
 # The kit's main and extra rules on the top's GDS. The extra rules run on one

@@ -47,6 +47,10 @@ Make target                  Script                           Result
 ``cle_top_m3-check-*``,      as for ``cle_top`` and           as for those levels, under ``cle_top_m3``
 ``cle_slice_m3-check-*``     ``cle_slice``                    and ``cle_slice_m3``
 ``check-xprop-m3``           ``scripts/xprop_tb.sv``          ``xprop/rtl_m3.log``
+``check-names``              ``scripts/name_check.py``        ``names/products.log``, ``names/patch.log``
+``check-names-bad``          ``scripts/name_check.py``        ``names/bad.log``
+``check-handoff-m3``         ``scripts/handoff_check.py``     ``handoff/handoff_m3.log``
+``check-handoff-m3-bad``     ``scripts/handoff_check.py``     ``handoff/bad.log``
 ``m3-checks``                every check of the three-MAC     as above
                              levels
 ``check-ci``                 the slice's floorplan, the bad   as above
@@ -537,6 +541,112 @@ logic, the 1.0 ns budget 52 items and the tighter port conditions 82 items.
 
 Not checked: that the two builds are never read into one design, since
 their names are the same.
+
+Names of the two products
+-------------------------
+
+A design that takes either product must find the same module, port and
+instance names in both. Synthesis flattens each level, so ``make
+check-names`` elaborates ``cle_top`` and everything under it from RTL with
+Yosys (``read_slang``, hierarchy kept, the cells and SRAMs as black boxes)
+three times: from release 1.3's patched copy without the define, which is
+the two-MAC reference as ``cle_top_eco`` is built from it, from the same
+copy with ``CLE_MACS_PER_SLICE=3``, and from the base RTL.
+``scripts/name_check.py`` walks each design from ``cle_top`` and compares
+the set of modules, each module's ports (name, direction and width) and
+each module's child instances by name and module type. Yosys names each copy
+of a module after its instance path (``slice_mac$cle_top.u_slice0.g_mac[0].u_mac``),
+so the copies are compared under the base name, and the copies of one
+module must agree with each other.
+
+Only these differences pass, and each must be found:
+
+============================================== ================================
+Difference                                     Cause
+============================================== ================================
+instance ``g_mac[2].u_mac`` (``slice_mac``)    third pass of the ``g_mac``
+of ``cle_slice``                               loop, three MACs against two
+``slice_acc`` port ``sums``, 100 to 150 bits   50 bits a MAC
+``slice_smp_win`` port ``samples``, 32 to 48   16 bits a MAC
+bits
+input ``discard_evt`` of ``cle_cfg_regs``,     ``eco/rtl.patch``, between the
+output ``discard_evt`` of ``cle_sym_fifo``     base RTL and the patched copy
+============================================== ================================
+
+The third MAC's accumulator is the pass ``g_acc[2]`` of the loop in
+``slice_acc``. It holds registers and no instance, so it adds no instance
+name. On the present sources both comparisons pass: 31 modules, and 735
+module copies at two MACs against 747 at three (in each of the four
+slices, one more ``slice_mac`` and its clock gate).
+
+Seen to fail: ``check-names-bad`` copies the patched RTL to
+``names/bad_rtl/``, renames ``u_bank5`` to ``u_bank_5`` in ``cle_top.v`` and
+passes only if the check fails on it:
+
+.. code-block:: text
+
+     FAIL cle_top: instance u_bank_5 (cle_bank) only in the three-MAC design
+     FAIL cle_top: instance u_bank5 (cle_bank) only in the two-MAC design
+
+Not checked: register and net names, parameter values, and the names in the
+synthesized and routed netlists.
+
+Hand-off of the derivative
+--------------------------
+
+Both products name the slice ``cle_slice`` in GDS, LEF and Liberty, though
+the two slices differ. We keep the names, and a chip library holds the views
+of one product only. ``make handoff-m3`` therefore writes ``PRODUCT.txt``
+beside ``README.txt``:
+
+.. code-block:: text
+
+   product: three-MAC derivative
+   define: CLE_MACS_PER_SLICE=3
+   release: 1.4
+   levels: cle_slice_m3 cle_top_m3
+
+``make check-handoff-m3`` runs ``scripts/handoff_check.py`` on
+``build/handoff_m3/``, after the hand-off in ``make signoff-m3``. Every file
+of both level folders is held to three tests:
+
+- Origin: the same SHA-256 as the file of the derivative's build it was
+  copied from (``final/final.gds`` and ``abstract/`` of the level, its views
+  and spare list under ``build/checks/``, the constraints). The budget
+  tables and the floorplan note are written again from their sources and
+  compared.
+- Two-MAC: a SHA-256 different from the same view of ``cle_slice``, or of
+  both ``cle_top`` and ``cle_top_eco`` for the top, in ``build/handoff/``
+  and in the two-MAC build, and for the GDS also from the checksums of
+  ``runs/signoff/v1.2.txt`` and ``v1.3.txt``. A view with no two-MAC file to
+  compare with fails, so the two-MAC views must be built.
+- Marks of the derivative in the content:
+
+  ============== ===========================================================
+  View           Mark
+  ============== ===========================================================
+  GDS            placement boundary (189/4) of the top structure equal to
+                 the level's LEF size, and at the top that of ``cle_slice``
+                 equal to the derivative slice's LEF size
+  LEF            macro ``cle_slice`` or ``cle_top``, size equal to the GDS
+                 outline and different from the two-MAC LEF's
+  Liberty        library name ``LEVEL_CORNER`` of the derivative level
+  netlist, SPEF  the spare groups of the level's own spare list, and for the
+                 slice names of ``g_mac[2]``
+  ============== ===========================================================
+
+The constraints and the budget tables are the same in both products by
+design, because both are timed with the same SDC files and the budgets are
+read from them. The check lists them as shared with that reason. The
+floorplan note exists only in the derivative's hand-off. ``PRODUCT.txt`` must
+give the four lines above and ``README.txt`` must name the derivative and its
+define. A file that is missing, or one that the check does not know, fails.
+
+Seen to fail: ``check-handoff-m3-bad`` makes a linked copy of the folder with
+the two-MAC slice LEF (from ``build/handoff/`` or ``build/cle_slice/abstract/``)
+in place of ``cle_slice_m3.lef``, and passes only if the check fails on it.
+It failed the LEF on its origin, its two-MAC checksum and the GDS outline,
+and both GDS files on the slice size.
 
 Status
 ------

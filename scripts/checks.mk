@@ -256,6 +256,7 @@ check-spares-eco-bad: cle_top_eco-check-spares
 	check-xprop-m3 cle_top_m3-check-xprop check-floorplan-m3-bad check-scan-balance-bad check-spares-share-bad \
 	check-load-bad handoff-m3
 m3-checks: cle_slice_m3-check-floorplan cle_top_m3-check-floorplan check-floorplan-m3-bad \
+	check-names check-names-bad \
 	cle_top_m3-check-antennas check-antennas-bad \
 	cle_slice_m3-check-scan cle_top_m3-check-scan check-scan-balance-bad \
 	cle_slice_m3-check-timing cle_top_m3-check-timing cle_top_m3-check-load check-load-bad \
@@ -365,8 +366,18 @@ engine, so the two builds must not be read into one design.
 cle_top_m3/    The routed top, with floorplan.txt on its floorplan and load
                path slack.
 cle_slice_m3/  The hardened three-MAC slice used under cle_top_m3.
+PRODUCT.txt    The product, its define and release, one "key: value" line
+               each, for scripts that file the views into a library.
 endef
 export HANDOFF_M3_README
+
+define HANDOFF_M3_PRODUCT
+product: three-MAC derivative
+define: CLE_MACS_PER_SLICE=3
+release: 1.4
+levels: cle_slice_m3 cle_top_m3
+endef
+export HANDOFF_M3_PRODUCT
 
 handoff-m3: cle_slice_m3-check-views cle_top_m3-check-views cle_slice_m3-check-spares cle_top_m3-check-spares cle_top_m3-check-floorplan cle_top_m3-check-load \
 	$(foreach level,$(M3_LEVELS),build/$(level)/final/final.gds build/$(level)/abstract/$(level).lef $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,build/$(level)/abstract/$(level)_$(corner).lib))
@@ -386,4 +397,69 @@ handoff-m3: cle_slice_m3-check-views cle_top_m3-check-views cle_slice_m3-check-s
 	for file in $(SDC_cle_top_m3); do cp $$file $(HANDOFF_M3_DIR)/cle_top_m3/cle_top_m3.$$(basename $$file | cut -d. -f2).sdc || exit 1; done
 	$(CHECK_PYTHON) scripts/floorplan_note.py cle_top_m3 > $(HANDOFF_M3_DIR)/cle_top_m3/floorplan.txt
 	printf '%s\n' "$$HANDOFF_M3_README" > $(HANDOFF_M3_DIR)/README.txt
+	printf '%s\n' "$$HANDOFF_M3_PRODUCT" > $(HANDOFF_M3_DIR)/PRODUCT.txt
 	ls -l $(HANDOFF_M3_DIR)/*
+
+# NAMES OF THE TWO PRODUCTS
+# The two-MAC and three-MAC designs must keep the same modules, ports and
+# instance names, apart from what CLE_MACS_PER_SLICE=3 adds. Synthesis
+# flattens both levels, so each design is elaborated from RTL with its
+# hierarchy kept and the cells and SRAMs as black boxes. Release 1.3's
+# patched copy is the two-MAC reference, and the base RTL is held to it too.
+NAMES_DIR := $(CHECK_DIR)/names
+NAMES_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(foreach macro,$(MACROS_cle_slice) $(MACROS_cle_top),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
+
+# $(call name_design,RTL FOLDER,DEFINES,OUTPUT PREFIX): cle_top as Yosys JSON
+name_design = rm -f $(3).json && yosys -q -l $(3).log -p "read_liberty -lib $(NAMES_LIBS); \
+	read_slang $(2) -I $(1) $(1)/common/*.v $(1)/slice/*.v $(1)/top/*.v --top cle_top --keep-hierarchy; \
+	hierarchy -check -top cle_top; write_json $(3).json" > /dev/null 2>&1 || { tail -20 $(3).log; false; }
+
+.PHONY: check-names check-names-bad
+check-names: eco-sources
+	@mkdir -p $(NAMES_DIR)
+	@$(call name_design,$(ECO_SRC)/rtl,,$(NAMES_DIR)/two_mac)
+	@$(call name_design,$(ECO_SRC)/rtl,-D CLE_MACS_PER_SLICE=3,$(NAMES_DIR)/three_mac)
+	@$(call name_design,rtl,,$(NAMES_DIR)/base)
+	$(call check_run,$(CHECK_PYTHON) scripts/name_check.py $(NAMES_DIR)/two_mac.json $(NAMES_DIR)/three_mac.json --expect define > $(NAMES_DIR)/products.log 2>&1,$(NAMES_DIR)/products.log)
+	$(call check_run,$(CHECK_PYTHON) scripts/name_check.py $(NAMES_DIR)/base.json $(NAMES_DIR)/two_mac.json --expect patch --labels base patched > $(NAMES_DIR)/patch.log 2>&1,$(NAMES_DIR)/patch.log)
+
+# Seen to fail: the three-MAC copy with bank 5 named u_bank_5.
+NAMES_BAD_RTL := $(NAMES_DIR)/bad_rtl
+check-names-bad: check-names
+	@rm -rf $(NAMES_BAD_RTL) && cp -r $(ECO_SRC)/rtl $(NAMES_BAD_RTL)
+	@sed -i 's/^\( *cle_bank \)u_bank5 (/\1u_bank_5 (/' $(NAMES_BAD_RTL)/top/cle_top.v
+	@[ $$(diff $(ECO_SRC)/rtl/top/cle_top.v $(NAMES_BAD_RTL)/top/cle_top.v | grep -c '^>') -eq 1 ] || { echo "u_bank5 not renamed once in $(NAMES_BAD_RTL)/top/cle_top.v"; exit 1; }
+	@$(call name_design,$(NAMES_BAD_RTL),-D CLE_MACS_PER_SLICE=3,$(NAMES_DIR)/renamed)
+	@if $(CHECK_PYTHON) scripts/name_check.py $(NAMES_DIR)/two_mac.json $(NAMES_DIR)/renamed.json --expect define > $(NAMES_DIR)/bad.log 2>&1; then \
+		echo "name_check passed a renamed bank, see $(NAMES_DIR)/bad.log"; exit 1; \
+	fi; grep -q '^  FAIL cle_top: instance u_bank5 (cle_bank) only in the two-MAC design$$' $(NAMES_DIR)/bad.log || { echo "name_check did not judge the renamed bank, see $(NAMES_DIR)/bad.log"; exit 1; }
+	@grep '^  FAIL\|^name_check: FAIL' $(NAMES_DIR)/bad.log
+	@echo "name_check: a renamed bank fails, as it must"
+
+# HAND-OFF CHECK OF THE DERIVATIVE
+# Every file of build/handoff_m3/ must be the same as the derivative's build
+# file it was copied from, differ from the two-MAC views and carry the
+# derivative's marks. The two-MAC views are read from build/handoff/ or from
+# the two-MAC build, so they must be built too.
+HANDOFF_CHECK_DIR := $(CHECK_DIR)/handoff
+
+.PHONY: check-handoff-m3 check-handoff-m3-bad
+check-handoff-m3:
+	$(call check_run,$(CHECK_PYTHON) scripts/handoff_check.py $(HANDOFF_M3_DIR) --scratch $(HANDOFF_CHECK_DIR) > $(HANDOFF_CHECK_DIR)/handoff_m3.log 2>&1,$(HANDOFF_CHECK_DIR)/handoff_m3.log)
+
+# Seen to fail: a copy of the hand-off with the two-MAC slice LEF in place of
+# the derivative's. The copy is made of hard links, so the LEF is removed
+# before the other is copied in, to leave build/handoff_m3/ as it is.
+HANDOFF_BAD_DIR := $(HANDOFF_CHECK_DIR)/bad
+check-handoff-m3-bad:
+	@rm -rf $(HANDOFF_BAD_DIR) && mkdir -p $(HANDOFF_CHECK_DIR) && cp -al $(HANDOFF_M3_DIR) $(HANDOFF_BAD_DIR)
+	@lef=$$(ls $(HANDOFF_DIR)/cle_slice/cle_slice.lef build/cle_slice/abstract/cle_slice.lef 2>/dev/null | head -1); \
+	[ -n "$$lef" ] || { echo "no two-MAC slice LEF for the copy"; exit 1; }; \
+	rm -f $(HANDOFF_BAD_DIR)/cle_slice_m3/cle_slice_m3.lef && cp $$lef $(HANDOFF_BAD_DIR)/cle_slice_m3/cle_slice_m3.lef && \
+	echo "$$lef in place of cle_slice_m3/cle_slice_m3.lef"
+	@if $(CHECK_PYTHON) scripts/handoff_check.py $(HANDOFF_BAD_DIR) --scratch $(HANDOFF_CHECK_DIR) > $(HANDOFF_CHECK_DIR)/bad.log 2>&1; then \
+		echo "handoff_check passed the two-MAC slice LEF, see $(HANDOFF_CHECK_DIR)/bad.log"; exit 1; \
+	fi; grep -q '^  FAIL cle_slice_m3/cle_slice_m3.lef: same SHA-256 as the two-MAC ' $(HANDOFF_CHECK_DIR)/bad.log || { echo "handoff_check did not judge the two-MAC slice LEF, see $(HANDOFF_CHECK_DIR)/bad.log"; exit 1; }
+	@grep '^  FAIL cle_slice_m3/\|^handoff_check: FAIL' $(HANDOFF_CHECK_DIR)/bad.log
+	@echo "handoff_check: the two-MAC slice LEF fails, as it must"
