@@ -209,6 +209,17 @@ edge_vector,        vector registers, and the words that the eight bank   Specif
 edge_bank,          SRAMs and the two FIFO SRAMs address, keep between a  Clocks, resets and
 edge_fifo_ram       quarter and three quarters of a core period after     crossings
                     each rising edge of ``clk_core``
+answer_hold         ``core_rdata`` and ``core_err`` of ``u_cfg`` change   Specification,
+                    only at an edge that raises ``core_ack``              Power
+mac_hold            the products and sums of every MAC hold through a     Specification,
+                    cycle with no step of its slice in the product or     Power
+                    sum stage
+reset_step          the twelve filter step flags of every slice read      Specification, MAC
+                    zero 1 ps after the core reset falls and in every     and accumulate
+                    cycle of the reset
+ack_fifo_write,     each side of the FIFO raises its clear acknowledge    Specification,
+ack_fifo_read       only at an edge that it starts closed, a cycle after  Clocks, resets and
+                    it has closed and cleared its pointer                 crossings
 =================== ===================================================== ===================
 
 The ``reset_core`` run lands a core reset in a run of twelve permutes at
@@ -217,6 +228,39 @@ the reset falls. The probe reads every accumulator of every slice, as many
 as ``CLE_MACS_PER_SLICE`` gives. ``make bench-probe-m3`` builds it on
 release 1.3's patched copy with three MACs a slice and runs the run list of
 the three-MAC top's design file.
+
+The control draw of the three-MAC top's mutant check leaves five survivors
+(mutants 95, 96, 97, 104 and 106), and no port shows any of them. Four of
+them have a check here:
+
+- ``mac_hold`` covers mutant 95, whose MAC gates in slice 3 stay open. The
+  accumulators take the sums only in the accumulate stage, so the extra
+  loads reach no port, but the MACs then load in every cycle against the
+  gating of Specification, Power. Its fault ``mac_gate`` opens the MAC gates
+  of every slice.
+- ``answer_hold`` covers mutant 96, which also loads the answer register
+  with the header word that returns ahead of a slice register's value. The
+  value word loads it again in the next cycle, together with ``core_ack``,
+  and the ring node reads the answer only once it sees ``core_ack``. Its
+  fault ``answer_gate`` is the mutant's own edit.
+- ``reset_step`` covers mutant 106, which takes the reset off ``acc_step``
+  of slice 2. The flag then clears at the first clock edge in reset, and the
+  accumulators that it would clock are held in reset until then. Its fault
+  ``acc_step_reset`` does the same in every slice.
+- ``ack_fifo_read`` covers mutant 104, whose read side raises its clear
+  acknowledge at the edge that closes it. That brings the write side's
+  reopening forward by at most one symbol cycle, and the interface gives no
+  cycle count for the exchange. Its fault ``rd_ack_open`` is the mutant's
+  own edit. ``ack_fifo_write`` checks the write side against the same edit
+  there (``wr_ack_open``).
+
+Mutant 97 has no check, because it is equivalent. It loads the row register
+of lane 2's address generator in every cycle instead of only with
+``addr_load``. A filter read takes the row in the cycle after its load. A
+load or store lane that is held back takes it later, but its operation stays
+at the head of the operation FIFO until its last lane goes, so every extra
+load writes the same row again. The fault put into a copy of the patched RTL
+passed all 22 runs of the probe at three MACs, bench and probe checks alike.
 
 Seen to fail: ``make bench-probe-bad`` copies the RTL once for each fault of
 ``scripts/probe_faults.py``, builds the probe on the copy and passes only if
@@ -229,9 +273,12 @@ gate always open, and vector registers that keep their value in reset. Each
 fault failed its own check (run 14). ``make bench-probe-m3-bad`` puts the
 same faults into the patched copy, and one more, the third accumulator of
 each slice without its reset, and runs the probe at three MACs (run 16).
+It also puts in the five faults above, each of which failed its own check.
+The two-MAC list of ``make bench-probe-bad`` does not carry them.
 
 Not checked: the crossbar's priority chain, which no operation sequence
-reaches, and the tap SRAMs. The sign-off's mutant check does not run the
+reaches, the address generators' rows between loads, which nothing reads,
+and the tap SRAMs. The sign-off's mutant check does not run the
 probe, so its figure does not count these checks.
 
 Scan shift

@@ -87,6 +87,33 @@ FAULTS = {
     "vector_reset": ("slice/slice_vrf.v", [
         ("                    value <= 32'd0;\n", "                    value <= value;\n"),
     ]),
+    # the MAC clock gates of every slice always open
+    "mac_gate": ("slice/slice_ctrl.v", [
+        ("    assign mac_enable = product_step | sum_step;\n", "    assign mac_enable = 1'b1;\n"),
+    ]),
+    # the step flag of the accumulate stage of every slice without its reset,
+    # so that it clears only at a clock edge in reset
+    "acc_step_reset": ("slice/slice_ctrl.v", [
+        ("            acc_step <= 1'b0;\n", ""),
+        ("            acc_step <= sum_step;\n", ""),
+        ("    assign mac_enable = product_step | sum_step;\n",
+         "    always @(posedge clk) begin\n"
+         "        acc_step <= sum_step;\n"
+         "    end\n\n"
+         "    assign mac_enable = product_step | sum_step;\n"),
+    ]),
+    # the answer register loading with every word that returns from the slices
+    "answer_gate": ("top/cle_cfg_regs.v", [
+        ("(access_state == ACC_SLICE_VALUE && cfg_in_valid);\n", "cfg_in_valid;\n"),
+    ]),
+    # the FIFO's read side acknowledging a clear at the edge that closes it
+    "rd_ack_open": ("top/cle_sym_fifo.v", [
+        ("rd_clear_ack <= wr_clear_req_seen && rd_state != XCH_OPEN;\n", "rd_clear_ack <= wr_clear_req_seen;\n"),
+    ]),
+    # the FIFO's write side acknowledging a clear at the edge that closes it
+    "wr_ack_open": ("top/cle_sym_fifo.v", [
+        ("wr_clear_ack <= rd_clear_req_seen && wr_state != XCH_OPEN;\n", "wr_clear_ack <= rd_clear_req_seen;\n"),
+    ]),
 }
 
 

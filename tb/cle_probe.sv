@@ -64,6 +64,77 @@ module cle_probe_tb;
     sample_outputs();
   end
 
+  // ANSWER REGISTER
+  // core_rdata and core_err load only with an answer, at the edge that raises
+  // core_ack. As with the permute output, the acknowledge is read 1 ps after
+  // each edge, before a reset can clear it.
+  logic [16:0] answer;
+  logic answer_ack = 1'b0;
+  bit answer_given = 0;
+  bit answer_sampled = 0;
+
+  always @(posedge bench.clk_core) begin
+    #0.001;
+    if (bench.dut.u_cfg.core_ack === 1'b1 && answer_ack !== 1'b1) answer_given = 1;
+    answer_ack = bench.dut.u_cfg.core_ack;
+  end
+
+  always @(posedge bench.clk_core) begin
+    #(bench.core_period / 4.0);
+    if (answer_sampled && {bench.dut.u_cfg.core_err, bench.dut.u_cfg.core_rdata} !== answer && !answer_given) begin
+      miss("answer_hold", $sformatf("core_rdata changed from %04h to %04h with no answer given",
+                                    answer[15:0], bench.dut.u_cfg.core_rdata));
+    end
+    answer = {bench.dut.u_cfg.core_err, bench.dut.u_cfg.core_rdata};
+    answer_given = 0;
+    answer_sampled = 1;
+  end
+
+  // MAC PIPELINE GATES
+  // The products and sums of a MAC load only at an edge that ends a cycle
+  // with a step of its slice in the product or sum stage. The stage flags
+  // are read in place of the gate's own enable.
+  typedef logic [145:0] macs_t [4][MACS];
+
+  macs_t mac_state;
+  macs_t mac_sample;
+  logic [3:0] mac_steps;
+  logic [3:0] mac_sample_steps;
+  bit mac_sampled = 0;
+
+  `define PROBE_MAC(s, k) \
+    {bench.dut.u_slice``s.g_mac[k].u_mac.product_ii, bench.dut.u_slice``s.g_mac[k].u_mac.product_qq, \
+     bench.dut.u_slice``s.g_mac[k].u_mac.product_iq, bench.dut.u_slice``s.g_mac[k].u_mac.product_qi, \
+     bench.dut.u_slice``s.g_mac[k].u_mac.sum_i, bench.dut.u_slice``s.g_mac[k].u_mac.sum_q}
+
+  `define PROBE_MAC_STEP(s) \
+    (bench.dut.u_slice``s.u_ctrl.product_step | bench.dut.u_slice``s.u_ctrl.sum_step)
+
+  for (genvar k = 0; k < MACS; k++) begin : g_mac_state
+    assign mac_state[0][k] = `PROBE_MAC(0, k);
+    assign mac_state[1][k] = `PROBE_MAC(1, k);
+    assign mac_state[2][k] = `PROBE_MAC(2, k);
+    assign mac_state[3][k] = `PROBE_MAC(3, k);
+  end
+
+  assign mac_steps = {`PROBE_MAC_STEP(3), `PROBE_MAC_STEP(2), `PROBE_MAC_STEP(1), `PROBE_MAC_STEP(0)};
+
+  always @(posedge bench.clk_core) begin
+    #(bench.core_period / 4.0);
+    if (mac_sampled) begin
+      for (int s = 0; s < 4; s++) begin
+        for (int k = 0; k < MACS; k++) begin
+          if (!mac_sample_steps[s] && mac_state[s][k] !== mac_sample[s][k]) begin
+            miss("mac_hold", $sformatf("slice %0d MAC %0d loaded with no step in its product or sum stage", s, k));
+          end
+        end
+      end
+    end
+    mac_sample = mac_state;
+    mac_sample_steps = mac_steps;
+    mac_sampled = 1;
+  end
+
   // CORE RESET VALUES
   // Vector registers and accumulators read zero while the core is in reset.
   typedef logic [31:0] vectors_t [4][8];
@@ -112,6 +183,47 @@ module cle_probe_tb;
     end
   end
 
+  // STEP FLAGS IN RESET
+  // The core reset clears the filter step flags at once, together with the
+  // accumulators. A flag that waits for a clock edge is seen 1 ps after the
+  // reset falls.
+  typedef logic [11:0] step_flags_t [4];
+
+  `define PROBE_STEP_FLAGS(s) \
+    {bench.dut.u_slice``s.u_ctrl.window_read, bench.dut.u_slice``s.u_ctrl.capture_first, \
+     bench.dut.u_slice``s.u_ctrl.capture_last, bench.dut.u_slice``s.u_ctrl.product_step, \
+     bench.dut.u_slice``s.u_ctrl.product_first, bench.dut.u_slice``s.u_ctrl.product_last, \
+     bench.dut.u_slice``s.u_ctrl.sum_step, bench.dut.u_slice``s.u_ctrl.sum_first, \
+     bench.dut.u_slice``s.u_ctrl.sum_last, bench.dut.u_slice``s.u_ctrl.acc_step, \
+     bench.dut.u_slice``s.u_ctrl.acc_first, bench.dut.u_slice``s.u_ctrl.acc_last}
+
+  function automatic step_flags_t step_flags();
+    step_flags_t flags;
+    flags[0] = `PROBE_STEP_FLAGS(0);
+    flags[1] = `PROBE_STEP_FLAGS(1);
+    flags[2] = `PROBE_STEP_FLAGS(2);
+    flags[3] = `PROBE_STEP_FLAGS(3);
+    return flags;
+  endfunction
+
+  function automatic void check_step_flags(string moment);
+    step_flags_t flags;
+    flags = step_flags();
+    for (int s = 0; s < 4; s++) begin
+      if (flags[s] !== 12'd0) miss("reset_step", $sformatf("slice %0d step flags read %03h %s", s, flags[s], moment));
+    end
+  endfunction
+
+  always @(negedge bench.dut.core_rst_n) begin
+    #0.001;
+    check_step_flags("as the reset falls");
+  end
+
+  always @(posedge bench.clk_core) begin
+    #(bench.core_period / 4.0);
+    if (!bench.dut.core_rst_n) check_step_flags("in reset");
+  end
+
   // FIFO SYNCHRONIZERS IN RESET
   // Each side of the symbol FIFO clears its own synchronizers in its reset.
   function automatic bit write_side_clear();
@@ -156,6 +268,31 @@ module cle_probe_tb;
   always @(posedge bench.clk_sym) begin
     #(16.276 / 4.0);
     if (!bench.rst_sym_n && !read_side_clear()) miss("reset_fifo_read", "a read-side synchronizer is set in symbol reset");
+  end
+
+  // FIFO CLEAR ACKNOWLEDGE
+  // Each side of the symbol FIFO raises its clear acknowledge a cycle after
+  // it has closed and cleared its pointer, so never at an edge that it
+  // starts from the open state.
+  localparam logic [1:0] FIFO_OPEN = 2'd3;
+
+  logic [1:0] write_state_before = 2'd0;
+  logic [1:0] read_state_before = 2'd0;
+
+  always @(posedge bench.clk_core) begin
+    #(bench.core_period / 4.0);
+    if (bench.dut.u_fifo.wr_clear_ack === 1'b1 && write_state_before === FIFO_OPEN) begin
+      miss("ack_fifo_write", "the write side acknowledged a clear at the edge that closed it");
+    end
+    write_state_before = bench.dut.u_fifo.wr_state;
+  end
+
+  always @(posedge bench.clk_sym) begin
+    #(16.276 / 4.0);
+    if (bench.dut.u_fifo.rd_clear_ack === 1'b1 && read_state_before === FIFO_OPEN) begin
+      miss("ack_fifo_read", "the read side acknowledged a clear at the edge that closed it");
+    end
+    read_state_before = bench.dut.u_fifo.rd_state;
   end
 
   // RISING-EDGE WRITES
