@@ -47,6 +47,9 @@ Make target                  Script                           Result
 ``cle_top_m3-check-*``,      as for ``cle_top`` and           as for those levels, under ``cle_top_m3``
 ``cle_slice_m3-check-*``     ``cle_slice``                    and ``cle_slice_m3``
 ``check-xprop-m3``           ``scripts/xprop_tb.sv``          ``xprop/rtl_m3.log``
+``TOP-check-antennas``       ``scripts/slice_antennas.tcl``,  ``antenna/TOP.log``, ``antenna/TOP.csv``
+                             ``scripts/slice_antennas.py``
+``check-antennas-bad``       ``scripts/slice_antennas.tcl``   ``antenna/bad/cle_top_m3.log``
 ``check-names``              ``scripts/name_check.py``        ``names/products.log``, ``names/patch.log``
 ``check-names-bad``          ``scripts/name_check.py``        ``names/bad.log``
 ``check-handoff-m3``         ``scripts/handoff_check.py``     ``handoff/handoff_m3.log``
@@ -555,8 +558,8 @@ top, written by ``scripts/floorplan_note.py`` from the floorplan log, the
 floorplan check and the load return path report. The folder is kept apart
 from ``build/handoff/``, which ``make handoff`` clears.
 
-On the derivative's build every check of ``make m3-checks`` passes, and
-each bad-input target fails as it must:
+On the derivative's closed layout (run 17) every check of ``make
+m3-checks`` passes, and each bad-input target fails as it must:
 
 =============================== ==================== ====================
 Figure                          cle_top              cle_top_m3
@@ -564,12 +567,12 @@ Figure                          cle_top              cle_top_m3
 die                             2882.88 x 2060.10 um 3035.04 x 2169.72 um
 slice                           1004.16 x 638.82 um  1071.84 x 680.40 um
 flat timing, setup / hold       +0.482 / +0.103 ns   +0.354 / +0.099 ns
-load return path, setup / hold  +1.312 / +0.163 ns   +1.242 / +0.161 ns
+load return path, setup / hold  +1.312 / +0.163 ns   +1.243 / +0.161 ns
 farthest bank (return path)     bank 4               bank 2
-slice budget, late / early      4.199 / 0.020 ns     3.789 / 0.035 ns
+slice budget, late / early      4.199 / 0.020 ns     3.821 / 0.029 ns
 longest chain                   772 flops            844 flops
 shift of one pattern            30.88 us             33.76 us
-``clk_core`` skew, slow         0.265 ns             0.257 ns
+``clk_core`` skew, slow         0.265 ns             0.226 ns
 spare cells, share of logic     962, 2.48%           871, 2.20%
 largest register distance       137.9 um             148.3 um
 =============================== ==================== ====================
@@ -578,16 +581,40 @@ The slice's chains hold 661 flops each (580 and 581 at two MACs), and its
 442 spare cells are 1.72% of its logic, with every register within 131.2
 um of a group. The top's flat timing is set by the slice's own worst path
 (``g_mac[0].u_mac.product_iq[22]``, +0.354 ns as in the slice alone). Over
-the whole load path the least setup slack is +1.022 ns, on the request leg
+the whole load path the least setup slack is +1.023 ns, on the request leg
 1-2 of bank 3, so the farthest bank differs between the two halves.
 
 Seen to fail on the derivative: the twentyfold capacitance failed 72 load
 path items, the moved macros 10 floorplan items, the two-MAC slice gave core
 chains of 762 to 844 flops, the slice without 20 spare groups 0.71% of
-logic, the 1.0 ns budget 52 items and the tighter port conditions 82 items.
+logic, the 1.0 ns budget 52 items and the tighter port conditions 80 items
+(82 on run 16's layout). Antenna limits of 100 failed 184 slice pins, and
+the renamed bank and the two-MAC slice LEF failed the name and hand-off
+checks.
 
 Not checked: that the two builds are never read into one design, since
 their names are the same.
+
+Antennas at the slice inputs
+----------------------------
+
+A top reaches its slices only at their pins, so the antenna rules at those
+pins rest on the slice abstract. The abstract gives each input's gate area
+on the layer where the slice's own wiring first reaches the gate, and the
+router reads it so. The sign-off's check counts the same gate from the
+pin's own layer. ``make TOP-check-antennas`` reads the top's final DEF with
+the abstract as handed off and runs the router's antenna check twice, with
+the abstract as written and with a copy whose gate areas stand on the pin
+layer. ``scripts/slice_antennas.py`` takes the worst ratio of every slice
+input pin from both reports, against its limit, writes them all to
+``antenna/TOP.csv`` and prints the five worst of each reading. A pin over
+its limit in either reading, a slice input missing from a report, or a line
+that it cannot parse fails the check. ``checks`` runs it on ``cle_top`` and
+``cle_top_eco``, ``m3-checks`` on ``cle_top_m3``.
+
+Seen to fail: ``check-antennas-bad`` reads the three-MAC top with a copy of
+the technology LEF whose cumulative area limits are cut from 200 to 100,
+and the check fails 184 slice pins (run 17).
 
 Names of the two products
 -------------------------

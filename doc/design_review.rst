@@ -31,7 +31,8 @@ and E12.
 Findings D1 to D5 come from a review of the plan of release 1.4, the
 three-MAC derivative, by one reader who had the requirements, the plan and
 the design's files. All five are fixed in the derivative's first full pass
-(run 16).
+(run 16). D6 to D10 came with the derivative's closure (run 17). D6, D8,
+D9 and D10 are fixed, and D7 stays a weakness.
 
 .. list-table::
    :header-rows: 1
@@ -632,3 +633,60 @@ the design's files. All five are fixed in the derivative's first full pass
        ``11 passed, 0 failed`` in 785 s on 15 cores, the two new checks
        taking 80 and 122 s.
      - the timed ``.ci/run`` (run 16)
+   * - D6
+     - The sign-off failed the three-MAC top on ``issue_uop[41]`` at
+       ``u_slice0`` (Metal4, 218.02 against 200), where the router's own
+       check passed. The slice abstract gives that input's gate on Metal5,
+       where the slice's bridge reaches it, and the router counts the gate
+       from there. The sign-off counts it from the pin's layer. The router's
+       reading is the right one for the real layout, the sign-off's is the
+       stricter one.
+     - serious
+     - The derivative's route stage and every ECO round put the slices on a
+       copy of the abstract with each gate area on its pin's layer, so the
+       router repairs against the stricter reading. A database read again
+       takes the abstract back, which the first try of the fix showed.
+     - the sign-off's antenna check of ``cle_top_m3``, and ``make
+       cle_top_m3-check-antennas`` over all 932 slice input pins (run 17)
+   * - D7
+     - Both two-MAC tops and the three-MAC top route their broadcast nets
+       into the slices to the antenna limit. Their worst slice input stands
+       at 198.71 (two-MAC) and 198.79 (three-MAC) against 200 in both
+       readings, so they pass by 0.6%.
+     - weakness
+     - None. The two-MAC layouts keep their released checksums, and the
+       derivative's repairs end at the limit as the router sets it.
+     - ``make TOP-check-antennas`` on all three tops (run 17)
+   * - D8
+     - Nothing checked that both products keep the same module, port and
+       instance names, which the chip's netlist and test wrapper assume.
+     - moderate
+     - ``make check-names`` elaborates both products and the base RTL with
+       the hierarchy kept and allows only the third MAC and the two ports
+       that the define widens.
+     - ``check-names`` and ``check-names-bad``, a renamed bank (run 17)
+   * - D9
+     - Both products name the slice ``cle_slice`` in GDS, LEF and Liberty,
+       so a view of the wrong product could pass into a chip library
+       unnoticed.
+     - moderate
+     - A chip library holds one product. The derivative's hand-off carries
+       ``PRODUCT.txt``, and ``make check-handoff-m3`` holds each file to its
+       origin in the derivative's build, to differ from the two-MAC views
+       and to carry the derivative's marks.
+     - ``check-handoff-m3`` and ``check-handoff-m3-bad``, the two-MAC slice
+       LEF in place (run 17)
+   * - D10
+     - Five survivors of the three-MAC top's control draw had no test of
+       their own: slice 3's MAC gates always open (95), the answer register
+       loaded with the header word (96), lane 2's row register loaded every
+       cycle (97), the FIFO's read side acknowledging a clear as it closes
+       (104) and slice 2's ``acc_step`` without reset (106). No port shows
+       any of them.
+     - moderate
+     - Probe checks ``mac_hold``, ``answer_hold``, ``ack_fifo_read``,
+       ``ack_fifo_write`` and ``reset_step``. Mutant 97 is equivalent,
+       since the operation stays at the head of its FIFO until its last
+       lane goes, and has no test.
+     - ``make bench-probe-m3`` and ``make bench-probe-m3-bad``, which
+       failed on each of the five new faults (run 17)

@@ -372,7 +372,15 @@ Three-MAC derivative
 
 The derivative (``cle_slice_m3`` in ``cle_top_m3``) is laid out by the same
 scripts and rules, so both outlines follow from the synthesized size alone.
-The figures are from the first full pass of the derivative (run 16).
+The outlines, utilization and macro positions are those of the first full
+pass (run 16), which the closure of run 17 kept. The load path figures are
+from flat timing of the closed layout (run 17).
+
+.. image:: img/cle_top_m3_placed.png
+   :width: 560
+
+The picture shows the placed top, with the slices, banks and symbol FIFO
+memories named and the keep-out in the northeast corner.
 
 The slice's floorplan starts at 52% utilization from the synthesized cell and
 macro area, 359,673 um2 for 21,371 cells with the tap SRAM, on a 1.6:1 core.
@@ -429,26 +437,48 @@ Utilization, by the flow's own report of cell and macro area over the core,
 is 66% at floorplan and 68% routed (67% and 69% in the two-MAC top).
 
 The bank strip is 6% longer, so the load path was timed again from flat
-timing (``make cle_top_m3-check-load``, both levels routed, functional
-mode). The least slack of each bank over its four slices is:
+timing of the closed layout (``make cle_top_m3-check-load``, both levels
+routed, functional mode, run 17). The least slack of each bank over its
+four slices is:
 
 ==== ================ ================ ================ ================
 Bank Setup, slow (ns) Hold, slow (ns)  Setup, fast (ns) Hold, fast (ns)
 ==== ================ ================ ================ ================
-0    1.334            0.454            5.715            0.161
-1    1.379            0.454            5.731            0.161
-2    1.242            0.454            5.663            0.161
-3    1.251            0.454            5.670            0.161
-4    1.343            0.454            5.714            0.161
-5    1.292            0.454            5.696            0.161
-6    1.562            0.454            5.785            0.161
-7    1.300            0.454            5.686            0.161
+0    1.334            0.440            5.715            0.161
+1    1.380            0.440            5.731            0.161
+2    1.243            0.440            5.663            0.161
+3    1.244            0.440            5.668            0.161
+4    1.346            0.440            5.717            0.161
+5    1.286            0.440            5.694            0.161
+6    1.556            0.440            5.788            0.161
+7    1.297            0.440            5.685            0.161
 ==== ================ ================ ================ ================
 
 Every worst setup is on the leg from the SRAM to the bank's capture
 register, which the bank regions keep short, so the farthest bank by slack
-is bank 2 (1.242 ns to slice 0) and not the east end of a row. The
-crossbar leg to the slices keeps at least 4.188 ns at the slow corner.
+is bank 2 and not the east end of a row. The check lists bank 2's paths
+(``build/checks/load/cle_top_m3.rpt``), the worst of each leg and slice:
+
+=========== ============================== ========== =========== ==========
+Slice       Leg                            Check      Corner      Slack (ns)
+=========== ============================== ========== =========== ==========
+0           SRAM to capture register (3-4) setup      slow        1.243
+0           capture to crossbar select     setup      slow        5.987
+            (4-5)
+0           return select to repeater      hold       fast        0.174
+            (5-6)
+1           capture to crossbar select     setup      slow        5.599
+1           return select to repeater      hold       fast        0.162
+2           capture to crossbar select     setup      slow        5.336
+2           return select to repeater      hold       fast        0.164
+3           capture to crossbar select     setup      slow        4.926
+3           return select to repeater      hold       fast        0.161
+=========== ============================== ========== =========== ==========
+
+The SRAM read of bank 2 takes 6.748 ns from ``A_CLK`` at 2.493 ns, and the
+capture register's clock arrives at 2.400 ns in the next cycle, so the
+read leg is bound by the memory and not by the wire. The crossbar leg to
+the slices keeps at least 4.092 ns at the slow corner (bank 0 to slice 3).
 Over the whole load, the request half included, the least setup slack is
-1.022 ns on the request leg of bank 3. The bench measures the latency of 7
+1.023 ns on the request leg of bank 3. The bench measures the latency of 7
 cycles on all 32 pairs.

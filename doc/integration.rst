@@ -363,6 +363,137 @@ Both tops are the design ``cle_top`` (Verilog module, LEF macro and GDS top
 cell), so the chip reads one of them, and the budget table of ``cle_top``
 stands for both.
 
+Three-MAC derivative
+--------------------
+
+The three-MAC derivative of release 1.4 is a second product of the same
+design. It gives one chip every 10.65 cycles against 15.99 and keeps the
+ports, pins by edge, clocks, resets, keep-out, power pins, modes and port
+budgets of the two-MAC block, so the chip's wiring and test wrapper are the
+same. Its block is larger, and its slices, which hold a third MAC and
+accumulator each, are different cells under the same names.
+
+Choosing a product
+^^^^^^^^^^^^^^^^^^
+
+=================================== ======================= =======================
+Figure                              Two-MAC (release 1.3)   Three-MAC (release 1.4)
+=================================== ======================= =======================
+cycles per chip, sustained          15.99                   10.65
+block outline (um)                  2882.88 x 2060.10       3035.04 x 2169.72
+block area (mm2)                    5.939                   6.585
+power, sustained workload, typical  78.9 mW                 91.9 mW
+energy per chip                     10.74 nJ                8.33 nJ
+scan shift per pattern              772 cycles, 30.88 us    844 cycles, 33.76 us
+signed off                          slice; top open on the  slice; top open on the
+                                    mutant bar              mutant bar
+=================================== ======================= =======================
+
+The chip takes the two-MAC block where 16 cycles a chip meet its chip
+rate and area or peak power binds. It takes the three-MAC block where it
+needs a chip every 11 cycles, or the lowest energy per chip at full load,
+for 0.65 mm2 and 13 mW more. Power is the sign-off's at the typical corner
+over the sustained workload run, and energy per chip is that power times
+the cycles per chip at 8.5106 ns (run records 16 and 17).
+
+One product per chip library
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Both products are the design ``cle_top`` (Verilog module, LEF macro and GDS
+top cell) around four copies of ``cle_slice``. The two slices differ in
+size, pins' antenna data, timing and contents, but not in name, so a chip
+library holds the views of one product only, and the views of the two must
+never be read into one design. The derivative's hand-off is
+``build/handoff_m3/``, with ``cle_slice_m3/`` and ``cle_top_m3/`` holding
+the views of the table above under those names, the top's floorplan note,
+``README.txt`` and ``PRODUCT.txt``:
+
+.. code-block:: text
+
+   product: three-MAC derivative
+   define: CLE_MACS_PER_SLICE=3
+   release: 1.4
+   levels: cle_slice_m3 cle_top_m3
+
+``make check-handoff-m3`` holds every file of the folder to the
+derivative's own build and to differ from the two-MAC views (project
+checks, Hand-off of the derivative). The module, port and instance names of
+both products are the same but for the third MAC of each slice
+(``make check-names``), so the chip's netlist and test wrapper serve both.
+
+Outline and pins
+^^^^^^^^^^^^^^^^
+
+The block is 3035.04 x 2169.72 um (1.399:1) with the same 300 x 300 um
+keep-out at its northeast corner. Every port keeps its edge and layer, and
+the pins are placed by the same rules along the longer edges, so their
+positions differ from the two-MAC block's. The hand-off's
+``cle_top_m3/floorplan.txt`` and the LEF give them.
+
+Slice budgets and port conditions
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The three-MAC slice was signed off against the same budgets: 5.1 ns late
+and 0 ns early on the top's side of every boundary path, 10 ns for scan in
+shift. Worst top-side delay in the functional mode at each copy of the
+closed layout (``make cle_top_m3-check-budget``, run 17, ns, late /
+early):
+
+============== ============= ============= ============= ============= ========
+Group          ``u_slice0``  ``u_slice1``  ``u_slice2``  ``u_slice3``  Budget
+============== ============= ============= ============= ============= ========
+bank request   0.579 / 0.103 0.567 / 0.059 0.593 / 0.103 0.541 / 0.048 5.1 / 0
+bank return    1.653 / 0.114 1.073 / 0.146 1.873 / 0.125 1.177 / 0.173 5.1 / 0
+permute        2.723 / 0.068 1.745 / 0.042 2.669 / 0.075 1.246 / 0.029 5.1 / 0
+reduction      3.323 / 0.128 3.376 / 0.052 3.278 / 0.127 3.358 / 0.056 5.1 / 0
+issue          3.821 / 0.117 3.766 / 0.153 3.729 / 0.176 3.783 / 0.100 5.1 / 0
+config ring    3.533 / 0.506 2.688 / 0.492 2.767 / 0.551 2.652 / 0.105 5.1 / 0
+scan           3.222 / 0.365 2.332 / 0.063 3.196 / 0.176 3.034 / 0.038 5.1 / 0
+reset          3.539 / 1.113 3.323 / 1.091 3.060 / 0.969 3.132 / 1.000 5.1 / 0
+============== ============= ============= ============= ============= ========
+
+The slice's conditions are the two-MAC slice's: each input slew at most
+1.263 ns and each output load at most 0.30 pF. At the slow corner the
+slice inputs see at most 1.085 ns (``perm_in_data[18]`` of ``u_slice0``)
+and the outputs at most 0.241 pF (``cfg_out_data[10]`` of ``u_slice0``).
+
+Clocks, scan and power
+^^^^^^^^^^^^^^^^^^^^^^
+
+Insertion delay of the closed layout (``make cle_top_m3-check-clocks``,
+run 17, no derates):
+
+============ ============================= =============================
+Clock        slow corner, mean (skew) ns   fast corner, mean (skew) ns
+============ ============================= =============================
+``clk_core`` 2.566 (0.226)                 1.016 (0.084)
+``clk_sym``  0.775 (0.134)                 0.321 (0.063)
+``clk_ring`` 0.877 (0.029)                 0.353 (0.012)
+============ ============================= =============================
+
+The ``clk_core`` figures count the top's 4,603 registers. Each slice's
+2,644 registers hang below its pin on the slice's own tree, 1.390 ns at the
+slow corner, and the top drives the slice pins at 1.161 to 1.239 ns.
+
+The 20 scan chains and both modes are those of the two-MAC block. The core
+chains hold 843 or 844 flops (limit 900), so one pattern shifts in 844
+cycles of 40 ns, 33.76 us against 30.88 us (``make cle_top_m3-check-scan``).
+
+Power is one ``VDD`` and one ``VSS`` on the top's TopMetal2 straps, as in
+the two-MAC block. The sign-off gives 91.9 mW at the typical corner on the
+sustained workload (each slice 15.45 mW in its own run) and a worst static
+IR drop of 0.047 % at the top and 0.025 % in the slice.
+
+Antenna data of the slice
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The slice LEF gives each input's gate area on the layer where the slice's
+wiring first reaches the gate, Metal5 for many inputs that the slice
+router bridged. A checker that reads the gate area without its layer counts
+the gate from the pin's layer and is stricter. The derivative's top was
+routed against that stricter reading, and ``make cle_top_m3-check-antennas``
+holds every slice input net to both readings (run 17).
+
 Open items
 ----------
 
@@ -377,3 +508,6 @@ Open items
 - A strict antenna deck on the merged top GDS was not run; the sign-off's
   antenna check passes.
 - The top's own LEF and Liberty are not read by any check.
+- The three-MAC top is not signed off either. Its sign-off run is open on
+  the mutant bar alone (25 of 30 caught, against 26), with the two-MAC
+  top's survivors and causes (``tb/pending``). Its slice is signed off.

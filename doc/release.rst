@@ -1,6 +1,129 @@
 Tinian-CLE releases
 ===================
 
+Release 1.4
+-----------
+
+Release 1.4 adds a second product of the same design, the three-MAC
+derivative, which gives one chip every 11 cycles against 16. It is built
+from release 1.3's patched RTL with ``CLE_MACS_PER_SLICE`` at 3, as the
+levels ``cle_slice_m3`` and ``cle_top_m3``, with limits of their own. The
+two-MAC engine stays as released: release 1.2's levels and release 1.3's
+ECO'd top are rebuilt byte for byte. Run record 16 gives the derivative's
+first full pass, run record 17 its closure and the release build, and the
+design review findings D1 to D10 the plan and what the closure found.
+
+Building
+^^^^^^^^
+
+::
+
+    make signoff       # the two-MAC engine, as for release 1.3
+    make signoff-m3    # the three-MAC derivative
+
+``make signoff-m3`` takes ``cle_slice_m3`` and then ``cle_top_m3`` to GDS
+and their views, runs the sign-off of each, the project's checks of the
+derivative (``make m3-checks``), writes the hand-off to
+``build/handoff_m3/`` and checks that it holds the derivative's views alone.
+That check compares each view with the two-MAC engine's, so ``make
+signoff`` runs first.
+
+Contents
+^^^^^^^^
+
+``build/handoff_m3/`` holds ``cle_slice_m3/`` and ``cle_top_m3/``, with the
+views that the two-MAC hand-off gives (GDS, LEF, Liberty at three corners,
+routed netlist, SPEF at three corners, SDC of both modes, port budgets and
+spare list), the top's floorplan note, ``README.txt`` and ``PRODUCT.txt``.
+Both products name their modules, LEF macros and GDS structures
+``cle_top`` and ``cle_slice``, so a chip library holds the views of one
+product only (integration notes, Three-MAC derivative).
+
+Changes since release 1.3
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+- Design. The same RTL and bench with ``CLE_MACS_PER_SLICE`` at 3: a third
+  MAC, accumulator and hold register in each slice, and the sequencer's
+  group of three chips (specification, Sizing). No RTL change.
+- Limits. The derivative's configurations include limits files of their
+  own, with goals of at most 11 cycles a chip, a load latency of 7, and die
+  areas of at most 735,000 um2 (slice) and 6,650,000 um2 (top), from its
+  first pass's outlines (D1).
+- Flow. A level may borrow another level's hooks and add its own, and take
+  a block from a build folder of another name. The derivative's top routes
+  against a copy of the slice abstract with every gate area on its pin's
+  layer, in the route stage and every ECO round (run 17, D6). Scan chains
+  of the derivative hold at most 900 flops (D2).
+- Checks. ``make m3-checks`` runs every project check on the derivative. New
+  checks: the antenna ratios of every slice input net of all three tops
+  (``TOP-check-antennas``, D6, D7), the names of the two products
+  (``check-names``, D8), the derivative's hand-off (``check-handoff-m3``,
+  D9), and five probe checks behind the top's control-draw survivors (D10),
+  each with a bad input that fails it.
+- CI. The three-MAC top's bench and the three-MAC slice's function check
+  (D5).
+
+Figures
+^^^^^^^
+
+From the sign-off runs and project checks of the development build of run
+record 17, with the two-MAC engine's from release 1.3's build:
+
+===================================== ======================= =======================
+Figure                                Two-MAC (1.3)           Three-MAC (1.4)
+===================================== ======================= =======================
+cycles per chip, load latency         15.99, 7                10.65, 7
+setup, slow corner (sign-off)         +0.752 ns top,          +0.989 ns top,
+                                      +0.483 ns slice         +0.355 ns slice
+hold, fast corner (sign-off)          +0.155 ns top,          +0.160 ns top,
+                                      +0.103 ns slice         +0.099 ns slice
+flat timing, setup / hold             +0.482 / +0.103 ns      +0.354 / +0.099 ns
+farthest bank, load path setup        bank 4, +1.312 ns       bank 2, +1.243 ns
+slice budgets, worst late / early     4.199 / 0.020 ns        3.821 / 0.029 ns
+die, top                              2882.88 x 2060.10 um    3035.04 x 2169.72 um
+die, slice                            1004.16 x 638.82 um     1071.84 x 680.40 um
+cells, synthesized slice / top        18,146 / 24,762         21,370 / 24,845
+power, typical                        78.9 mW                 91.9 mW
+energy per chip                       10.74 nJ                8.33 nJ
+scan, longest chain                   772 flops, 30.88 us     844 flops, 33.76 us
+worst slice input, antenna ratio      198.71 of 200           198.79 of 200
+mutants, top, all / control           80.0 / 75 %             83.3 / 75 %
+===================================== ======================= =======================
+
+Open items
+^^^^^^^^^^
+
+Two-MAC engine (releases 1.2 and 1.3):
+
+- ``cle_top`` and ``cle_top_eco`` are not signed off. Both end SIGNOFF OPEN
+  on the mutant bar alone, 24 of 30 caught against 26 (``tb/pending``).
+- Weaknesses P2, P5, P7, P13, P14, E9, E11 and E12 stand, as does the
+  reach of the ECO'd top's spares (167 registers beyond 150 um).
+- Both tops' slice inputs pass the antenna check in both readings by 0.6%
+  (198.71 against 200, D7). They stay as released.
+
+Three-MAC derivative (release 1.4):
+
+- ``cle_top_m3`` is not signed off. It ends SIGNOFF OPEN on the mutant bar
+  alone, 25 of 30 caught against 26. The five survivors are the ECO'd top's
+  and have the same causes (``tb/pending``).
+- Of the top's five control-draw survivors (draw passed at 75%, bar 70%),
+  four have a probe check that fails on the fault put in by hand. Mutant 97
+  has no test, since it is equivalent in every mode (D10).
+- Weaknesses: the top's spares reach every register within 148.3 um, 1.7 um
+  inside the rule; the scan balance within 1% is the project's own rule; the
+  slice inputs pass the antenna check by 0.6% (D7).
+- Not run: metal density, and a strict antenna deck on the release
+  layouts.
+
+Verdicts
+^^^^^^^^
+
+``make signoff``, ``make signoff-m3`` and the release bars of both
+derivative levels, run once in a clean clone of the release commit with an
+empty build folder, are recorded in ``runs/signoff/v1.4.txt``, and the
+README names the commit.
+
 Release 1.3
 -----------
 

@@ -6,35 +6,39 @@ hold are the flow's own figures at its last stage (slow and fast corners in
 one session, extracted after routing); sign-off extracts afresh and may
 differ. Area is the standard-cell and macro area that the flow reports.
 
-======================= ============ ========= ======= ======== ======== ===== ============
-Run                     Stage        WNS (ns)  TNS     Hold     Overflow DRC   Area (um2)
-======================= ============ ========= ======= ======== ======== ===== ============
-``01_slice_grid``       floorplan    n/a       n/a     n/a      n/a      n/a   n/a
-``02_slice_kit_lef``    GDS          +1.478    0.000   +0.082   0        0     384,251
-``03_slice_platform``   abstract     +1.492    0.000   +0.065   0        0     387,381
-``04_slice_pins``       abstract     +1.307    0.000   +0.096   0        0     383,955
-``05_top_fifo_column``  global route +0.421    0.000   +0.004   1,172    n/a   4,020,615
-``06_top_routed``       GDS          +0.437    0.000   +0.060   0        0     4,029,760
-``07_slices_turned``    abstract     +1.323    0.000   +0.078   0        0     383,188
-``07_slices_turned``    GDS          +0.509    0.000   +0.035   0        0     4,029,328
-``08_random_start``     abstract     +1.375    0.000   +0.085   0        0     384,458
-``08_random_start``     GDS          +0.647    0.000   +0.078   0        0     4,033,552
-``09_top_mutants``      bench        n/a       n/a     n/a      n/a      n/a   n/a
-``10_hold_eco``         slice ECO    +1.416    0.000   +0.139   0        0     386,149
-``10_hold_eco``         top ECO      +0.485    0.000   +0.139   0        0     4,035,818
-``11_top_full_drc``     GDS, DRC     n/a       n/a     n/a      n/a      0     n/a
-``12_power``            slice ECO    +0.385    0.000   +0.140   0        0     378,096
-``12_power``            top ECO      +0.652    0.000   +0.100   0        0     4,007,886
-``13_spares``           slice ECO    +0.482    0.000   +0.103   0        0     387,388
-``13_spares``           top ECO      +0.801    0.000   +0.155   0        0     4,021,517
-``13_spares``           top DRC      n/a       n/a     n/a      n/a      0     n/a
-``14_top_tests``        bench        n/a       n/a     n/a      n/a      n/a   n/a
-``15_metal_eco``        metal ECO    +0.750    0.000   +0.155   n/a      0     4,021,517
-``16_three_mac``        slice GDS    +0.354    0.000   +0.099   0        0     441,442
-``16_three_mac``        top GDS      +0.989    0.000   +0.160   0        0     4,378,996
-======================= ============ ========= ======= ======== ======== ===== ============
+========================= ============ ========= ======= ======== ======== ===== ============
+Run                       Stage        WNS (ns)  TNS     Hold     Overflow DRC   Area (um2)
+========================= ============ ========= ======= ======== ======== ===== ============
+``01_slice_grid``         floorplan    n/a       n/a     n/a      n/a      n/a   n/a
+``02_slice_kit_lef``      GDS          +1.478    0.000   +0.082   0        0     384,251
+``03_slice_platform``     abstract     +1.492    0.000   +0.065   0        0     387,381
+``04_slice_pins``         abstract     +1.307    0.000   +0.096   0        0     383,955
+``05_top_fifo_column``    global route +0.421    0.000   +0.004   1,172    n/a   4,020,615
+``06_top_routed``         GDS          +0.437    0.000   +0.060   0        0     4,029,760
+``07_slices_turned``      abstract     +1.323    0.000   +0.078   0        0     383,188
+``07_slices_turned``      GDS          +0.509    0.000   +0.035   0        0     4,029,328
+``08_random_start``       abstract     +1.375    0.000   +0.085   0        0     384,458
+``08_random_start``       GDS          +0.647    0.000   +0.078   0        0     4,033,552
+``09_top_mutants``        bench        n/a       n/a     n/a      n/a      n/a   n/a
+``10_hold_eco``           slice ECO    +1.416    0.000   +0.139   0        0     386,149
+``10_hold_eco``           top ECO      +0.485    0.000   +0.139   0        0     4,035,818
+``11_top_full_drc``       GDS, DRC     n/a       n/a     n/a      n/a      0     n/a
+``12_power``              slice ECO    +0.385    0.000   +0.140   0        0     378,096
+``12_power``              top ECO      +0.652    0.000   +0.100   0        0     4,007,886
+``13_spares``             slice ECO    +0.482    0.000   +0.103   0        0     387,388
+``13_spares``             top ECO      +0.801    0.000   +0.155   0        0     4,021,517
+``13_spares``             top DRC      n/a       n/a     n/a      n/a      0     n/a
+``14_top_tests``          bench        n/a       n/a     n/a      n/a      n/a   n/a
+``15_metal_eco``          metal ECO    +0.750    0.000   +0.155   n/a      0     4,021,517
+``16_three_mac``          slice GDS    +0.354    0.000   +0.099   0        0     441,442
+``16_three_mac``          top GDS      +0.989    0.000   +0.160   0        0     4,378,996
+``17_three_mac_closure``  top GDS      +0.989    0.000   +0.160   0        0     4,379,076
+========================= ============ ========= ======= ======== ======== ===== ============
 
-The run 16 layouts are the three-MAC derivative's first full pass
+The run 17 layout is the three-MAC top closed on its antenna breach, and
+run 17 also records release 1.4's clean-clone build of both products
+(``17_three_mac_closure.rst``; ``signoff/v1.4.txt`` and the
+``signoff/v1.4_*.txt`` excerpts). The run 16 layouts are the three-MAC derivative's first full pass
 (``16_three_mac.rst``), levels ``cle_slice_m3`` and ``cle_top_m3``, whose
 sign-off figures are the rows of those names in ``signoff.csv``. The run 15
 layout is the top of release 1.3, release 1.2's top after a metal-only ECO,
