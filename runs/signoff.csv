@@ -13,20 +13,6 @@ cle_slice,setup_slack_ns,0.483346
 cle_slice,synth_cells,18146
 cle_slice,timed_endpoints,11628
 cle_slice,wire_length_um,1.03663e+06
-cle_slice_m3,bench_cycles_per_chip,10.65
-cle_slice_m3,bench_load_latency_cycles,7
-cle_slice_m3,cell_area_um2,391954
-cle_slice_m3,core_area_um2,691711
-cle_slice_m3,die_area_um2,729280
-cle_slice_m3,excepted_endpoints,0
-cle_slice_m3,exceptions,4
-cle_slice_m3,hold_slack_ns,0.098754
-cle_slice_m3,period_ns,8.5106
-cle_slice_m3,power_mw,15.4476
-cle_slice_m3,setup_slack_ns,0.355199
-cle_slice_m3,synth_cells,21370
-cle_slice_m3,timed_endpoints,13084
-cle_slice_m3,wire_length_um,1.24709e+06
 cle_top,bench_cycles_per_chip,15.99
 cle_top,bench_load_latency_cycles,7
 cle_top,cell_area_um2,625315
@@ -57,18 +43,32 @@ cle_top_eco,setup_slack_ns,0.751753
 cle_top_eco,synth_cells,24762
 cle_top_eco,timed_endpoints,24495
 cle_top_eco,wire_length_um,4.06951e+06
+cle_slice_m3,bench_cycles_per_chip,10.65
+cle_slice_m3,bench_load_latency_cycles,7
+cle_slice_m3,cell_area_um2,391954
+cle_slice_m3,core_area_um2,691711
+cle_slice_m3,die_area_um2,729280
+cle_slice_m3,excepted_endpoints,0
+cle_slice_m3,exceptions,4
+cle_slice_m3,hold_slack_ns,0.098754
+cle_slice_m3,period_ns,8.5106
+cle_slice_m3,power_mw,15.4476
+cle_slice_m3,setup_slack_ns,0.355199
+cle_slice_m3,synth_cells,21370
+cle_slice_m3,timed_endpoints,13084
+cle_slice_m3,wire_length_um,1.24709e+06
 cle_top_m3,bench_cycles_per_chip,10.65
 cle_top_m3,bench_load_latency_cycles,7
-cle_top_m3,cell_area_um2,631584
+cle_top_m3,cell_area_um2,631663
 cle_top_m3,core_area_um2,5.11691e+06
 cle_top_m3,die_area_um2,6.58519e+06
 cle_top_m3,excepted_endpoints,4376
 cle_top_m3,exceptions,28
-cle_top_m3,hold_slack_ns,0.160054
+cle_top_m3,hold_slack_ns,0.160242
 cle_top_m3,max_delays_ns,67.3386
 cle_top_m3,period_ns,8.5106
-cle_top_m3,power_mw,91.8561
-cle_top_m3,setup_slack_ns,0.989068
+cle_top_m3,power_mw,91.8545
+cle_top_m3,setup_slack_ns,0.988964
 cle_top_m3,synth_cells,24845
 cle_top_m3,timed_endpoints,24503
-cle_top_m3,wire_length_um,4.37977e+06
+cle_top_m3,wire_length_um,4.37578e+06
