@@ -739,3 +739,17 @@ lists hold 33 groups in the slice and 74 at the top, largest distances
 ``runs/signoff/checks.txt`` with those of the ECO'd top; those of release
 1.2 in ``runs/signoff/v1.2_checks.txt`` and of release 1.0 in
 ``runs/signoff/v1.0_checks.txt``.
+
+The release 1.4 build ran the same checks again on the two-MAC engine in
+``make signoff``, and all passed (``runs/signoff/v1.4_checks.txt``). It ran
+``make m3-checks`` and the hand-off check on the three-MAC derivative in
+``make signoff-m3``, and every check passed. Each bad input failed as it
+must (``runs/signoff/v1.4_m3_checks.txt``). On the three-MAC top, flat
+timing gives +0.354 ns setup and +0.099 ns hold. The farthest bank is
+bank 2, with +1.243 ns of setup on leg 3-4 and +0.161 ns of hold at the
+fast corner. The worst top-side delay is 3.821 ns late (``u_slice0``
+issue) and the least 0.029 ns early (``u_slice3`` permute). The worst slice
+input antenna ratio is 198.79 of 200 in both readings. Twenty chains hold
+at most 844 flops. The spares reach every register within 148.3 um and are
+2.20 % of the logic cells. The names and hand-off checks pass, and the
+probe at three MACs passes 22 of 22 runs.

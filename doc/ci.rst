@@ -21,7 +21,10 @@ check taking 109 seconds. Release 1.4 adds the three-MAC top's bench and
 the three-MAC slice's function check with mutants and coverage. From a
 fresh clone of commit a762b47 with an empty ``HOME`` on 15 cores,
 ``.ci/run`` ended ``11 passed, 0 failed`` in 785 seconds, the two new
-checks taking 80 and 122 seconds. The derivative's layouts, its top's
+checks taking 80 and 122 seconds. From a fresh clone of the release
+commit 1c1a378, with an empty ``HOME``, a bare environment and
+``CI_CORES=4`` beside the release build, it ended ``11 passed, 0 failed``
+in 652 seconds (run record 17). The derivative's layouts, its top's
 mutants and its project checks stay in ``make signoff-m3``.
 
 Each level's constraints meet the sign-off's early run in CI: the slice on

@@ -656,7 +656,9 @@ D9 and D10 are fixed, and D7 stays a weakness.
      - weakness
      - None. The two-MAC layouts keep their released checksums, and the
        derivative's repairs end at the limit as the router sets it.
-     - ``make TOP-check-antennas`` on all three tops (run 17)
+     - ``make TOP-check-antennas`` on all three tops, and a strict copy of
+       the kit's antenna deck on the three-MAC top's merged GDS, which
+       reported nothing (run 17)
    * - D8
      - Nothing checked that both products keep the same module, port and
        instance names, which the chip's netlist and test wrapper assume.

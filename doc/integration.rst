@@ -492,7 +492,9 @@ wiring first reaches the gate, Metal5 for many inputs that the slice
 router bridged. A checker that reads the gate area without its layer counts
 the gate from the pin's layer and is stricter. The derivative's top was
 routed against that stricter reading, and ``make cle_top_m3-check-antennas``
-holds every slice input net to both readings (run 17).
+holds every slice input net to both readings (run 17). A strict copy of the
+kit's antenna deck, which reads the slice's own wiring and diodes in the
+merged GDS, reported nothing on the three-MAC top (run 17).
 
 Open items
 ----------

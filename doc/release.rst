@@ -66,8 +66,9 @@ Changes since release 1.3
 Figures
 ^^^^^^^
 
-From the sign-off runs and project checks of the development build of run
-record 17, with the two-MAC engine's from release 1.3's build:
+From the sign-off runs and project checks of the release build
+(``runs/signoff/v1.4.txt``), which equal those of the development build of
+run record 17; the two-MAC engine's equal release 1.3's:
 
 ===================================== ======================= =======================
 Figure                                Two-MAC (1.3)           Three-MAC (1.4)
@@ -113,16 +114,37 @@ Three-MAC derivative (release 1.4):
 - Weaknesses: the top's spares reach every register within 148.3 um, 1.7 um
   inside the rule; the scan balance within 1% is the project's own rule; the
   slice inputs pass the antenna check by 0.6% (D7).
-- Not run: metal density, and a strict antenna deck on the release
-  layouts.
+- Not run: metal density on either product. A strict copy of the kit's
+  antenna deck reported nothing on the three-MAC top's GDS and was not run
+  on the two-MAC tops (run 17).
 
 Verdicts
 ^^^^^^^^
 
-``make signoff``, ``make signoff-m3`` and the release bars of both
-derivative levels, run once in a clean clone of the release commit with an
-empty build folder, are recorded in ``runs/signoff/v1.4.txt``, and the
-README names the commit.
+One build of both products ran in a clean clone of the release commit
+1c1a378 (tag ``v1.4``) with an empty build folder (``runs/signoff/v1.4.txt``,
+run record 17):
+
+================================ ===================================================
+Run                              Verdict
+================================ ===================================================
+``make signoff``                 exit 0. ``cle_slice`` SIGNOFF PASS; ``cle_top`` and
+                                 ``cle_top_eco`` SIGNOFF OPEN on the mutant bar
+                                 alone; their DEF and GDS equal releases 1.2 and
+                                 1.3; every project check passes
+``make signoff-m3``              exit 0. ``cle_slice_m3`` SIGNOFF PASS (729,280 um2,
+                                 goal 735,000); ``cle_top_m3`` SIGNOFF OPEN on the
+                                 mutant bar alone (6,585,187 um2, goal 6,650,000);
+                                 ``make m3-checks`` and the hand-off check pass
+release bar, ``cle_slice_m3``    SIGNOFF PASS
+release bar, ``cle_top_m3``      SIGNOFF FAIL on the mutant bar alone, which the
+                                 release bars do not leave open
+``make cle_top_m3-drc-full``     ``drc`` PASS, the kit's main and extra rules
+================================ ===================================================
+
+Its layouts and figures equal those of the development build of run
+record 17. CI (``.ci/run``) in a fresh clone of the release commit with an
+empty ``HOME`` ended ``11 passed, 0 failed`` in 652 s.
 
 Release 1.3
 -----------

@@ -211,3 +211,80 @@ lane keeps its operation at the head of the operation FIFO, so each extra
 load writes the same row again. It stays untested. The two-MAC probe's
 fault list does not carry the five new faults, so they were not run on the
 two-MAC RTL.
+
+Strict antenna deck
+-------------------
+
+The sign-off's ``layout`` check and the router's both read the slice from
+its abstract. A stricter reading of the merged GDS, with the slice's real
+wiring and diodes in it, is a copy of the kit's KLayout antenna deck that
+credits a diode to a net only on the layers at and above the one where the
+diode joins it, and never as a flag for the whole net. The copy is made
+from the kit at run time and not kept here::
+
+    D=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+    sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/' \
+        -e 's/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+        -e "s|^ *script_dir = .*|script_dir = '$D'|" $D/antenna.drc > strict.drc
+    klayout -b -r strict.drc -rd input=final.gds -rd topcell=cle_top -rd report=strict.lyrdb
+
+On the release build's closed top GDS (SHA-256 ``8e9a6cbd...``, KLayout
+0.30.8) it reported no item in any of its 31 rules, in 1,188 s. To see it
+fail, a second copy with the Ant.b ratio set to 100 in place of the kit's
+200 ran on the same GDS, and reported 7,502 items on seven metal layers
+(1,733 on TopMetal2), in 1,230 s. The deck was not run on the two-MAC tops.
+
+Release build
+-------------
+
+From a clean clone of the release commit 1c1a378 with an empty build folder,
+on a machine of 15 cores, one build of both products ran in this order
+(``runs/signoff/v1.4.txt``):
+
+=============================================== ============ ===========================================
+Step                                            Time         Result
+=============================================== ============ ===========================================
+layouts of both products                        11 min 34 s  two-MAC DEF and GDS equal releases 1.2 and
+                                                             1.3; derivative to GDS and views
+``make signoff``                                36 min 04 s  exit 0: ``cle_slice`` PASS, ``cle_top`` and
+                                                             ``cle_top_eco`` OPEN on mutants, checks pass
+``make signoff-m3``                             25 min 39 s  exit 0: ``cle_slice_m3`` PASS, ``cle_top_m3``
+                                                             OPEN on mutants, ``m3-checks`` and hand-off
+                                                             check pass
+release bar, ``cle_slice_m3``                   4 min 13 s   SIGNOFF PASS
+release bar, ``cle_top_m3``                     9 min 37 s   SIGNOFF FAIL on the mutant bar alone
+``make cle_top_m3-drc-full``                    26 min       PASS, main and extra rules (slices by their
+                                                             own run); beside the release bars and the
+                                                             end of ``make signoff-m3``
+=============================================== ============ ===========================================
+
+The first step was ``make -j2 cle_top_eco-release-check cle_top_eco-synth
+cle_top_m3-abstract cle_slice_m3-abstract``, two make jobs of eight layout
+threads each, which built the stages that ``make signoff`` and ``make
+signoff-m3`` then found built.
+
+The derivative's slice DEF and GDS equal run 16's, and its top's equal the
+closed layout of the development build above (DEF ``a5ce9c00...``, GDS
+``8e9a6cbd...``; the full sums are in ``runs/signoff/v1.4.txt``). Every
+sign-off and project-check figure that this record gives for the
+development build is the same in the release build. The development build
+ran on another machine whose build folder was not kept, so its times are
+not compared. ``runs/signoff.csv`` now holds the release build's sign-off
+figures of all five levels (``scripts/record_figures.py``, which now reads
+the derivative's reports too); the two-MAC rows did not change.
+
+CI
+--
+
+``.ci/run`` in a fresh clone of the release commit, with an empty ``HOME``,
+a bare environment (``env -i`` with ``PATH``, ``HOME``, ``PDK_ROOT`` and
+``FLOW_HOME``) and ``CI_CORES=4``, ran beside the release build's first step
+and ended ``11 passed, 0 failed`` in 652 s.
+
+Not done
+--------
+
+- Metal density was not checked on either product.
+- The strict antenna deck was not run on the two-MAC tops; they stay as
+  released.
+- Mutant 97 of the top's control draw has no test, since it is equivalent.

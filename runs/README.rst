@@ -39,8 +39,10 @@ The run 17 layout is the three-MAC top closed on its antenna breach, and
 run 17 also records release 1.4's clean-clone build of both products
 (``17_three_mac_closure.rst``; ``signoff/v1.4.txt`` and the
 ``signoff/v1.4_*.txt`` excerpts). The run 16 layouts are the three-MAC derivative's first full pass
-(``16_three_mac.rst``), levels ``cle_slice_m3`` and ``cle_top_m3``, whose
-sign-off figures are the rows of those names in ``signoff.csv``. The run 15
+(``16_three_mac.rst``), levels ``cle_slice_m3`` and ``cle_top_m3``. The
+rows of those names in ``signoff.csv`` are the sign-off figures of release
+1.4's build: the slice's equal run 16's, the top's are run 17's closed
+layout. The run 15
 layout is the top of release 1.3, release 1.2's top after a metal-only ECO,
 on the same cells and area. The run 13 layouts are those of release 1.2, the
 run 12 layouts those of release 1.1, and the run 10 layouts those of release
@@ -58,5 +60,10 @@ earlier releases'. ``m3_cle_slice.txt``, ``m3_cle_top.txt``,
 ``m3_checks.txt`` and ``m3_drc_full.txt`` are excerpts of run 16's sign-off
 runs, project checks and full DRC of the top, and ``m3_checksums.txt`` holds
 its checks of the two-MAC builds and the checksums of its own layouts.
+``v1.4.txt`` sums up release 1.4's build of both products, with its times
+and the derivative's checksums. ``v1.4_checks.txt`` (the two-MAC checks and
+hand-off), ``v1.4_m3_cle_slice.txt``, ``v1.4_m3_cle_top.txt``,
+``v1.4_m3_checks.txt``, ``v1.4_m3_release.txt`` (the derivative's release
+bars) and ``v1.4_m3_drc_full.txt`` are excerpts of that build's logs.
 ``freeze.rst`` gives the outline, areas and cell counts of the RTL freeze
 layouts (run 08).
