@@ -273,13 +273,19 @@ not compared. ``runs/signoff.csv`` now holds the release build's sign-off
 figures of all five levels (``scripts/record_figures.py``, which now reads
 the derivative's reports too); the two-MAC rows did not change.
 
+After the release build, ``make -j4 bench-probe-m3-bad bench-probe-bad``
+ran again on this machine, in 2,093 s with exit 0. The probe failed on each
+of the 15 faults at three MACs and the 9 at two MACs, the five new faults
+in as many runs as in the table above.
+
 CI
 --
 
 ``.ci/run`` in a fresh clone of the release commit, with an empty ``HOME``,
 a bare environment (``env -i`` with ``PATH``, ``HOME``, ``PDK_ROOT`` and
 ``FLOW_HOME``) and ``CI_CORES=4``, ran beside the release build's first step
-and ended ``11 passed, 0 failed`` in 652 s.
+and ended ``11 passed, 0 failed`` in 652 s. The same run on the commit
+that records this build (aa1319c) ended ``11 passed, 0 failed`` in 644 s.
 
 Not done
 --------
