@@ -19,6 +19,7 @@ module cle_cfg_regs (
     input  wire         win_err_evt,
     input  wire         conflict_evt,
     input  wire         fifo_closed,
+    input  wire         discard_evt,
     input  wire [11:0]  committed,
     input  wire [11:0]  retain,
     output reg          chip_out,
@@ -119,6 +120,7 @@ module cle_cfg_regs (
     reg status_overrun;
     reg status_win_err;
     reg status_conflict;
+    reg status_discard;
 
     wire [4:0] channel = ring_addr[4:0] - 5'd16;
     wire       channel_hit = ring_addr[7:4] == 4'h1 || ring_addr[7:2] == 6'b0010_00;
@@ -136,7 +138,7 @@ module cle_cfg_regs (
         local_hit = 1'b1;
         case (ring_addr)
             8'h00: read_value = ID_VALUE;
-            8'h01: read_value = {11'd0, fifo_closed, status_conflict, status_win_err, status_overrun, idle};
+            8'h01: read_value = {10'd0, status_discard, fifo_closed, status_conflict, status_win_err, status_overrun, idle};
             8'h02: read_value = {15'd0, chip_out};
             8'h03: read_value = {10'd0, red_shift};
             8'h04: read_value = scr_init[15:0];
@@ -166,10 +168,12 @@ module cle_cfg_regs (
             status_overrun <= 1'b0;
             status_win_err <= 1'b0;
             status_conflict <= 1'b0;
+            status_discard <= 1'b0;
         end else begin
             status_overrun <= overrun_evt || (status_overrun && !(status_clear && ring_wdata[1]));
             status_win_err <= win_err_evt || (status_win_err && !(status_clear && ring_wdata[2]));
             status_conflict <= conflict_evt || (status_conflict && !(status_clear && ring_wdata[3]));
+            status_discard <= discard_evt || (status_discard && !(status_clear && ring_wdata[5]));
         end
     end
 

@@ -9,6 +9,7 @@ module cle_sym_fifo (
     input  wire         mb_last,
     output reg  [9:0]   free_words,
     output wire         wr_open,
+    output wire         discard_evt,
     input  wire         clk_sym,
     input  wire         rst_sym_n,
     output reg          sym_valid,
@@ -147,6 +148,9 @@ module cle_sym_fifo (
     wire wr_live = wr_state == XCH_OPEN && !rd_clear_req_seen;
 
     assign wr_open = wr_state == XCH_OPEN;
+
+    // A word offered while the write side is not live is lost.
+    assign discard_evt = any_word && !wr_live;
 
     // MERGE INPUT COMPACTION
     // Source 0 is the chip word, sources 1 to 4 are lanes 0 to 3.

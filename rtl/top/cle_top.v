@@ -121,6 +121,7 @@ module cle_top (
     wire                mb_last;
     wire [9:0]          free_words;
     wire                wr_open;
+    wire                fifo_discard;
 
     wire                head_valid;
     wire [63:0]         head_data;
@@ -528,6 +529,7 @@ module cle_top (
         .mb_last       (mb_last),
         .free_words    (free_words),
         .wr_open       (wr_open),
+        .discard_evt   (fifo_discard),
         .clk_sym       (clk_sym),
         .rst_sym_n     (sym_rst_n),
         .sym_valid     (sym_valid),
@@ -592,6 +594,7 @@ module cle_top (
         .win_err_evt   (win_err_evt),
         .conflict_evt  (conflict),
         .fifo_closed   (!wr_open),
+        .discard_evt   (fifo_discard),
         .committed     (committed),
         .retain        (retain)
     );
