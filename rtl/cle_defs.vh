@@ -7,7 +7,7 @@
 `endif
 
 // MICRO-OPERATION
-`define UOP_W        109
+`define UOP_W        114
 `define UOP_VOP      3:0
 `define UOP_VD       6:4
 `define UOP_VA       9:7
@@ -35,6 +35,7 @@
 `define UOP_CEN      104:100
 `define UOP_DRAIN    105
 `define UOP_DRAIN_CH 108:106
+`define UOP_RESTART  113:109
 
 // VECTOR MICRO-OPERATION CODES
 `define VOP_NOP    4'd0

@@ -91,6 +91,7 @@ module cle_slice (
     wire [4:0]         ovsf;
     wire [4:0]         close;
     wire [4:0]         cen;
+    wire [4:0]         restart;
     wire [2:0]         drain_ch;
     wire [19:0]        sym_shift;
     wire [31:0]        symbol;
@@ -162,6 +163,7 @@ module cle_slice (
         .ovsf             (ovsf),
         .close            (close),
         .cen              (cen),
+        .restart          (restart),
         .drain_ch         (drain_ch),
         .sym_shift        (sym_shift),
         .symbol           (symbol)
@@ -262,6 +264,7 @@ module cle_slice (
         .ovsf       (ovsf),
         .close      (close),
         .cen        (cen),
+        .restart    (restart),
         .sym_shift  (sym_shift),
         .drain_ch   (drain_ch),
         .symbol     (symbol)

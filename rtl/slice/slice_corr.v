@@ -10,32 +10,35 @@ module slice_corr (
     input  wire [4:0]  ovsf,
     input  wire [4:0]  close,
     input  wire [4:0]  cen,
+    input  wire [4:0]  restart,         // the sum starts again with this chip
     input  wire [19:0] sym_shift,       // channel c at [4c +: 4]
     input  wire [2:0]  drain_ch,
     output wire [31:0] symbol           // hold register of drain_ch
 );
 
-    wire signed [16:0] chip_i = {chip[15], chip[15:0]};
-    wire signed [16:0] chip_q = {chip[31], chip[31:16]};
+    wire signed [17:0] chip_i = {{2{chip[15]}}, chip[15:0]};
+    wire signed [17:0] chip_q = {{2{chip[31]}}, chip[31:16]};
     wire               despread_clk;
     wire               acc_clk;
     wire               fresh_clk;
 
     reg                despread_valid;
-    reg  signed [16:0] z_i;
-    reg  signed [16:0] z_q;
+    reg  signed [17:0] z_i;
+    reg  signed [17:0] z_q;
     reg         [4:0]  z_ovsf;
     reg         [4:0]  z_close;
     reg         [4:0]  z_cen;
+    reg         [4:0]  z_restart;
     reg         [4:0]  fresh;           // the accumulator restarts with the next chip
     reg         [4:0]  round;           // the hold register takes the closed sum
     wire        [159:0] holds;
 
     // DESPREAD
-    wire signed [16:0] scr_term_ii = scr_i ? -chip_i : chip_i;
-    wire signed [16:0] scr_term_qq = scr_q ? -chip_q : chip_q;
-    wire signed [16:0] scr_term_iq = scr_i ? -chip_q : chip_q;
-    wire signed [16:0] scr_term_qi = scr_q ? -chip_i : chip_i;
+    // A chip saturated to -32768 on both rails gives +65536, so the sum takes 18 bits.
+    wire signed [17:0] scr_term_ii = scr_i ? -chip_i : chip_i;
+    wire signed [17:0] scr_term_qq = scr_q ? -chip_q : chip_q;
+    wire signed [17:0] scr_term_iq = scr_i ? -chip_q : chip_q;
+    wire signed [17:0] scr_term_qi = scr_q ? -chip_i : chip_i;
 
     cle_clock_gate u_despread_gate (
         .clk       (clk),
@@ -50,6 +53,7 @@ module slice_corr (
         z_ovsf <= ovsf;
         z_close <= close;
         z_cen <= cen;
+        z_restart <= restart;
     end
 
     always @(posedge clk or negedge rst_n) begin
@@ -97,27 +101,28 @@ module slice_corr (
     genvar c;
     generate
         for (c = 0; c < 5; c = c + 1) begin : g_channel
-            reg         [25:0] acc_i;
-            reg         [25:0] acc_q;
-            wire        [25:0] term_i = {{9{z_i[16]}}, z_i};
-            wire        [25:0] term_q = {{9{z_q[16]}}, z_q};
-            wire        [25:0] flip = {26{z_ovsf[c]}};
-            wire        [25:0] base_i = fresh[c] ? 26'd0 : acc_i;
-            wire        [25:0] base_q = fresh[c] ? 26'd0 : acc_q;
+            reg         [26:0] acc_i;
+            reg         [26:0] acc_q;
+            wire        [26:0] term_i = {{9{z_i[17]}}, z_i};
+            wire        [26:0] term_q = {{9{z_q[17]}}, z_q};
+            wire        [26:0] flip = {27{z_ovsf[c]}};
+            wire               start = fresh[c] | z_restart[c];
+            wire        [26:0] base_i = start ? 27'd0 : acc_i;
+            wire        [26:0] base_q = start ? 27'd0 : acc_q;
             wire        [3:0]  shift = sym_shift[4*c +: 4];
             wire               hold_clk;
             reg         [31:0] hold;
 
             always @(posedge acc_clk or negedge rst_n) begin
                 if (!rst_n) begin
-                    acc_i <= 26'd0;
-                    acc_q <= 26'd0;
+                    acc_i <= 27'd0;
+                    acc_q <= 27'd0;
                 end else if (!z_cen[c]) begin
-                    acc_i <= 26'd0;
-                    acc_q <= 26'd0;
+                    acc_i <= 27'd0;
+                    acc_q <= 27'd0;
                 end else begin
-                    acc_i <= base_i + (term_i ^ flip) + {25'd0, z_ovsf[c]};
-                    acc_q <= base_q + (term_q ^ flip) + {25'd0, z_ovsf[c]};
+                    acc_i <= base_i + (term_i ^ flip) + {26'd0, z_ovsf[c]};
+                    acc_q <= base_q + (term_q ^ flip) + {26'd0, z_ovsf[c]};
                 end
             end
 
@@ -141,23 +146,23 @@ module slice_corr (
     // Only the 16 bits below the cut and the rounding bit are shifted. The sum fits 16 bits
     // when every bit from 15 + shift up equals the sign; 0x7fff is not rounded up.
     function [15:0] round_saturate;
-        input [25:0] value;
+        input [26:0] value;
         input [3:0]  shift;
-        reg   [31:0] extended;
+        reg   [32:0] extended;
         reg   [16:0] window;
-        reg   [10:0] checked;
+        reg   [11:0] checked;
         reg          fits;
         reg          round_up;
         begin
-            extended = {{5{value[25]}}, value, 1'b0};
+            extended = {{5{value[26]}}, value, 1'b0};
             window = extended[{1'b0, shift} +: 17];
-            checked = {11{1'b1}} << shift;
-            fits = ~|((value[25:15] ^ {11{value[25]}}) & checked);
+            checked = {12{1'b1}} << shift;
+            fits = ~|((value[26:15] ^ {12{value[26]}}) & checked);
             round_up = window[0] & (window[16:1] != 16'h7fff);
             if (fits) begin
                 round_saturate = window[16:1] + {15'd0, round_up};
             end else begin
-                round_saturate = {value[25], {15{~value[25]}}};
+                round_saturate = {value[26], {15{~value[26]}}};
             end
         end
     endfunction

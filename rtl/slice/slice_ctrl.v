@@ -82,6 +82,7 @@ module slice_ctrl (
     output wire [4:0]        ovsf,
     output wire [4:0]        close,
     output wire [4:0]        cen,
+    output wire [4:0]        restart,
     output wire [2:0]        drain_ch,
     output wire [19:0]       sym_shift,
     input  wire [31:0]       symbol
@@ -533,6 +534,7 @@ module slice_ctrl (
     assign ovsf = uop[`UOP_OVSF];
     assign close = uop[`UOP_CLOSE];
     assign cen = uop[`UOP_CEN];
+    assign restart = uop[`UOP_RESTART];
     assign drain_ch = uop[`UOP_DRAIN_CH];
 
     // PERMUTE AND REDUCTION OUTPUT PORTS

@@ -13,6 +13,7 @@ module cle_chan_gen (
     output wire [19:0]  ovsf,         // 1 for a -1 chip
     output wire [19:0]  close,
     output wire [19:0]  cen,
+    output reg  [19:0]  restart_sum,  // the next chip starts the channel's sum
     output wire         frame_last,
 
     input  wire         issue_advance, // a filter group of MACS chips is issued
@@ -52,6 +53,17 @@ module cle_chan_gen (
                     issue_pos <= issue_sum;
                 end
             end
+        end
+    end
+
+    // SUM RESTARTS
+    // CODE and a disabled channel hold the flag until the channel's next chip, so
+    // enabling restarts the sum even where no chip passed while it was disabled.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            restart_sum <= {20{1'b1}};
+        end else begin
+            restart_sum <= {20{restart}} | ~ch_en | (restart_sum & ~{20{step}});
         end
     end
 

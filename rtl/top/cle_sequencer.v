@@ -48,6 +48,7 @@ module cle_sequencer (
     input  wire [19:0]  ovsf,
     input  wire [19:0]  close,
     input  wire [19:0]  cen,
+    input  wire [19:0]  restart_sum,
     input  wire         scr_i,
     input  wire         scr_q,
     output wire         issue_advance,
@@ -124,11 +125,13 @@ module cle_sequencer (
     reg         pending_h0;
     reg [2:0]   pending_words;
     reg [2:0]   pending_base;
+    reg [2:0]   pending_set;
     reg         step_active;
     reg [4:0]   step_count;
     reg         step_h0;
     reg [2:0]   step_words;
     reg [2:0]   step_base;
+    reg [2:0]   step_set;
 
     // chip queue and drains
     reg         chip_stage_valid;
@@ -218,7 +221,8 @@ module cle_sequencer (
     // PIPELINE STATUS
     wire queue_empty = (queue_count == 3'd0);
     wire tail_idle   = (chips_pending == 4'd0) && !chip_stage_valid && queue_empty;
-    wire filter_idle = !read_active && !step_pending && !step_active && tail_idle;
+    wire fir_done    = !read_active && !step_pending && !step_active;
+    wire filter_idle = fir_done && tail_idle;
     wire reads_quiet = !read_active && (release_count == 4'd0);
     wire quiet       = filter_idle && reads_quiet && (&reg_free) && (bank_busy == 4'd0) &&
                        (reserved == 10'd0) && (offer_valid == 4'd0);
@@ -365,10 +369,12 @@ module cle_sequencer (
         // VPERM, VRED, VOUT and CODE wait for an empty filter pipeline, so they
         // never share red_out, perm_out or the code generators with filter chips.
         // A FIR whose chip_out differs from the groups in flight waits for them,
-        // so reservations and chip words agree.
+        // so reservations and chip words agree. A FIR with the same chip_out
+        // starts behind the last group of the one before it, and every other
+        // operation waits for that filter's last read and step.
         case (mode)
             MODE_IDLE: begin
-                if (head_valid) begin
+                if (head_valid && (fir_done || (opcode == `OP_FIR))) begin
                     case (opcode)
                         `OP_NOP: begin
                             next_take = 1'b1;
@@ -533,7 +539,7 @@ module cle_sequencer (
             end
 
             MODE_FIR: begin
-                if ((groups_left == 11'd0) && !read_active && !step_pending && !step_active) begin
+                if (groups_left == 11'd0) begin
                     next_mode = MODE_IDLE;
                     next_take = 1'b1;
                 end
@@ -657,7 +663,8 @@ module cle_sequencer (
         end
     end
 
-    // The op stays at the FIFO head until its last cycle, so its fields need no copy.
+    // A FIR leaves the head once its last group has started, so each group keeps
+    // its own tap set and release flag.
     assign head_take = next_take;
 
     // READ ENGINE
@@ -795,11 +802,13 @@ module cle_sequencer (
         pending_h0    <= group_h0;
         pending_words <= group_words_per_segment;
         pending_base  <= slot_count;
+        pending_set   <= op_set;
     end
 
     always @(posedge step_clk) begin
         step_h0    <= pending_h0;
         step_words <= pending_words;
+        step_set   <= pending_set;
     end
 
     always @(posedge clk) begin
@@ -981,7 +990,7 @@ module cle_sequencer (
         sat_q      <= next_sat;
         amount_q   <= next_amount;
         imm_q      <= next_imm;
-        taddr_q    <= step_active ? {op_set, step_t, 3'd7 - step_k} : next_taddr;
+        taddr_q    <= step_active ? {step_set, step_t, 3'd7 - step_k} : next_taddr;
         slot_q     <= read_slot;
         sidx_q     <= step_sidx;
         drain_ch_q <= drain_sel;
@@ -999,16 +1008,19 @@ module cle_sequencer (
             wire [4:0] local_ovsf;
             wire [4:0] local_close;
             wire [4:0] local_cen;
+            wire [4:0] local_restart;
             genvar ch;
             for (ch = 0; ch < 5; ch = ch + 1) begin : g_local
                 assign local_ovsf[ch]  = ovsf[4*ch + s];
                 assign local_close[ch] = close[4*ch + s];
                 assign local_cen[ch]   = cen[4*ch + s];
+                assign local_restart[ch] = restart_sum[4*ch + s];
             end
 
             assign issue_valid[s] = (vop_q[s] != `VOP_NOP) || fir_rd_q || fir_step_q || drain_q || chip_now;
 
             assign issue_uop[`UOP_W*s +: `UOP_W] = {
+                local_restart,
                 drain_ch_q,
                 drain_q,
                 local_cen,

@@ -134,6 +134,7 @@ module cle_top (
     wire [19:0]         ovsf;
     wire [19:0]         close;
     wire [19:0]         cen;
+    wire [19:0]         restart_sum;
     wire                frame_last;
     wire                scr_i;
     wire                scr_q;
@@ -483,6 +484,7 @@ module cle_top (
         .ovsf          (ovsf),
         .close         (close),
         .cen           (cen),
+        .restart_sum   (restart_sum),
         .scr_i         (scr_i),
         .scr_q         (scr_q),
         .issue_advance (issue_advance),
@@ -512,6 +514,7 @@ module cle_top (
         .ovsf          (ovsf),
         .close         (close),
         .cen           (cen),
+        .restart_sum   (restart_sum),
         .frame_last    (frame_last),
         .issue_advance (issue_advance),
         .issue_closes  (issue_closes),
