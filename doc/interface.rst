@@ -6,7 +6,8 @@ takes decoded 64-bit operations from the control processor, a sample stream
 from the front-end filter and configuration over the on-chip ring, and hands
 despread symbols to the symbol processor. This document gives what is seen at
 the ports and in the registers, fully enough to verify the engine from it.
-Internal timing that the ports do not show is in the specification.
+Internal timing that the ports do not show is given in Tinian-CLE
+specification.
 
 All numbers are two's complement unless stated. Bit 0 is the least
 significant bit. A "word" is 32 bits.
@@ -26,7 +27,8 @@ Port                    Dir    Clock     Function
 ``op_valid``            in     clk_core  operation offered
 ``op_ready``            out    clk_core  operation accepted when both are high
 ``op_data[63:0]``       in     clk_core  operation word
-``op_idle``             out    clk_core  no operation queued or in progress
+``op_idle``             out    clk_core  no operation queued or in progress, and every
+                                         release of the retained start taken effect
 ``smp_valid``           in     clk_core  sample word offered
 ``smp_ready``           out    clk_core  sample word accepted when both are high
 ``smp_data[31:0]``      in     clk_core  two samples of one sampling instant
@@ -57,6 +59,8 @@ both are high. A source never withdraws an offered word. ``op_ready`` and
 ``smp_ready`` are low while the core domain is in reset, ``ring_in_ready`` is
 low while the ring domain is in reset, and ``sym_valid`` is low while either
 side of the symbol FIFO is in reset or is waiting for the other side to clear.
+After ``rst_core_n`` falls, ``sym_valid`` falls within four cycles of
+``clk_sym``. Words taken before then are the next words in order.
 
 Sample stream
 -------------
@@ -107,9 +111,10 @@ ascending channel number. Words from a ``VOUT`` come after all chips and
 symbols of filter operations issued before it, and before those of filter
 operations issued after it.
 
-The FIFO holds 512 words. The engine reserves FIFO space before it starts
-a filter group, for every word that the group will produce, so a full FIFO
-holds the filter back and never loses a word.
+The FIFO holds 512 words, and the read side's output registers hold up to
+two more. The engine reserves FIFO space before it starts a filter group,
+for every word that the group will produce, so a full FIFO holds the filter
+back and never loses a word.
 
 A reset of either domain closes the FIFO's write side until the exchange in
 Resets and crossings has completed. After a symbol reset, the write side
@@ -220,8 +225,9 @@ store and every sample write granted before it. Where lanes of one ``VST``
 write one word, the highest lane's data remains.
 
 A store and a sample write to the same word are not ordered against each
-other: the word keeps whichever write is granted last. Software keeps stores
-out of the protected window.
+other: the word keeps whichever write is granted last. A store changes the
+samples of its word until the writer writes that word again, so software
+stores only to words whose samples no filter still needs.
 
 Since lanes that share a bank go one after the other, no sequence of
 operations makes the engine refuse a bank request. ``STATUS`` bit 3 stays 0
@@ -246,7 +252,10 @@ in bits 31:16.
 
 A filter operation produces its chips in ascending order, in groups of M
 adjacent chips. A group ``n..n+M-1`` starts only when its newest chip is
-committed, ``(C - (n + M)) mod 4096 < 2048``. If a group's oldest needed chip
+committed, ``(C - (n + M)) mod 4096 < 2048``. Software keeps each group's
+newest chip at most ``R + 2047``, so with rel = 0 the whole filter must lie
+within the window. A group past that limit waits until a core reset, because
+every later operation waits behind it. If a group's oldest needed chip
 ``n - 31`` lies before the retained start, the sticky window error bit is set
 and the group runs anyway. With rel = 1, once a group has read its samples
 the retained start becomes ``n + M - 31``.
@@ -265,17 +274,21 @@ chips from the last ``CODE`` operation or core reset and wraps at 38400.
   Radio Access Network, Spreading and modulation (FDD), section 5.2.2, with
   the x sequence started from ``SCR_INIT`` in place of its first 18 chips
   (bit 0 is x(0)) and the y sequence from all ones. Both sequences restart at
-  frame position 0. I of the code is ``z(i)`` and Q is ``z(i + 131072)``,
-  mapped 0 to +1 and 1 to -1.
+  frame position 0. The x sequence is loaded from ``SCR_INIT`` when
+  ``CODE`` takes effect and at the wrap to frame position 0. After a core
+  reset the first frame starts from 0x00001, so a new ``SCR_INIT`` takes
+  effect with the next ``CODE``. I of the code is ``z(i)`` and Q is
+  ``z(i + 131072)``, mapped 0 to +1 and 1 to -1.
 - Each chip ``y`` is multiplied by the conjugate scrambling chip and the
   channel's OVSF chip, and summed over the symbol. A symbol of channel ``g``
   closes at every frame position with ``(i + 1) mod SF = 0``. Its value is
   ``sat16((acc + 2^(k-1)) >> k)`` for each of I and Q with
   ``k = SYM_SHIFT`` of the channel (no rounding term for ``k = 0``). The
-  accumulators hold 26 bits for each of I and Q.
+  accumulators hold 27 bits for each of I and Q.
 
-A disabled channel produces no symbols, and its sum restarts when it is
-enabled at a symbol boundary. Enabling or changing a channel is meant to be
+A disabled channel produces no symbols. ``CODE`` and enabling a channel
+restart its sum, and its first symbol closes at the next frame position with
+``(i + 1) mod SF = 0``. Enabling or changing a channel is meant to be
 done with no filter operation in progress, followed by ``CODE``.
 
 Configuration ring
@@ -332,7 +345,7 @@ Address   Name            Access Fields (reset value)
 0x10+g    CH_CFG g        RW     15 enable, 14:11 L, 8:0 code number (0); g = 0..19
 0x40+4p+k PAT p.k         RW     bits 16k+15 to 16k of permute pattern p (identity:
                                  nibble j = j); p = 0..1, k = 0..3
-0x80+8s+r SLICE s.r       RW     registers of slice s (below)
+0x80+8s+r SLICE s.r       RW     registers of slice s (below); r = 6 and 7 are unmapped
 ========= =============== ====== ===========================================================
 
 Slice registers (``r``):
@@ -341,8 +354,9 @@ Slice registers (``r``):
 r   Name       Access Fields (reset value)
 === ========== ====== =================================================================
 0-4 SYM_SHIFT  RW     3:0 symbol shift k of channel ``4r + s`` (0)
-5   LOAD_LAT   RO/WC  3:0 longest load latency seen in cycles, 15:8 banks loaded from;
-                      any write clears both
+5   LOAD_LAT   RO/WC  3:0 longest load latency seen in cycles (0), 15:8 banks loaded
+                      from (0), over every bank read of the slice, filter reads
+                      included. Any write clears both.
 === ========== ====== =================================================================
 
 ``LOAD_LAT`` counts from the slice's registered request port to its
@@ -391,9 +405,10 @@ Core reset alone:
   each other cleared.
 - ``STATUS`` bit 5 returns to 0 with the other sticky bits.
 - The ring node answers engine requests with errors until the core has come
-  out of reset and both sides have seen each other idle. A request
-  outstanding when the core reset arrives gets an error response and is not
-  executed after the reset.
+  out of reset and both sides have seen each other idle. A request that the
+  core has not executed when its reset arrives gets an error response and is
+  not executed after the reset. One that it has executed is answered
+  normally.
 
 Symbol reset alone:
 

@@ -6,8 +6,8 @@ SG13G2 at 117.5 MHz. It is a 128-bit vector engine made of four 32-bit lane
 slices. It runs a 64-tap, two-antenna complex FIR over a banked window of
 samples, adds the four lane partial sums into one equalized chip, and
 despreads every chip on 20 code channels into symbols. The ports, operations,
-registers and reset behaviour are in the interface specification, and the
-micro-operation, slice timing and unit ports in the unit interfaces.
+registers and reset behaviour are in Tinian-CLE interface, and the
+micro-operation, slice timing and unit ports in Tinian-CLE units.
 
 The organization follows the paper on a SIMD vector ASIP for an HSDPA
 equalizer receiver: eight vector registers and accumulators 2.5 times the
@@ -35,7 +35,7 @@ Slice unit          Contents
                     40 bits)
 ``slice_alu``       ALU and shifter on 8, 16 and 32-bit elements, rounding and
                     saturation
-``slice_corr``      five code channels, each a 26-bit I and Q accumulator and a
+``slice_corr``      five code channels, each a 27-bit I and Q accumulator and a
                     32-bit hold register for the finished symbol
 ``slice_tap_ram``   256x32 SRAM: eight tap sets of 32 words, or workspace for
                     ``TLD`` and ``TST``
@@ -79,9 +79,9 @@ SRAMs, clock gates and synchronizers are reached only through wrappers
 Pipelines
 ---------
 
-The slice timing as the sequencer sees it is in the unit interfaces. Each
-stage below holds at most one long operator, so that it fits 8.51 ns at the
-slow corner.
+The slice timing as the sequencer sees it is in Tinian-CLE units (Slice
+timing). Each stage below holds at most one long operator, so that it fits
+8.51 ns at the slow corner.
 
 MAC and accumulate
 ^^^^^^^^^^^^^^^^^^
@@ -125,8 +125,16 @@ Every slice despreads the chip on its own five channels (global channel
 ``4c + s`` is local channel ``c`` of slice ``s``). The descrambled value is
 registered in the first cycle, every enabled channel adds it or its negative
 in the second, and each closing channel rounds and clips into its hold
-register in the third. The descrambled component is 17 bits and a spreading
-factor of 512 adds 9 bits, hence 26-bit accumulators.
+register in the third. The descrambled component is 18 bits, because a chip
+clipped to -32768 on both rails gives +65536, and a spreading factor of 512
+adds 9 bits, hence 27-bit accumulators. The shifted sum fits 16 bits when
+bits 26 down to 15 + ``SYM_SHIFT`` all equal the sign bit, and is clipped
+otherwise.
+
+A channel's sum starts again with the first chip after each close, after
+``CODE`` and after the channel is enabled. The slice handles the close on its
+own, and for the other two the channel generator sends a restart flag with
+the chip (Tinian-CLE units, Control).
 
 ALU
 ^^^
@@ -160,6 +168,16 @@ M          chips per group   cycles per chip
 At M = 2 the loop just reaches the target of 16 cycles per chip, so it must
 never stall for its own reasons. It waits only for the window (a group's
 newest chip not yet committed) and for FIFO credits.
+
+The loop also runs on from one filter operation to the next. The sequencer
+takes a ``FIR`` from the queue once its last group has started, and every
+group keeps its own tap set and release flag. A following ``FIR`` with the
+same ``CTRL.chip_out`` therefore starts its first group 32 cycles after the
+previous operation's last group, as within an operation. A ``FIR`` whose
+``chip_out`` differs from the groups in flight waits until their chips have
+left the pipeline, so that the reservations and the chip words agree. Every
+other operation, loads and stores included, starts only after the filter's
+last read and last step.
 
 Sample reads
 ^^^^^^^^^^^^
@@ -196,12 +214,12 @@ so the four slices use 2.5 or 2.75 of the eight bank slots per cycle.
 Bank mapping
 ^^^^^^^^^^^^
 
-The mapping of window words to banks is in the interface specification. All
-four slices run the same schedule in the same cycles, on the same stream
-``t`` and the same word ``d`` of their segments. Slice ``s`` reads four
-words behind slice 0 (its taps are 8s chips older). With ``i0`` the first
-word of slice 0's segment, slice ``s`` reads word ``i = i0 + d - 4s`` in
-bank
+The mapping of window words to banks is in Tinian-CLE interface (Sample
+stream). All four slices run the same schedule in the same cycles, on the
+same stream ``t`` and the same word ``d`` of their segments. Slice ``s``
+reads four words behind slice 0 (its taps are 8s chips older). With ``i0``
+the first word of slice 0's segment, slice ``s`` reads word
+``i = i0 + d - 4s`` in bank
 
 ``(floor((i0 + d) / 4) - s + 2t) mod 8``.
 
@@ -241,11 +259,11 @@ slice 0 form an error path that no operation sequence reaches:
 - A lane of a ``VLD`` or ``VST`` waits while a lower lane of the same
   operation is still pending on its bank, so lanes that share a bank go one
   per cycle, lowest first.
-- Loads and stores start only from the idle mode, and the filter mode ends
-  only after the last read and the last step of the last group. A load's
-  lanes therefore never share a cycle with filter reads or with another
-  operation's lanes. In the bench the first lane of a load reached the
-  crossbar 16 cycles after the filter's last read.
+- Loads and stores start only from the idle mode, one at a time, and only
+  after the filter's last read and last step. A load's lanes therefore never
+  share a cycle with filter reads or with another operation's lanes. In the
+  bench the first lane of a load reached the crossbar 16 cycles after the
+  filter's last read.
 
 No test can set the bit or exercise the priority chain. Every run checks
 that the bit reads 0 at its end, and an assertion in ``cle_xbar`` fails a
@@ -265,8 +283,8 @@ filter is running. A release takes effect only after the last sample read of
 its group has returned, so a write that the new ``R`` allows is always
 granted after that read.
 
-The sequencer checks the group start and window error rules of the interface
-specification against ``C`` and ``R`` when it starts the group's reads.
+The sequencer checks the group start and window error rules of Tinian-CLE
+interface (Filter) against ``C`` and ``R`` when it starts the group's reads.
 The writer checks its accept rule against ``R`` for every fourth input word,
 one cycle ahead of its registered ``smp_ready``.
 
@@ -414,9 +432,9 @@ completes whatever the reset length and the clock ratio. The Gray pointer
 synchronizers have three stages against the flags' two, so a pointer torn by
 a reset reaches the far side no earlier than the request that closes it.
 
-The ring crossing follows the same rule with the two busy levels of the unit
-interfaces, each raised by its own side's reset and held until the other
-side has answered.
+The ring crossing follows the same rule with the two busy levels of
+Tinian-CLE units (Symbol FIFO and configuration), each raised by its own
+side's reset and held until the other side has answered.
 
 On the ring crossing the node drops its request when it sees the core busy
 and raises a new one only with the acknowledge low and the core open. The
@@ -555,9 +573,9 @@ Unit        Registers                                  Gates Enable
 u_seq       ``busy`` scoreboard counters, 4 each        8    write to that vector register, or busy
 u_seq       ``group_n``, ``groups_left``                1    filter or group start
 u_seq       ``retain``                                  1    window step, or the last release write
-u_seq       read and pending step fields (33)           1    group start
+u_seq       read and pending step fields (36)           1    group start
 u_seq       ``release_value``                           1    last tap of a read
-u_seq       ``step_h0``, ``step_words``                 1    step due
+u_seq       ``step_h0``, ``step_words``, ``step_set``   1    step due
 u_seq       ``drained``                                 1    drain
 u_seq       ``queue_data``, ``queue_close``, 52 each    4    push to that entry
 u_cfg       channel settings, 14 each                   20   write to that channel
@@ -592,10 +610,10 @@ cluster of sinks.
 Floorplan
 ---------
 
-The floorplan note gives the outline, macro and pin placement, the grid and
-the per-bank slack. In short, the top is a 1.4:1 rectangle (about 2,620 x
-1,870 um, an estimate) with a 300 x 300 um keep-out at its northeast corner.
-The centre strip runs west to east and holds the sequencer, crossbar,
+Tinian-CLE top floorplan gives the outline, macro and pin placement, the
+grid and the per-bank slack. In short, the top is a 1.4:1 rectangle (about
+2,620 x 1,870 um, an estimate) with a 300 x 300 um keep-out at its northeast
+corner. The centre strip runs west to east and holds the sequencer, crossbar,
 permute, reduction, code generators and FIFO control. One row of four banks
 lies on each side of it, and one row of two slices beyond each bank row,
 with the slice port edges facing the strip. Each slice is mirrored or
@@ -728,19 +746,21 @@ Sign-off figures
 ================================= ============================= ===========================
 Figure                            Target                        Result
 ================================= ============================= ===========================
-cycles per chip (workload)        at most 16 (10.67 at M = 3)   15.99 (10.65 at M = 3)
+cycles per chip (workload)        at most 16 (11 at M = 3)      15.99 (10.65 at M = 3)
 load latency, largest of 32 pairs at most 7 cycles              7, every pair
 farthest bank, slack, slow corner 0 or more                     +1.312 ns setup (bank 4)
 farthest bank, slack, fast corner 0 or more                     +0.160 ns hold (bank 4)
 ================================= ============================= ===========================
 
-The workload prints ``FIGURE cycles_per_chip``: the core cycles from the
-arrival of chip 128 at the symbol port to that of the last of 1,152 chips,
-over the chips between, with the window preloaded and the stream at the
-field rate. It starts after the pipeline has filled and spans two filter
-operations. The load-latency run prints ``FIGURE load_latency_cycles`` from
-the slices' ``LOAD_LAT`` registers and asserts the latency of every pair, so
-the gate-level runs of the sign-off check it on both netlists too. The
+The workload prints ``FIGURE cycles_per_chip``, the core cycles from the
+arrival at the symbol port of chip 127 (counted from 0) to that of chip 895,
+over the 768 chips between, with the window preloaded and the stream at the
+field rate. The two chips stand at the same place in the group and in the
+symbol pattern, and the span crosses the boundary of the two filter
+operations. A loop without a stall then reads 32 / M. The load-latency run
+prints ``FIGURE load_latency_cycles`` from the slices' ``LOAD_LAT``
+registers and asserts the latency of every pair, so the gate-level runs of
+the sign-off check it on both netlists too. The
 farthest bank is the one whose load path has the least setup slack at the
 slow corner: bank 4 in the release 1.2 build, on its SRAM to capture
 register leg, with maximum RC (bank 3 in release 1.1 with +0.982 ns, bank 7
@@ -809,9 +829,9 @@ Release 1.3 adds one status bit to the top on the base layers of release
 symbol word discarded, is set in every core cycle in which the symbol
 FIFO's write side refuses a word that is offered to it, whatever the cause.
 It is sticky and is cleared by writing 1 to it, as bits 1 to 3 are, and
-otherwise only by the core reset. The interface specification gives the
-field and its reset (Registers, and Resets and crossings). The change is one
-register and ten gates in the top, and the slice does not change.
+otherwise only by the core reset. Tinian-CLE interface gives the field and
+its reset (Registers, and Resets and crossings). The change is one register
+and ten gates in the top, and the slice does not change.
 
 The write side stores a word only while it is live:
 

@@ -4,7 +4,7 @@ Tinian-CLE units
 This note fixes the interfaces between the RTL units: the slice
 micro-operation, the slice's internal timing as the sequencer relies on it,
 and the ports of the top-level units. The operations and registers seen from
-outside are in the interface document.
+outside are in Tinian-CLE interface.
 
 Files
 -----
@@ -32,7 +32,7 @@ Slice ports
 Port                                        Dir    Use
 =========================================== ====== =================================================
 ``clk_core``, ``rst_core_n``                in     clock, synchronized reset from the top
-``issue_valid``, ``issue_uop[108:0]``       in     micro-operation, registered on entry
+``issue_valid``, ``issue_uop[113:0]``       in     micro-operation, registered on entry
 ``cfg_in_valid``, ``cfg_in_data[15:0]``     in     configuration segment in, registered
 ``cfg_out_valid``, ``cfg_out_data[15:0]``   out    configuration segment out, registered
 ``bank_req_valid``, ``bank_req_write``,
@@ -41,7 +41,7 @@ Port                                        Dir    Use
 ``bank_req_wdata[31:0]``                    out    bank request port, registered (latency edge 0)
 ``bank_rsp_valid``,
 ``bank_rsp_rdata[31:0]``                    in     bank return port, registered (latency edge 7)
-``perm_out_valid``, ``perm_out_data[31:0]``        out permute or symbol word, registered
+``perm_out_valid``, ``perm_out_data[31:0]`` out    permute or symbol word, registered
 ``perm_in_valid``, ``perm_in_data[31:0]``   in     permuted word, registered
 ``red_out_valid``, ``red_out_data[79:0]``   out    partial sum (Q 79:40, I 39:0), registered
 ``red_in_valid``, ``red_in_data[31:0]``     in     reduced chip or sum (Q 31:16, I 15:0), registered
@@ -52,11 +52,11 @@ Port                                        Dir    Use
 Micro-operation
 ---------------
 
-``issue_uop`` is 109 bits. With ``issue_valid`` low the slice treats the
-whole word as zero. The top drives each slice's word; the words differ only
-in the lane-specific fields: bank and row (each lane has its own address),
-the lane selection of ``TWR`` and one-lane ``VMOVI`` by vop, and the five
-channel fields.
+``issue_uop`` is 114 bits. With ``issue_valid`` low the slice treats the
+whole word as zero. The top drives each slice's word, and the words differ
+only in the lane-specific fields: bank and row (each lane has its own
+address), the lane selection of ``TWR`` and one-lane ``VMOVI`` by vop, and
+the four fields of the local channels (ovsf, close, cen and restart).
 
 ========== =========== ==========================================================
 Bits       Field       Meaning
@@ -88,6 +88,7 @@ Bits       Field       Meaning
 104:100    cen         local channel c is enabled
 105        drain       put channel drain_ch's symbol on perm_out
 108:106    drain_ch    local channel to drain
+113:109    restart     the sum of local channel c starts from this chip (bit 109 + c)
 ========== =========== ==========================================================
 
 Local channel ``c`` of slice ``s`` is global channel ``4c + s``.
@@ -155,7 +156,8 @@ Despread value of chip ``y`` with scrambling chip ``(ci, cq)`` (each +1 or
 -1): ``zI = ci yI + cq yQ``, ``zQ = ci yQ - cq yI``; channel c adds ``z`` or
 ``-z`` by its OVSF chip. On close the hold register takes
 ``sat16((acc + z' + 2^(k-1)) >> k)`` per component, and the accumulator
-restarts from zero. A channel with cen low keeps its accumulator at zero.
+restarts from zero. With restart set, the channel's sum starts from this
+chip's ``z`` alone. A channel with cen low keeps its accumulator at zero.
 
 Configuration segment
 ---------------------
@@ -169,8 +171,8 @@ responses unchanged. Every slice delays the segment by one register stage.
 ``cle_cfg_regs`` sends requests into slice 0 with the hop count equal to the
 slice number and takes the response from slice 3's ``cfg_out``.
 
-The slice's registers are ``SYM_SHIFT`` 0 to 4 and ``LOAD_LAT`` as the
-interface document gives them.
+The slice's registers are ``SYM_SHIFT`` 0 to 4 and ``LOAD_LAT`` as
+Tinian-CLE interface (Registers) gives them.
 
 Top-level units
 ---------------
@@ -336,9 +338,20 @@ Control
 ^^^^^^^
 
 ``cle_op_port``, ``cle_sequencer`` with four ``cle_addr_gen``,
-``cle_scramble_gen`` and ``cle_chan_gen`` are one design unit. The sequencer issues at most one operation at a time
-into the slices, in order, with the register scoreboard, the bank schedule,
-the FIFO credits and the window checks. The chip path is autonomous: when
-``cle_reduce`` produces a chip it steps the code generators and drives
-``red_in`` and the micro-operation's channel fields in the same cycle, and
-the sequencer drains closed symbols lane by lane into ``cle_sym_fifo``.
+``cle_scramble_gen`` and ``cle_chan_gen`` are one design unit. The sequencer
+issues operations into the slices in order, with the register scoreboard,
+the bank schedule, the FIFO credits and the window checks. An operation
+other than ``FIR`` stays at the head of the operation FIFO until its last
+cycle and starts only after the last read and the last step of any filter.
+A ``FIR`` leaves the head once its last group has started, and each group
+takes its tap set and release flag with it. The next ``FIR`` continues the
+group loop with no gap if ``CTRL.chip_out`` is that of the groups in flight,
+and otherwise waits until their chips have left the pipeline.
+
+The chip path is autonomous. When ``cle_reduce`` produces a chip, it steps
+the code generators and drives ``red_in`` and the micro-operation's channel
+fields in the same cycle, and the sequencer drains closed symbols lane by
+lane into ``cle_sym_fifo``. ``cle_chan_gen`` keeps a restart flag for each
+channel (``restart_sum[19:0]``), set by ``CODE`` and while the channel is
+disabled and cleared by the next chip it delivers. The flags go out as the
+micro-operation's restart field with that chip.
