@@ -33,19 +33,18 @@ define ci_test
 	echo "$$verdict $(1) ($$(( $$(date +%s) - start )) s)" | tee -a $(CI_DIR)/results.txt
 endef
 
-# The three-MAC top runs its bench alone. Its draw of mutants is the ECO'd
-# top's but for one site, and function-cle_top_eco already runs that draw on
-# the same patched sources.
+# The three-MAC top runs its bench alone. Its draw of mutants differs from
+# the two-MAC top's in few sites, and function-cle_top runs that draw on the
+# same sources.
 .PHONY: ci
 ci:
 	@rm -rf $(CI_DIR)
 	@mkdir -p $(CI_DIR)
 	$(call ci_test,lock,signoff lock)
 	$(call ci_test,function-cle_top,signoff run signoff/cle_top.toml -j $(CI_CORES) --only $(ci_function_checks) --out $(CI_DIR)/cle_top)
-	$(call ci_test,function-cle_top_eco,$(MAKE) --no-print-directory eco-sources && signoff run signoff/cle_top_eco.toml -j $(CI_CORES) --only $(ci_function_checks) --out $(CI_DIR)/cle_top_eco)
 	$(call ci_test,function-cle_slice,signoff run signoff/cle_slice.toml -j $(CI_CORES) --only $(ci_function_checks) --out $(CI_DIR)/cle_slice)
-	$(call ci_test,bench-cle_top_m3,$(MAKE) --no-print-directory eco-sources && signoff run signoff/cle_top_m3.toml -j $(CI_CORES) --only lock$(ci_comma)design$(ci_comma)bench --out $(CI_DIR)/cle_top_m3)
-	$(call ci_test,function-cle_slice_m3,$(MAKE) --no-print-directory eco-sources && signoff run signoff/cle_slice_m3.toml -j $(CI_CORES) --only $(ci_function_checks) --out $(CI_DIR)/cle_slice_m3)
+	$(call ci_test,bench-cle_top_m3,signoff run signoff/cle_top_m3.toml -j $(CI_CORES) --only lock$(ci_comma)design$(ci_comma)bench --out $(CI_DIR)/cle_top_m3)
+	$(call ci_test,function-cle_slice_m3,signoff run signoff/cle_slice_m3.toml -j $(CI_CORES) --only $(ci_function_checks) --out $(CI_DIR)/cle_slice_m3)
 	$(call ci_test,flow-cle_slice,$(MAKE) --no-print-directory ci-flow)
 	$(call ci_test,equiv-cle_slice,$(MAKE) --no-print-directory cle_slice-equiv)
 	$(call ci_test,early-cle_slice,$(MAKE) --no-print-directory cle_slice-place && signoff run signoff/cle_slice.toml -j $(CI_CORES) --early build/cle_slice/place/cle_slice.def --out $(CI_DIR)/cle_slice.early)

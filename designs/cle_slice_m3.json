@@ -1,11 +1,11 @@
 {
   "top": "cle_slice",
   "files": [
-    "build/cle_top_eco/src/rtl/common/*.v",
-    "build/cle_top_eco/src/rtl/slice/*.v"
+    "rtl/common/*.v",
+    "rtl/slice/*.v"
   ],
   "inc": [
-    "build/cle_top_eco/src/rtl"
+    "rtl"
   ],
   "defines": {
     "CLE_MACS_PER_SLICE": 3
@@ -25,12 +25,12 @@
   "bench": {
     "top": "cle_tb",
     "files": [
-      "build/cle_top_eco/src/rtl/top/*.v",
-      "build/cle_top_eco/src/tb/cle_model.sv",
-      "build/cle_top_eco/src/tb/cle_tb.sv"
+      "rtl/top/*.v",
+      "tb/cle_model.sv",
+      "tb/cle_tb.sv"
     ],
     "inc": [
-      "build/cle_top_eco/src/rtl"
+      "rtl"
     ],
     "defines": {
       "CLE_MACS_PER_SLICE": 3
@@ -53,7 +53,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "build/cle_top_eco/src/tb/cle_model.sv",
+  "model": "tb/cle_model.sv",
   "macros": [
     "RM_IHPSG13_1P_256x32_c2_bm_bist"
   ],

@@ -1,12 +1,12 @@
 {
   "top": "cle_top",
   "files": [
-    "build/cle_top_eco/src/rtl/common/*.v",
-    "build/cle_top_eco/src/rtl/slice/*.v",
-    "build/cle_top_eco/src/rtl/top/*.v"
+    "rtl/common/*.v",
+    "rtl/slice/*.v",
+    "rtl/top/*.v"
   ],
   "inc": [
-    "build/cle_top_eco/src/rtl"
+    "rtl"
   ],
   "defines": {
     "CLE_MACS_PER_SLICE": 3
@@ -48,11 +48,11 @@
   "bench": {
     "top": "cle_tb",
     "files": [
-      "build/cle_top_eco/src/tb/cle_model.sv",
-      "build/cle_top_eco/src/tb/cle_tb.sv"
+      "tb/cle_model.sv",
+      "tb/cle_tb.sv"
     ],
     "inc": [
-      "build/cle_top_eco/src/rtl"
+      "rtl"
     ],
     "defines": {
       "CLE_MACS_PER_SLICE": 3
@@ -74,7 +74,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "build/cle_top_eco/src/tb/cle_model.sv",
+  "model": "tb/cle_model.sv",
   "macros": [
     "cle_slice",
     "RM_IHPSG13_1P_512x32_c2_bm_bist",

@@ -6,13 +6,6 @@ include tools/checks.mk
 CHECK_DIR := build/checks
 CHECK_PYTHON ?= /usr/bin/python3
 
-# The ECO'd top of release 1.3 is checked as a level of its own, with the
-# slice below it and release 1.2's top as its base.
-BLOCKS_cle_top_eco := $(BLOCKS_cle_top)
-CHECK_BASE_cle_top_eco := cle_top
-ECO_USED := $(ECO_DIR)/eco/spares_used.csv
-ECO_TIES := $(ECO_DIR)/eco/ties_unloaded.txt
-
 # Cell models for netlist simulation come from the typical Liberty, with a
 # model of the clock gate, which Liberty leaves without a function. SRAMs
 # take the kit's models.
@@ -85,7 +78,7 @@ $(1)-check-spares: build/$(1)/final/final.def
 	$$(call check_run,$(CHECK_PYTHON) scripts/spare_list.py $(1) build/$(1)/final/final.def $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(CHECK_DIR)/spares/$(1).spares.csv > $(CHECK_DIR)/spares/$(1).log 2>&1,$(CHECK_DIR)/spares/$(1).log)
 endef
 
-$(foreach level,$(LEVELS) cle_top_eco,$(eval $(call check_rules,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
 $(foreach level,$(LEVELS),$(eval $(call flow_check_rules,$(level))))
 
 # The floorplan check must fail on settings that break its targets.
@@ -179,8 +172,8 @@ $(1)-check-antennas: build/$(1)/final/final.def
 		$(CHECK_DIR)/antenna/$(1)_pin_layer.rpt $(CHECK_DIR)/antenna/$(1).csv > $(CHECK_DIR)/antenna/$(1).log 2>&1,$(CHECK_DIR)/antenna/$(1).log)
 endef
 
-$(foreach level,cle_top cle_top_eco cle_top_m3,$(eval $(call antenna_rules,$(level))))
-checks: cle_top-check-antennas cle_top_eco-check-antennas
+$(foreach level,cle_top cle_top_m3,$(eval $(call antenna_rules,$(level))))
+checks: cle_top-check-antennas
 
 # Seen to fail: the three-MAC top against a copy of the technology LEF whose
 # cumulative area ratio limits are cut from 200 to 100.
@@ -203,51 +196,7 @@ check-antennas-bad: build/cle_top_m3/final/final.def
 .PHONY: check-ci
 check-ci: cle_slice-check-floorplan check-floorplan-bad check-xprop
 
-# RELEASE 1.3
-# The checks of release 1.2's top, on the ECO'd top. Its spare check takes
-# the ECO's own lists.
-.PHONY: eco-checks cle_top_eco-check-budget cle_top_eco-check-xprop cle_top_eco-check-spares check-spares-eco-bad
-checks: eco-checks
-eco-checks: cle_top_eco-check-views cle_top_eco-check-scan cle_top_eco-check-timing cle_top_eco-check-budget \
-	cle_top_eco-check-clocks cle_top_eco-check-xprop cle_top_eco-check-spares check-spares-eco-bad
-
-cle_top_eco-check-budget: cle_top_eco-check-views cle_slice-check-views
-	$(call check_run,$(call check_layout,cle_top_eco,scripts/budget_check.tcl,$(CHECK_DIR)/budget/cle_top_eco.log),$(CHECK_DIR)/budget/cle_top_eco.log)
-
-cle_top_eco-check-xprop: cle_top_eco-check-views cle_slice-check-views $(CHECK_DIR)/sim/cells.v
-	$(call check_run,$(call check_sim,xprop_tb,$(CHECK_CELLS) $(CHECK_SRAMS) $(CHECK_DIR)/views/cle_top_eco/cle_top_eco.v $(CHECK_DIR)/views/cle_slice/cle_slice.v scripts/xprop_tb.sv,$(CHECK_DIR)/xprop/cle_top_eco.log),$(CHECK_DIR)/xprop/cle_top_eco.log)
-
-# Spares in use are held to the nets of the ECO's list, the free ones to the
-# rules of the base, and the reach left to complete groups is reported.
-cle_top_eco-check-spares: $(ECO_DIR)/final/final.def $(ECO_USED) $(ECO_TIES)
-	$(call check_run,$(CHECK_PYTHON) scripts/spare_list.py cle_top_eco $(ECO_DIR)/final/final.def $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(CHECK_DIR)/spares/cle_top_eco.spares.csv \
-		--used $(ECO_USED) --ties-unloaded $(ECO_TIES) --reach $(CHECK_DIR)/spares/cle_top_eco.reach.csv > $(CHECK_DIR)/spares/cle_top_eco.log 2>&1,$(CHECK_DIR)/spares/cle_top_eco.log)
-
-# The ECO's spare check must fail on a used list whose first pin is given
-# the net of a later line, and on a DEF in which the first free inverter's
-# input is taken off its tie onto a plain net of the used list.
-check-spares-eco-bad: cle_top_eco-check-spares
-	@awk -F, -v OFS=, 'NR == FNR { if (FNR == 2) first = $$5; else if (FNR > 2 && other == "" && $$5 != first) other = $$5; next } FNR == 2 { $$5 = other } 1' \
-		$(ECO_USED) $(ECO_USED) > $(CHECK_DIR)/spares/bad_used.csv
-	@[ $$(diff $(ECO_USED) $(CHECK_DIR)/spares/bad_used.csv | grep -c '^>') -eq 1 ] || { echo "no net changed in $(CHECK_DIR)/spares/bad_used.csv"; exit 1; }
-	@pin=$$(awk -F, 'NR == 2 { print $$1 "/" $$4 }' $(ECO_USED)); \
-	if $(CHECK_PYTHON) scripts/spare_list.py cle_top_eco $(ECO_DIR)/final/final.def $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(CHECK_DIR)/spares/bad.csv \
-		--used $(CHECK_DIR)/spares/bad_used.csv > $(CHECK_DIR)/spares/bad_used.log 2>&1; then \
-		echo "spare_list passed a used list with a wrong net, see $(CHECK_DIR)/spares/bad_used.log"; exit 1; \
-	fi; grep -q "FAIL: $$pin is on net .*, the used list gives " $(CHECK_DIR)/spares/bad_used.log || { echo "spare_list did not judge the wrong net of $$pin, see $(CHECK_DIR)/spares/bad_used.log"; exit 1; }
-	@free=$$(awk -F, '$$2 ~ /^sg13g2_inv_/ && $$6 == "free" { print $$1; exit }' $(CHECK_DIR)/spares/cle_top_eco.spares.csv); \
-	net=$$(awk -F, 'NR > 1 && $$5 ~ /^[A-Za-z0-9_]+$$/ { print $$5; exit }' $(ECO_USED)); \
-	[ -n "$$free" ] && [ -n "$$net" ] || { echo "no free inverter or plain net for the bad DEF"; exit 1; }; \
-	sed -E -e "s/ \( $$free A \)//" -e "s/^( *- $$net )/\1( $$free A ) /" $(ECO_DIR)/final/final.def > $(CHECK_DIR)/spares/bad_input.def; \
-	[ $$(grep -c "( $$free A )" $(CHECK_DIR)/spares/bad_input.def) -eq 1 ] && grep -q "^ *- $$net ( $$free A ) " $(CHECK_DIR)/spares/bad_input.def || { echo "$$free/A not moved onto $$net in the bad DEF"; exit 1; }; \
-	if $(CHECK_PYTHON) scripts/spare_list.py cle_top_eco $(CHECK_DIR)/spares/bad_input.def $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(CHECK_DIR)/spares/bad.csv \
-		--used $(ECO_USED) > $(CHECK_DIR)/spares/bad_input.log 2>&1; then \
-		echo "spare_list passed a free spare on a functional net, see $(CHECK_DIR)/spares/bad_input.log"; exit 1; \
-	fi; grep -q "FAIL: $$free/A of a free spare is on net $$net, not on a tie" $(CHECK_DIR)/spares/bad_input.log || { echo "spare_list did not judge $$free/A on $$net, see $(CHECK_DIR)/spares/bad_input.log"; exit 1; }
-	@grep -h 'FAIL' $(CHECK_DIR)/spares/bad_used.log $(CHECK_DIR)/spares/bad_input.log
-	@echo "spare_list: a wrong net in the used list and a free spare's input on a functional net fail, as they must"
-
-# RELEASE 1.4
+# THREE-MAC DERIVATIVE
 # The checks of the two-MAC levels on the three-MAC derivative, each level
 # with its own build and views, the top with cle_slice_m3 below it. Make
 # signoff does not build these levels, so their checks stay out of make
@@ -273,11 +222,10 @@ cle_top_m3-check-budget: cle_top_m3-check-views cle_slice_m3-check-views
 cle_top_m3-check-budget-bad cle_top_m3-check-conditions-bad: cle_top_m3-%: cle_top_m3-check-views cle_slice_m3-check-views
 	@$(MAKE) --no-print-directory $* BUDGET_TOP=cle_top_m3 BUDGET_SLICE=cle_slice_m3 BUDGET_LOGS=cle_top_m3_
 
-# The reset check on the patched RTL at three MACs and on the routed
-# netlists of both derivative levels.
-check-xprop-m3: eco-sources
-	$(call check_run,$(call check_sim,xprop_tb,$(subst +incdir+rtl,+incdir+$(ECO_SRC)/rtl +define+CLE_MACS_PER_SLICE=3,$(CHECK_RTL_MODELS)) \
-		$(call eco_rtl,$(ECO_SRC)/rtl) scripts/xprop_tb.sv,$(CHECK_DIR)/xprop/rtl_m3.log),$(CHECK_DIR)/xprop/rtl_m3.log)
+# The reset check on the RTL at three MACs and on the routed netlists of
+# both derivative levels.
+check-xprop-m3:
+	$(call check_run,$(call check_sim,xprop_tb,+define+CLE_MACS_PER_SLICE=3 $(CHECK_RTL_MODELS) $(CHECK_RTL) scripts/xprop_tb.sv,$(CHECK_DIR)/xprop/rtl_m3.log),$(CHECK_DIR)/xprop/rtl_m3.log)
 
 cle_top_m3-check-xprop: cle_top_m3-check-views cle_slice_m3-check-views $(CHECK_DIR)/sim/cells.v
 	$(call check_run,$(call check_sim,xprop_tb,$(CHECK_CELLS) $(CHECK_SRAMS) $(CHECK_DIR)/views/cle_top_m3/cle_top_m3.v $(CHECK_DIR)/views/cle_slice_m3/cle_slice_m3.v scripts/xprop_tb.sv,$(CHECK_DIR)/xprop/cle_top_m3.log),$(CHECK_DIR)/xprop/cle_top_m3.log)
@@ -330,7 +278,7 @@ define load_rules
 $(1)-check-load: $(foreach level,$(1) $(BLOCKS_$(1)),$(level)-check-views)
 	$$(call check_run,$$(call check_layout,$(1),scripts/load_latency.tcl,$(CHECK_DIR)/load/$(1).log),$(CHECK_DIR)/load/$(1).log)
 endef
-$(foreach level,cle_top cle_top_eco cle_top_m3,$(eval $(call load_rules,$(level))))
+$(foreach level,cle_top cle_top_m3,$(eval $(call load_rules,$(level))))
 
 # Seen to fail: the derivative's top with its wire capacitance 20 times the
 # extracted value at both corners.
@@ -360,7 +308,7 @@ Tinian-CLE hand-off, three-MAC derivative
 
 The derivative is the design cle_top (Verilog module and LEF macro) with
 four copies of cle_slice, both built with CLE_MACS_PER_SLICE=3 from the
-release 1.3 sources. The module and macro names are those of the two-MAC
+sources of the two-MAC engine. The module and macro names are those of the two-MAC
 engine, so the two builds must not be read into one design.
 
 cle_top_m3/    The routed top, with floorplan.txt on its floorplan and load
@@ -374,7 +322,7 @@ export HANDOFF_M3_README
 define HANDOFF_M3_PRODUCT
 product: three-MAC derivative
 define: CLE_MACS_PER_SLICE=3
-release: 1.4
+release: 1.5
 levels: cle_slice_m3 cle_top_m3
 endef
 export HANDOFF_M3_PRODUCT
@@ -404,8 +352,7 @@ handoff-m3: cle_slice_m3-check-views cle_top_m3-check-views cle_slice_m3-check-s
 # The two-MAC and three-MAC designs must keep the same modules, ports and
 # instance names, apart from what CLE_MACS_PER_SLICE=3 adds. Synthesis
 # flattens both levels, so each design is elaborated from RTL with its
-# hierarchy kept and the cells and SRAMs as black boxes. Release 1.3's
-# patched copy is the two-MAC reference, and the base RTL is held to it too.
+# hierarchy kept and the cells and SRAMs as black boxes.
 NAMES_DIR := $(CHECK_DIR)/names
 NAMES_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 	$(foreach macro,$(MACROS_cle_slice) $(MACROS_cle_top),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
@@ -416,20 +363,18 @@ name_design = rm -f $(3).json && yosys -q -l $(3).log -p "read_liberty -lib $(NA
 	hierarchy -check -top cle_top; write_json $(3).json" > /dev/null 2>&1 || { tail -20 $(3).log; false; }
 
 .PHONY: check-names check-names-bad
-check-names: eco-sources
+check-names:
 	@mkdir -p $(NAMES_DIR)
-	@$(call name_design,$(ECO_SRC)/rtl,,$(NAMES_DIR)/two_mac)
-	@$(call name_design,$(ECO_SRC)/rtl,-D CLE_MACS_PER_SLICE=3,$(NAMES_DIR)/three_mac)
-	@$(call name_design,rtl,,$(NAMES_DIR)/base)
+	@$(call name_design,rtl,,$(NAMES_DIR)/two_mac)
+	@$(call name_design,rtl,-D CLE_MACS_PER_SLICE=3,$(NAMES_DIR)/three_mac)
 	$(call check_run,$(CHECK_PYTHON) scripts/name_check.py $(NAMES_DIR)/two_mac.json $(NAMES_DIR)/three_mac.json --expect define > $(NAMES_DIR)/products.log 2>&1,$(NAMES_DIR)/products.log)
-	$(call check_run,$(CHECK_PYTHON) scripts/name_check.py $(NAMES_DIR)/base.json $(NAMES_DIR)/two_mac.json --expect patch --labels base patched > $(NAMES_DIR)/patch.log 2>&1,$(NAMES_DIR)/patch.log)
 
 # Seen to fail: the three-MAC copy with bank 5 named u_bank_5.
 NAMES_BAD_RTL := $(NAMES_DIR)/bad_rtl
 check-names-bad: check-names
-	@rm -rf $(NAMES_BAD_RTL) && cp -r $(ECO_SRC)/rtl $(NAMES_BAD_RTL)
+	@rm -rf $(NAMES_BAD_RTL) && cp -r rtl $(NAMES_BAD_RTL)
 	@sed -i 's/^\( *cle_bank \)u_bank5 (/\1u_bank_5 (/' $(NAMES_BAD_RTL)/top/cle_top.v
-	@[ $$(diff $(ECO_SRC)/rtl/top/cle_top.v $(NAMES_BAD_RTL)/top/cle_top.v | grep -c '^>') -eq 1 ] || { echo "u_bank5 not renamed once in $(NAMES_BAD_RTL)/top/cle_top.v"; exit 1; }
+	@[ $$(diff rtl/top/cle_top.v $(NAMES_BAD_RTL)/top/cle_top.v | grep -c '^>') -eq 1 ] || { echo "u_bank5 not renamed once in $(NAMES_BAD_RTL)/top/cle_top.v"; exit 1; }
 	@$(call name_design,$(NAMES_BAD_RTL),-D CLE_MACS_PER_SLICE=3,$(NAMES_DIR)/renamed)
 	@if $(CHECK_PYTHON) scripts/name_check.py $(NAMES_DIR)/two_mac.json $(NAMES_DIR)/renamed.json --expect define > $(NAMES_DIR)/bad.log 2>&1; then \
 		echo "name_check passed a renamed bank, see $(NAMES_DIR)/bad.log"; exit 1; \

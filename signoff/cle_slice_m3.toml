@@ -4,8 +4,7 @@ design = "designs/cle_slice_m3.json"
 [vars]
 build = "build"
 
-# The three-MAC derivative of the slice, from release 1.3's patched copy
-# with CLE_MACS_PER_SLICE at 3.
+# The three-MAC derivative of the slice, with CLE_MACS_PER_SLICE at 3.
 [files]
 synth = "$build/cle_slice_m3/synth/synth.v"
 def = "$build/cle_slice_m3/final/final.def"

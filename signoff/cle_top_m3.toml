@@ -5,12 +5,42 @@ patience = 4
 [vars]
 build = "build"
 
-# The three-MAC derivative of the top around cle_slice_m3, from release
-# 1.3's patched copy with CLE_MACS_PER_SLICE at 3.
+# The three-MAC derivative of the top around cle_slice_m3, with
+# CLE_MACS_PER_SLICE at 3.
 [files]
 synth = "$build/cle_top_m3/synth/synth.v"
 def = "$build/cle_top_m3/final/final.def"
 gds = "$build/cle_top_m3/final/final.gds"
+
+# FAULTS
+# Each undoes one rule that the bench holds at the ports: STATUS bit 5 on a
+# refused word, the 18-bit descrambled value, the sum restart at CODE and at
+# enabling, the FIR that leaves the queue behind its last group, and the tap
+# set that each group keeps.
+
+[[fault]]
+patch = "tb/faults/discard_from_wr_open.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tb/faults/discard_never_set.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tb/faults/despread_wrap.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tb/faults/restart_ignored.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tb/faults/fir_exit_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tb/faults/tap_set_from_head.patch"
+fails = "bench"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"

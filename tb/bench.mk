@@ -117,27 +117,26 @@ bench-probe-bad-%:
 	fi
 
 # THREE-MAC PROBE
-# The probe and its faults on release 1.3's patched copy built with three
-# MACs a slice, as the derivative's sign-off builds it, over the run list of
-# its top's design file. The faults add one on the third accumulator, and
+# The probe and its faults on the RTL built with three MACs a slice, as the
+# derivative's sign-off builds it, over the run list of its top's design
+# file. The faults add one on the third accumulator, and
 # those behind the survivors of the three-MAC top's control draw: the MAC
 # gates, the step flags' reset, the answer register and the FIFO's clear
 # acknowledges.
 M3_PROBE_DIR := $(BENCH_DIR)/probe-m3
-M3_PROBE_FLAGS = $(ECO_BENCH_FLAGS) +define+CLE_MACS_PER_SLICE=3
+M3_PROBE_FLAGS = $(BENCH_FLAGS) +define+CLE_MACS_PER_SLICE=3
 M3_PROBE_RUNS = $(shell python3 scripts/bench_runs.py make designs/cle_top_m3.json)
 M3_PROBE_FAULTS := $(PROBE_FAULTS) acc_third mac_gate acc_step_reset answer_gate rd_ack_open wr_ack_open
 
 .PHONY: bench-probe-m3 bench-probe-m3-bad
 
-bench-probe-m3: eco-sources
-	@$(MAKE) --no-print-directory bench-probe PROBE_DIR=$(M3_PROBE_DIR) PROBE_RTL_DIR=$(ECO_SRC)/rtl \
-		BENCH_FLAGS='$(M3_PROBE_FLAGS)' BENCH_SOURCES='$(ECO_BENCH_SOURCES)' BENCH_RUNS='$(M3_PROBE_RUNS)'
+bench-probe-m3:
+	@$(MAKE) --no-print-directory bench-probe PROBE_DIR=$(M3_PROBE_DIR) \
+		BENCH_FLAGS='$(M3_PROBE_FLAGS)' BENCH_RUNS='$(M3_PROBE_RUNS)'
 
-bench-probe-m3-bad: eco-sources
-	@$(MAKE) --no-print-directory bench-probe-bad PROBE_DIR=$(M3_PROBE_DIR) PROBE_SOURCE=$(ECO_SRC)/rtl \
-		PROBE_FAULTS='$(M3_PROBE_FAULTS)' BENCH_FLAGS='$(M3_PROBE_FLAGS)' \
-		BENCH_SOURCES='$(ECO_BENCH_SOURCES)' BENCH_RUNS='$(M3_PROBE_RUNS)'
+bench-probe-m3-bad:
+	@$(MAKE) --no-print-directory bench-probe-bad PROBE_DIR=$(M3_PROBE_DIR) \
+		PROBE_FAULTS='$(M3_PROBE_FAULTS)' BENCH_FLAGS='$(M3_PROBE_FLAGS)' BENCH_RUNS='$(M3_PROBE_RUNS)'
 
 # RUN LIST COPIES
 bench-runs-write:

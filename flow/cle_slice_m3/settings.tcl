@@ -1,10 +1,10 @@
-# The three-MAC derivative of the slice, from release 1.3's patched copy
-# (make eco-sources), with the floorplan, tree and route hooks of cle_slice.
+# The three-MAC derivative of the slice, with the floorplan, tree and route
+# hooks of cle_slice.
 source flow/cle_slice/settings.tcl
 set hook_level cle_slice
 
 # DESIGN
-set source_dir build/cle_top_eco/src/rtl
+set source_dir rtl
 set rtl_files [concat [lsort [glob $source_dir/common/*.v]] [lsort [glob $source_dir/slice/*.v]]]
 set include_dirs [list $source_dir]
 set rtl_defines {CLE_MACS_PER_SLICE=3}

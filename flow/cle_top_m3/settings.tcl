@@ -1,10 +1,10 @@
-# The three-MAC derivative of the top around cle_slice_m3, from release
-# 1.3's patched copy (make eco-sources), with the hooks of cle_top.
+# The three-MAC derivative of the top around cle_slice_m3, with the hooks of
+# cle_top.
 source flow/cle_top/settings.tcl
 set hook_level cle_top
 
 # DESIGN
-set source_dir build/cle_top_eco/src/rtl
+set source_dir rtl
 set rtl_files [concat [lsort [glob $source_dir/common/*.v]] [lsort [glob $source_dir/top/*.v]]]
 set include_dirs [list $source_dir]
 set rtl_defines {CLE_MACS_PER_SLICE=3}
