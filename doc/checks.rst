@@ -40,17 +40,13 @@ Make target                  Script                           Result
 ``check-spares-bad``         ``scripts/spare_list.py``        ``spares/bad_group.log``,
                                                               ``spares/bad_output.log``
 ``check-spares-share-bad``   ``scripts/spare_list.py``        ``spares/bad_share.log``
-``cle_top_eco-check-*``      as for ``cle_top``               as for ``cle_top``, under ``cle_top_eco``
-``check-spares-eco-bad``     ``scripts/spare_list.py``        ``spares/bad_used.log``,
-                                                              ``spares/bad_input.log``
-``eco-checks``               every check of the ECO'd top     as above
 ``cle_top_m3-check-*``,      as for ``cle_top`` and           as for those levels, under ``cle_top_m3``
 ``cle_slice_m3-check-*``     ``cle_slice``                    and ``cle_slice_m3``
 ``check-xprop-m3``           ``scripts/xprop_tb.sv``          ``xprop/rtl_m3.log``
 ``TOP-check-antennas``       ``scripts/slice_antennas.tcl``,  ``antenna/TOP.log``, ``antenna/TOP.csv``
                              ``scripts/slice_antennas.py``
 ``check-antennas-bad``       ``scripts/slice_antennas.tcl``   ``antenna/bad/cle_top_m3.log``
-``check-names``              ``scripts/name_check.py``        ``names/products.log``, ``names/patch.log``
+``check-names``              ``scripts/name_check.py``        ``names/products.log``
 ``check-names-bad``          ``scripts/name_check.py``        ``names/bad.log``
 ``check-handoff-m3``         ``scripts/handoff_check.py``     ``handoff/handoff_m3.log``
 ``check-handoff-m3-bad``     ``scripts/handoff_check.py``     ``handoff/bad.log``
@@ -61,12 +57,17 @@ Make target                  Script                           Result
                              and the bench run lists
 ============================ ================================ =============================================
 
-``LEVEL`` is ``cle_slice`` or ``cle_top``, and for the views, flat timing,
-scan, clock, budget, reset and spare checks also ``cle_top_eco``, the top
-after the metal-only ECO of release 1.3. ``TOP`` is any of the three tops.
-The three-MAC levels ``cle_slice_m3`` and ``cle_top_m3`` take every check
-of the two-MAC levels (see The three-MAC derivative). A target of the top
-runs the slice's views or checks first where it needs them.
+``LEVEL`` is ``cle_slice`` or ``cle_top``, and ``TOP`` is ``cle_top`` or
+``cle_top_m3``. The three-MAC levels ``cle_slice_m3`` and ``cle_top_m3``
+take every check of the two-MAC levels (see The three-MAC derivative). A
+target of the top runs the slice's views or checks first where it needs
+them.
+
+The checks of release 1.3's ECO'd top (``cle_top_eco``) are no longer part
+of ``make checks``, since STATUS bit 5 is now in the RTL and both products
+are laid out anew. They run with the ECO at commit 1c1a378 (tag ``v1.4``),
+and their results are in the release 1.3 and 1.4 run records in
+``runs/signoff/``.
 
 Routed views
 ------------
@@ -228,9 +229,9 @@ ack_fifo_read       only at an edge that it starts closed, a cycle after  Clocks
 The ``reset_core`` run lands a core reset in a run of twelve permutes at
 eight offsets one cycle apart, so that a result is in the permute unit when
 the reset falls. The probe reads every accumulator of every slice, as many
-as ``CLE_MACS_PER_SLICE`` gives. ``make bench-probe-m3`` builds it on
-release 1.3's patched copy with three MACs a slice and runs the run list of
-the three-MAC top's design file.
+as ``CLE_MACS_PER_SLICE`` gives. ``make bench-probe-m3`` builds it on the
+RTL with three MACs a slice and runs the run list of the three-MAC top's
+design file.
 
 The control draw of the three-MAC top's mutant check leaves five survivors
 (mutants 95, 96, 97, 104 and 106), and no port shows any of them. Four of
@@ -262,8 +263,9 @@ of lane 2's address generator in every cycle instead of only with
 ``addr_load``. A filter read takes the row in the cycle after its load. A
 load or store lane that is held back takes it later, but its operation stays
 at the head of the operation FIFO until its last lane goes, so every extra
-load writes the same row again. The fault put into a copy of the patched RTL
-passed all 22 runs of the probe at three MACs, bench and probe checks alike.
+load writes the same row again. The fault, put into a copy of release
+1.4's three-MAC sources, passed all 22 runs of the probe at three MACs,
+bench and probe checks alike.
 
 Seen to fail: ``make bench-probe-bad`` copies the RTL once for each fault of
 ``scripts/probe_faults.py``, builds the probe on the copy and passes only if
@@ -274,8 +276,9 @@ of the other side's clear request without its reset, the first FIFO SRAM
 and every bank SRAM clocked on the falling edge, the reduction unit's output
 gate always open, and vector registers that keep their value in reset. Each
 fault failed its own check (run 14). ``make bench-probe-m3-bad`` puts the
-same faults into the patched copy, and one more, the third accumulator of
-each slice without its reset, and runs the probe at three MACs (run 16).
+same faults into the RTL built with three MACs, and one more, the third
+accumulator of each slice without its reset, and runs the probe at three
+MACs (run 16).
 It also puts in the five faults above, each of which failed its own check.
 The two-MAC list of ``make bench-probe-bad`` does not carry them.
 
@@ -455,101 +458,22 @@ Not checked: that a spare's cell is the one in the mix by drive strength
 beyond the buffer, and the spare cells' own power pins, which the sign-off's
 LVS covers.
 
-The ECO'd top
--------------
-
-Release 1.3 rewires release 1.2's routed top in Metal1 to Metal4 alone, so
-``make eco-checks`` (part of ``make checks``) runs the top's checks on the
-ECO's final database and DEF as the level ``cle_top_eco``, with the release
-1.2 slice below it. The design is still ``cle_top``, and the scan check
-takes the module's name from the level's settings. Flat timing, the budget
-check, the clock report and the reset check run as for ``cle_top``.
-
-The scan check also traces the chains in release 1.2's netlists. Every chain
-must keep the base's order, and the only flops added are the spare registers
-whose scan data pin the ECO's list gives, each on exactly one chain. The
-lengths come from the trace of the ECO's netlist, so the chain that takes
-the new register is shifted one bit longer in simulation.
-
-Seen to fail: the same trace with a used list that names
-``spare_g066_reg0`` in place of ``spare_g066_reg1`` gave "chain 2 differs
-from the base by more than the ECO's registers" and FAIL.
-
-The spare check reads the ECO's list of spares in use
-(``eco/spares_used.csv``: instance, cell, group, pin, net) and its list of
-tie cells left without loads:
-
-- A spare in the list must have each listed pin on the listed net, every
-  other input on a tie of its own group and every other output open. The
-  cell and group must match the DEF.
-- Every other spare is held to the rules above. A group with no cell in use
-  must still hold the whole mix.
-- Tie cells without loads are listed, and must be those of the ECO's list.
-- A group counts as complete while it holds a free cell of every kind. The
-  distance from each register to the nearest complete group goes to
-  ``spares/cle_top_eco.reach.csv``, farthest first, and the log gives the
-  largest and the registers beyond 150 um as notes. The check does not hold
-  the 150 um, which binds the base layers that a metal ECO cannot change.
-
-The list that the hand-off carries adds two columns to the base list: the
-use (``used`` or ``free``) and, for a used spare, its pins and nets as
-``PIN=NET``.
-
-Seen to fail: ``check-spares-eco-bad`` runs the check on a copy of the used
-list whose first line names the net of a later line, and on a copy of the
-DEF in which the first free inverter's input is moved from its tie onto a
-net of the used list. It passes only if both fail on that pin:
-
-.. code-block:: text
-
-   spare_list: FAIL: spare_g037_aoi0/A1 is on net eco_status_discard, the used list gives _19111_
-   spare_list: FAIL: spare_g000_inv0/A of a free spare is on net eco_status_discard, not on a tie of group 0, and the used list does not give it
-
-Not checked here: the function of the spares in use, and the timing of the
-ECO's nets beyond what flat timing reports for the whole top.
-
-On the ECO build in ``build/cle_top_eco/`` every check of ``make
-eco-checks`` passes (73 s at four threads). The scan, spare and floorplan
-checks of both release 1.2 levels and ``check-spares-bad`` pass as before
-with the changed scripts, and the rest of ``make checks`` was not run again:
-
-=============================== ==================== ==========================
-Figure                          release 1.2 top      ECO'd top
-=============================== ==================== ==========================
-flat timing, setup / hold       +0.482 / +0.103 ns   +0.482 / +0.103 ns
-slice budget, late / early      4.199 / 0.020 ns     4.199 / 0.020 ns
-chain 2                         771 flops            772 flops
-bits shifted, 20 chains         2,600                2,599
-``clk_core`` registers clocked  4,602                4,603
-spare cells in use              none                 11, in 4 groups
-complete groups                 74                   70
-largest register distance       137.9 um             214.8 um
-registers beyond 150 um         none                 167
-=============================== ==================== ==========================
-
-The new register ``spare_g066_reg1`` follows ``u_chan.chip_pos[8]`` on
-chain 2. The bench shifts one bit fewer in total because every chain runs
-for the longest chain's length plus 64 cycles and chain 2 now waits one
-cycle more before its first bit. The clock report's utilization of the ECO'd
-top (88.5%) is not that of the base (68.9%) with the same cell area, because
-the ECO's database is read from DEF and takes its core from the rows, whose
-bounding box is 4,544,854 um2 against the floorplan's 5,832,563 um2.
-
 The three-MAC derivative
 ------------------------
 
-Release 1.4 builds the same modules with ``CLE_MACS_PER_SLICE=3`` as the
-levels ``cle_slice_m3`` and ``cle_top_m3``. The design and macro names stay
-``cle_slice`` and ``cle_top``. The scripts read a slice's views and chain
+The derivative, first released in 1.4, builds the same modules with
+``CLE_MACS_PER_SLICE=3`` as the levels ``cle_slice_m3`` and
+``cle_top_m3``. The design and macro names stay ``cle_slice`` and
+``cle_top``. The scripts read a slice's views and chain
 lengths from the folders of the level that built it (``block_level`` in
 the top's settings), and the budget table reads the constraints that the
 level's settings name. ``make m3-checks`` runs every check above on both
 levels, with chains of up to 900 flops, and the bad-input targets on the
 derivative: ``cle_top_m3-check-budget-bad``, ``cle_top_m3-check-conditions-bad``,
 ``check-load-bad``, ``check-floorplan-m3-bad``, ``check-scan-balance-bad``
-and ``check-spares-share-bad``. The RTL reset check runs on release 1.3's
-patched copy with the define (``check-xprop-m3``), and so does the probe
-(``bench-probe-m3``). It takes about four minutes at four threads, and the
+and ``check-spares-share-bad``. The RTL reset check runs on the RTL with
+the define (``check-xprop-m3``), and so does the probe (``bench-probe-m3``).
+It takes about four minutes at four threads, and the
 probe about five more.
 
 ``make handoff-m3`` delivers both levels in ``build/handoff_m3/`` as ``make
@@ -609,8 +533,8 @@ layer. ``scripts/slice_antennas.py`` takes the worst ratio of every slice
 input pin from both reports, against its limit, writes them all to
 ``antenna/TOP.csv`` and prints the five worst of each reading. A pin over
 its limit in either reading, a slice input missing from a report, or a line
-that it cannot parse fails the check. ``checks`` runs it on ``cle_top`` and
-``cle_top_eco``, ``m3-checks`` on ``cle_top_m3``.
+that it cannot parse fails the check. ``checks`` runs it on ``cle_top``, and
+``m3-checks`` on ``cle_top_m3``.
 
 Seen to fail: ``check-antennas-bad`` reads the three-MAC top with a copy of
 the technology LEF whose cumulative area limits are cut from 200 to 100,
@@ -623,9 +547,7 @@ A design that takes either product must find the same module, port and
 instance names in both. Synthesis flattens each level, so ``make
 check-names`` elaborates ``cle_top`` and everything under it from RTL with
 Yosys (``read_slang``, hierarchy kept, the cells and SRAMs as black boxes)
-three times: from release 1.3's patched copy without the define, which is
-the two-MAC reference as ``cle_top_eco`` is built from it, from the same
-copy with ``CLE_MACS_PER_SLICE=3``, and from the base RTL.
+twice, from ``rtl/`` without the define and with ``CLE_MACS_PER_SLICE=3``.
 ``scripts/name_check.py`` walks each design from ``cle_top`` and compares
 the set of modules, each module's ports (name, direction and width) and
 each module's child instances by name and module type. Yosys names each copy
@@ -643,19 +565,17 @@ of ``cle_slice``                               loop, three MACs against two
 ``slice_acc`` port ``sums``, 100 to 150 bits   50 bits a MAC
 ``slice_smp_win`` port ``samples``, 32 to 48   16 bits a MAC
 bits
-input ``discard_evt`` of ``cle_cfg_regs``,     ``eco/rtl.patch``, between the
-output ``discard_evt`` of ``cle_sym_fifo``     base RTL and the patched copy
 ============================================== ================================
 
 The third MAC's accumulator is the pass ``g_acc[2]`` of the loop in
 ``slice_acc``. It holds registers and no instance, so it adds no instance
-name. On the present sources both comparisons pass: 31 modules, and 735
+name. On the present sources the comparison passes: 31 modules, and 735
 module copies at two MACs against 747 at three (in each of the four
 slices, one more ``slice_mac`` and its clock gate).
 
-Seen to fail: ``check-names-bad`` copies the patched RTL to
-``names/bad_rtl/``, renames ``u_bank5`` to ``u_bank_5`` in ``cle_top.v`` and
-passes only if the check fails on it:
+Seen to fail: ``check-names-bad`` copies ``rtl/`` to ``names/bad_rtl/``,
+renames ``u_bank5`` to ``u_bank_5`` in ``cle_top.v`` and passes only if the
+check fails on it:
 
 .. code-block:: text
 
@@ -677,8 +597,12 @@ beside ``README.txt``:
 
    product: three-MAC derivative
    define: CLE_MACS_PER_SLICE=3
-   release: 1.4
+   release: 1.5
    levels: cle_slice_m3 cle_top_m3
+
+``make handoff`` writes the same file for the two-MAC engine, with
+``product: two-MAC engine``, ``define: CLE_MACS_PER_SLICE=2`` and
+``levels: cle_slice cle_top``. No check reads that one.
 
 ``make check-handoff-m3`` runs ``scripts/handoff_check.py`` on
 ``build/handoff_m3/``, after the hand-off in ``make signoff-m3``. Every file
@@ -689,11 +613,11 @@ of both level folders is held to three tests:
   and spare list under ``build/checks/``, the constraints). The budget
   tables and the floorplan note are written again from their sources and
   compared.
-- Two-MAC: a SHA-256 different from the same view of ``cle_slice``, or of
-  both ``cle_top`` and ``cle_top_eco`` for the top, in ``build/handoff/``
-  and in the two-MAC build, and for the GDS also from the checksums of
-  ``runs/signoff/v1.2.txt`` and ``v1.3.txt``. A view with no two-MAC file to
-  compare with fails, so the two-MAC views must be built.
+- Two-MAC: a SHA-256 different from the same view of ``cle_slice`` or
+  ``cle_top`` in ``build/handoff/`` and in the two-MAC build, and for the
+  GDS also from the GDS checksums of the release 1.2 and 1.3 records. A view
+  with no two-MAC file to compare with fails, so the two-MAC views must be
+  built.
 - Marks of the derivative in the content:
 
   ============== ===========================================================
@@ -725,19 +649,23 @@ and both GDS files on the slice size.
 Status
 ------
 
+No check has been recorded yet on the layouts of release 1.5. The results
+below are those of earlier builds, whose two-MAC layouts stayed the same
+from release 1.2 to 1.4.
+
 Run by ``make signoff`` in a clean clone of the release 1.2 commit (the
-release build): every check above passes. Flat timing gives +0.482 ns setup
-(slow, functional) and +0.103 ns hold (fast); the farthest bank is bank 4,
-with +1.312 ns of setup on its SRAM to capture register leg and +0.160 ns
-of hold on its slice request to crossbar input leg. The budget check's
+release build), every check of that release passed. Flat timing gives
++0.482 ns setup (slow, functional) and +0.103 ns hold (fast); the farthest
+bank is bank 4, with +1.312 ns of setup on its SRAM to capture register leg
+and +0.160 ns of hold on its slice request to crossbar input leg. The budget check's
 worst top-side delay is 4.199 ns late (``u_slice3`` issue) and 0.020 ns
 early (``u_slice3`` permute). Twenty chains of at most 772 flops shift
 2,600 bits through the slices, the slice's four chains 259 bits. Seven
 control outputs are never unknown after reset on RTL and netlist. The spare
 lists hold 33 groups in the slice and 74 at the top, largest distances
 129.8 and 137.9 um. The probe passes 22 of 22 runs. The lines are in
-``runs/signoff/checks.txt`` with those of the ECO'd top; those of release
-1.2 in ``runs/signoff/v1.2_checks.txt`` and of release 1.0 in
+``runs/signoff/checks.txt`` (release 1.3) with those of the ECO'd top, those
+of release 1.2 in ``runs/signoff/v1.2_checks.txt`` and of release 1.0 in
 ``runs/signoff/v1.0_checks.txt``.
 
 The release 1.4 build ran the same checks again on the two-MAC engine in

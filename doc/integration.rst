@@ -238,8 +238,11 @@ Hand-off
 --------
 
 ``make handoff`` collects the views of both levels in
-``build/handoff/LEVEL/``; ``make signoff`` ends with it. Each level is built
-by its own stages (``make LEVEL-finish``, ``make LEVEL-abstract``).
+``build/handoff/LEVEL/``, and ``make signoff`` ends with it. Each level is
+built by its own stages (``make LEVEL-finish``, ``make LEVEL-abstract``).
+Beside the two level folders the target writes ``README.txt``, which says
+what each folder holds, and ``PRODUCT.txt``, which names the product (see
+One product per chip library).
 
 =========================== ======================================= =============================== ======================================
 View                        File in ``build/handoff/LEVEL/``        Made by                         Read by
@@ -261,18 +264,6 @@ spare cells                 ``LEVEL.spares.csv``                    ``LEVEL-chec
                                                                     (``scripts/spare_list.py``)     complete, tied, open, within 150 um)
 =========================== ======================================= =============================== ======================================
 
-The same target writes ``build/handoff/cle_top_eco/`` with the top of
-release 1.3, which is release 1.2's top with STATUS bit 5 made from spare
-cells and wired in Metal1 to Metal4 and their vias. Its design, ports and
-constraints are those of ``cle_top``, and it takes the same slice. The
-folder holds the GDS, the LEF (written from ``final/cle_top_eco.odb`` as the
-levels' LEF is), the routed netlist, the SPEF of each corner, both SDC files
-under the folder's name and the spare list, which marks each spare as used
-or free and gives the nets of the used ones. It has no Liberty view or
-budget table. ``build/handoff/README.txt`` says which top is which. The LEF
-holds the same lines as release 1.2's, with the supply pins in another
-order.
-
 What no check reads:
 
 - No check compares the slice's Liberty with its own layout. The top's
@@ -283,92 +274,26 @@ What no check reads:
   level lies above the top. They are estimates of the same kind.
 - The typical-corner SPEF is written for the chip and read by no check.
 - The budget table is generated from the SDC files and read by no check.
-- The spare-cell list gives each spare's origin and group. After the
-  release 1.3 ECO the list of ``cle_top_eco`` also gives each spare's use,
-  and its check holds the spares in use to the ECO's own list of
-  connections (project checks, section The ECO'd top). The ECO'd top's LEF
-  is read by no check.
+- The spare-cell list gives each spare's origin and group, and only the
+  check that writes it reads the two-MAC list.
 
 Release 1.3 metal ECO
 ---------------------
 
-Release 1.3 is the release 1.2 block with ``STATUS`` bit 5 (symbol word
-discarded) made from the top's spare cells and wired in metal and vias
-alone. The outline, ports, pins, power grid, constraints and port budgets
-are those of release 1.2, and so is the slice. The interface specification
-of release 1.3 describes the bit (Registers), and the specification the
-change (Changes after the base layers).
-
-Only seven masks are made again:
-
-========== ===============
-Layer      GDS layer
-========== ===============
-Metal1     8/0
-Via1       19/0
-Metal2     10/0
-Via2       29/0
-Metal3     30/0
-Via3       49/0
-Metal4     50/0
-========== ===============
-
-Every front-end layer, the cells and fill, and Via4, Metal5, TopVia1,
-TopMetal1, TopVia2 and TopMetal2 are those of release 1.2, whose masks the
-chip keeps. No cell was added, removed, moved or resized.
-
-The ECO took 11 spare cells in four groups:
-
-==================== ==================== ===== =================================================
-Instance             Cell                 Group Function
-==================== ==================== ===== =================================================
-``spare_g047_nand0`` ``sg13g2_nand2_1``   47    a word of lane 0 or 1 is offered
-``spare_g069_nand0`` ``sg13g2_nand2_1``   69    a word of lane 2 or 3 is offered
-``spare_g069_nor0``  ``sg13g2_nor2_1``    69    no lane word is offered
-``spare_g047_aoi0``  ``sg13g2_a21oi_1``   47    discard event, a word offered while the FIFO's
-                                                write side is not live
-``spare_g066_inv1``  ``sg13g2_inv_1``     66    a write to ``STATUS``
-``spare_g066_nand0`` ``sg13g2_nand2_1``   66    the bit is kept unless that write sets bit 5
-``spare_g066_aoi0``  ``sg13g2_a21oi_1``   66    next state of the bit, inverted
-``spare_g066_inv0``  ``sg13g2_inv_1``     66    next state of the bit
-``spare_g066_reg1``  ``sg13g2_sdfrbpq_1`` 66    ``STATUS`` bit 5, on ``clk_core`` and the core
-                                                reset, in a scan chain
-``spare_g037_inv1``  ``sg13g2_inv_1``     37    the answer's old bit 5 read term
-``spare_g037_aoi0``  ``sg13g2_a21oi_1``   37    the answer's new bit 5 read term
-==================== ==================== ===== =================================================
-
-Groups 37, 47, 66 and 69 now lack at least one kind of cell, and the other
-70 groups are complete. The spare list of the ECO'd top
-(``build/handoff/cle_top_eco/cle_top_eco.spares.csv``) adds two columns to
-the list of release 1.2: ``use``, which marks each spare ``used`` or
-``free``, and for a used spare the nets of its pins (``pin=net``). A later
-fix takes free spares only. The distance from a register to a complete
-group is no longer held to 150 um after the ECO, and run record 15 gives
-the reach that remains.
-
-The hand-off (above) holds both tops, each in a folder of its own:
-
-================================ ==================================================
-Folder                           Contents
-================================ ==================================================
-``build/handoff/cle_top/``       release 1.2 as built, every view of the table
-                                 above
-``build/handoff/cle_top_eco/``   release 1.3: GDS, LEF, routed netlist, SPEF at
-                                 the three corners, SDC of both modes and the
-                                 spare list, each named ``cle_top_eco``
-``build/handoff/cle_slice/``     the slice, the same under both tops
-================================ ==================================================
-
-Both tops are the design ``cle_top`` (Verilog module, LEF macro and GDS top
-cell), so the chip reads one of them, and the budget table of ``cle_top``
-stands for both.
+Release 1.3 made ``STATUS`` bit 5 (symbol word discarded) from spare cells
+of release 1.2's top, wired in Metal1 to Metal4 and their vias. The bit is
+now in the RTL of both products, and every level is laid out anew, so the
+hand-off holds one top. The ECO'd top, its folder
+``build/handoff/cle_top_eco/`` and its spare list, which marks each spare
+used or free, are built at commit 1c1a378 (tag ``v1.4``), whose integration
+notes describe them (Release 1.3 metal ECO).
 
 Three-MAC derivative
 --------------------
 
-The three-MAC derivative of release 1.4 is a second product of the same
-design. It gives one chip every 10.65 cycles against 15.99 and keeps the
-ports, pins by edge, clocks, resets, keep-out, power pins, modes and port
+The three-MAC derivative, first released in 1.4, is a second product of
+the same design. It gives one chip every 10.65 cycles against 15.99 and
+keeps the ports, pins by edge, clocks, resets, keep-out, power pins, modes and port
 budgets of the two-MAC block, so the chip's wiring and test wrapper are the
 same. Its block is larger, and its slices, which hold a third MAC and
 accumulator each, are different cells under the same names.
@@ -403,16 +328,28 @@ Both products are the design ``cle_top`` (Verilog module, LEF macro and GDS
 top cell) around four copies of ``cle_slice``. The two slices differ in
 size, pins' antenna data, timing and contents, but not in name, so a chip
 library holds the views of one product only, and the views of the two must
-never be read into one design. The derivative's hand-off is
-``build/handoff_m3/``, with ``cle_slice_m3/`` and ``cle_top_m3/`` holding
-the views of the table above under those names, the top's floorplan note,
-``README.txt`` and ``PRODUCT.txt``:
+never be read into one design. Each hand-off therefore carries
+``PRODUCT.txt``, which gives the product, its define, the release and the
+levels on one ``key: value`` line each, for scripts that file the views into
+a library. The two-MAC engine's is in ``build/handoff/``, beside
+``cle_slice/``, ``cle_top/`` and ``README.txt``:
+
+.. code-block:: text
+
+   product: two-MAC engine
+   define: CLE_MACS_PER_SLICE=2
+   release: 1.5
+   levels: cle_slice cle_top
+
+The derivative's hand-off is ``build/handoff_m3/``, with ``cle_slice_m3/``
+and ``cle_top_m3/`` holding the views of the table above under those names,
+the top's floorplan note, ``README.txt`` and ``PRODUCT.txt``:
 
 .. code-block:: text
 
    product: three-MAC derivative
    define: CLE_MACS_PER_SLICE=3
-   release: 1.4
+   release: 1.5
    levels: cle_slice_m3 cle_top_m3
 
 ``make check-handoff-m3`` holds every file of the folder to the

@@ -67,3 +67,11 @@ hand-off), ``v1.4_m3_cle_slice.txt``, ``v1.4_m3_cle_top.txt``,
 bars) and ``v1.4_m3_drc_full.txt`` are excerpts of that build's logs.
 ``freeze.rst`` gives the outline, areas and cell counts of the RTL freeze
 layouts (run 08).
+
+The records of releases 1.0 to 1.4 stay unchanged as the records of
+those releases. Release 1.5 lays out every level of both products anew
+from the sources, so ``make signoff`` no longer checks any layout against
+the checksums in ``signoff/v1.2.txt`` and ``signoff/v1.3.txt``. They remain
+the base and the result of the release 1.3 ECO, which runs at commit
+1c1a378 (tag ``v1.4``). The run records and sign-off excerpts of release 1.5
+will be added beside them once its layouts are built.
