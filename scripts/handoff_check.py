@@ -13,20 +13,20 @@ TWO_MAC_HANDOFF = Path("build/handoff")
 CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
 
 # Derivative level, its design name, and the two-MAC levels that deliver the
-# same design. The release 1.2 and 1.3 tops both count as two-MAC tops.
+# same design.
 LEVELS = {
     "cle_slice_m3": ("cle_slice", ["cle_slice"]),
-    "cle_top_m3": ("cle_top", ["cle_top", "cle_top_eco"]),
+    "cle_top_m3": ("cle_top", ["cle_top"]),
 }
 
-# Release records whose GDS checksums stand for the two-MAC layouts even
-# where the build folder no longer holds them.
+# Release records whose GDS checksums stand for the two-MAC layouts of
+# earlier releases, which the build folder no longer holds.
 RELEASE_RECORDS = [Path("runs/signoff/v1.2.txt"), Path("runs/signoff/v1.3.txt")]
 
 PRODUCT = {
     "product": "three-MAC derivative",
     "define": "CLE_MACS_PER_SLICE=3",
-    "release": "1.4",
+    "release": "1.5",
     "levels": "cle_slice_m3 cle_top_m3",
 }
 

@@ -1,12 +1,11 @@
 #!/usr/bin/env python3
-"""Writes runs/signoff.csv from the sign-off reports of both levels, the ECO'd top and
-the three-MAC derivative's two levels."""
+"""Writes runs/signoff.csv from the sign-off reports of both levels of both products."""
 import csv
 import json
 import sys
 from pathlib import Path
 
-LEVELS = ["cle_slice", "cle_top", "cle_top_eco", "cle_slice_m3", "cle_top_m3"]
+LEVELS = ["cle_slice", "cle_top", "cle_slice_m3", "cle_top_m3"]
 FIGURES = [
     "bench_cycles_per_chip", "bench_load_latency_cycles", "cell_area_um2", "core_area_um2",
     "die_area_um2", "excepted_endpoints", "exceptions", "hold_slack_ns", "max_delays_ns",
