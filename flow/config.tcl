@@ -140,11 +140,15 @@ proc repair_shift_hold {margin} {
             break
         }
     }
-    if {$routed && ([sta::max_slew_violation_count] || [sta::max_capacitance_violation_count] || [sta::max_fanout_violation_count])} {
-        repair_design
-    }
     set test_ports [get_ports {scan_en test_mode}]
     unset_case_analysis $test_ports
+
+    # The limits are repaired without the case analysis too, since under it
+    # the test_mode and scan_en trees are constant and carry no slew, while
+    # sign-off holds them to the limit in both modes.
+    if {$routed && ([sta::max_slew_violation_count] || [sta::max_capacitance_violation_count] || [sta::max_fanout_violation_count])} {
+        repair_design -slew_margin 10
+    }
     repair_timing -hold -hold_margin $margin {*}$::hold_repair_options
     set_case_analysis 0 $test_ports
 }

@@ -35,8 +35,8 @@ set setup [worst_slack -max -corner slow]
 set hold [worst_slack -min -corner fast]
 unset_case_analysis $test_ports
 set shift_hold [worst_slack -min -corner fast]
-set_case_analysis 0 $test_ports
 set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+set_case_analysis 0 $test_ports
 set summary [format "round %d: setup %.3f ns, hold %.3f ns, hold without case analysis %.3f ns, %d limit violations" \
     $round $setup $hold $shift_hold $limits]
 puts "eco: $summary"

@@ -3,3 +3,6 @@
 # Setup is repaired up to the 0.70 ns that the release 1.1 top kept.
 set hold_margin 0.16
 set setup_margin 0.70
+
+# SLICE ANTENNA VIEW
+source flow/cle_top/antenna_view.tcl

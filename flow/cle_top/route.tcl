@@ -94,3 +94,6 @@ foreach inst [$block getInsts] {
 puts "route: $diode_count antenna diodes, $slice_inputs at slice inputs and $driven_gates at gates driven by slices"
 global_connect
 detailed_placement
+
+# SLICE ANTENNA VIEW
+source flow/cle_top/antenna_view.tcl
