@@ -260,11 +260,11 @@ check-scan-balance-bad: cle_top_m3-check-views cle_slice-check-views $(CHECK_DIR
 	@grep '^  FAIL' $(CHECK_DIR)/scan/balance_bad.log
 	@echo "scan_chains: unbalanced chains fail, as they must"
 
-# Seen to fail: the slice's DEF without the spares of groups 0 to 19.
+# Seen to fail: the slice's DEF without the spares of groups 0 to 29.
 check-spares-share-bad: build/cle_slice_m3/final/final.def
 	@mkdir -p $(CHECK_DIR)/spares
-	@sed -E -e '/^ *- spare_g0[01][0-9]_[a-z]+[0-9]+ sg13g2_\S+ \+ PLACED .*;$$/d' build/cle_slice_m3/final/final.def > $(CHECK_DIR)/spares/bad_share.def
-	@[ $$(grep -c '^ *- spare_g0[01][0-9]_[a-z]*[0-9]* sg13g2_' $(CHECK_DIR)/spares/bad_share.def) -eq 0 ] || { echo "spares left in the bad DEF"; exit 1; }
+	@sed -E -e '/^ *- spare_g0[0-2][0-9]_[a-z]+[0-9]+ sg13g2_\S+ \+ PLACED .*;$$/d' build/cle_slice_m3/final/final.def > $(CHECK_DIR)/spares/bad_share.def
+	@[ $$(grep -c '^ *- spare_g0[0-2][0-9]_[a-z]*[0-9]* sg13g2_' $(CHECK_DIR)/spares/bad_share.def) -eq 0 ] || { echo "spares left in the bad DEF"; exit 1; }
 	@if $(CHECK_PYTHON) scripts/spare_list.py cle_slice_m3 $(CHECK_DIR)/spares/bad_share.def $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(CHECK_DIR)/spares/bad.csv > $(CHECK_DIR)/spares/bad_share.log 2>&1; then \
 		echo "spare_list passed too few spares, see $(CHECK_DIR)/spares/bad_share.log"; exit 1; \
 	fi; grep -q 'FAIL: .* spare cells are .*% of .* logic cells, not 1 to 3%' $(CHECK_DIR)/spares/bad_share.log || { echo "spare_list did not judge the share, see $(CHECK_DIR)/spares/bad_share.log"; exit 1; }

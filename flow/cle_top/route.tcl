@@ -63,6 +63,21 @@ proc add_diode {net location} {
     incr ::diode_count
 }
 
+# PERMUTE OUTPUT DELAYS
+# The slices promise nothing early at their outputs, and the permute
+# network's capture registers sit a few tens of um from the slice pins, so
+# its paths were the shortest (0.036 ns under the early budget at the
+# three-MAC top). Each slice's permute output net gets a delay gate ahead
+# of its loads.
+set permute_delays 0
+foreach pin [get_pins u_slice*/perm_out_data*] {
+    set net [get_nets -of_objects $pin]
+    set name [get_full_name $net]
+    insert_buffer -net $name -buffer_cell sg13g2_dlygate4sd1_1 -buffer_name permute_delay_$permute_delays -net_name permute_delayed_$permute_delays
+    incr permute_delays
+}
+puts "route: $permute_delays delay gates on slice permute outputs"
+
 set diode_count 0
 set slice_inputs 0
 set driven_gates 0
