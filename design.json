@@ -64,13 +64,7 @@
       "+test=despread",
       "+test=window",
       "+test=hazard",
-      "+test=saturate",
-      "+test=saturate_long",
-      "+test=restart_code",
-      "+test=restart_config",
-      "+test=restart_enable",
-      "+test=chip_rate",
-      "+test=op_boundary",
+      "+test=rules",
       "+test=random +seed=1"
     ]
   },
