@@ -19,8 +19,11 @@ are those of the release 1.0 build, with the slice's abstract 1008.48 um
 wide, and were read from its final database. In release 1.1 the gated RTL
 synthesized smaller, so the same rules gave a slice of 1004.16 x 638.82 um
 and a top of 2882.88 x 2060.10 um (5.94 mm2) with the keep-out at
-x = 2582.88 to 2882.88 um and y = 1760.10 to 2060.10 um. The pictures show
-the release 1.1 layouts.
+x = 2582.88 to 2882.88 um and y = 1760.10 to 2060.10 um. In release 1.5
+the mended RTL gives a slice of 1002.24 x 642.60 um and a top of
+2880.48 x 2056.32 um (5.92 mm2) with the keep-out at x = 2580.48 to
+2880.48 um and y = 1756.32 to 2056.32 um. The pictures show the release 1.5
+layouts.
 
 .. image:: img/cle_top_placed.png
    :alt: cle_top after placement, with the slices, banks and symbol FIFO

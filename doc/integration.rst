@@ -3,7 +3,7 @@ Tinian-CLE integration notes
 
 Tinian-CLE is handed to chip integration as one hard block, ``cle_top``,
 which contains four placed copies of the hardened slice ``cle_slice``. The
-block is a 1.4:1 rectangle, 2882.88 x 2060.10 um in release 1.1, with a
+block is a 1.4:1 rectangle, 2880.48 x 2056.32 um in release 1.5, with a
 keep-out at its
 northeast corner. Its ports and their behaviour are in the interface
 specification, and its outline, pin placement and grid in the floorplan
@@ -74,8 +74,8 @@ path delay of one period of its clock, and no hold check.
 Keep-out
 --------
 
-The 300 x 300 um square at the block's northeast corner (x = 2582.88 to
-2882.88 um, y = 1760.10 to 2060.10 um in release 1.1) holds the die's process and
+The 300 x 300 um square at the block's northeast corner (x = 2580.48 to
+2880.48 um, y = 1756.32 to 2056.32 um in release 1.5) holds the die's process and
 temperature monitor. The block puts no cell, signal wire or grid strap there
 on any layer. The chip places the monitor and brings its wires and supply in
 from the north or east edge of the block.
@@ -292,7 +292,7 @@ Three-MAC derivative
 --------------------
 
 The three-MAC derivative, first released in 1.4, is a second product of
-the same design. It gives one chip every 10.65 cycles against 15.99 and
+the same design. It gives one chip every 10.67 cycles against 16.00 and
 keeps the ports, pins by edge, clocks, resets, keep-out, power pins, modes and port
 budgets of the two-MAC block, so the chip's wiring and test wrapper are the
 same. Its block is larger, and its slices, which hold a third MAC and
@@ -302,14 +302,14 @@ Choosing a product
 ^^^^^^^^^^^^^^^^^^
 
 =================================== ======================= =======================
-Figure                              Two-MAC (release 1.3)   Three-MAC (release 1.4)
+Figure                              Two-MAC (release 1.5)   Three-MAC (release 1.5)
 =================================== ======================= =======================
-cycles per chip, sustained          15.99                   10.65
-block outline (um)                  2882.88 x 2060.10       3035.04 x 2169.72
-block area (mm2)                    5.939                   6.585
-power, sustained workload, typical  78.9 mW                 91.9 mW
-energy per chip                     10.74 nJ                8.33 nJ
-scan shift per pattern              772 cycles, 30.88 us    844 cycles, 33.76 us
+cycles per chip, sustained          16.00                   10.67
+block outline (um)                  2880.48 x 2056.32       3040.32 x 2173.50
+block area (mm2)                    5.923                   6.608
+power, sustained workload, typical  79.7 mW                 91.3 mW
+energy per chip                     10.85 nJ                8.29 nJ
+scan shift per pattern              778 cycles, 31.12 us    850 cycles, 34.00 us
 signed off                          slice; top open on the  slice; top open on the
                                     mutant bar              mutant bar
 =================================== ======================= =======================
@@ -317,9 +317,9 @@ signed off                          slice; top open on the  slice; top open on t
 The chip takes the two-MAC block where 16 cycles a chip meet its chip
 rate and area or peak power binds. It takes the three-MAC block where it
 needs a chip every 11 cycles, or the lowest energy per chip at full load,
-for 0.65 mm2 and 13 mW more. Power is the sign-off's at the typical corner
+for 0.69 mm2 and 12 mW more. Power is the sign-off's at the typical corner
 over the sustained workload run, and energy per chip is that power times
-the cycles per chip at 8.5106 ns (run records 16 and 17).
+the cycles per chip at 8.5106 ns (run record 18).
 
 One product per chip library
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -361,7 +361,7 @@ both products are the same but for the third MAC of each slice
 Outline and pins
 ^^^^^^^^^^^^^^^^
 
-The block is 3035.04 x 2169.72 um (1.399:1) with the same 300 x 300 um
+The block is 3040.32 x 2173.50 um (1.399:1) with the same 300 x 300 um
 keep-out at its northeast corner. Every port keeps its edge and layer, and
 the pins are placed by the same rules along the longer edges, so their
 positions differ from the two-MAC block's. The hand-off's
@@ -373,53 +373,52 @@ Slice budgets and port conditions
 The three-MAC slice was signed off against the same budgets: 5.1 ns late
 and 0 ns early on the top's side of every boundary path, 10 ns for scan in
 shift. Worst top-side delay in the functional mode at each copy of the
-closed layout (``make cle_top_m3-check-budget``, run 17, ns, late /
+release 1.5 layout (``make cle_top_m3-check-budget``, run 18, ns, late /
 early):
 
 ============== ============= ============= ============= ============= ========
 Group          ``u_slice0``  ``u_slice1``  ``u_slice2``  ``u_slice3``  Budget
 ============== ============= ============= ============= ============= ========
-bank request   0.579 / 0.103 0.567 / 0.059 0.593 / 0.103 0.541 / 0.048 5.1 / 0
-bank return    1.653 / 0.114 1.073 / 0.146 1.873 / 0.125 1.177 / 0.173 5.1 / 0
-permute        2.723 / 0.068 1.745 / 0.042 2.669 / 0.075 1.246 / 0.029 5.1 / 0
-reduction      3.323 / 0.128 3.376 / 0.052 3.278 / 0.127 3.358 / 0.056 5.1 / 0
-issue          3.821 / 0.117 3.766 / 0.153 3.729 / 0.176 3.783 / 0.100 5.1 / 0
-config ring    3.533 / 0.506 2.688 / 0.492 2.767 / 0.551 2.652 / 0.105 5.1 / 0
-scan           3.222 / 0.365 2.332 / 0.063 3.196 / 0.176 3.034 / 0.038 5.1 / 0
-reset          3.539 / 1.113 3.323 / 1.091 3.060 / 0.969 3.132 / 1.000 5.1 / 0
+bank request   0.452 / 0.038 0.479 / 0.043 0.474 / 0.042 0.449 / 0.060 5.1 / 0
+bank return    1.842 / 0.195 1.814 / 0.164 1.840 / 0.169 1.416 / 0.154 5.1 / 0
+permute        2.912 / 0.100 1.864 / 0.087 2.523 / 0.087 1.872 / 0.100 5.1 / 0
+reduction      3.304 / 0.140 3.291 / 0.058 3.353 / 0.112 3.310 / 0.057 5.1 / 0
+issue          4.507 / 0.234 4.137 / 0.163 4.396 / 0.233 3.722 / 0.125 5.1 / 0
+config ring    3.500 / 0.562 2.564 / 0.567 2.720 / 0.566 2.883 / 0.163 5.1 / 0
+scan           3.118 / 0.207 2.701 / 0.089 2.812 / 0.236 2.599 / 0.057 5.1 / 0
+reset          3.378 / 1.018 3.911 / 1.241 3.510 / 1.077 3.040 / 0.952 5.1 / 0
 ============== ============= ============= ============= ============= ========
 
 The slice's conditions are the two-MAC slice's: each input slew at most
 1.263 ns and each output load at most 0.30 pF. At the slow corner the
-slice inputs see at most 1.085 ns (``perm_in_data[18]`` of ``u_slice0``)
-and the outputs at most 0.241 pF (``cfg_out_data[10]`` of ``u_slice0``).
+slice inputs see at most 1.059 ns (``perm_in_data[31]`` of ``u_slice1``)
+and the outputs at most 0.232 pF (``cfg_out_data[5]`` of ``u_slice2``).
 
 Clocks, scan and power
 ^^^^^^^^^^^^^^^^^^^^^^
 
-Insertion delay of the closed layout (``make cle_top_m3-check-clocks``,
-run 17, no derates):
+Insertion delay of the release 1.5 layout (``make cle_top_m3-check-clocks``,
+run 18, no derates):
 
 ============ ============================= =============================
 Clock        slow corner, mean (skew) ns   fast corner, mean (skew) ns
 ============ ============================= =============================
-``clk_core`` 2.566 (0.226)                 1.016 (0.084)
-``clk_sym``  0.775 (0.134)                 0.321 (0.063)
-``clk_ring`` 0.877 (0.029)                 0.353 (0.012)
+``clk_core`` 3.045 (0.284)                 1.185 (0.099)
+``clk_sym``  0.751 (0.098)                 0.287 (0.033)
+``clk_ring`` 0.695 (0.024)                 0.279 (0.010)
 ============ ============================= =============================
 
-The ``clk_core`` figures count the top's 4,603 registers. Each slice's
-2,644 registers hang below its pin on the slice's own tree, 1.390 ns at the
-slow corner, and the top drives the slice pins at 1.161 to 1.239 ns.
+The ``clk_core`` figures count the top's 4,629 registers. Each slice's
+registers hang below its pin on the slice's own tree.
 
 The 20 scan chains and both modes are those of the two-MAC block. The core
-chains hold 843 or 844 flops (limit 900), so one pattern shifts in 844
-cycles of 40 ns, 33.76 us against 30.88 us (``make cle_top_m3-check-scan``).
+chains hold at most 850 flops (limit 900), so one pattern shifts in 850
+cycles of 40 ns, 34.00 us against 31.12 us (``make cle_top_m3-check-scan``).
 
 Power is one ``VDD`` and one ``VSS`` on the top's TopMetal2 straps, as in
-the two-MAC block. The sign-off gives 91.9 mW at the typical corner on the
-sustained workload (each slice 15.45 mW in its own run) and a worst static
-IR drop of 0.047 % at the top and 0.025 % in the slice.
+the two-MAC block. The sign-off gives 91.3 mW at the typical corner on the
+sustained workload (each slice 15.41 mW in its own run) and a worst static
+IR drop of 0.042 % at the top and 0.028 % in the slice.
 
 Antenna data of the slice
 ^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -427,25 +426,25 @@ Antenna data of the slice
 The slice LEF gives each input's gate area on the layer where the slice's
 wiring first reaches the gate, Metal5 for many inputs that the slice
 router bridged. A checker that reads the gate area without its layer counts
-the gate from the pin's layer and is stricter. The derivative's top was
-routed against that stricter reading, and ``make cle_top_m3-check-antennas``
-holds every slice input net to both readings (run 17). A strict copy of the
+the gate from the pin's layer and is stricter. Both tops are routed
+against that stricter reading, and ``make TOP-check-antennas`` holds every
+slice input net to both readings: the worst pin reads 198.33 of 200 at the
+three-MAC top and 195.84 at the two-MAC top (run 18). A strict copy of the
 kit's antenna deck, which reads the slice's own wiring and diodes in the
-merged GDS, reported nothing on the three-MAC top (run 17).
+merged GDS, reported nothing on release 1.4's three-MAC top (run 17) and
+was not run on the layouts of release 1.5.
 
 Open items
 ----------
 
 - The top is not signed off. Its sign-off run is open on the mutant bar
-  alone (24 of 30 caught on the gated RTL of release 1.1, against 26); the
+  alone (24 of 30 caught on the RTL of release 1.5, against 26); the
   three attempts at better tests of release 1.0 are in run 09, and each
   survivor's cause is in ``tb/pending`` and the design review (M1 to M4,
   P3). The slice is signed off.
-- The kit's extra DRC rules ran clean on the release 1.0 top (run 11) but
-  were not run on the release 1.1 top, whose sign-off runs the main rules;
-  the slice ran them clean in its own sign-off.
-- A strict antenna deck on the merged top GDS was not run; the sign-off's
-  antenna check passes.
+- The kit's extra DRC rules and a strict antenna deck were not run on the
+  tops of release 1.5, whose sign-off runs the main rules and the antenna
+  check; each slice runs the extra rules in its own sign-off.
 - The top's own LEF and Liberty are not read by any check.
 - The three-MAC top is not signed off either. Its sign-off run is open on
   the mutant bar alone (25 of 30 caught, against 26), with the two-MAC

@@ -1,6 +1,143 @@
 Tinian-CLE releases
 ===================
 
+Release 1.5
+-----------
+
+Release 1.5 mends three defects that both products shared, and lays out
+every level of both products anew. A chip that the reduction clipped on
+both rails could add to its symbol with the wrong sign, a partial symbol
+sum survived ``CODE`` and re-enabling, and 14 cycles were lost between two
+filter operations. Run record 18 gives the causes, the tests and the runs.
+
+Building
+^^^^^^^^
+
+::
+
+    make signoff       # the two-MAC engine: both levels, sign-off, checks, hand-off
+    make signoff-m3    # the three-MAC derivative, after make signoff
+
+Both products are built from ``rtl/`` alone. Release 1.3's metal ECO of
+release 1.2's top, with its checksum checks and the level ``cle_top_eco``,
+has left the build and CI. Its scripts and patches stay in ``eco/`` and
+run at commit 1c1a378 (tag ``v1.4``), and so do the earlier releases'
+builds, each from a clean clone of its release commit.
+
+Contents
+^^^^^^^^
+
+``build/handoff/`` holds ``cle_slice/`` and ``cle_top/``, and
+``build/handoff_m3/`` holds ``cle_slice_m3/`` and ``cle_top_m3/``, each
+with GDS, LEF, Liberty and SPEF at three corners, routed netlist, SDC of
+both modes, port budgets and spare list, a ``README.txt`` and a
+``PRODUCT.txt`` that names the product and release. The two-MAC hand-off no
+longer carries an ECO'd top.
+
+Changes since release 1.4
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+- Despread. The descrambled value has 18 bits and the channel accumulators
+  27, since a chip clipped to -32768 on both rails descrambles to +65536.
+- Sum restart. ``CODE`` restarts the sum of every channel, and enabling a
+  channel restarts its sum. The channel generator sends a restart flag per
+  channel with each chip in a new micro-operation field (``UOP_RESTART``,
+  bits 113:109), so the slice has five more input pins.
+- Filter schedule. A ``FIR`` leaves the queue once its last group has
+  started, and each group keeps its own tap set, so a ``FIR`` that follows
+  with the same ``chip_out`` keeps the 32-cycle group period.
+- ``STATUS`` bit 5 (release 1.3) is now in the RTL of both products.
+- Bench. New parts for each defect in the run ``rules``, a model that
+  computes in 18 and 27 bits and restarts sums at ``CODE`` and enabling,
+  and the workload figure over chips 127 to 895, held to at most 16 and
+  11 cycles a chip. The sign-off of both tops plants six faults, each of
+  which the bench must fail.
+- Flow. The limit repair of the ECO rounds counts and repairs the
+  ``test_mode`` and ``scan_en`` trees too, both tops route against the
+  pin-layer copy of the slice abstract, and a delay gate sits on each of
+  the slices' permute outputs at the top (run record 18).
+- Documents. The interface and the specification settle twelve places where
+  a reader had to guess (sum restart, ``SCR_INIT``, window limit, stores,
+  FIFO depth, ``op_idle``, ``sym_valid`` in a core reset, unmapped slice
+  registers, ``LOAD_LAT``, requests at a core reset, the cycles-per-chip
+  target and its definition).
+
+Figures
+^^^^^^^
+
+From the sign-off runs and project checks of the development build
+(run record 18, ``runs/signoff/v1.5_*.txt``):
+
+===================================== ======================= =======================
+Figure                                Two-MAC                 Three-MAC
+===================================== ======================= =======================
+cycles per chip, load latency         16.00, 7                10.67, 7
+setup, slow corner (sign-off)         +0.547 ns top,          +0.588 ns top,
+                                      +0.470 ns slice         +0.437 ns slice
+hold, fast corner (sign-off)          +0.160 ns top,          +0.160 ns top,
+                                      +0.091 ns slice         +0.107 ns slice
+flat timing, setup / hold             +0.479 / +0.091 ns      +0.437 / +0.107 ns
+farthest bank, load path setup        bank 2, +1.160 ns       bank 3, +1.186 ns
+slice budgets, worst late / early     3.907 / 0.022 ns        4.507 / 0.038 ns
+die, top                              2880.48 x 2056.32 um    3040.32 x 2173.50 um
+die, slice                            1002.24 x 642.60 um     1073.28 x 684.18 um
+cells, synthesized slice / top        18,196 / 24,928         21,529 / 24,928
+power, typical                        79.7 mW                 91.3 mW
+energy per chip                       10.85 nJ                8.29 nJ
+scan, longest chain                   778 flops, 31.12 us     850 flops, 34.00 us
+worst slice input, antenna ratio      195.84 of 200           198.33 of 200
+mutants, top, all / control           80.0 / 75 %             83.3 / 75 %
+===================================== ======================= =======================
+
+Verdicts
+^^^^^^^^
+
+=================================== ===================================================
+Run                                 Verdict
+=================================== ===================================================
+``signoff run`` ``cle_slice``       SIGNOFF PASS (644,039 um2, goal 650,000)
+``signoff run`` ``cle_top``         SIGNOFF OPEN on the mutant bar alone, 24 of 30;
+                                    the six planted faults each fail the bench
+``make checks``, ``make handoff``   every check passes, every bad input fails
+``signoff run`` ``cle_slice_m3``    SIGNOFF PASS (734,317 um2, goal 735,000)
+``signoff run`` ``cle_top_m3``      SIGNOFF OPEN on the mutant bar alone, 25 of 30;
+                                    the six planted faults each fail the bench
+``make m3-checks``, hand-off        every check passes, every bad input fails, and
+                                    the hand-off check passes
+=================================== ===================================================
+
+The sign-off runs took ``--record``, which wrote their figures to
+``runs/signoff.csv``. No clean-clone build of this release was made, and
+the release bars (``--release``) and the kit's extra DRC rules were not
+run on its layouts.
+
+Open items
+^^^^^^^^^^
+
+Two-MAC engine:
+
+- ``cle_top`` is not signed off. It ends SIGNOFF OPEN on the mutant bar
+  alone, 24 of 30 caught against 26, with the six survivors of releases
+  1.2 and 1.3 (``tb/pending``).
+- Weaknesses P2, P5, P7, P13, P14, E9, E11 and E12 stand.
+
+Three-MAC derivative:
+
+- ``cle_top_m3`` is not signed off. It ends SIGNOFF OPEN on the mutant bar
+  alone, 25 of 30 caught against 26, with the five survivors of release
+  1.4 (``tb/pending``). Of its five control-draw survivors (75%, bar 70%),
+  four have a probe check and one, lane 2's row register loaded in every
+  cycle, is equivalent (D10).
+- Weaknesses: the slice is 683 um2 inside its die-area goal of 735,000
+  um2; the top's spares reach every register within 146.5 um, 3.5 um
+  inside the rule; the scan balance within 1% is the project's own rule;
+  the worst slice input reads 198.33 of the antenna limit of 200 (D7).
+
+Both products:
+
+- Not run: metal density, the strict antenna deck, the release bars and
+  the kit's extra DRC rules on the new layouts, and a clean-clone build.
+
 Release 1.4
 -----------
 
@@ -227,7 +364,7 @@ Changes since release 1.2
 - Checks. The spare check holds used spares to the ECO's list and free ones
   to the base's rules, and reports the distance to a complete group
   instead of holding it (E4). The scan check holds every chain to release
-  1.2's with only the new register added (project checks, The ECO'd top).
+  1.2's with only the new register added (run record 15).
 - Hand-off. Both tops, each in a folder of its own (integration notes,
   Release 1.3 metal ECO).
 
@@ -299,11 +436,11 @@ included, and each bad-input check failed as it must.
 Rebuilding release 1.2
 ^^^^^^^^^^^^^^^^^^^^^^
 
-Release 1.2 needs no checkout of its own. ``make signoff`` in this
-checkout builds its two levels unchanged as the base of the ECO, runs
-their sign-offs first and writes their views to ``build/handoff/cle_top/``
-and ``build/handoff/cle_slice/``, and ``make cle_top_eco-base`` stops unless
-their routed DEF and GDS carry release 1.2's four checksums. Release 1.2
+At releases 1.3 and 1.4, release 1.2 needed no checkout of its own.
+``make signoff`` there built its two levels unchanged as the base of the ECO, ran
+their sign-offs first and wrote their views to ``build/handoff/cle_top/``
+and ``build/handoff/cle_slice/``, and ``make cle_top_eco-base`` stopped unless
+their routed DEF and GDS carried release 1.2's four checksums. Release 1.2
 alone is rebuilt from a clean clone by ``git checkout 3c0aac3`` and ``make
 signoff``, as its clean-clone record shows.
 

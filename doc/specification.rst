@@ -746,10 +746,10 @@ Sign-off figures
 ================================= ============================= ===========================
 Figure                            Target                        Result
 ================================= ============================= ===========================
-cycles per chip (workload)        at most 16 (11 at M = 3)      15.99 (10.65 at M = 3)
+cycles per chip (workload)        at most 16 (11 at M = 3)      16.00 (10.67 at M = 3)
 load latency, largest of 32 pairs at most 7 cycles              7, every pair
-farthest bank, slack, slow corner 0 or more                     +1.312 ns setup (bank 4)
-farthest bank, slack, fast corner 0 or more                     +0.160 ns hold (bank 4)
+farthest bank, slack, slow corner 0 or more                     +1.160 ns setup (bank 2)
+farthest bank, slack, fast corner 0 or more                     +0.161 ns hold (bank 2)
 ================================= ============================= ===========================
 
 The workload prints ``FIGURE cycles_per_chip``, the core cycles from the
@@ -762,16 +762,12 @@ prints ``FIGURE load_latency_cycles`` from the slices' ``LOAD_LAT``
 registers and asserts the latency of every pair, so the gate-level runs of
 the sign-off check it on both netlists too. The
 farthest bank is the one whose load path has the least setup slack at the
-slow corner: bank 4 in the release 1.2 build, on its SRAM to capture
-register leg, with maximum RC (bank 3 in release 1.1 with +0.982 ns, bank 7
-in release 1.0, on its crossbar input to bank request leg). The SRAMs of
-release 1.2 are clocked earlier, which gives their read legs more time. Its least hold slack at the fast corner, with minimum
-RC, is on the slice request register to crossbar input leg in release 1.2
-(on the request register to SRAM leg before the SRAMs were clocked
-earlier). The figures come from the flat
-timing check of the release 1.2 build (``make
-cle_top-check-timing``) and the bench of the sign-off runs recorded in
-runs/signoff.csv. The flat timing report lists every leg of all 32
+slow corner, with maximum RC: bank 2 in the release 1.5 build, on its SRAM
+to capture register leg. Its least hold slack at the fast corner, with
+minimum RC, is on the request register to SRAM leg. The figures come from
+the flat timing check of the two-MAC top in the release 1.5 build (``make
+cle_top-check-timing``, run record 18) and the bench of its sign-off runs.
+The flat timing report lists every leg of all 32
 bank-slice pairs at both corners.
 
 Logic that no port shows

@@ -33,6 +33,10 @@ Run                       Stage        WNS (ns)  TNS     Hold     Overflow DRC  
 ``16_three_mac``          slice GDS    +0.354    0.000   +0.099   0        0     441,442
 ``16_three_mac``          top GDS      +0.989    0.000   +0.160   0        0     4,378,996
 ``17_three_mac_closure``  top GDS      +0.989    0.000   +0.160   0        0     4,379,076
+``18_mends``              slice GDS    +0.470    0.000   +0.091   0        0     390,810
+``18_mends``              top GDS      +0.547    0.000   +0.160   0        0     4,042,468
+``18_mends``              m3 slice GDS +0.437    0.000   +0.107   0        0     446,624
+``18_mends``              m3 top GDS   +0.588    0.000   +0.160   0        0     4,400,041
 ========================= ============ ========= ======= ======== ======== ===== ============
 
 The run 17 layout is the three-MAC top closed on its antenna breach, and
@@ -73,5 +77,6 @@ those releases. Release 1.5 lays out every level of both products anew
 from the sources, so ``make signoff`` no longer checks any layout against
 the checksums in ``signoff/v1.2.txt`` and ``signoff/v1.3.txt``. They remain
 the base and the result of the release 1.3 ECO, which runs at commit
-1c1a378 (tag ``v1.4``). The run records and sign-off excerpts of release 1.5
-will be added beside them once its layouts are built.
+1c1a378 (tag ``v1.4``). Run record 18 gives release 1.5's layouts, and
+``v1.5_*.txt`` are excerpts of its development build's sign-off runs and
+checks.

@@ -13,20 +13,6 @@ cle_slice,setup_slack_ns,0.470368
 cle_slice,synth_cells,18196
 cle_slice,timed_endpoints,11746
 cle_slice,wire_length_um,1.05457e+06
-cle_slice_m3,bench_cycles_per_chip,10.65
-cle_slice_m3,bench_load_latency_cycles,7
-cle_slice_m3,cell_area_um2,391954
-cle_slice_m3,core_area_um2,691711
-cle_slice_m3,die_area_um2,729280
-cle_slice_m3,excepted_endpoints,0
-cle_slice_m3,exceptions,4
-cle_slice_m3,hold_slack_ns,0.098754
-cle_slice_m3,period_ns,8.5106
-cle_slice_m3,power_mw,15.4476
-cle_slice_m3,setup_slack_ns,0.355199
-cle_slice_m3,synth_cells,21370
-cle_slice_m3,timed_endpoints,13084
-cle_slice_m3,wire_length_um,1.24709e+06
 cle_top,bench_cycles_per_chip,16
 cle_top,bench_load_latency_cycles,7
 cle_top,cell_area_um2,636018
@@ -42,33 +28,32 @@ cle_top,setup_slack_ns,0.54686
 cle_top,synth_cells,24928
 cle_top,timed_endpoints,24679
 cle_top,wire_length_um,4.24619e+06
-cle_top_eco,bench_cycles_per_chip,15.99
-cle_top_eco,bench_load_latency_cycles,7
-cle_top_eco,cell_area_um2,625315
-cle_top_eco,core_area_um2,4.54485e+06
-cle_top_eco,die_area_um2,5.93902e+06
-cle_top_eco,excepted_endpoints,4376
-cle_top_eco,exceptions,28
-cle_top_eco,hold_slack_ns,0.155354
-cle_top_eco,max_delays_ns,67.3386
-cle_top_eco,period_ns,8.5106
-cle_top_eco,power_mw,78.9438
-cle_top_eco,setup_slack_ns,0.751753
-cle_top_eco,synth_cells,24762
-cle_top_eco,timed_endpoints,24495
-cle_top_eco,wire_length_um,4.06951e+06
-cle_top_m3,bench_cycles_per_chip,10.65
+cle_slice_m3,bench_cycles_per_chip,10.67
+cle_slice_m3,bench_load_latency_cycles,7
+cle_slice_m3,cell_area_um2,397136
+cle_slice_m3,core_area_um2,696639
+cle_slice_m3,die_area_um2,734317
+cle_slice_m3,excepted_endpoints,0
+cle_slice_m3,exceptions,4
+cle_slice_m3,hold_slack_ns,0.107401
+cle_slice_m3,period_ns,8.5106
+cle_slice_m3,power_mw,15.4127
+cle_slice_m3,setup_slack_ns,0.437056
+cle_slice_m3,synth_cells,21529
+cle_slice_m3,timed_endpoints,13202
+cle_slice_m3,wire_length_um,1.22523e+06
+cle_top_m3,bench_cycles_per_chip,10.67
 cle_top_m3,bench_load_latency_cycles,7
-cle_top_m3,cell_area_um2,631663
-cle_top_m3,core_area_um2,5.11691e+06
-cle_top_m3,die_area_um2,6.58519e+06
-cle_top_m3,excepted_endpoints,4376
+cle_top_m3,cell_area_um2,632482
+cle_top_m3,core_area_um2,5.13729e+06
+cle_top_m3,die_area_um2,6.60814e+06
+cle_top_m3,excepted_endpoints,4416
 cle_top_m3,exceptions,28
-cle_top_m3,hold_slack_ns,0.160242
+cle_top_m3,hold_slack_ns,0.16015
 cle_top_m3,max_delays_ns,67.3386
 cle_top_m3,period_ns,8.5106
-cle_top_m3,power_mw,91.8545
-cle_top_m3,setup_slack_ns,0.988964
-cle_top_m3,synth_cells,24845
-cle_top_m3,timed_endpoints,24503
-cle_top_m3,wire_length_um,4.37578e+06
+cle_top_m3,power_mw,91.2978
+cle_top_m3,setup_slack_ns,0.587587
+cle_top_m3,synth_cells,24928
+cle_top_m3,timed_endpoints,24687
+cle_top_m3,wire_length_um,4.26941e+06
