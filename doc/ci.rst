@@ -33,8 +33,10 @@ commit a762b47 with an empty ``HOME`` on 15 cores, ``.ci/run`` ended ``11
 passed, 0 failed`` in 785 seconds, the two new checks taking 80 and 122
 seconds. From a fresh clone of the release commit 1c1a378, with an empty
 ``HOME``, a bare environment and ``CI_CORES=4`` beside the release build, it
-ended ``11 passed, 0 failed`` in 652 seconds (run record 17). No run of the
-ten tests of release 1.5 is recorded yet.
+ended ``11 passed, 0 failed`` in 652 seconds (run record 17). Release 1.5
+has ten tests. From a fresh clone of commit d04c437, with an empty
+``HOME``, a bare environment and ``CI_CORES=8``, ``.ci/run`` ended ``10
+passed, 0 failed`` in 856 seconds (run record 18).
 
 Each level's constraints meet the sign-off's early run in CI: the slice on
 its placed DEF, the top on its synthesized netlist, since CI does not place

@@ -221,6 +221,31 @@ The probe faults of ``make bench-probe-bad`` and ``bench-probe-m3-bad``
 were put into a copy of the mended RTL, and each still applies, but the
 probe was not run on them in this release.
 
+Weaknesses of the new tests
+---------------------------
+
+- The accumulators' top bit is needed only by a sum of exactly +2^25, 512
+  saturated chips that all agree with the scrambling and channel codes,
+  which no stream reaches. ``saturate_long`` comes within about 512 of it,
+  so no port-level run sees that bit.
+- The symbol clock spreads the chips' arrival, so a group spacing may read
+  up to 3 cycles over 32 and still pass. A stall of under 4 cycles would
+  pass the per-spacing check, though the average over the run narrows it.
+  The workload check reads its printed figure with two decimals.
+- The model restarts a sum when a disabled channel is enabled. Rewriting an
+  enabled channel's configuration is not tested, since the interface does
+  not define it.
+- ``rules`` ends at 832 us of simulated time at M = 2, against the
+  bench's 1 ms watchdog. A slower design would fail it on the watchdog
+  rather than on its cause.
+
+CI
+--
+
+``.ci/run`` in a fresh clone of commit d04c437, with an empty ``HOME``, a
+bare environment (``env -i`` with ``PATH``, ``HOME``, ``PDK_ROOT`` and
+``FLOW_HOME``) and ``CI_CORES=8``, ended ``10 passed, 0 failed`` in 856 s.
+
 Not done
 --------
 
