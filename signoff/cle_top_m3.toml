@@ -15,8 +15,9 @@ gds = "$build/cle_top_m3/final/final.gds"
 # FAULTS
 # Each undoes one rule that the bench holds at the ports: STATUS bit 5 on a
 # refused word, the 18-bit descrambled value, the sum restart at CODE and at
-# enabling, the FIR that leaves the queue behind its last group, and the tap
-# set that each group keeps.
+# enabling, the FIR that leaves the queue behind its last group, the tap
+# set that each group keeps, and the window error check against the releases
+# still to come (three ways to get it wrong).
 
 [[fault]]
 patch = "tb/faults/discard_from_wr_open.patch"
@@ -40,6 +41,18 @@ fails = "bench"
 
 [[fault]]
 patch = "tb/faults/tap_set_from_head.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tb/faults/window_check_stale.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tb/faults/window_check_no_pending.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tb/faults/window_check_any_read.patch"
 fails = "bench"
 
 [[macro]]

@@ -247,7 +247,13 @@ module cle_sequencer (
 
     // GROUP START CHECKS
     wire [11:0] commit_gap  = committed - (group_n + GROUP_CHIPS);
-    wire [11:0] window_gap  = group_n - 12'd31 - retain;
+    // A group is checked against the retained start that every group started
+    // before it sets. The group in its reads and a group whose release is
+    // pending set theirs only later, so the check takes the later one's value.
+    wire [11:0] read_release = read_n + GROUP_CHIPS - 12'd31;
+    wire [11:0] retain_ahead = (read_active && read_rel) ? read_release :
+                               ((release_count != 4'd0) && release_write) ? release_value : retain;
+    wire [11:0] window_gap  = group_n - 12'd31 - retain_ahead;
     wire [10:0] group_first = group_n[10:0] - 11'd7;
     wire        group_h0    = group_first[0];
     wire [2:0]  group_words_per_segment = ((MACS == 3) && group_h0) ? 3'd6 : 3'd5;
@@ -752,7 +758,7 @@ module cle_sequencer (
     end
 
     always @(posedge release_clk) begin
-        release_value <= read_n + GROUP_CHIPS - 12'd31;
+        release_value <= read_release;
     end
 
     // STEP ENGINE
