@@ -173,7 +173,9 @@ The loop also runs on from one filter operation to the next. The sequencer
 takes a ``FIR`` from the queue once its last group has started, and every
 group keeps its own tap set and release flag. A following ``FIR`` with the
 same ``CTRL.chip_out`` therefore starts its first group 32 cycles after the
-previous operation's last group, as within an operation. A ``FIR`` whose
+previous operation's last group, as within an operation, and its window
+error check takes the releases of the previous operation's groups that are
+still to come (Window management). A ``FIR`` whose
 ``chip_out`` differs from the groups in flight waits until their chips have
 left the pipeline, so that the reservations and the chip words agree. Every
 other operation, loads and stores included, starts only after the filter's
@@ -283,10 +285,16 @@ filter is running. A release takes effect only after the last sample read of
 its group has returned, so a write that the new ``R`` allows is always
 granted after that read.
 
-The sequencer checks the group start and window error rules of Tinian-CLE
-interface (Filter) against ``C`` and ``R`` when it starts the group's reads.
-The writer checks its accept rule against ``R`` for every fourth input word,
-one cycle ahead of its registered ``smp_ready``.
+When it starts a group's reads, the sequencer checks the group start rule
+of Tinian-CLE interface (Filter) against ``C``, and the window error rule
+against the ``R`` that the releases of every group started before it set.
+A group starts 32 cycles after the one before it, before that group's
+release has taken effect, so the check takes the value of the last group
+started with rel = 1 whose release is still to come: the group in its
+reads, or else the group whose release waits for its reads to return. With
+no such group it takes ``R``. The writer checks its accept rule against
+``R`` for every fourth input word, one cycle ahead of its registered
+``smp_ready``.
 
 Symbol path
 -----------

@@ -346,7 +346,10 @@ cycle and starts only after the last read and the last step of any filter.
 A ``FIR`` leaves the head once its last group has started, and each group
 takes its tap set and release flag with it. The next ``FIR`` continues the
 group loop with no gap if ``CTRL.chip_out`` is that of the groups in flight,
-and otherwise waits until their chips have left the pipeline.
+and otherwise waits until their chips have left the pipeline. A group's
+window error check takes the retained start that the releases of the groups
+started before it set, including those still to come (specification,
+Window management).
 
 The chip path is autonomous. When ``cle_reduce`` produces a chip, it steps
 the code generators and drives ``red_in`` and the micro-operation's channel
