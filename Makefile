@@ -205,7 +205,7 @@ export HANDOFF_README
 define HANDOFF_PRODUCT
 product: two-MAC engine
 define: CLE_MACS_PER_SLICE=2
-release: 1.5
+release: 1.6
 levels: cle_slice cle_top
 endef
 export HANDOFF_PRODUCT

@@ -322,7 +322,7 @@ export HANDOFF_M3_README
 define HANDOFF_M3_PRODUCT
 product: three-MAC derivative
 define: CLE_MACS_PER_SLICE=3
-release: 1.5
+release: 1.6
 levels: cle_slice_m3 cle_top_m3
 endef
 export HANDOFF_M3_PRODUCT

@@ -26,7 +26,7 @@ RELEASE_RECORDS = [Path("runs/signoff/v1.2.txt"), Path("runs/signoff/v1.3.txt")]
 PRODUCT = {
     "product": "three-MAC derivative",
     "define": "CLE_MACS_PER_SLICE=3",
-    "release": "1.5",
+    "release": "1.6",
     "levels": "cle_slice_m3 cle_top_m3",
 }
 
