@@ -597,7 +597,7 @@ beside ``README.txt``:
 
    product: three-MAC derivative
    define: CLE_MACS_PER_SLICE=3
-   release: 1.5
+   release: 1.6
    levels: cle_slice_m3 cle_top_m3
 
 ``make handoff`` writes the same file for the two-MAC engine, with
@@ -649,14 +649,15 @@ and both GDS files on the slice size.
 Status
 ------
 
-On the layouts of release 1.5 every check of ``make checks`` and ``make
-m3-checks`` passed, and each bad input failed as it must
-(``runs/signoff/v1.5_checks.txt`` and ``v1.5_m3_checks.txt``, run record
-18). Flat timing gives +0.479 / +0.091 ns at the two-MAC top and +0.437 /
-+0.107 ns at the three-MAC top. The farthest banks are bank 2 (+1.160 ns)
-and bank 3 (+1.186 ns). The worst top-side delays are 3.907 / 0.022 ns and
-4.507 / 0.038 ns late / early, the longest chains 778 and 850 flops, and
-the worst slice input antenna ratios 195.84 and 198.33 of 200. The results
+On the layouts of release 1.6 (new tops, the slices of release 1.5) every
+check of ``make checks`` and ``make m3-checks`` passed, and each bad input
+failed as it must (``runs/signoff/v1.6_checks.txt`` and
+``v1.6_m3_checks.txt``, run record 19). Flat timing gives +0.479 / +0.091
+ns at the two-MAC top and +0.437 / +0.107 ns at the three-MAC top. The
+farthest banks are bank 0 (+1.123 ns) and bank 6 (+0.958 ns). The worst
+top-side delays are 4.232 / 0.042 ns and 4.127 / 0.040 ns late / early,
+the longest chains 778 and 850 flops, and the worst slice input antenna
+ratios 198.93 and 199.07 of 200. The results
 below are those of earlier builds, whose two-MAC layouts stayed the same
 from release 1.2 to 1.4.
 

@@ -36,7 +36,12 @@ seconds. From a fresh clone of the release commit 1c1a378, with an empty
 ended ``11 passed, 0 failed`` in 652 seconds (run record 17). Release 1.5
 has ten tests. From a fresh clone of commit d04c437, with an empty
 ``HOME``, a bare environment and ``CI_CORES=8``, ``.ci/run`` ended ``10
-passed, 0 failed`` in 856 seconds (run record 18).
+passed, 0 failed`` in 856 seconds (run record 18). Release 1.6 keeps the ten
+tests, and the new bench parts run in each of its steps that runs the bench.
+From a fresh clone of commit ac01a69, with an empty ``HOME``, a bare
+environment and ``CI_CORES=4`` beside the project's probe builds,
+``.ci/run`` ended ``10 passed, 0 failed`` in 1677 seconds (run record
+19).
 
 Each level's constraints meet the sign-off's early run in CI: the slice on
 its placed DEF, the top on its synthesized netlist, since CI does not place

@@ -22,8 +22,9 @@ and a top of 2882.88 x 2060.10 um (5.94 mm2) with the keep-out at
 x = 2582.88 to 2882.88 um and y = 1760.10 to 2060.10 um. In release 1.5
 the mended RTL gives a slice of 1002.24 x 642.60 um and a top of
 2880.48 x 2056.32 um (5.92 mm2) with the keep-out at x = 2580.48 to
-2880.48 um and y = 1756.32 to 2056.32 um. The pictures show the release 1.5
-layouts.
+2880.48 um and y = 1756.32 to 2056.32 um. Release 1.6 lays out both tops
+anew on the same outlines. The pictures show the release 1.6 tops and the
+release 1.5 slices.
 
 .. image:: img/cle_top_placed.png
    :alt: cle_top after placement, with the slices, banks and symbol FIFO

@@ -3,7 +3,7 @@ Tinian-CLE integration notes
 
 Tinian-CLE is handed to chip integration as one hard block, ``cle_top``,
 which contains four placed copies of the hardened slice ``cle_slice``. The
-block is a 1.4:1 rectangle, 2880.48 x 2056.32 um in release 1.5, with a
+block is a 1.4:1 rectangle, 2880.48 x 2056.32 um in release 1.6, with a
 keep-out at its
 northeast corner. Its ports and their behaviour are in the interface
 specification, and its outline, pin placement and grid in the floorplan
@@ -75,7 +75,7 @@ Keep-out
 --------
 
 The 300 x 300 um square at the block's northeast corner (x = 2580.48 to
-2880.48 um, y = 1756.32 to 2056.32 um in release 1.5) holds the die's process and
+2880.48 um, y = 1756.32 to 2056.32 um in release 1.6) holds the die's process and
 temperature monitor. The block puts no cell, signal wire or grid strap there
 on any layer. The chip places the monitor and brings its wires and supply in
 from the north or east edge of the block.
@@ -302,13 +302,13 @@ Choosing a product
 ^^^^^^^^^^^^^^^^^^
 
 =================================== ======================= =======================
-Figure                              Two-MAC (release 1.5)   Three-MAC (release 1.5)
+Figure                              Two-MAC (release 1.6)   Three-MAC (release 1.6)
 =================================== ======================= =======================
 cycles per chip, sustained          16.00                   10.67
 block outline (um)                  2880.48 x 2056.32       3040.32 x 2173.50
 block area (mm2)                    5.923                   6.608
-power, sustained workload, typical  79.7 mW                 91.3 mW
-energy per chip                     10.85 nJ                8.29 nJ
+power, sustained workload, typical  79.5 mW                 91.7 mW
+energy per chip                     10.82 nJ                8.33 nJ
 scan shift per pattern              778 cycles, 31.12 us    850 cycles, 34.00 us
 signed off                          slice; top open on the  slice; top open on the
                                     mutant bar              mutant bar
@@ -319,7 +319,7 @@ rate and area or peak power binds. It takes the three-MAC block where it
 needs a chip every 11 cycles, or the lowest energy per chip at full load,
 for 0.69 mm2 and 12 mW more. Power is the sign-off's at the typical corner
 over the sustained workload run, and energy per chip is that power times
-the cycles per chip at 8.5106 ns (run record 18).
+the cycles per chip at 8.5106 ns (run record 19).
 
 One product per chip library
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -338,7 +338,7 @@ a library. The two-MAC engine's is in ``build/handoff/``, beside
 
    product: two-MAC engine
    define: CLE_MACS_PER_SLICE=2
-   release: 1.5
+   release: 1.6
    levels: cle_slice cle_top
 
 The derivative's hand-off is ``build/handoff_m3/``, with ``cle_slice_m3/``
@@ -349,7 +349,7 @@ the top's floorplan note, ``README.txt`` and ``PRODUCT.txt``:
 
    product: three-MAC derivative
    define: CLE_MACS_PER_SLICE=3
-   release: 1.5
+   release: 1.6
    levels: cle_slice_m3 cle_top_m3
 
 ``make check-handoff-m3`` holds every file of the folder to the
@@ -373,39 +373,39 @@ Slice budgets and port conditions
 The three-MAC slice was signed off against the same budgets: 5.1 ns late
 and 0 ns early on the top's side of every boundary path, 10 ns for scan in
 shift. Worst top-side delay in the functional mode at each copy of the
-release 1.5 layout (``make cle_top_m3-check-budget``, run 18, ns, late /
+release 1.6 layout (``make cle_top_m3-check-budget``, run 19, ns, late /
 early):
 
 ============== ============= ============= ============= ============= ========
 Group          ``u_slice0``  ``u_slice1``  ``u_slice2``  ``u_slice3``  Budget
 ============== ============= ============= ============= ============= ========
-bank request   0.452 / 0.038 0.479 / 0.043 0.474 / 0.042 0.449 / 0.060 5.1 / 0
-bank return    1.842 / 0.195 1.814 / 0.164 1.840 / 0.169 1.416 / 0.154 5.1 / 0
-permute        2.912 / 0.100 1.864 / 0.087 2.523 / 0.087 1.872 / 0.100 5.1 / 0
-reduction      3.304 / 0.140 3.291 / 0.058 3.353 / 0.112 3.310 / 0.057 5.1 / 0
-issue          4.507 / 0.234 4.137 / 0.163 4.396 / 0.233 3.722 / 0.125 5.1 / 0
-config ring    3.500 / 0.562 2.564 / 0.567 2.720 / 0.566 2.883 / 0.163 5.1 / 0
-scan           3.118 / 0.207 2.701 / 0.089 2.812 / 0.236 2.599 / 0.057 5.1 / 0
-reset          3.378 / 1.018 3.911 / 1.241 3.510 / 1.077 3.040 / 0.952 5.1 / 0
+bank request   0.546 / 0.115 0.547 / 0.047 0.590 / 0.089 0.445 / 0.061 5.1 / 0
+bank return    1.857 / 0.100 1.056 / 0.149 1.585 / 0.125 1.225 / 0.159 5.1 / 0
+permute        2.353 / 0.171 1.853 / 0.137 1.886 / 0.177 1.155 / 0.119 5.1 / 0
+reduction      3.747 / 0.264 3.709 / 0.045 3.713 / 0.087 3.733 / 0.056 5.1 / 0
+issue          3.998 / 0.148 4.081 / 0.100 3.955 / 0.164 4.127 / 0.053 5.1 / 0
+config ring    3.898 / 0.547 2.646 / 0.571 2.695 / 0.542 2.855 / 0.187 5.1 / 0
+scan           3.191 / 0.235 2.648 / 0.072 3.582 / 0.733 3.281 / 0.040 5.1 / 0
+reset          2.948 / 0.885 3.903 / 1.282 2.996 / 0.894 3.622 / 1.143 5.1 / 0
 ============== ============= ============= ============= ============= ========
 
 The slice's conditions are the two-MAC slice's: each input slew at most
 1.263 ns and each output load at most 0.30 pF. At the slow corner the
-slice inputs see at most 1.059 ns (``perm_in_data[31]`` of ``u_slice1``)
-and the outputs at most 0.232 pF (``cfg_out_data[5]`` of ``u_slice2``).
+slice inputs see at most 1.055 ns (``perm_in_data[11]`` of ``u_slice1``)
+and the outputs at most 0.235 pF (``cfg_out_data[13]`` of ``u_slice0``).
 
 Clocks, scan and power
 ^^^^^^^^^^^^^^^^^^^^^^
 
-Insertion delay of the release 1.5 layout (``make cle_top_m3-check-clocks``,
-run 18, no derates):
+Insertion delay of the release 1.6 layout (``make cle_top_m3-check-clocks``,
+run 19, no derates):
 
 ============ ============================= =============================
 Clock        slow corner, mean (skew) ns   fast corner, mean (skew) ns
 ============ ============================= =============================
-``clk_core`` 3.045 (0.284)                 1.185 (0.099)
-``clk_sym``  0.751 (0.098)                 0.287 (0.033)
-``clk_ring`` 0.695 (0.024)                 0.279 (0.010)
+``clk_core`` 2.760 (0.316)                 1.121 (0.138)
+``clk_sym``  0.839 (0.095)                 0.340 (0.030)
+``clk_ring`` 0.639 (0.025)                 0.263 (0.014)
 ============ ============================= =============================
 
 The ``clk_core`` figures count the top's 4,629 registers. Each slice's
@@ -416,9 +416,9 @@ chains hold at most 850 flops (limit 900), so one pattern shifts in 850
 cycles of 40 ns, 34.00 us against 31.12 us (``make cle_top_m3-check-scan``).
 
 Power is one ``VDD`` and one ``VSS`` on the top's TopMetal2 straps, as in
-the two-MAC block. The sign-off gives 91.3 mW at the typical corner on the
+the two-MAC block. The sign-off gives 91.7 mW at the typical corner on the
 sustained workload (each slice 15.41 mW in its own run) and a worst static
-IR drop of 0.042 % at the top and 0.028 % in the slice.
+IR drop of 0.046 % at the top and 0.028 % in the slice.
 
 Antenna data of the slice
 ^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -428,22 +428,22 @@ wiring first reaches the gate, Metal5 for many inputs that the slice
 router bridged. A checker that reads the gate area without its layer counts
 the gate from the pin's layer and is stricter. Both tops are routed
 against that stricter reading, and ``make TOP-check-antennas`` holds every
-slice input net to both readings: the worst pin reads 198.33 of 200 at the
-three-MAC top and 195.84 at the two-MAC top (run 18). A strict copy of the
+slice input net to both readings: the worst pin reads 199.07 of 200 at the
+three-MAC top and 198.93 at the two-MAC top (run 19). A strict copy of the
 kit's antenna deck, which reads the slice's own wiring and diodes in the
 merged GDS, reported nothing on release 1.4's three-MAC top (run 17) and
-was not run on the layouts of release 1.5.
+was not run on the layouts of releases 1.5 and 1.6.
 
 Open items
 ----------
 
 - The top is not signed off. Its sign-off run is open on the mutant bar
-  alone (24 of 30 caught on the RTL of release 1.5, against 26); the
+  alone (24 of 30 caught on the RTL of release 1.6, against 26); the
   three attempts at better tests of release 1.0 are in run 09, and each
   survivor's cause is in ``tb/pending`` and the design review (M1 to M4,
   P3). The slice is signed off.
 - The kit's extra DRC rules and a strict antenna deck were not run on the
-  tops of release 1.5, whose sign-off runs the main rules and the antenna
+  tops of release 1.6, whose sign-off runs the main rules and the antenna
   check; each slice runs the extra rules in its own sign-off.
 - The top's own LEF and Liberty are not read by any check.
 - The three-MAC top is not signed off either. Its sign-off run is open on

@@ -1,6 +1,134 @@
 Tinian-CLE releases
 ===================
 
+Release 1.6
+-----------
+
+Release 1.6 mends one defect that both products shared since release 1.5,
+and lays out both tops anew; the slices and their layouts are those of
+release 1.5. A ``FIR`` that followed another started its first group while
+a release of the one before was still to come, and the group was checked
+against the retained start as it stood, so a group that reached before
+that release set no window error, and with the stream running the writer
+could replace samples that the group read. Run record 19 gives the cause,
+the tests and the runs.
+
+Building
+^^^^^^^^
+
+As for release 1.5::
+
+    make signoff       # the two-MAC engine: both levels, sign-off, checks, hand-off
+    make signoff-m3    # the three-MAC derivative, after make signoff
+
+Release 1.3's metal ECO stays outside the build and runs at commit 1c1a378
+(tag ``v1.4``), as in release 1.5.
+
+Contents
+^^^^^^^^
+
+As for release 1.5, with ``release: 1.6`` in both ``PRODUCT.txt`` files.
+The top views of both products are new, the slice views are release 1.5's.
+
+Changes since release 1.5
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+- Window check. A group's window error check takes the retained start
+  that the releases of every group started before it set, those still to
+  come included (specification, Window management). The group start, the
+  32-cycle period between filter operations and the cycles per chip are
+  unchanged.
+- Bench. The run ``window`` has three new parts, ``window_order`` with the
+  stream stopped and running and ``window_order_delays``. The sign-off of
+  both tops plants three more faults in the window check, nine in all,
+  each of which the bench must fail.
+- Layout. Both tops ran through every stage from the new netlist, with the
+  scripts and settings of release 1.5.
+
+Figures
+^^^^^^^
+
+From the sign-off runs and project checks of the development build
+(run record 19, ``runs/signoff/v1.6_*.txt``); the slices' figures are
+their new sign-off runs of the release 1.5 layouts:
+
+===================================== ======================= =======================
+Figure                                Two-MAC                 Three-MAC
+===================================== ======================= =======================
+cycles per chip, load latency         16.00, 7                10.67, 7
+setup, slow corner (sign-off)         +0.644 ns top,          +0.573 ns top,
+                                      +0.470 ns slice         +0.437 ns slice
+hold, fast corner (sign-off)          +0.159 ns top,          +0.160 ns top,
+                                      +0.091 ns slice         +0.107 ns slice
+flat timing, setup / hold             +0.479 / +0.091 ns      +0.437 / +0.107 ns
+farthest bank, load path setup        bank 0, +1.123 ns       bank 6, +0.958 ns
+slice budgets, worst late / early     4.232 / 0.042 ns        4.127 / 0.040 ns
+die, top                              2880.48 x 2056.32 um    3040.32 x 2173.50 um
+die, slice                            1002.24 x 642.60 um     1073.28 x 684.18 um
+cells, synthesized slice / top        18,196 / 24,890         21,529 / 25,007
+power, typical                        79.5 mW                 91.7 mW
+energy per chip                       10.82 nJ                8.33 nJ
+scan, longest chain                   778 flops, 31.12 us     850 flops, 34.00 us
+worst slice input, antenna ratio      198.93 of 200           199.07 of 200
+mutants, top, all / control           80.0 / 75 %             83.3 / 75 %
+===================================== ======================= =======================
+
+Verdicts
+^^^^^^^^
+
+=================================== ===================================================
+Run                                 Verdict
+=================================== ===================================================
+``signoff run`` ``cle_slice``       SIGNOFF PASS (644,039 um2, goal 650,000)
+``signoff run`` ``cle_top``         SIGNOFF OPEN on the mutant bar alone, 24 of 30;
+                                    the nine planted faults each fail the bench
+``make checks``, ``make handoff``   every check passes, every bad input fails
+``signoff run`` ``cle_slice_m3``    SIGNOFF PASS (734,317 um2, goal 735,000)
+``signoff run`` ``cle_top_m3``      SIGNOFF OPEN on the mutant bar alone, 25 of 30;
+                                    the nine planted faults each fail the bench
+``make m3-checks``, hand-off        every check passes, every bad input fails, and
+                                    the hand-off check passes
+=================================== ===================================================
+
+The sign-off runs took ``--record``, which wrote their figures to
+``runs/signoff.csv``. No clean-clone build of this release was made, and
+the release bars (``--release``) and the kit's extra DRC rules were not
+run on its layouts.
+
+Open items
+^^^^^^^^^^
+
+Two-MAC engine:
+
+- ``cle_top`` is not signed off. It ends SIGNOFF OPEN on the mutant bar
+  alone, 24 of 30 caught against 26, with the six survivors of releases
+  1.2 to 1.5 (``tb/pending``).
+- Weaknesses P2, P5, P7, P13, P14, E9, E11 and E12 stand.
+- The worst slice input reads 198.93 of the antenna limit of 200, against
+  195.84 in release 1.5.
+
+Three-MAC derivative:
+
+- ``cle_top_m3`` is not signed off. It ends SIGNOFF OPEN on the mutant bar
+  alone, 25 of 30 caught against 26, with the five survivors of releases
+  1.4 and 1.5 (``tb/pending``). Of its five control-draw survivors (75%,
+  bar 70%), four have a probe check and one, lane 2's row register loaded
+  in every cycle, is equivalent (D10).
+- Weaknesses: the slice is 683 um2 inside its die-area goal of 735,000
+  um2; the top's spares reach every register within 145.6 um, 4.4 um
+  inside the rule; the scan balance within 1% is the project's own rule;
+  the worst slice input reads 199.07 of the antenna limit of 200 (D7).
+
+Both products:
+
+- The new tests' weaknesses (run record 19): with the stream running the
+  chips of the group with the window error are not checked, and the delay
+  sweep places its cases from the chips' arrival at the symbol port, to
+  within two core cycles.
+- The weaknesses of release 1.5's tests stand (run record 18).
+- Not run: metal density, the strict antenna deck, the release bars and
+  the kit's extra DRC rules on the new layouts, and a clean-clone build.
+
 Release 1.5
 -----------
 

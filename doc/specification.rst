@@ -756,8 +756,8 @@ Figure                            Target                        Result
 ================================= ============================= ===========================
 cycles per chip (workload)        at most 16 (11 at M = 3)      16.00 (10.67 at M = 3)
 load latency, largest of 32 pairs at most 7 cycles              7, every pair
-farthest bank, slack, slow corner 0 or more                     +1.160 ns setup (bank 2)
-farthest bank, slack, fast corner 0 or more                     +0.161 ns hold (bank 2)
+farthest bank, slack, slow corner 0 or more                     +1.123 ns setup (bank 0)
+farthest bank, slack, fast corner 0 or more                     +0.159 ns hold (bank 0)
 ================================= ============================= ===========================
 
 The workload prints ``FIGURE cycles_per_chip``, the core cycles from the
@@ -770,11 +770,11 @@ prints ``FIGURE load_latency_cycles`` from the slices' ``LOAD_LAT``
 registers and asserts the latency of every pair, so the gate-level runs of
 the sign-off check it on both netlists too. The
 farthest bank is the one whose load path has the least setup slack at the
-slow corner, with maximum RC: bank 2 in the release 1.5 build, on its SRAM
+slow corner, with maximum RC: bank 0 in the release 1.6 build, on its SRAM
 to capture register leg. Its least hold slack at the fast corner, with
 minimum RC, is on the request register to SRAM leg. The figures come from
-the flat timing check of the two-MAC top in the release 1.5 build (``make
-cle_top-check-timing``, run record 18) and the bench of its sign-off runs.
+the flat timing check of the two-MAC top in the release 1.6 build (``make
+cle_top-check-timing``, run record 19) and the bench of its sign-off runs.
 The flat timing report lists every leg of all 32
 bank-slice pairs at both corners.
 

@@ -37,9 +37,14 @@ Run                       Stage        WNS (ns)  TNS     Hold     Overflow DRC  
 ``18_mends``              top GDS      +0.547    0.000   +0.160   0        0     4,042,468
 ``18_mends``              m3 slice GDS +0.437    0.000   +0.107   0        0     446,624
 ``18_mends``              m3 top GDS   +0.588    0.000   +0.160   0        0     4,400,041
+``19_window_order``       top GDS      +0.644    0.000   +0.159   0        0     4,038,896
+``19_window_order``       m3 top GDS   +0.573    0.000   +0.160   0        0     4,396,635
 ========================= ============ ========= ======= ======== ======== ===== ============
 
-The run 17 layout is the three-MAC top closed on its antenna breach, and
+The run 19 layouts are the tops of release 1.6, laid out anew for the
+window check mend on the slices of run 18 (``19_window_order.rst``;
+``signoff/v1.6_*.txt``). The run 18 layouts are those of release 1.5, whose
+slices release 1.6 keeps. The run 17 layout is the three-MAC top closed on its antenna breach, and
 run 17 also records release 1.4's clean-clone build of both products
 (``17_three_mac_closure.rst``; ``signoff/v1.4.txt`` and the
 ``signoff/v1.4_*.txt`` excerpts). The run 16 layouts are the three-MAC derivative's first full pass
@@ -79,4 +84,5 @@ the checksums in ``signoff/v1.2.txt`` and ``signoff/v1.3.txt``. They remain
 the base and the result of the release 1.3 ECO, which runs at commit
 1c1a378 (tag ``v1.4``). Run record 18 gives release 1.5's layouts, and
 ``v1.5_*.txt`` are excerpts of its development build's sign-off runs and
-checks.
+checks. Run record 19 gives release 1.6's tops, and ``v1.6_*.txt``
+are excerpts of its development build's sign-off runs and checks.
